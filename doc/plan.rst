@@ -1,0 +1,802 @@
+Lechwe-VMAP specification
+=========================
+
+Lechwe-VMAP is the extent-map walker of the DPU's block-virtualization tile. It
+takes one request per cycle (volume, LBA, length, operation, tag), walks the
+volume's B+tree of extent maps, and returns up to four mapped extents per tag. The
+tile is built in ASAP7 at 1.4 GHz as a top level ``vmap_top`` with four copies of
+one hardened partition ``vmap_slice`` (``u_slice0`` to ``u_slice3``), about 267,000
+placed cells and 54 SRAM macros in all.
+
+The top reads a 1,024-entry volume table, dispatches each request to the slice and
+bank that the volume's entry names, merges the slices' completions and returns them
+from a 64-tag buffer. Each slice caches tree nodes in two banks (B = 2) and walks
+them with a fixed three-cycle node step. Misses leave on the node-fetch link, and
+fills and dirty-leaf writebacks use 256-bit links. A register port on its own clock
+loads the table and reads status, and an IEEE 1149.1 TAP runs the memory self-test
+and selects scan mode.
+
+Everything that is seen at the ports, registers and TAP, with the walk semantics,
+the ordering rules and the resets, is given in the Lechwe-VMAP interface
+specification. This document describes how the design provides it.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Names
+   * - levels
+     - ``vmap_top``, ``vmap_slice``
+   * - clocks
+     - ``clk`` (714 ps), ``reg_clk`` (5 ns), ``tck`` (20 ns)
+   * - resets
+     - ``rst_n``, ``reg_rst_n``, ``trst_n``, all active low
+   * - modes
+     - ``func``, ``shift``, ``capture``, ``bist``
+   * - slices
+     - ``u_slice0`` southwest, ``u_slice1`` northwest, ``u_slice2`` southeast,
+       ``u_slice3`` northeast; slice index bit 1 is the east half and bit 0 the north
+       row
+   * - wrappers
+     - ``vmap_sram_256x128``, ``vmap_sram_256x64``, ``vmap_sram_64x256``,
+       ``vmap_clock_gate``, ``vmap_sync``, ``vmap_reset_sync``
+
+Field layouts, status codes and opcodes are defined once in the package
+``vmap_pkg``.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - request input
+     - input register, 64-bit tag-in-flight table, duplicate-tag hold
+   * - volume table
+     - 1,024 x 64 bits in four 256x64 macros, volume[9:8] selects the macro;
+       cleared by a 256-cycle sweep after reset
+   * - dispatcher
+     - one broadcast dispatch bus along the spine with a valid and a ready for each
+       slice; NO_VOLUME and ERROR completions formed at the top
+   * - completion merge
+     - 2:1 pre-merge of slices 2 and 3 in the east half of the spine, then a
+       round-robin pick of one completion a cycle; bypass to the output register
+       when nothing waits
+   * - completion buffer
+     - 64 tags x 256 bits in two 64x256 macros used as banks, with a 64-bit table
+       of the bank that holds each tag; ready tags leave oldest first
+   * - memory port
+     - 2:1 node-fetch and writeback arbiters in each half of the spine and a final
+       2:1 stage in the middle; fill router by ``fill_id`` onto one fill bus shared
+       by all slices; ``wb_done`` back to the slice that sent a writeback
+   * - register port
+     - front end on ``reg_clk``, request and acknowledge synchronizers, register
+       file on ``clk``, commands to the slices on ``ctl_*``, status from ``sts_*``
+   * - TAP
+     - IEEE 1149.1 controller on ``tck``, 4-bit IR, IDCODE, BYPASS, BIST and
+       SCAN_MODE
+   * - BIST
+     - two March C- engines for the top's macros (8 and 6 address bits), start
+       and result collection for the slices
+   * - reset
+     - ``vmap_reset_sync`` for ``clk`` and ``reg_clk``, reset pipeline to the
+       slices, handshake gate registers
+
+Request path
+~~~~~~~~~~~~
+
+A request is taken into the input register when ``req_ready`` is high. In the
+next cycle the volume macro selected by volume[9:8] is read at volume[7:0]. Its
+entry is decoded in the cycle after, and the request leaves on the dispatch bus
+with the entry's root, depth and bank in the dispatch word. A request whose entry
+is not valid, whose depth is 0 or whose op is 2 or 3 is completed by the top
+itself and never reaches a slice.
+
+``req_ready`` is low while the tag of the request in the input register is in
+flight, while the target slice's queue is full, during the volume sweep, in the
+cycle in which a register access uses the volume table, and from a BIST start until
+the next core reset. The tag-in-flight table sets a tag's bit when its request is
+taken and clears it when its completion transfers at the port. A request whose tag
+is still in flight is held in the input register, and the duplicate-tag counter
+counts it once.
+
+Dispatch is in order. A slice takes requests into an eight-entry queue, and a full
+queue stops the dispatch bus for every slice. Eight entries are enough for the
+throughput target (section Performance budget).
+
+Completion path
+~~~~~~~~~~~~~~~
+
+Slices 0 and 1 send completions straight to the merge at the west end of the
+spine. Slices 2 and 3 first meet in a 2:1 pre-merge register in the east half,
+which costs them one cycle and halves the completion wires along the spine. The
+merge picks one completion a cycle, round-robin. When the buffer is empty and the
+output register is free, the completion bypasses the buffer. Otherwise it is
+written into the buffer bank that is not being read in that cycle, and the 64-bit
+bank table records where the tag is, so one write and one read proceed every cycle.
+Tags leave the buffer oldest first.
+
+Memory port
+~~~~~~~~~~~
+
+Node fetches and writebacks from slices 0 and 1 are arbitrated 2:1 in the west half
+of the spine, those from slices 2 and 3 in the east half, and the two results in a
+final 2:1 stage in the middle, next to the north pins. A writeback holds every
+arbiter stage from its first to its last beat, so its three beats stay together.
+When the last beat of a writeback transfers at the north pins, the final stage
+sends a one-cycle ``wb_done`` back to the slice that sent it. Writebacks of one
+slice reach the pins in the order the slice sent them, so the done pulses return
+in that order.
+
+Fill beats enter one register and are routed by ``fill_id`` slice field onto the
+shared fill bus, with one valid per slice. Beats whose bank field is 2 or 3 are
+discarded and counted. ``fill_ready`` is low while the target slice's fill buffer
+is full, and because the target is known only from the beat itself, the top looks
+at the beat held in its input register.
+
+Register port
+~~~~~~~~~~~~~
+
+The front end on ``reg_clk`` registers the port's inputs and holds one access. It
+raises a request level that ``vmap_sync`` carries into ``clk``. The register file
+performs the access, loads the read data into a register that does not change
+again before the handshake ends, and raises an acknowledge level that is carried
+back into ``reg_clk``. The read data crosses as a held value, sampled two cycles
+after it was last written. The clock-domain crossing check sees this as a
+handshake-qualified bus.
+
+The register file performs an access only while its synchronized request is high.
+An access whose request falls first, because ``reg_rst_n`` reset the front end, is
+abandoned. When the core leaves reset with the request already high, the register
+file answers that access with read data 0 and no effect, because it cannot know
+whether the access began before the reset. Volume table accesses wait for the
+sweep, and a volume table access takes one cycle of the volume macro, in which
+``req_ready`` is low.
+
+Slice
+-----
+
+A slice has two banks, each with six 256x128 macros, a request queue shared by
+both banks, a fill buffer, a writeback serializer and the port registers toward the
+spine. A volume's walks all run in the bank that its entry names, so a node is
+cached in one bank only and the banks never hold copies of each other's nodes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro (256x128)
+     - Per bank
+     - Word at slot
+   * - key macro 0
+     - 1
+     - tag, keys 0 to 2
+   * - key macro 1
+     - 1
+     - keys 3 to 6
+   * - payload macros 0 to 3
+     - 4
+     - children or records 0 and 1, 2 and 3, 4 and 5, 6 and 7
+
+Each bank caches 256 nodes, direct mapped at slot = node_addr[7:0] xor
+node_addr[15:8] with tag node_addr[39:8]. The xor spreads the nodes of a tree that
+firmware allocates in one region over all slots. The valid, dirty and latched bits
+of each slot are flip-flops cleared by reset, because the macros are unknown at
+power-up.
+
+Each bank has eight walk contexts, four miss entries and one writeback buffer
+entry. A context holds a walk's op, tag, LBA range, new PBA, depth, current level,
+current node address and the bounds L and U inherited from its parent.
+
+Node step
+~~~~~~~~~
+
+A node step takes exactly three cycles, and each bank starts one step every
+cycle. Three walks share a bank as a ring of three slots, one in each stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Stage
+     - Cycle
+     - Work
+   * - S1 READ
+     - 1
+     - all six macros read at the slot; tag match, the slot's latched bit, and the
+       seven key compares against the search LBA at once; child select (the 64-bit
+       pointer and the child's bounds) or, in a leaf, the four-record window and
+       the keys that bound it; registered
+   * - S2 NEXT
+     - 2
+     - next slot from the child pointer; checks against the next slot's latched
+       bit, the slot reservations and the miss entries; ring arbitration; in a leaf,
+       record ends, gap detection and trimming against the request's range
+   * - S3 ADDRESS
+     - 3
+     - BIST multiplexers and the address and enables to the six macros, sampled at
+       the end of S3; in a leaf, the completion register
+
+The loop S1 to S3 is the critical loop of the design: the payload read in S1
+decides the next key address in S3, through the eight-way compare fanout and the
+BIST multiplexers at the macro pins.
+
+A continuing walk always owns its ring slot. A free ring slot is given, in this
+order, to a fill or writeback pass, a replayed walk, then a new walk from the
+queue. A walk leaves the ring into its context when it misses, when no miss entry
+is free, when it meets a slot latched by another overwrite, or when it meets a slot
+reserved for a pass. It replays when its fill lands, a miss entry frees, the latch
+clears or the pass is done. A lone cached depth-3 walk spends nine cycles in the
+ring and leaves with its completion formed.
+
+Walks
+~~~~~
+
+A walk starts at the root with L = 0 and U = 2^32. In each inner node S1 counts the
+used keys that are at most the LBA (an all-ones key never counts), selects that
+child pointer, and selects the keys on either side of it as the child's bounds. S2
+checks the pointer's kind against the remaining depth and ends the walk with ERROR
+on a mismatch.
+
+In the leaf, S1 selects the window of four records starting with the record that
+holds the LBA, and the five keys that bound them. S2 computes each record's end,
+whether a gap follows it, and the trimmed lengths, and S3 packs the first four
+pieces that overlap the range into the completion register and sets the status.
+The piece rules are those of the interface specification, section Leaf lookup. If
+the packing needs a register stage after S3, that stage is outside the ring and
+costs one cycle of the latency margin.
+
+Misses and fills
+~~~~~~~~~~~~~~~~
+
+A tag mismatch in S1 takes the walk out of the ring. Its context joins the miss
+entry that already waits for the same node, or takes a free one, which issues one
+node fetch with id {slice, bank, entry}. With no free entry the walk waits in its
+context and replays when an entry frees.
+
+The slice fill buffer collects the three beats of a fill. A fill is installed only
+if its id names a miss entry that waits for a fill and its header equals that
+entry's tag. Any other fill is dropped and counted. After a core reset the buffer
+drops beats until one with index 0.
+
+Installing takes ring passes. If the victim slot holds a dirty leaf, a first pass
+reads it into the writeback buffer and clears the slot's valid bit. A second pass
+writes the fill into the six macros. The walks of the entry then replay from the
+step that missed. Three rules keep passes and walks apart:
+
+* no fill or writeback pass is granted for a slot while a walk that holds that slot
+  is in the ring,
+* once a pass waits for a slot, the slot is reserved, and a walk that would newly
+  start a step on it is parked until the pass is done,
+* after a fill is installed, the walks of its entry read it before another pass is
+  granted for the same slot.
+
+The first rule stops a walk from seeing parts of two nodes. The second stops a
+stream of hits from starving a fill, which would hold the shared fill bus and stop
+the misses of every slice. The third stops two walks whose nodes share a slot from
+evicting each other's node for ever.
+
+A miss entry has at most one fetch outstanding. When an invalidate command matches
+an entry whose fetch is out, the entry is marked. Its fill is dropped and counted on
+arrival, and only then does the entry fetch the node again, so that two fills with
+one id are never expected at once.
+
+Writebacks
+~~~~~~~~~~
+
+The writeback buffer entry holds one dirty leaf until the top returns ``wb_done``
+for it, which happens when its last beat has transferred at the north pins. A fetch
+of a node that is still in a writeback buffer waits for that ``wb_done``, so the
+memory side, which orders fetches after writebacks only at its own port, returns the
+new leaf. A writeback's header is the node's tag from key macro 0, which is the
+node's own header, so a writeback returns exactly what firmware wrote plus the
+overwrites.
+
+Leaf latch and overwrite
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An overwrite walks to its leaf like a lookup. In the leaf's S1 it sets the slot's
+latched bit. The bit is checked in S2 of every walk that is about to enter the slot
+and again in S1 of the slot being read, because two overwrites in adjacent ring
+slots can both pass the S2 check before either sets the bit. A walk that meets
+another overwrite's latch is parked until the bit clears.
+
+The overwrite keeps its ring slot. In the following rounds it checks that the range
+lies inside one record, forms the head, new and tail records, shifts the later
+records and keys, and writes the new leaf into the six macros in one S3. That pass
+sets the dirty bit and clears the latch, and the OK completion is formed. A range
+outside one record returns SPAN, and a result with more than eight records returns
+LEAF_FULL. Before either is sent the leaf is written back if dirty and its slot
+invalidated, the latch is cleared, and the completion waits in the context for the
+writeback's ``wb_done``.
+
+Commands
+~~~~~~~~
+
+The register file sends one command at a time to a slice on ``ctl_*``. The bank
+runs a command as passes over the named slot or over all 256 slots. Each pass
+follows the slot rules above, and a latched slot is skipped until its latch clears.
+A writeback pass reads a dirty leaf into the writeback buffer. An invalidate pass
+writes back a dirty leaf first and then clears the valid bit. Invalidate commands
+also compare against the bank's miss entries. ``sts_done`` pulses when the last
+pass has finished and every ``wb_done`` of the command has returned.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` each pass through a two-flop ``vmap_reset_sync`` in
+their own domain at the top. The synchronized core reset reaches the slices through
+two pipeline registers, each of which is a port register or sits near one. The
+core logic therefore enters reset at the second ``clk`` edge after ``rst_n`` is
+sampled low, and the slices two cycles later.
+
+Each handshake output is the output of a register of its own domain, ANDed with
+the synchronized reset and with that reset delayed by one cycle. The gate closes in
+the cycle in which the logic enters reset and opens one cycle after the logic leaves
+it, and it changes only at an edge of its own clock. No raw reset reaches a port.
+
+The minimum lengths in the interface specification cover the following. For
+``rst_n``, the synchronizer and the slice pipeline delay the start and the end of
+the reset alike, and the synchronizer can lose one cycle at either end. With 16
+cycles every flip-flop on ``clk`` is held for at least 14 edges, more than the
+depth of any pipeline, so each stage is cleared while the stage before it is also
+held, and the ``clk`` side of the register handshake is cleared. For ``reg_rst_n``, eight ``reg_clk``
+cycles keep the front end's request low for about 40 ns, long enough for the
+register file to see it fall and drop its acknowledge before the front end samples
+the acknowledge again. ``trst_n`` acts at once and needs only to overlap a ``tck``
+edge.
+
+After the core leaves reset, the four volume macros are written with zeros at one
+address per cycle, all four in parallel, so the sweep takes 256 cycles.
+
+Performance budget
+------------------
+
+Latency
+~~~~~~~
+
+.. list-table:: Lone cached depth-3 lookup
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Work
+   * - 0
+     - request transfers into the input register
+   * - 1
+     - volume macro address
+   * - 2
+     - volume entry decoded, dispatch register
+   * - 3
+     - spine to the slice queue
+   * - 4
+     - ring admission: root slot, arbitration, key and payload macro address
+   * - 5 to 13
+     - three node steps; completion register at the end of the leaf's S3
+   * - 14
+     - slice to spine (slices 2 and 3 spend one more cycle in the pre-merge)
+   * - 15
+     - merge and bypass into the output register
+   * - 16
+     - ``cpl_valid`` high and the completion transfers (17 for slices 2 and 3)
+
+The latency is 16 or 17 cycles against the interface specification's limit of 19,
+a margin of two cycles for the eastern slices.
+
+Throughput
+~~~~~~~~~~
+
+The links limit the tile to one request a cycle. A bank finishes one depth-3
+translation every three cycles, so a slice sustains 2/3 and the tile 8/3, 2.7 times
+the link rate. The sustained workload spreads its volumes over every slice and
+bank, which loads each bank to 0.125 translations, or 0.375 node steps, a cycle.
+
+In-order dispatch stalls every slice while one slice's queue is full. With one
+volume per slice, each used bank carries 0.25 translations a cycle, 75% of its
+capacity. For this case four-entry queues were estimated at 0.949 to 0.953
+translations a cycle, short of the target, and eight-entry queues at about 0.998,
+which is why the queues hold eight entries. The bench runs workload and
+one_volume_per_slice measure both cases. One volume alone runs at up to 1/3 translation a cycle, because its walks
+all use one bank.
+
+Timing budget
+-------------
+
+At SS (0.63 V, 100 C) with 5% OCV, the 714 ps period leaves 693 ps after the 21 ps
+setup uncertainty. The SRAM views are typical only, so their 218 ps clock-to-output
+is derated by 10% to 240 ps, and their 50 ps setup applies at every input. These
+figures are estimates until the macros have slow-corner views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Path
+     - Budget
+     - Content
+   * - S1
+     - 693 - 240 = 453 ps after the macro; less 15 ps local skew, 25 ps setup and
+       about 23 ps OCV leaves about 390 ps of logic
+     - 32-bit compares, count to index, 64-bit 8:1 select or the leaf window; SLVT
+       from the first synthesis
+   * - S2
+     - one cycle from a register
+     - pointer to slot, table checks, ring multiplexer; leaf record ends and
+       trimming (33-bit adds and subtracts)
+   * - S3
+     - one cycle from a register, 50 ps macro setup
+     - BIST multiplexer and the wires to six macros about 120 um apart
+   * - top to slice
+     - one cycle
+     - register to register across at most 400 um of spine, repeated
+   * - ports
+     - request and completion 45% of the period outside (321 ps), memory links 55%
+       (393 ps), register port 40% of 5 ns
+     - port register at the pin, wire only inside
+
+At RVT the S1 cone takes about 440 ps, at about 60 ps a logic level, and at SLVT
+about 290 ps, which leaves about 100 ps of margin. Its compare and select gates are
+therefore SLVT from the start, about 10,000 cells or under 4% of the tile against
+the 35% limit on SLVT cells.
+
+The memory-side pins are on the north edge and their port registers in the middle
+of the spine, about 160 um away. Those wires are repeated on M7 over the northern
+slices, about 100 ps, inside the 300 ps left by the 55% budget.
+
+``test_mode`` comes from a ``tck`` register and is static during every mode, and
+the BIST results cross from ``clk`` to ``tck`` only when done is high. Both are
+false paths between the clocks, each written with its reason in the constraints.
+
+Floorplan
+---------
+
+The outline is 524 x 370 um (1.42:1, wide). A horizontal spine 50 um high runs the
+full width at mid height and holds all top logic and the six top macros. The two
+northern slices are placed mirrored (MX) and the two southern ones unmirrored, so
+every slice's port edge faces the spine and its macros lie along the die's north or
+south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Content
+     - Size
+   * - horizontal
+     - west channel, slice, middle channel, slice, east margin
+     - 12 + 250 + 8 + 250 + 4 = 524 um
+   * - vertical
+     - south margin, slice, spine, slice, north margin
+     - 6 + 154 + 50 + 154 + 6 = 370 um
+
+Every channel is at most 12 um wide. The west channel carries the clock trunk, the
+scan port buffers and the register port wires.
+
+Slice
+~~~~~
+
+The slice's core area follows from its content. Twelve 256x128 macros of
+16.72 x 84.0 um (1,405 um2 each) make 16,860 um2, and about 58,000 cells of
+0.12 um2 on average make 6,960 um2, 23,820 um2 in all. At 62% utilization (cells
+and macros over the core) this needs 38,400 um2, which the 250 x 154 um slice
+(38,500 um2) provides.
+
+The twelve macros stand in one row along the slice's far edge, with their 84 um
+side across the slice. The macro pins are all on the left edge on M4, so each
+bank's six macros form three facing pairs (payload 0 and 1, the key macros, payload
+2 and 3), with the compare and select logic in the 6 to 8 um gap between the two
+macros of a pair. The key pair sits between the payload pairs, so the select
+reaches both payload pairs over the shortest wire. Six pairs take
+6 x (2 x 16.72 + 7) = 243 um of the 250 um edge. The macros are turned to face
+their logic by mirroring and are never rotated by 90 degrees. The remaining 70 um
+toward the port edge holds the control, queues, buffers and port registers.
+
+Spine
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Content
+   * - west end
+     - request input, volume macros, completion merge and buffer macros, next to the
+       west pins
+   * - west of middle
+     - register port, TAP and BIST control, whose wires reach the south pins on M7
+       and in the west channel
+   * - middle
+     - memory port final stage, whose wires rise on M7 over the northern slices to
+       the north pins
+   * - each half
+     - 2:1 node-fetch and writeback arbiters; in the east half, the completion
+       pre-merge
+
+The spine holds about 10,100 um2 of top cells and macros: 35,000 cells of 0.12 um2
+(4,200 um2), four 256x64 macros of 702 um2 and two 64x256 macros of 1,556 um2. Its
+height is set by the 46.8 um completion buffer macros and by the horizontal buses on
+M4 and M6.
+
+The busiest cut is just west of the memory port's final stage. It carries the
+dispatch bus to the eastern slices, one completion stream from the east, the fill
+bus, one writeback stream and one node-fetch stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+   * - dispatch (139-bit word, four valids, four readies)
+     - 147
+   * - completion (256 data, tag, count, status, valid, ready)
+     - 271
+   * - fill (256 data, id, beat, last, four valids, ready)
+     - 267
+   * - writeback (256 data, 64 address, beat, last, valid, ready)
+     - 325
+   * - node fetch (64 address, id, valid, ready)
+     - 69
+   * - total
+     - 1,079
+
+In 50 um, M4 (48 nm pitch) offers about 1,040 horizontal tracks and M6 (64 nm) about
+780. After the top's power straps about 1,700 remain, so the cut uses about 64% of
+them. Without the arbiters in each half the same cut carried about 1,740 wires.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Placement
+   * - west
+     - request and completion, 401
+     - within the spine's height, on M4 and M6
+   * - north
+     - node fetch, fill and writeback, 664
+     - centred on the middle channel, on M7
+   * - south
+     - register port, TAP and scan, 119
+     - west of the middle, on M7
+   * - southwest corner
+     - ``clk``, ``rst_n``
+     - at the foot of the west channel
+
+Routing layers: slices route signals on M1 to M6 and keep their power grid at M6.
+The top routes up to M7, which crosses the slices vertically. M8 and M9 carry the
+top's power mesh only.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner. A top trunk runs north in the west channel
+to the spine and then as a balanced H-tree along the spine: to the spine's middle,
+then to the middle of each half, and from there north and south to the clock pins
+of the two slices of that half, each at the middle of the slice's port edge. The
+spine's own registers hang off the same tree. The trunk is a non-default-rule route
+on M6 and M7 with x12 to x16 drivers about 160 um apart. Each slice builds its own
+tree, with the macros' clock pins on the register tree.
+
+The wire from the corner to a slice clock pin is about 185 um north, 260 um east to
+the spine's middle, 129 um to the middle of a half and 25 um to the pin, close to
+600 um for every slice. With ordinary x4 repeaters on M7 this took about 337 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - corner pin to slice clock pin
+     - 260 ps
+   * - slice clock pin to its farthest sink of any kind (registers beside the
+       read-data pins at the far edge)
+     - 330 ps
+   * - insertion at any sink
+     - 590 ps planned, 650 ps limit, 60 ps margin
+   * - skew within a slice
+     - 60 ps
+   * - skew across slices, and between spine registers and slice port registers
+     - 120 ps
+
+``reg_clk`` and ``tck`` have short trees in the spine. In shift mode the tester
+drives ``clk`` and ``reg_clk`` from one 200 MHz source, and the two are timed
+together. In every other mode the three clocks are asynchronous.
+
+Power
+-----
+
+Each rail is fed from bumps on a 50 um grid, VSS offset by 25 um from VDD, taken as
+feed points on the M9 straps under each bump. The 524 x 370 um outline has about
+70 bumps per rail. Slices have M1 and M2 rails and M5 and M6 straps, with their
+supply pins on M6. The top has M7 straps that land on the slices' M6 pins and an M8
+and M9 mesh.
+
+Static drop is limited to 3% per rail at 1.25 times peak power, which is 2.4% at
+peak. The drops of the two levels add, so the limit is shared as 0.6% inside a slice
+and 1.8% in the top. The slice takes the smaller share because its grid spans only
+154 um from the M7 straps that feed it, while the top carries the whole tile's
+current from the bumps.
+
+Each SRAM is counted at 3 mW, its power at one access a cycle, whatever the
+workload's activity: 36 mW per slice and 162 mW for the tile. Peak is the larger of
+all-macro BIST and full-rate walks with fills. Every macro is already at its
+one-access figure, so a workload with the macros at 3 mW bounds both. The slice's
+power run drives ``u_slice0`` at its full walk rate with fills. The top's run is the
+sustained workload, with each slice copy counted at its own run's power. The power
+of the BIST run is measured to confirm the bound.
+
+Test
+----
+
+Scan
+~~~~
+
+Every ``clk`` and ``reg_clk`` flip-flop except the TAP's is a scan flip-flop
+(SDFH, so chains invert). Core logic uses synchronous reset, so no scan flip-flop
+needs an asynchronous clear. In test mode the reset synchronizers pass ``rst_n``
+and ``reg_rst_n`` straight through. Clock gates are ICGs behind
+``vmap_clock_gate``, with their test enable from ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Rule
+   * - slice chains
+     - four per slice, lengths within 2% of each other
+   * - top chains
+     - sixteen, each a top segment followed by one slice chain, total lengths within
+       2% of each other
+   * - order
+     - stitched by placement after a first global placement, no hop over 40 um
+       between consecutive scan cells (flip-flops and lockup latches)
+   * - lockup latches
+     - at the end of each slice chain, at the end of each top segment where it
+       enters a slice, and wherever a chain changes clock
+   * - port nets
+     - the nets from ``scan_in`` and to ``scan_out`` are buffered in the west
+       channel, timed in shift mode and reported apart from the hops
+
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+Each slice has one March C- engine with eight address bits for its twelve macros.
+The top has one with eight address bits for the volume macros and one with six for
+the completion buffer macros, so no 64-word macro is tested through aliased
+addresses. Each engine drives the test bus of its macros, and each SRAM wrapper
+holds the BIST multiplexers at the macro's inputs and its own checker, which
+compares every read bit with the expected value in the cycle after the read and
+keeps a fail flag and the first failing address. A run takes ten accesses per
+address, 2,560 cycles for 256 words. The engines start together from one start
+pulse, from the TAP or from the register port, and done is the AND of every
+engine's done.
+
+The project's behavioural models of the three macros overwrite the word on a write,
+are unknown at power-up and give read data in the cycle after a read. The kit's own
+models cannot run March C-, because a write ORs into the word and the 64x256 macro
+has no model, so BIST results in simulation rest on the project's models.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - BIST select
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - off
+     - ``clk`` 714 ps, ``reg_clk`` 5 ns, ``tck`` 20 ns
+   * - shift
+     - 1
+     - 1
+     - off
+     - ``clk`` and ``reg_clk`` 5 ns from one source
+   * - capture
+     - 0
+     - 1
+     - off
+     - ``clk`` 714 ps
+   * - bist
+     - 0
+     - 0
+     - on, by case analysis on the wrappers' select
+     - ``clk`` 714 ps
+
+Equivalence
+~~~~~~~~~~~
+
+The scan netlist of each level is proved equal to the RTL with ``scan_en`` at 0 and,
+at the slice, ``test_mode`` at 0. At the top ``test_mode`` is an internal net driven
+by the TAP, which is in both designs. The scan outputs are removed from the
+comparison. The constraints are listed beside every result. Shift, capture and BIST
+are not covered by the proof, and are covered by simulation on the routed netlists:
+a flush of every chain, a load, capture and unload, and a BIST run through the TAP.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+   * - tag and keys
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 16
+   * - child pointers and extent records
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 32
+   * - volume table
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 4
+   * - completion buffer
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - 2
+   * - total
+     -
+     -
+     - 54
+
+Every macro is instantiated inside its wrapper under the kit's module name.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Macros
+   * - ``vmap_slice``
+     - 58,000 each
+     - 12
+   * - ``vmap_top`` (own cells)
+     - 35,000
+     - 6
+   * - tile
+     - 267,000
+     - 54
+
+With B = 1 the tile would have 30 macros. The cell counts are checked at the first
+synthesis, and where they differ this document is corrected to the synthesized size.
+
+Protocol models
+---------------
+
+The ordering and replay rules are checked in two Murphi models, run by
+``make model``, at the smallest size at which requests collide. The message model
+covers walks, miss entries, fills, writebacks, the leaf latch, invalidates and
+flushes, and treats every message that a state does not expect as an error. The
+ring model follows one bank's ring cycle by cycle with its tables, and only the
+stalls and bypasses that this document states. Both check ownership, data, order and
+deadlock. What each model leaves out is stated beside it.
+
+Status
+------
+
+The RTL is not frozen. None of the budgets above has yet been checked against a
+synthesized or placed netlist, and no bench run or protocol model result is
+recorded here. Results are kept with the runs.
