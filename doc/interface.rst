@@ -624,6 +624,10 @@ either.
    * - A command done bit against the command's writebacks
      - Done is set after the last beat of every writeback of the command has
        transferred.
+   * - A node command against the same node in the writeback buffer (evicted by a
+       fill, last beat not yet transferred at the writeback port)
+     - Done is set only after that writeback's last beat has transferred. A bank
+       command waits for every writeback in the bank's buffer.
    * - An invalidate command against a fetch of the same node that is out
      - The fill of that fetch is dropped and counted when it arrives, and the entry
        then fetches the node again. Walks waiting on the entry use the new fill.
@@ -1033,9 +1037,12 @@ Requirements on firmware
   2. write back and invalidate the leaf (INVALIDATE_NODE) and wait for done,
   3. read the leaf from memory,
   4. write the rebuilt leaves at new node addresses,
-  5. write the parent,
-  6. invalidate the parent and the old leaf, waiting for done each time,
-  7. resume overwrites.
+  5. invalidate each new node address and wait for done, because a fetch of that
+     address issued before the rebuild can still be in flight and would otherwise
+     leave an old copy in the cache,
+  6. write the parent,
+  7. invalidate the parent and the old leaf, waiting for done each time,
+  8. resume overwrites.
 
 * Before a planned core reset, firmware stops requests, waits for STATUS to read
   0x1F, and writes back every bank (WRITEBACK_BANK), because a reset loses dirty
