@@ -1,0 +1,111 @@
+module vmap_top_fill_router #(
+  parameter int CREDITS = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  // fill port
+  input  logic fill_valid,
+  input  logic [255:0] fill_data,
+  input  logic [5:0] fill_id,
+  input  logic [1:0] fill_beat,
+  input  logic fill_last,
+  input  logic fill_ready_port,
+  output logic ready_flop,
+
+  // shared fill bus
+  output logic [3:0] bus_valid,
+  input  logic [3:0] bus_ready,
+  output logic [255:0] bus_data,
+  output logic [2:0] bus_id,
+  output logic [1:0] bus_beat,
+  output logic bus_last,
+
+  output logic [15:0] drop_count
+);
+
+  localparam int WIDTH = 2 + 3 + 2 + 1 + 256;
+  localparam int COUNT_BITS = $clog2(CREDITS + 2);
+
+  logic in_valid;
+  logic in_ready;
+  logic [255:0] in_data;
+  logic [5:0] in_id;
+  logic [1:0] in_beat;
+  logic in_last;
+  logic arrival;
+  logic keep;
+  logic drop;
+
+  logic head_valid;
+  logic head_pop;
+  logic [1:0] head_slice;
+  logic [$clog2(CREDITS+1)-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+
+  // port sampling, no logic before the flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      in_valid <= fill_valid;
+      in_ready <= fill_ready_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= fill_data;
+    in_id <= fill_id;
+    in_beat <= fill_beat;
+    in_last <= fill_last;
+  end
+
+  // ids naming bank 2 or 3 have no slice bank to go to
+  assign arrival = in_valid & in_ready;
+  assign keep = arrival & !in_id[3];
+  assign drop = arrival & in_id[3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_count <= '0;
+    end else if (drop && in_beat == 2'd0) begin
+      drop_count <= drop_count + 16'd1;
+    end
+  end
+
+  // The head of this queue drives the fill bus. Every slice sees the same beat and the valid of its own.
+  vmap_top_queue #(
+    .WIDTH(WIDTH),
+    .DEPTH(CREDITS)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_valid(keep),
+    .in_ready(),
+    .in_data({in_id[5:4], in_id[2:0], in_beat, in_last, in_data}),
+    .out_valid(head_valid),
+    .out_ready(head_pop),
+    .out_data({head_slice, bus_id, bus_beat, bus_last, bus_data}),
+    .count(count)
+  );
+
+  always_comb begin
+    bus_valid = 4'b0;
+    bus_valid[head_slice] = head_valid;
+  end
+
+  assign head_pop = |(bus_valid & bus_ready);
+
+  // credits, kept as for the request port
+  assign count_next = COUNT_BITS'(count) + COUNT_BITS'(keep) - COUNT_BITS'(head_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_flop <= 1'b0;
+    end else begin
+      ready_flop <= (count_next + COUNT_BITS'(fill_ready_port)) < COUNT_BITS'(CREDITS);
+    end
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+module vmap_top_reset (
+  input  logic clk,
+  input  logic reg_clk,
+  input  logic rst_n,
+  input  logic reg_rst_n,
+  input  logic test_mode,
+
+  output logic core_rst_n,
+  output logic [4:0] core_open,
+  output logic [3:0] slice_rst_n,
+  output logic register_rst_n,
+  output logic register_open
+);
+
+  logic core_sync_n;
+  logic core_copy_n;
+  logic [4:0] core_gate_delayed;
+  logic register_sync_n;
+  logic register_gate_delayed;
+
+  // synchronizers
+  vmap_reset_sync u_core_sync (
+    .clk(clk),
+    .rst_async_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n(core_sync_n)
+  );
+
+  vmap_reset_sync u_register_sync (
+    .clk(reg_clk),
+    .rst_async_n(reg_rst_n),
+    .test_mode(test_mode),
+    .rst_n(register_sync_n)
+  );
+
+  // one pipeline flop to the top logic, two to each slice
+  always_ff @(posedge clk) begin
+    core_rst_n <= core_sync_n;
+    core_copy_n <= core_sync_n;
+    slice_rst_n <= {4{core_copy_n}};
+    core_gate_delayed <= {5{core_copy_n}};
+  end
+
+  always_ff @(posedge reg_clk) begin
+    register_rst_n <= register_sync_n;
+    register_gate_delayed <= register_rst_n;
+  end
+
+  // The gates take the synchronizer output itself, so they close a cycle before the logic enters reset and no
+  // transfer is taken at the third edge. Their delayed term opens them a cycle after the logic leaves reset.
+  assign core_open = {5{core_sync_n}} & core_gate_delayed;
+  assign register_open = register_sync_n & register_gate_delayed;
+
+endmodule
