@@ -37,7 +37,9 @@ Clocks
 The three clocks are asynchronous to each other. Every ``clk`` and ``reg_clk`` port
 is driven or sampled by a register at the boundary, with no logic between the
 register and the pin, except the handshake outputs, which are gated by a register of
-their own domain as described in section Resets.
+their own domain as described in section Resets. The ready inputs of the output
+links (``cpl_ready``, ``nf_ready``, ``wb_ready``) also reach the enable of their
+link's port register, which holds the offered word until it is taken.
 
 Top-level ports
 ---------------
@@ -592,9 +594,11 @@ either.
    * - Completions of different tags
      - Order free, except the rows below.
    * - A request with a tag that is still in flight
-     - The tile holds it with ``req_ready`` low until the earlier completion of that
-       tag has transferred, then takes it. The two completions leave in request
-       order. The duplicate-tag counter counts each request held this way.
+     - The tile takes the request into its request queue and holds it there until
+       the earlier completion of that tag has transferred. Later requests wait
+       behind it in order, and ``req_ready`` falls once the queue is full. The
+       completions leave in request order. The duplicate-tag counter counts each
+       request held this way.
    * - Two walks on one node in one bank
      - One miss entry and one fetch serve both. Their completions leave in any order.
    * - Two walks on different nodes with the same slot in one bank
@@ -857,7 +861,7 @@ registers shift least significant bit first, bit 0 nearest ``tdo``.
        bit 0 set); selected in Test-Logic-Reset
    * - BIST
      - 4'b0100
-     - 56-bit BIST register
+     - 57-bit BIST register
    * - SCAN_MODE
      - 4'b0101
      - 1-bit bypass register; ``test_mode`` is 1 while this is the current
@@ -1081,7 +1085,21 @@ Slice boundary
 --------------
 
 The partition ``vmap_slice`` connects only to the top. Its ports run on ``clk`` and
-follow the link conventions above.
+follow the link conventions above, except for the rules on refusal below.
+
+Every slice port is registered inside the slice, so the slice sees ``cpl_ready``,
+``nf_ready`` and ``wb_ready`` one cycle late and offers its next completion, fetch
+or writeback beat before it knows whether the current one was taken. At this
+boundary a sender may therefore withdraw or change an offer after a refusal. Once
+the top lowers ``cpl_ready``, ``nf_ready`` or ``wb_ready``, it keeps it low for at
+least two cycles (if ready is 1 in cycle c-1 and 0 in cycle c, it is 0 in cycle
+c+1). A beat offered behind a refused one is then refused as well, and the slice
+offers the refused beat again. Transfers still take place at the edges at
+which valid and ready are both high at the slice pins.
+
+The slice's own readies (``dsp_ready``, ``fill_ready``, ``ctl_ready``) keep the
+same two-cycle rule and are raised only with room for two more transfers, so the
+top can use them as ordinary readies.
 
 .. list-table::
    :header-rows: 1

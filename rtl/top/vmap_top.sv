@@ -140,6 +140,7 @@ module vmap_top
   logic wb_out_valid;
   logic [1:0] wb_owner;
   logic [3:0] wb_done;
+  logic [11:0] slice_output_ready;
 
   // fill
   logic fill_open;
@@ -298,7 +299,8 @@ module vmap_top
   end
 
   vmap_top_skid #(
-    .WIDTH(CPL_BITS)
+    .WIDTH(CPL_BITS),
+    .HOLD_REFUSAL(1'b1)
   ) u_cpl_west0 (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -311,7 +313,8 @@ module vmap_top
   );
 
   vmap_top_skid #(
-    .WIDTH(CPL_BITS)
+    .WIDTH(CPL_BITS),
+    .HOLD_REFUSAL(1'b1)
   ) u_cpl_west1 (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -483,6 +486,14 @@ module vmap_top
         wb_done[s] <= wb_valid & wb_ready & wb_last & (wb_owner == 2'(s));
       end
     end
+  end
+
+  // ready rule at the slice outputs
+  assign slice_output_ready = {slice_wb_ready, slice_nf_ready, slice_cpl_ready};
+
+  for (genvar i = 0; i < 12; i++) begin : g_ready_rule
+    refusal_lasts_two_cycles : assert property (@(posedge clk) disable iff (!core_rst_n)
+      $fell(slice_output_ready[i]) |=> !slice_output_ready[i]);
   end
 
   // fill router

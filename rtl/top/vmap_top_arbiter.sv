@@ -15,21 +15,38 @@ module vmap_top_arbiter #(
 
   logic stage_ready;
   logic last_grant;
-  logic [1:0] grant;
+  logic [1:0] ready_q;
+  logic [1:0] fell;
+  logic [1:0] eligible;
+  logic [1:0] offer;
+  logic [1:0] take;
   logic [WIDTH-1:0] selected;
 
   // round robin
-  assign grant[0] = in_valid[0] & (!in_valid[1] | last_grant);
-  assign grant[1] = in_valid[1] & (!in_valid[0] | !last_grant);
-  assign in_ready = grant & {2{stage_ready}};
-  assign selected = grant[1] ? in_data[1] : in_data[0];
+  // A ready that fell stays low for the next cycle as well, because a slice offers its next beat before it has seen
+  // the refusal. An input with nothing to send keeps its ready while the other is not eligible.
+  assign eligible = in_valid & ~fell;
+  assign offer[0] = !fell[0] & (!eligible[1] | (eligible[0] & last_grant));
+  assign offer[1] = !fell[1] & (!eligible[0] | (eligible[1] & !last_grant));
+  assign take = in_valid & offer;
+  assign in_ready = offer & {2{stage_ready}};
+  assign selected = take[1] ? in_data[1] : in_data[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 1'b0;
-    end else if (stage_ready && (|grant)) begin
-      last_grant <= grant[1];
+      fell <= '0;
+    end else begin
+      fell <= ready_q & ~in_ready;
+      if (stage_ready && (|take)) begin
+        last_grant <= take[1];
+      end
     end
+  end
+
+  // kept through reset, so the rule also holds where reset ends
+  always_ff @(posedge clk) begin
+    ready_q <= in_ready;
   end
 
   // output stage
@@ -38,7 +55,7 @@ module vmap_top_arbiter #(
   ) u_stage (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(|in_valid),
+    .in_valid(|take),
     .in_ready(stage_ready),
     .in_data(selected),
     .out_valid(out_valid),

@@ -72,11 +72,12 @@ module vmap_top_bist
 
   assign tap_request = tap_start_sync && !tap_start_previous && (settle_count == 2'd3);
 
+  // a start during a run is ignored, also in the cycle before busy rises
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start <= 1'b0;
     end else begin
-      start <= tap_request || reg_start;
+      start <= (tap_request || reg_start) && !busy && !start;
     end
   end
 

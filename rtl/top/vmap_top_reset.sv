@@ -13,17 +13,21 @@ module vmap_top_reset (
 );
 
   logic core_sync_n;
+  logic west_sync_n;
+  logic north_sync_n;
   logic core_copy_n;
   logic [4:0] core_gate_delayed;
   logic register_sync_n;
   logic register_gate_delayed;
 
-  // synchronizers
-  vmap_reset_sync u_core_sync (
+  // synchronizers, with second-stage copies for the logic, the west gates and the north gates
+  vmap_reset_sync #(
+    .COPIES(3)
+  ) u_core_sync (
     .clk(clk),
     .rst_async_n(rst_n),
     .test_mode(test_mode),
-    .rst_n(core_sync_n)
+    .rst_n({north_sync_n, west_sync_n, core_sync_n})
   );
 
   vmap_reset_sync u_register_sync (
@@ -48,7 +52,7 @@ module vmap_top_reset (
 
   // The gates take the synchronizer output itself, so they close a cycle before the logic enters reset and no
   // transfer is taken at the third edge. Their delayed term opens them a cycle after the logic leaves reset.
-  assign core_open = {5{core_sync_n}} & core_gate_delayed;
+  assign core_open = {{3{north_sync_n}}, {2{west_sync_n}}} & core_gate_delayed;
   assign register_open = register_sync_n & register_gate_delayed;
 
 endmodule

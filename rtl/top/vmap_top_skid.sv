@@ -1,5 +1,6 @@
 module vmap_top_skid #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit HOLD_REFUSAL = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -14,13 +15,15 @@ module vmap_top_skid #(
 );
 
   logic spare_valid;
+  logic spare_valid_d;
   logic [WIDTH-1:0] spare_data;
   logic accept;
   logic main_free;
 
-  // both handshake outputs leave flops, so neither side sees the other's logic
-  assign in_ready = !spare_valid;
-  assign accept = in_valid & !spare_valid;
+  // Both handshake outputs leave flops, so neither side sees the other's logic. With HOLD_REFUSAL in_ready stays low
+  // for one more cycle after the spare empties, for a sender that offers ahead of the ready it has seen.
+  assign in_ready = !spare_valid & !(HOLD_REFUSAL & spare_valid_d);
+  assign accept = in_valid & in_ready;
   assign main_free = !out_valid | out_ready;
 
   always_ff @(posedge clk) begin
@@ -33,6 +36,10 @@ module vmap_top_skid #(
     end else if (accept) begin
       spare_valid <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    spare_valid_d <= spare_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -18,30 +18,49 @@ module vmap_top_wb_arbiter #(
   logic last_grant;
   logic locked;
   logic owner;
+  logic [1:0] ready_q;
+  logic [1:0] fell;
+  logic [1:0] allowed;
   logic [1:0] eligible;
-  logic [1:0] grant;
-  logic granted_last;
+  logic [1:0] offer;
+  logic [1:0] take;
+  logic taken_last;
   logic [WIDTH-1:0] selected;
 
   // a burst keeps the grant from its first beat to its last
-  assign eligible[0] = in_valid[0] & (!locked | !owner);
-  assign eligible[1] = in_valid[1] & (!locked | owner);
-  assign grant[0] = eligible[0] & (!eligible[1] | last_grant);
-  assign grant[1] = eligible[1] & (!eligible[0] | !last_grant);
-  assign in_ready = grant & {2{stage_ready}};
-  assign selected = grant[1] ? in_data[1] : in_data[0];
-  assign granted_last = grant[1] ? in_last[1] : in_last[0];
+  assign allowed[0] = !locked | !owner;
+  assign allowed[1] = !locked | owner;
+
+  // round robin
+  // A ready that fell stays low for the next cycle as well, because a slice offers its next beat before it has seen
+  // the refusal.
+  assign eligible = in_valid & allowed & ~fell;
+  assign offer[0] = allowed[0] & !fell[0] & (!eligible[1] | (eligible[0] & last_grant));
+  assign offer[1] = allowed[1] & !fell[1] & (!eligible[0] | (eligible[1] & !last_grant));
+  assign take = in_valid & offer;
+  assign in_ready = offer & {2{stage_ready}};
+  assign selected = take[1] ? in_data[1] : in_data[0];
+  assign taken_last = take[1] ? in_last[1] : in_last[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 1'b0;
       locked <= 1'b0;
       owner <= 1'b0;
-    end else if (stage_ready && (|grant)) begin
-      last_grant <= grant[1];
-      locked <= !granted_last;
-      owner <= grant[1];
+      fell <= '0;
+    end else begin
+      fell <= ready_q & ~in_ready;
+      if (stage_ready && (|take)) begin
+        last_grant <= take[1];
+        locked <= !taken_last;
+        owner <= take[1];
+      end
     end
+  end
+
+  // kept through reset, so the rule also holds where reset ends
+  always_ff @(posedge clk) begin
+    ready_q <= in_ready;
   end
 
   // output stage
@@ -50,7 +69,7 @@ module vmap_top_wb_arbiter #(
   ) u_stage (
     .clk(clk),
     .rst_n(rst_n),
-    .in_valid(|eligible),
+    .in_valid(|take),
     .in_ready(stage_ready),
     .in_data(selected),
     .out_valid(out_valid),
