@@ -1,0 +1,58 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = vmap_top
+export DESIGN_NICKNAME = vmap_top
+export PLATFORM = asap7
+
+# netlist and constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vmap_top/vmap_top.sdc
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# kit views, the top's SRAMs and the slice's abstract
+export ASAP7_USE_VT = RVT SLVT
+TOP_SRAMS = fakeram_256x64 fakeram7_64x256
+TOP_SLICE_LEF ?= $(PROJECT_ROOT)/build/slice/vmap_slice.lef
+TOP_SLICE_LIB_SLOW ?= $(PROJECT_ROOT)/build/slice/vmap_slice_slow.lib
+TOP_SLICE_LIB_FAST ?= $(PROJECT_ROOT)/build/slice/vmap_slice_fast.lib
+export ADDITIONAL_LEFS = $(foreach macro,$(TOP_SRAMS),$(PLATFORM_DIR)/lef/$(macro).lef) $(TOP_SLICE_LEF)
+TOP_SRAM_LIBS = $(foreach macro,$(TOP_SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LIBS = $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)
+
+# floorplan: four slices round a horizontal spine, channels of 12 um at most; the die follows the slice's outline
+export TOP_WEST_CHANNEL ?= 12.0
+export TOP_MIDDLE_CHANNEL ?= 4.0
+export TOP_EAST_CHANNEL ?= 3.64
+export TOP_EDGE_CHANNEL ?= 2.0
+export TOP_SPINE_HEIGHT ?= 53.34
+TOP_SLICE_SIZE := $(shell awk '/^MACRO vmap_slice/ { found = 1 } found && $$1 == "SIZE" { print $$2, $$4; exit }' $(TOP_SLICE_LEF))
+export TOP_DIE_WIDTH := $(shell echo $(TOP_SLICE_SIZE) | awk '{ printf "%.3f", $(TOP_WEST_CHANNEL) + 2 * $$1 + $(TOP_MIDDLE_CHANNEL) + $(TOP_EAST_CHANNEL) }')
+export TOP_DIE_HEIGHT := $(shell echo $(TOP_SLICE_SIZE) | awk '{ printf "%.3f", 2 * $(TOP_EDGE_CHANNEL) + 2 * $$2 + $(TOP_SPINE_HEIGHT) }')
+TOP_MARGIN := 1.08
+export DIE_AREA = 0 0 $(TOP_DIE_WIDTH) $(TOP_DIE_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(shell awk 'BEGIN { printf "%.3f %.3f", $(TOP_DIE_WIDTH) - $(TOP_MARGIN), $(TOP_DIE_HEIGHT) - $(TOP_MARGIN) }')
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M7
+
+# macros and keep-outs
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export TOP_SRAM_GAP ?= 6.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO = 1.0 1.0
+
+# power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY ?= 0.65
+export TNS_END_PERCENT = 100

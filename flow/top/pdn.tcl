@@ -1,0 +1,46 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bumps stand on a 50 um grid with VDD 25 um off VSS in both directions, so each M9 and M8 strap of a
+# net runs under a line of its bumps. pdngen lays VSS first, and counts offsets from the core's corner.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double([$block getDbUnitsPerMicron])}]
+set bump_pitch 50.0
+set bump_offset 12.5
+set mesh_width 1.6
+set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
+set mesh_offset [expr {$bump_offset - $core_x - $mesh_width / 2}]
+
+# spine cells: rails on M1 and M2, straps on M5 and M6; M7 crosses the whole die and lands on the
+# slices' M6 pins; M8 and M9 carry the bump mesh
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch \
+    -offset $mesh_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the kit's rules want V6 and V8 cuts further apart than pdngen's default arrays place them.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# slices: the M7 straps take vias down to their M6 supply pins
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells vmap_slice -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMs: their M4 rails take vias from the M5 straps that cross them
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_64x256} \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid srams -layers {M4 M5}

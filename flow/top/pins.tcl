@@ -1,0 +1,54 @@
+# core links on the west edge at the spine, memory links on the north edge, register port, TAP and scan on
+# the south edge under the southwestern slice, and clk and rst_n at the southwest corner
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set west $::env(TOP_WEST_CHANNEL)
+set middle [expr {$die_right / 2}]
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend names [get_name $port]
+        }
+    }
+    if {[llength $names] == 0} {
+        error "pins.tcl: no port matches $patterns"
+    }
+    return $names
+}
+
+proc pins_on {edge from to patterns} {
+    set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $from $to] -pin_names [port_names $patterns]
+}
+
+# the spine's height follows from the slice's outline, which the floorplan reads from its LEF master.
+set slice [lindex [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vmap_slice"} continue
+    set inst
+}] 0]
+set slice_height [expr {[[$slice getMaster] getHeight] / double($dbu)}]
+set spine_bottom [expr {$::env(TOP_EDGE_CHANNEL) + $slice_height}]
+set spine_top [expr {$die_top - $::env(TOP_EDGE_CHANNEL) - $slice_height}]
+
+# request in the lower half of the spine's west end, completion in the upper half
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+pins_on left [expr {$spine_bottom + 1.0}] [expr {$spine_middle - 0.5}] {req_*}
+pins_on left [expr {$spine_middle + 0.5}] [expr {$spine_top - 1.0}] {cpl_*}
+
+# memory links across the middle of the north edge, above the final arbiters
+pins_on top [expr {$middle - 150.0}] [expr {$middle - 50.0}] {nf_*}
+pins_on top [expr {$middle - 50.0}] [expr {$middle + 50.0}] {fill_*}
+pins_on top [expr {$middle + 50.0}] [expr {$middle + 150.0}] {wb_*}
+
+# clock and core reset in the west channel
+pins_on bottom 2.0 [expr {$west - 2.0}] {clk rst_n}
+
+# register port, TAP and scan under the southwestern slice
+pins_on bottom [expr {$west + 10.0}] [expr {$west + 110.0}] {reg_*}
+pins_on bottom [expr {$west + 110.0}] [expr {$west + 130.0}] {tck tms tdi tdo trst_n}
+pins_on bottom [expr {$west + 130.0}] [expr {$west + 200.0}] {scan_*}

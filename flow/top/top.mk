@@ -1,0 +1,114 @@
+TOP := $(BUILD)/top
+TOP_DESIGN := designs/vmap_top.json
+TOP_RTL ?= $(call design_files,$(TOP_DESIGN),files)
+TOP_SDC := constraints/vmap_top/vmap_top.sdc
+TOP_SRAM_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+TOP_SYNTH_LIBS := $(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS)
+TOP_NETLIST := $(TOP)/synthesis/vmap_top.v
+TOP_CONFIG := $(PROJECT)/flow/top/config.mk
+TOP_WORK := $(PROJECT)/$(TOP)/orfs
+TOP_RESULTS := $(TOP_WORK)/results/asap7/vmap_top/base
+
+# the slice is a black box here: its own file gives the ports, and the rest of its RTL is left out.
+TOP_SYNTH_RTL = $(filter-out rtl/slice/% models/%,$(TOP_RTL)) rtl/slice/vmap_slice.sv
+
+# the TAP keeps its asynchronous test reset, so the top may use the one flop with a clear
+TOP_DONT_USE := $(filter-out DFFASRHQN*_ASAP7*,$(DONT_USE))
+
+# the slice's views come from the slice flow. Until it has written them, a stand-in abstract is made
+# from the slice's planned outline, its grid script and its port budget.
+SLICE_VIEWS := $(BUILD)/slice
+TOP_ABSTRACT := $(TOP)/abstract
+TOP_SLICE_DIR := $(if $(wildcard $(SLICE_VIEWS)/vmap_slice.lef),$(SLICE_VIEWS),$(TOP_ABSTRACT))
+TOP_SLICE_LEF := $(TOP_SLICE_DIR)/vmap_slice.lef
+TOP_SLICE_LIB_SLOW := $(TOP_SLICE_DIR)/vmap_slice_slow.lib
+TOP_SLICE_LIB_FAST := $(TOP_SLICE_DIR)/vmap_slice_fast.lib
+TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+
+TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_WORK)) \
+	PROJECT_ROOT=$(PROJECT) SYNTH_NETLIST_FILES=$(PROJECT)/$(TOP_NETLIST) \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	TOP_SLICE_LEF=$(PROJECT)/$(TOP_SLICE_LEF) \
+	TOP_SLICE_LIB_SLOW=$(PROJECT)/$(TOP_SLICE_LIB_SLOW) \
+	TOP_SLICE_LIB_FAST=$(PROJECT)/$(TOP_SLICE_LIB_FAST)
+TOP_LEFS = $(KIT_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.lef $(TOP_SLICE_LEF)
+
+TOP_SYNTH_KEY := $(call digest,$(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_RTL) $(TOP_SYNTH_LIBS) $(TOP_DONT_USE))
+TOP_FLOORPLAN_KEY := $(call digest,$(addprefix flow/top/,config.mk macros.tcl pins.tcl pdn.tcl) $(TOP_SDC) $(TOP_SLICE_VIEWS),$(TOP_SYNTH_KEY) $(TOP_DONT_USE))
+TOP_PLACE_KEY := $(call digest,flow/top/config.mk,$(TOP_FLOORPLAN_KEY))
+$(call expire,$(TOP)/synth.key,$(TOP_SYNTH_KEY))
+$(call expire,$(TOP)/floorplan.key,$(TOP_FLOORPLAN_KEY))
+$(call expire,$(TOP)/place.key,$(TOP_PLACE_KEY))
+
+.PHONY: synth-top abstract-top floorplan-top place-top early-top check-floorplan-top bench-top ci-top
+synth-top: $(TOP)/synth.key
+$(TOP)/synth.key: SYNTH_DONT_USE = $(TOP_DONT_USE)
+abstract-top: $(TOP_ABSTRACT)/vmap_slice.lef
+floorplan-top: $(TOP)/floorplan.key
+place-top: $(TOP)/place.key
+
+$(TOP)/synth.key:
+	@test -n "$(TOP_RTL)" || { echo "no RTL files in $(TOP_DESIGN)"; exit 1; }
+	mkdir -p $(TOP)/synthesis
+	$(call synthesize,vmap_top,$(TOP_SYNTH_RTL),$(TOP_SDC),$(TOP_SYNTH_LIBS),vmap_slice,$(TOP_NETLIST),$(TOP)/synthesis,rst_n reg_rst_n trst_n) \
+		> $(TOP)/synthesis/synth.log 2>&1 || { tail -30 $(TOP)/synthesis/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(TOP)/synthesis/synth.log || true
+	echo $(TOP_SYNTH_KEY) > $@
+
+# stand-in views of the slice: its ports from the RTL header, then outline, pins, grid and arcs
+$(TOP_ABSTRACT)/vmap_slice.lef: rtl/slice/vmap_slice.sv rtl/common/vmap_pkg.sv flow/top/slice_abstract.tcl flow/slice/pdn.tcl
+	mkdir -p $(TOP_ABSTRACT)
+	awk '/^module vmap_slice/ { keep = 1 } keep { print } keep && /^\);/ { print "endmodule"; exit }' \
+		rtl/slice/vmap_slice.sv > $(TOP_ABSTRACT)/vmap_slice_header.sv
+	TMPDIR=/tmp yosys -q -p "read_slang rtl/common/vmap_pkg.sv $(TOP_ABSTRACT)/vmap_slice_header.sv --top vmap_slice; \
+		write_verilog -noattr $(TOP_ABSTRACT)/vmap_slice_ports.v" > $(TOP_ABSTRACT)/ports.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) PORTS=$(TOP_ABSTRACT)/vmap_slice_ports.v OUT=$(TOP_ABSTRACT) SLICE_FLOW=flow/slice \
+		SLICE_CORE_WIDTH=250.02 SLICE_CORE_HEIGHT=154.17 CORE_PERIOD=714 \
+		$(PNR_RUN) flow/top/slice_abstract.tcl > $(TOP_ABSTRACT)/abstract.log 2>&1 || { tail -20 $(TOP_ABSTRACT)/abstract.log; exit 1; }
+
+$(TOP_ABSTRACT)/vmap_slice_slow.lib $(TOP_ABSTRACT)/vmap_slice_fast.lib: $(TOP_ABSTRACT)/vmap_slice.lef ;
+
+# the stock flow takes the netlist as it stands and runs the floorplan with our hooks
+$(TOP)/floorplan.key: $(TOP_SLICE_VIEWS) | $(TOP)/synth.key
+	rm -rf $(TOP_WORK)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
+	$(MAKE) --no-print-directory top-save STAGE=2_floorplan NAME=floorplan
+	echo $(TOP_FLOORPLAN_KEY) > $@
+
+$(TOP)/place.key: | $(TOP)/floorplan.key
+	$(TOP_ORFS) do-place
+	$(MAKE) --no-print-directory top-save STAGE=3_place NAME=place
+	$(MAKE) --no-print-directory top-report NAME=place
+	echo $(TOP_PLACE_KEY) > $@
+
+# database, DEF and picture of a stage
+.PHONY: top-save top-report
+top-save:
+	cp $(TOP_RESULTS)/$(STAGE).odb $(TOP)/$(NAME).odb
+	cp $(TOP_RESULTS)/$(STAGE).sdc $(TOP)/$(NAME).sdc
+	DB=$(TOP)/$(NAME).odb DEF=$(TOP)/$(NAME).def $(PNR_RUN) flow/top/write_def.tcl > $(TOP)/$(NAME).def.log 2>&1
+	LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(NAME).def IMAGE=$(TOP)/$(NAME).png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/$(NAME).png.log 2>&1 \
+		|| echo "no picture of $(NAME), see $(TOP)/$(NAME).png.log"
+
+top-report:
+	mkdir -p $(TOP)/reports
+	DB=$(TOP)/$(NAME).odb SDC=$(PROJECT)/$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
+		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
+		REPORTS=$(TOP)/reports/$(NAME) \
+		$(PNR_RUN) flow/top/report_placed.tcl > $(TOP)/reports/$(NAME).log 2>&1
+	grep -E "^(wns|tns|hold|cells|area|spine|Total)" $(TOP)/reports/$(NAME).log
+
+early-top: $(TOP)/place.key
+	$(SIGNOFF) run signoff/vmap_top.toml --early $(TOP)/place.def --out $(TOP)/signoff-early -D slice=$(TOP_SLICE_DIR)
+
+check-floorplan-top: $(TOP)/place.key
+	LEFS='$(TOP_LEFS)' DEF=$(TOP)/place.def CONFIG=flow/top/config.mk $(PNR_RUN) scripts/check_top_floorplan.tcl
+
+bench-top:
+	$(SIGNOFF) run signoff/vmap_top.toml --only lock,design,bench
+
+ci-top: bench-top place-top early-top check-floorplan-top
+CI_TOP := ci-top
+ci: ci-top

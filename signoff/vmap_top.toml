@@ -1,0 +1,152 @@
+include = "signoff/vmap_top.limits.toml"
+design = "designs/vmap_top.json"
+
+[vars]
+slice = "build/slice"
+
+[files]
+synth = "build/top/synthesis/vmap_top.v"
+def = "build/top/place.def"
+
+# port budgets of the shift mode, the TAP and scan, with drivers and loads; the other modes' budgets are locked
+[[timing.port]]
+name = ["req_*", "cpl_*"]
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+[[timing.port]]
+name = ["nf_*", "fill_*", "wb_*"]
+modes = ["shift"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["reg_*", "rst_n"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+input_pct = [0, 40]
+output_pct = [0, 20]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# top SRAMs, with the project's behavioural models
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+# the slice's SRAMs, which its views hold
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "vmap_slice"
+lef = "$slice/vmap_slice.lef"
+gds = "$slice/vmap_slice.gds"
+lib = { slow = "$slice/vmap_slice_slow.lib", typical = "$slice/vmap_slice_typical.lib", fast = "$slice/vmap_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vmap_top/vmap_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vmap_top/vmap_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/vmap_top/vmap_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/vmap_top/vmap_top.sdc"]
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "the scan modes bypass the reset synchronizers, so the tester drives the resets as data"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset enters its own domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the test reset clears the TAP asynchronously and is released while tck is held still"
+
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request"]
+reason = "request of the four-phase handshake from reg_clk to clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.hold_write", "u_regport.hold_addr", "u_regport.hold_wdata"]
+reason = "held from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.ack", "u_regfile.busy"]
+reason = "acknowledge and busy of the handshake from clk to reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.rdata"]
+reason = "read data held from before the acknowledge rises until the request falls"
+
+# TAP and memory test
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.bist_start"]
+reason = "start level from tck to clk, taken on its rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done", "u_bist.pass", "u_bist.fail"]
+reason = "results from clk to tck, each bit through its own two flops, and static while done is high"
+
+[power]
+mode = "func"
+# bumps, 50 um apart, VDD 25 um off VSS; the die is 524 x 370 um
+sources.VDD = [
+    ["M9", 37.5, 37.5], ["M9", 87.5, 37.5], ["M9", 137.5, 37.5], ["M9", 187.5, 37.5], ["M9", 237.5, 37.5], ["M9", 287.5, 37.5], ["M9", 337.5, 37.5], ["M9", 387.5, 37.5], ["M9", 437.5, 37.5], ["M9", 487.5, 37.5],
+    ["M9", 37.5, 87.5], ["M9", 87.5, 87.5], ["M9", 137.5, 87.5], ["M9", 187.5, 87.5], ["M9", 237.5, 87.5], ["M9", 287.5, 87.5], ["M9", 337.5, 87.5], ["M9", 387.5, 87.5], ["M9", 437.5, 87.5], ["M9", 487.5, 87.5],
+    ["M9", 37.5, 137.5], ["M9", 87.5, 137.5], ["M9", 137.5, 137.5], ["M9", 187.5, 137.5], ["M9", 237.5, 137.5], ["M9", 287.5, 137.5], ["M9", 337.5, 137.5], ["M9", 387.5, 137.5], ["M9", 437.5, 137.5], ["M9", 487.5, 137.5],
+    ["M9", 37.5, 187.5], ["M9", 87.5, 187.5], ["M9", 137.5, 187.5], ["M9", 187.5, 187.5], ["M9", 237.5, 187.5], ["M9", 287.5, 187.5], ["M9", 337.5, 187.5], ["M9", 387.5, 187.5], ["M9", 437.5, 187.5], ["M9", 487.5, 187.5],
+    ["M9", 37.5, 237.5], ["M9", 87.5, 237.5], ["M9", 137.5, 237.5], ["M9", 187.5, 237.5], ["M9", 237.5, 237.5], ["M9", 287.5, 237.5], ["M9", 337.5, 237.5], ["M9", 387.5, 237.5], ["M9", 437.5, 237.5], ["M9", 487.5, 237.5],
+    ["M9", 37.5, 287.5], ["M9", 87.5, 287.5], ["M9", 137.5, 287.5], ["M9", 187.5, 287.5], ["M9", 237.5, 287.5], ["M9", 287.5, 287.5], ["M9", 337.5, 287.5], ["M9", 387.5, 287.5], ["M9", 437.5, 287.5], ["M9", 487.5, 287.5],
+    ["M9", 37.5, 337.5], ["M9", 87.5, 337.5], ["M9", 137.5, 337.5], ["M9", 187.5, 337.5], ["M9", 237.5, 337.5], ["M9", 287.5, 337.5], ["M9", 337.5, 337.5], ["M9", 387.5, 337.5], ["M9", 437.5, 337.5], ["M9", 487.5, 337.5],
+]
+sources.VSS = [
+    ["M9", 12.5, 12.5], ["M9", 62.5, 12.5], ["M9", 112.5, 12.5], ["M9", 162.5, 12.5], ["M9", 212.5, 12.5], ["M9", 262.5, 12.5], ["M9", 312.5, 12.5], ["M9", 362.5, 12.5], ["M9", 412.5, 12.5], ["M9", 462.5, 12.5], ["M9", 512.5, 12.5],
+    ["M9", 12.5, 62.5], ["M9", 62.5, 62.5], ["M9", 112.5, 62.5], ["M9", 162.5, 62.5], ["M9", 212.5, 62.5], ["M9", 262.5, 62.5], ["M9", 312.5, 62.5], ["M9", 362.5, 62.5], ["M9", 412.5, 62.5], ["M9", 462.5, 62.5], ["M9", 512.5, 62.5],
+    ["M9", 12.5, 112.5], ["M9", 62.5, 112.5], ["M9", 112.5, 112.5], ["M9", 162.5, 112.5], ["M9", 212.5, 112.5], ["M9", 262.5, 112.5], ["M9", 312.5, 112.5], ["M9", 362.5, 112.5], ["M9", 412.5, 112.5], ["M9", 462.5, 112.5], ["M9", 512.5, 112.5],
+    ["M9", 12.5, 162.5], ["M9", 62.5, 162.5], ["M9", 112.5, 162.5], ["M9", 162.5, 162.5], ["M9", 212.5, 162.5], ["M9", 262.5, 162.5], ["M9", 312.5, 162.5], ["M9", 362.5, 162.5], ["M9", 412.5, 162.5], ["M9", 462.5, 162.5], ["M9", 512.5, 162.5],
+    ["M9", 12.5, 212.5], ["M9", 62.5, 212.5], ["M9", 112.5, 212.5], ["M9", 162.5, 212.5], ["M9", 212.5, 212.5], ["M9", 262.5, 212.5], ["M9", 312.5, 212.5], ["M9", 362.5, 212.5], ["M9", 412.5, 212.5], ["M9", 462.5, 212.5], ["M9", 512.5, 212.5],
+    ["M9", 12.5, 262.5], ["M9", 62.5, 262.5], ["M9", 112.5, 262.5], ["M9", 162.5, 262.5], ["M9", 212.5, 262.5], ["M9", 262.5, 262.5], ["M9", 312.5, 262.5], ["M9", 362.5, 262.5], ["M9", 412.5, 262.5], ["M9", 462.5, 262.5], ["M9", 512.5, 262.5],
+    ["M9", 12.5, 312.5], ["M9", 62.5, 312.5], ["M9", 112.5, 312.5], ["M9", 162.5, 312.5], ["M9", 212.5, 312.5], ["M9", 262.5, 312.5], ["M9", 312.5, 312.5], ["M9", 362.5, 312.5], ["M9", 412.5, 312.5], ["M9", 462.5, 312.5], ["M9", 512.5, 312.5],
+    ["M9", 12.5, 362.5], ["M9", 62.5, 362.5], ["M9", 112.5, 362.5], ["M9", 162.5, 362.5], ["M9", 212.5, 362.5], ["M9", 262.5, 362.5], ["M9", 312.5, 362.5], ["M9", 362.5, 362.5], ["M9", 412.5, 362.5], ["M9", 462.5, 362.5], ["M9", 512.5, 362.5],
+]
