@@ -1,0 +1,271 @@
+# sourced after a global placement with the pins placed, once scan_swap.tcl has run, with the variables SCAN_CHAINS (4),
+# SCAN_REPORT (chain report file), SCAN_HOP_LIMIT (40 um), SCAN_SYNC_FIRST (*_sync.meta*), SCAN_TILE (um) and SCAN_TIE
+
+source [file join [file dirname [info script]] scan_procs.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set chain_count [scan::setting SCAN_CHAINS 4]
+set hop_limit [scan::setting SCAN_HOP_LIMIT 40]
+set sync_first [scan::setting SCAN_SYNC_FIRST {*_sync.meta*}]
+set tie [$block findNet [scan::setting SCAN_TIE scan_tie]]
+set report_file [scan::setting SCAN_REPORT scan_chains.rpt]
+
+# hardened blocks that carry chains of their own
+set named {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend named [list [$inst getName] $inst]
+    }
+}
+set blocks {}
+foreach entry [lsort -index 0 $named] {
+    set inst [lindex $entry 1]
+    set count 0
+    while {[$inst findITerm "scan_in\[$count\]"] ne "NULL"} {
+        incr count
+    }
+    if {$count > 0} {
+        lappend blocks $inst $count
+    }
+}
+set block_chains 0
+foreach {inst count} $blocks {
+    incr block_chains $count
+}
+if {$block_chains > 0 && $block_chains != $chain_count} {
+    error "scan_stitch.tcl: $chain_count chains, but the blocks take $block_chains"
+}
+
+# where each chain enters or leaves the level
+set chains {}
+set index 0
+foreach {inst count} $blocks {
+    for {set k 0} {$k < $count} {incr k} {
+        set pin [$inst findITerm "scan_in\[$k\]"]
+        dict set entry $index [list $inst $k]
+        lappend chains [list $index {*}[scan::center $pin]]
+        incr index
+    }
+}
+if {$block_chains == 0} {
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set port [$block findBTerm "scan_in\[$index\]"]
+        if {$port eq "NULL"} {
+            error "scan_stitch.tcl: no port scan_in\[$index\]"
+        }
+        lappend chains [list $index {*}[scan::center $port]]
+    }
+}
+
+# scan flops, each synchronizer's first stage tied to its second
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend flops $inst
+    }
+}
+set follower {}
+set followed {}
+foreach inst $flops {
+    if {![scan::matches [$inst getName] $sync_first]} {
+        continue
+    }
+    # where the second stage has copies, the nearest free one follows
+    set at [scan::center $inst]
+    set next ""
+    foreach candidate [scan::flops_behind [[$inst findITerm QN] getNet]] {
+        if {[dict exists $followed $candidate]} {
+            continue
+        }
+        if {$next eq "" || [scan::distance $at [scan::center $candidate]] < [scan::distance $at [scan::center $next]]} {
+            set next $candidate
+        }
+    }
+    if {$next eq ""} {
+        error "scan_stitch.tcl: no second stage behind [$inst getName]"
+    }
+    dict set follower $inst $next
+    dict set followed $next 1
+}
+set units {}
+foreach inst $flops {
+    if {[dict exists $followed $inst]} {
+        continue
+    }
+    set members [list $inst]
+    while {[dict exists $follower [lindex $members end]]} {
+        lappend members [dict get $follower [lindex $members end]]
+    }
+    lappend units [list {*}[scan::center $inst] [llength $members] [scan::clock_root [[$inst findITerm CLK] getNet]] {*}$members]
+}
+
+# chains by place
+set groups [scan::partition $units $chains [expr {$hop_limit * $dbu}]]
+set tile_setting [scan::setting SCAN_TILE ""]
+set orders {}
+foreach chain $chains {
+    set index [lindex $chain 0]
+    set members [dict get $groups $index]
+    if {[llength $members] == 0} {
+        error "scan_stitch.tcl: chain $index has no flops"
+    }
+    if {$tile_setting ne ""} {
+        set tile [expr {$tile_setting * $dbu}]
+    } else {
+        set xs {}
+        set ys {}
+        foreach unit $members {
+            lappend xs [lindex $unit 0]
+            lappend ys [lindex $unit 1]
+        }
+        set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $dbu)
+            * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + $dbu)}]
+        set tile [expr {min(8 * $dbu, max(2 * $dbu, sqrt(6.0 * $area / [llength $members])))}]
+    }
+    set path [scan::order $members [lrange $chain 1 2] $tile [expr {$hop_limit * $dbu / 2}]]
+    set path [scan::repair $path [expr {$hop_limit * $dbu}]]
+    # a chain into a block ends at the block's pin
+    if {$block_chains > 0} {
+        set path [lreverse $path]
+    }
+    set insts {}
+    foreach unit $path {
+        lappend insts {*}[lrange $unit 4 end]
+    }
+    dict set orders $index $insts
+}
+
+# stitch
+set summary {}
+foreach chain $chains {
+    set index [lindex $chain 0]
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL"} {
+        error "scan_stitch.tcl: no port scan_in\[$index\]"
+    }
+    set net [scan::port_net $block $port]
+    set at [scan::center $port]
+    set elements [list [list [$port getName] port {*}$at]]
+    set previous ""
+    set latches 0
+    foreach inst [dict get $orders $index] {
+        set domain [scan::clock_root [[$inst findITerm CLK] getNet]]
+        if {$previous ne "" && $domain ne $previous_domain} {
+            set latch [scan::lockup $block $index [incr latches] $previous $net]
+            set net [[$latch findITerm Q] getNet]
+            lappend elements [list [$latch getName] latch {*}[scan::center $previous] $previous_domain]
+        }
+        set shift_in [$inst findITerm SI]
+        $shift_in disconnect
+        $shift_in connect $net
+        set net [scan::pin_net $block [$inst findITerm QN] [$inst getName]_scan]
+        lappend elements [list [$inst getName] flop {*}[scan::center $inst] $domain]
+        set previous $inst
+        set previous_domain $domain
+    }
+
+    # every chain leaves the level through a lockup latch
+    set latch [scan::lockup $block $index [incr latches] $previous $net]
+    set net [[$latch findITerm Q] getNet]
+    lappend elements [list [$latch getName] latch {*}[scan::center $previous] $previous_domain]
+
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    if {$out_port eq "NULL"} {
+        error "scan_stitch.tcl: no port scan_out\[$index\]"
+    }
+    if {$block_chains > 0} {
+        lassign [dict get $entry $index] target k
+        set pin [$target findITerm "scan_in\[$k\]"]
+        set old [$pin getNet]
+        $pin disconnect
+        scan::prune $old
+        $pin connect $net
+        lappend elements [list "[$target getName]/scan_in\[$k\]" block {*}[scan::center $pin]]
+        set net [scan::pin_net $block [$target findITerm "scan_out\[$k\]"] "[$target getName]_scan_out_$k"]
+    }
+    set old [$out_port getNet]
+    if {$old ne $net} {
+        if {$old ne "NULL"} {
+            $out_port disconnect
+            scan::prune $old
+        }
+        $out_port connect $net
+    }
+    lappend elements [list [$out_port getName] port {*}[scan::center $out_port]]
+    dict set summary $index $elements
+}
+
+# the shift input tie goes once nothing reads it
+if {$tie ne "NULL"} {
+    scan::prune $tie
+}
+
+# report
+set stream [open $report_file w]
+puts $stream "design [$block getName]"
+puts $stream "hop_limit_um $hop_limit"
+set lengths {}
+set worst 0.0
+set total_latches 0
+foreach chain $chains {
+    set index [lindex $chain 0]
+    set elements [dict get $summary $index]
+    set flops 0
+    set latches 0
+    set domains {}
+    set longest 0.0
+    set wire 0.0
+    set inner [lrange $elements 1 end-1]
+    if {$block_chains > 0} {
+        set inner [lrange $elements 1 end-2]
+    }
+    for {set i 0} {$i < [llength $inner]} {incr i} {
+        set element [lindex $inner $i]
+        if {[lindex $element 1] eq "flop"} {
+            incr flops
+        } else {
+            incr latches
+        }
+        if {[lsearch -exact $domains [lindex $element 4]] < 0} {
+            lappend domains [lindex $element 4]
+        }
+        if {$i > 0} {
+            set hop [expr {[scan::distance [lrange [lindex $inner [expr {$i - 1}]] 2 3] [lrange $element 2 3]] / $dbu}]
+            set wire [expr {$wire + $hop}]
+            set longest [expr {max($longest, $hop)}]
+        }
+    }
+    set entry_hop [expr {[scan::distance [lrange [lindex $elements 0] 2 3] [lrange [lindex $inner 0] 2 3]] / $dbu}]
+    set exit_element [expr {$block_chains > 0 ? "end-1" : "end"}]
+    set exit_hop [expr {[scan::distance [lrange [lindex $inner end] 2 3] [lrange [lindex $elements $exit_element] 2 3]] / $dbu}]
+    lappend lengths $flops
+    set worst [expr {max($worst, $longest)}]
+    incr total_latches $latches
+    set line [format "chain %d in %s out %s length %d latches %d domains %s longest_hop_um %.2f wire_um %.1f entry_um %.2f exit_um %.2f" \
+        $index [lindex $elements 0 0] [lindex $elements end 0] $flops $latches [join $domains ,] $longest $wire $entry_hop $exit_hop]
+    if {$block_chains > 0} {
+        append line " block [lindex $elements end-1 0]"
+    }
+    puts $stream $line
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest_chain [tcl::mathfunc::max {*}$lengths]
+set spread [expr {100.0 * ($longest_chain - $shortest) / max(1, $shortest)}]
+puts $stream [format "total chains %d flops %d latches %d shortest %d longest %d spread_percent %.3f longest_hop_um %.2f" \
+    [llength $lengths] [expr [join $lengths +]] $total_latches $shortest $longest_chain $spread $worst]
+foreach chain $chains {
+    set index [lindex $chain 0]
+    puts $stream "order $index"
+    foreach element [dict get $summary $index] {
+        puts $stream [format "  %s %s %.3f %.3f %s" [lindex $element 0] [lindex $element 1] \
+            [expr {[lindex $element 2] / $dbu}] [expr {[lindex $element 3] / $dbu}] [lindex $element 4]]
+    }
+}
+close $stream
+puts [format "scan_stitch.tcl: %d chains, %d to %d flops (%.2f%% apart), %d lockup latches, longest hop %.1f um, report in %s" \
+    [llength $lengths] $shortest $longest_chain $spread $total_latches $worst $report_file]
+if {$worst > $hop_limit} {
+    puts "scan_stitch.tcl: warning, a hop is longer than $hop_limit um"
+}
