@@ -38,8 +38,11 @@ The three clocks are asynchronous to each other. Every ``clk`` and ``reg_clk`` p
 is driven or sampled by a register at the boundary, with no logic between the
 register and the pin, except the handshake outputs, which are gated by a register of
 their own domain as described in section Resets. The ready inputs of the output
-links (``cpl_ready``, ``nf_ready``, ``wb_ready``) also reach the enable of their
-link's port register, which holds the offered word until it is taken.
+links (``cpl_ready``, ``nf_ready``, ``wb_ready``) are the other exception. Because
+the port register holds the offered word until the edge at which it is taken, each
+of them selects, at the port register, between the held word and the next word,
+which the link's output stage prepares without the ready. Apart from that select,
+they reach only a few one-bit control registers.
 
 Top-level ports
 ---------------

@@ -9,6 +9,7 @@ module vmap_reset_sync #(
 
   logic meta;
   logic [COPIES-1:0] stage;
+  logic func_mode;
 
   // plain flops, so reset assertion is also synchronized
   always_ff @(posedge clk) begin
@@ -17,6 +18,18 @@ module vmap_reset_sync #(
   end
 
   // scan bypass
-  assign rst_n = test_mode ? {COPIES{rst_async_n}} : stage;
+  // The kit's AO22 is instantiated because a synthesized multiplexer gains the term rst_async_n & stage, which
+  // keeps a path from the raw reset to the logic when test_mode is held at 0 in timing.
+  assign func_mode = !test_mode;
+
+  for (genvar i = 0; i < COPIES; i++) begin : g_bypass
+    AO22x1_ASAP7_75t_R u_bypass (
+      .A1(test_mode),
+      .A2(rst_async_n),
+      .B1(func_mode),
+      .B2(stage[i]),
+      .Y(rst_n[i])
+    );
+  end
 
 endmodule

@@ -418,7 +418,8 @@ module vmap_top
   );
 
   vmap_top_arbiter #(
-    .WIDTH(NF_BITS)
+    .WIDTH(NF_BITS),
+    .PORT(1'b1)
   ) u_fetch_final (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -464,7 +465,8 @@ module vmap_top
   );
 
   vmap_top_wb_arbiter #(
-    .WIDTH(WB_BITS)
+    .WIDTH(WB_BITS),
+    .PORT(1'b1)
   ) u_wb_final (
     .clk(clk),
     .rst_n(core_rst_n),

@@ -67,9 +67,9 @@ module vmap_top_cpl_buffer
   assign in_tag = in_data[261:256];
   assign in_meta = in_data[268:262];
 
-  // bypass only when the port register is empty and nothing older waits
+  // bypass when the port stage has room and nothing older waits in the buffer
   assign waiting = (order_count != '0) | read_valid | prefetch_valid;
-  assign bypass = in_valid & !out_valid & !waiting;
+  assign bypass = in_valid & out_stage_ready & !waiting;
   assign write = in_valid & !bypass;
 
   // oldest first
@@ -90,8 +90,16 @@ module vmap_top_cpl_buffer
   always_ff @(posedge clk) begin
     if (write) begin
       order[order_write] <= in_tag;
-      bank_of[in_tag] <= write_bank;
       meta[in_tag] <= in_meta;
+    end
+  end
+
+  // reset, so that the macro enables are known from power-up for tags no completion has used yet
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_of <= '0;
+    end else if (write) begin
+      bank_of[in_tag] <= write_bank;
     end
   end
 
@@ -166,10 +174,9 @@ module vmap_top_cpl_buffer
   );
 
   // port register
-  // The port stage is a skid buffer, so cpl_ready reaches only its own enables and not the buffer behind it.
   assign prefetch_pop = prefetch_valid & out_stage_ready;
 
-  vmap_top_skid #(
+  vmap_top_port_stage #(
     .WIDTH(WIDTH)
   ) u_out (
     .clk(clk),

@@ -34,6 +34,7 @@ module vmap_top_dispatch
   dispatch_t word;
 
   logic head_valid;
+  logic head_ready;
   logic [WIDTH-1:0] head;
   logic [$clog2(DEPTH+1)-1:0] count;
   logic [3:0] head_slice;
@@ -71,9 +72,9 @@ module vmap_top_dispatch
   assign word.tag = look_request.tag;
   assign word.op = look_request.op;
 
-  // The head of this queue is the dispatch register. Issue stops while the queue and the read in flight could
-  // fill it, so the read data never has to wait.
-  vmap_top_queue #(
+  // The queue's two output entries drive the dispatch bus in turn, so a slice's dsp_ready reaches only a few
+  // flops. Issue stops while the queue and the read in flight could fill it, so the read data never has to wait.
+  vmap_top_bus_queue #(
     .WIDTH(WIDTH),
     .DEPTH(DEPTH)
   ) u_queue (
@@ -83,7 +84,7 @@ module vmap_top_dispatch
     .in_ready(),
     .in_data({target, local_entry, status == ST_ERROR, word}),
     .out_valid(head_valid),
-    .out_ready(leave),
+    .out_ready(head_ready),
     .out_data(head),
     .count(count)
   );
@@ -95,6 +96,15 @@ module vmap_top_dispatch
   assign local_valid = head_valid & head_local;
   assign local_tag = dsp_data.tag;
   assign local_status = head_error ? ST_ERROR : ST_NO_VOLUME;
-  assign leave = (|(dsp_valid & dsp_ready)) | (local_valid & local_ready);
+  assign head_ready = (|(head_slice & dsp_ready)) | (head_local & local_ready);
+
+  // The request input's credit count sees a departure one cycle late, which only holds its ready a cycle longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leave <= 1'b0;
+    end else begin
+      leave <= head_valid & head_ready;
+    end
+  end
 
 endmodule

@@ -38,7 +38,7 @@ module vmap_top_fill_router #(
   logic drop;
 
   logic head_valid;
-  logic head_pop;
+  logic head_ready;
   logic [1:0] head_slice;
   logic [$clog2(CREDITS+1)-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
@@ -74,8 +74,8 @@ module vmap_top_fill_router #(
     end
   end
 
-  // The head of this queue drives the fill bus. Every slice sees the same beat and the valid of its own.
-  vmap_top_queue #(
+  // The queue's two output entries drive the fill bus in turn. Every slice sees the same beat and the valid of its own.
+  vmap_top_bus_queue #(
     .WIDTH(WIDTH),
     .DEPTH(CREDITS)
   ) u_queue (
@@ -85,7 +85,7 @@ module vmap_top_fill_router #(
     .in_ready(),
     .in_data({in_id[5:4], in_id[2:0], in_beat, in_last, in_data}),
     .out_valid(head_valid),
-    .out_ready(head_pop),
+    .out_ready(head_ready),
     .out_data({head_slice, bus_id, bus_beat, bus_last, bus_data}),
     .count(count)
   );
@@ -95,10 +95,12 @@ module vmap_top_fill_router #(
     bus_valid[head_slice] = head_valid;
   end
 
-  assign head_pop = |(bus_valid & bus_ready);
+  assign head_ready = bus_ready[head_slice];
 
   // credits, kept as for the request port
-  assign count_next = COUNT_BITS'(count) + COUNT_BITS'(keep) - COUNT_BITS'(head_pop);
+  // A beat that leaves for a slice is seen in the count a cycle later, which keeps the slices' fill_ready off the
+  // adder. The count is high by at most one for that cycle.
+  assign count_next = COUNT_BITS'(count) + COUNT_BITS'(keep);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -69,7 +69,8 @@ module vmap_top_regfile
     EXECUTE = 3'd1,
     TABLE = 3'd2,
     TABLE_DATA = 3'd3,
-    ANSWER = 3'd4
+    ANSWER = 3'd4,
+    SELECT = 3'd5
   } state_t;
 
   state_t state;
@@ -81,6 +82,11 @@ module vmap_top_regfile
   logic [11:0] address;
   logic [31:0] wdata;
   logic [31:0] register_value;
+  logic [31:0] control_value;
+  logic [31:0] control_read;
+  logic result_page;
+  logic [7:0][8:0] result_group;
+  logic [8:0] result_read;
   logic [5:0] macro;
   logic [63:0] fail_flags;
   logic [63:0][7:0] fail_addresses;
@@ -123,35 +129,43 @@ module vmap_top_regfile
 
   assign settled = (settle_count == 5'd24);
 
-  // register read values
+  // register read values, in two stages
+  // The BIST results lie along the spine, so the read multiplexer is cut by a register. SELECT gives it the cycle.
   assign macro = address[5:0];
   assign fail_flags = {10'b0, bist_fail};
   assign fail_addresses = {80'b0, bist_fail_addr};
 
   always_comb begin
-    register_value = 32'b0;
+    control_value = 32'b0;
     case (address)
-      ADDR_ID: register_value = ID_VALUE;
-      ADDR_CMD: register_value = {15'b0, cmd_done, 7'b0, bank_field, 2'b0, slice_field, 2'b0, cmd_field};
-      ADDR_CMD_NODE_LO: register_value = node_field[31:0];
-      ADDR_CMD_NODE_HI: register_value = {24'b0, node_field[39:32]};
-      ADDR_STATUS: register_value = {27'b0, none_in_flight, sts_idle};
-      ADDR_FILL_DROP_S0: register_value = {16'b0, slice_fill_drops[0]};
-      ADDR_FILL_DROP_S1: register_value = {16'b0, slice_fill_drops[1]};
-      ADDR_FILL_DROP_S2: register_value = {16'b0, slice_fill_drops[2]};
-      ADDR_FILL_DROP_S3: register_value = {16'b0, slice_fill_drops[3]};
-      ADDR_FILL_DROP_TOP: register_value = {16'b0, top_fill_drops};
-      ADDR_DUP_TAG: register_value = {16'b0, duplicate_count};
-      ADDR_BIST_CTRL: register_value = {29'b0, bist_pass, bist_done, 1'b0};
-      ADDR_BIST_FAIL_LO: register_value = bist_fail[31:0];
-      ADDR_BIST_FAIL_HI: register_value = {10'b0, bist_fail[53:32]};
-      default: begin
-        if (address[11:6] == PAGE_BIST_RESULT) begin
-          register_value = {fail_flags[macro], 23'b0, fail_addresses[macro]};
-        end
-      end
+      ADDR_ID: control_value = ID_VALUE;
+      ADDR_CMD: control_value = {15'b0, cmd_done, 7'b0, bank_field, 2'b0, slice_field, 2'b0, cmd_field};
+      ADDR_CMD_NODE_LO: control_value = node_field[31:0];
+      ADDR_CMD_NODE_HI: control_value = {24'b0, node_field[39:32]};
+      ADDR_STATUS: control_value = {27'b0, none_in_flight, sts_idle};
+      ADDR_FILL_DROP_S0: control_value = {16'b0, slice_fill_drops[0]};
+      ADDR_FILL_DROP_S1: control_value = {16'b0, slice_fill_drops[1]};
+      ADDR_FILL_DROP_S2: control_value = {16'b0, slice_fill_drops[2]};
+      ADDR_FILL_DROP_S3: control_value = {16'b0, slice_fill_drops[3]};
+      ADDR_FILL_DROP_TOP: control_value = {16'b0, top_fill_drops};
+      ADDR_DUP_TAG: control_value = {16'b0, duplicate_count};
+      ADDR_BIST_CTRL: control_value = {29'b0, bist_pass, bist_done, 1'b0};
+      ADDR_BIST_FAIL_LO: control_value = bist_fail[31:0];
+      ADDR_BIST_FAIL_HI: control_value = {10'b0, bist_fail[53:32]};
+      default: control_value = 32'b0;
     endcase
   end
+
+  always_ff @(posedge clk) begin
+    control_read <= control_value;
+    result_page <= (address[11:6] == PAGE_BIST_RESULT);
+    for (int group = 0; group < 8; group++) begin
+      result_group[group] <= {fail_flags[{3'(group), macro[2:0]}], fail_addresses[{3'(group), macro[2:0]}]};
+    end
+  end
+
+  assign result_read = result_group[macro[5:3]];
+  assign register_value = result_page ? {result_read[8], 23'b0, result_read[7:0]} : control_read;
 
   // access sequence
   assign cmd_start = (state == EXECUTE) & write & (address == ADDR_CMD) & wdata[31] & cmd_done;
@@ -176,8 +190,11 @@ module vmap_top_regfile
             state <= ANSWER;
           end else if (request_sync && armed && table_ready) begin
             busy <= 1'b1;
-            state <= EXECUTE;
+            state <= SELECT;
           end
+        end
+        SELECT: begin
+          state <= EXECUTE;
         end
         EXECUTE: begin
           rdata <= register_value;

@@ -1,5 +1,6 @@
 module vmap_top_wb_arbiter #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit PORT = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -25,6 +26,7 @@ module vmap_top_wb_arbiter #(
   logic [1:0] offer;
   logic [1:0] take;
   logic taken_last;
+  logic pick;
   logic [WIDTH-1:0] selected;
 
   // a burst keeps the grant from its first beat to its last
@@ -39,8 +41,11 @@ module vmap_top_wb_arbiter #(
   assign offer[1] = allowed[1] & !fell[1] & (!eligible[0] | (eligible[1] & !last_grant));
   assign take = in_valid & offer;
   assign in_ready = offer & {2{stage_ready}};
-  assign selected = take[1] ? in_data[1] : in_data[0];
-  assign taken_last = take[1] ? in_last[1] : in_last[0];
+
+  // Equal to take[1] whenever either input is taken, and one gate shallower on the wide select.
+  assign pick = eligible[1] & (!eligible[0] | !last_grant);
+  assign selected = pick ? in_data[1] : in_data[0];
+  assign taken_last = pick ? in_last[1] : in_last[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,18 +68,33 @@ module vmap_top_wb_arbiter #(
     ready_q <= in_ready;
   end
 
-  // output stage
-  vmap_top_skid #(
-    .WIDTH(WIDTH)
-  ) u_stage (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_valid(|take),
-    .in_ready(stage_ready),
-    .in_data(selected),
-    .out_valid(out_valid),
-    .out_ready(out_ready),
-    .out_data(out_data)
-  );
+  // output stage, or the port stage where the arbiter drives a tile port
+  if (PORT) begin : g_port
+    vmap_top_port_stage #(
+      .WIDTH(WIDTH)
+    ) u_stage (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(|take),
+      .in_ready(stage_ready),
+      .in_data(selected),
+      .out_valid(out_valid),
+      .out_ready(out_ready),
+      .out_data(out_data)
+    );
+  end else begin : g_skid
+    vmap_top_skid #(
+      .WIDTH(WIDTH)
+    ) u_stage (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(|take),
+      .in_ready(stage_ready),
+      .in_data(selected),
+      .out_valid(out_valid),
+      .out_ready(out_ready),
+      .out_data(out_data)
+    );
+  end
 
 endmodule
