@@ -33,10 +33,12 @@
     "rtl/top/vmap_top.sv",
     "rtl/top/vmap_top_arbiter.sv",
     "rtl/top/vmap_top_bist.sv",
+    "rtl/top/vmap_top_bus_queue.sv",
     "rtl/top/vmap_top_cpl_buffer.sv",
     "rtl/top/vmap_top_cpl_merge.sv",
     "rtl/top/vmap_top_dispatch.sv",
     "rtl/top/vmap_top_fill_router.sv",
+    "rtl/top/vmap_top_port_stage.sv",
     "rtl/top/vmap_top_queue.sv",
     "rtl/top/vmap_top_regfile.sv",
     "rtl/top/vmap_top_regport.sv",
