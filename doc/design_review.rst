@@ -4,8 +4,11 @@ Lechwe-VMAP design review
 The plan was reviewed before design work by reviewers who had taken no part in it
 and worked from the requirements and the plan alone. Each case below was worked
 step by step through the plan, and the plan was changed where the case failed. A
-second review of the revised plan added R2-1 to R2-6. The fixes are part of the
-Lechwe-VMAP specification and the Lechwe-VMAP interface specification.
+second review of the revised plan added R2-1 to R2-6. After the first synthesis the
+number of banks per slice was changed from two to one (B = 1), and the new
+configuration was worked through in the same way, which gave B1-1 to B1-4. PM-1 and
+PM-2 do not come from a review. The protocol models found them. The fixes are part
+of the Lechwe-VMAP specification and the Lechwe-VMAP interface specification.
 
 The last column names the bench run, protocol model or flow check that covers the
 case. The message model and the ring model are the two Murphi models run by
@@ -112,11 +115,12 @@ records say which runs have been made.
        first synthesis. Key macros sit between their payload pairs.
      - placed timing at SS of the trial netlist
    * - DR-12
-     - With one volume per slice, each bank runs at 71% load and in-order dispatch
-       gives 0.949 to 0.953 translations per cycle with four-entry queues.
+     - With one bank per slice, the workload spread over the four slices loads each
+       bank to 71% of its node steps at 0.95 translations per cycle, and in-order
+       dispatch gives 0.949 to 0.953 translations per cycle with four-entry queues.
      - medium
-     - Slice queues hold eight requests, and the workload spreads its volumes over
-       every slice and bank.
+     - Slice queues hold eight requests, estimated at 0.998 translations per cycle,
+       and the workload spreads its volumes over every slice.
      - bench runs workload and one_volume_per_slice
    * - DR-13
      - The clock to the northeast slice crosses at least 601 um, about 337 ps with
@@ -183,3 +187,64 @@ records say which runs have been made.
        that meets another overwrite's latch is parked until it clears.
      - ring model; bench run overwrite_fill_slot (two overwrites of one leaf in
        adjacent slots)
+   * - B1-1
+     - The first synthesis of the slice with two banks gave 97,927 cells against the
+       planned 58,000. The planned 250 x 154 um slice cannot hold them at 62%
+       utilization. The placed slice needed a 298 x 184 um core, which widens the
+       outline to about 620 um.
+     - high
+     - B = 1, which the requirements allow: 50,696 cells and six macros per slice,
+       30 macros in the tile. The slice, outline, cut, clock and power figures and
+       the size table are derived again from the synthesized counts.
+     - synthesis of each level; floorplan check on the placed slice
+   * - B1-2
+     - A volume entry written for two banks names bank 1. The slice queue sends every
+       walk to its one bank, so the volume's leaves are cached there, but
+       INVALIDATE_NODE for bank 1 reaches no bank and is done at once. Step 2 of a
+       rebuild then leaves the dirty leaf in the cache, and firmware rebuilds from
+       memory without the acknowledged overwrites.
+     - high
+     - A request whose entry has bank 1 completes at the top with ERROR and count 0,
+       so no node of such a volume is cached. A command for bank 1 finishes at once
+       with no effect. ID reads one bank per slice, and fills whose id names bank 1
+       to 3 are dropped and counted at the top.
+     - bench run register_port (entry and command with bank 1)
+   * - B1-3
+     - With one bank and the slice's BIST ports left at 12 fail flags and 96 address
+       bits, the upper half of each has no driver, as the first synthesis reports.
+       The top's pass bit and six results of each slice then read unknown.
+     - medium
+     - Slice ports ``bist_fail[5:0]`` and ``bist_fail_addr[47:0]``. Macros are
+       numbered 6s + k, 30 in all, the TAP's BIST register has 33 bits and the
+       results are at 0x840 + m for m up to 29.
+     - bench runs bist and tap; four-state reset simulation
+   * - B1-4
+     - A slice now resolves at most 1/3 depth-3 translation per cycle. A workload on
+       three slices needs each bank at 95% of its capacity for 0.95 translations per
+       cycle, and one on two slices cannot pass 2/3.
+     - medium
+     - None in the design. The requirements spread the workload over the slices,
+       and the interface specification states the limit per slice, so that firmware
+       spreads busy volumes.
+     - bench runs workload and one_volume_per_slice
+   * - PM-1
+     - A fill evicts dirty leaf A into the writeback buffer. INVALIDATE_NODE for A
+       then finds the slot empty and sets done at once. Firmware reads A from memory
+       before the writeback's last beat has reached it and rebuilds the leaf without
+       an acknowledged overwrite.
+     - high
+     - A node command also compares against the writeback buffer and, on a match,
+       sets done at that writeback's ``wb_done``. A bank command waits for every
+       writeback in the buffer.
+     - message model; bench case flush_misses_writeback_buffer
+   * - PM-2
+     - A lookup reads root R (child A), and its fetch of A is slow. Firmware rebuilds
+       A at B and invalidates R and A before the fetch is accepted, so the old A is
+       installed. A later rebuild moves the leaf back to address A, the stale copy
+       hits, and the overwrites made since the first rebuild disappear from every
+       lookup.
+     - high
+     - Firmware invalidates each new leaf address after writing it to memory and
+       before writing the parent (step 5 of the rebuild order). A late copy is then
+       dropped, and a fetch still out fetches again.
+     - message model; bench case stale_copy_of_reused_leaf

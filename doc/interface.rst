@@ -129,7 +129,7 @@ Memory side (north edge)
    * - ``nf_id``
      - 6
      - out
-     - fetch id {slice[1:0], bank[1:0], entry[1:0]}; bank[1] is always 0
+     - fetch id {slice[1:0], bank[1:0], entry[1:0]}; the bank field is always 0
    * - ``fill_valid``
      - 1
      - in
@@ -395,7 +395,7 @@ Volume entry
      - node levels from root to leaf, 1 to 3; 0 gives ERROR
    * - [60]
      - bank
-     - bank of the slice that walks this volume
+     - must be 0, because each slice has one bank; 1 gives ERROR
    * - [62:61]
      - slice
      - slice that walks this volume (``u_slice0`` to ``u_slice3``)
@@ -410,10 +410,10 @@ Volume lookup
 ~~~~~~~~~~~~~
 
 The request's volume selects a volume entry. An entry with valid 0 completes with
-NO_VOLUME. An entry with depth 0, or a request with op 2 or 3, completes with
-ERROR. Otherwise the walk starts at the root with the bounds L = 0 and U = 2^32 and
-visits one node at each of the depth levels. Level 1 is the root, and level depth
-is the leaf.
+NO_VOLUME. An entry with depth 0 or bank 1, or a request with op 2 or 3, completes
+with ERROR. Otherwise the walk starts at the root with the bounds L = 0 and U = 2^32
+and visits one node at each of the depth levels. Level 1 is the root, and level
+depth is the leaf.
 
 Inner node
 ~~~~~~~~~~
@@ -521,22 +521,22 @@ Status codes
    * - 5
      - ERROR
      - 0
-     - depth 0, reserved op, or a child pointer of the wrong kind
+     - depth 0, bank 1, reserved op, or a child pointer of the wrong kind
 
 Codes 6 to 15 are not used.
 
 Cache and memory traffic
 ------------------------
 
-The tile has four slices with two banks each. A volume is walked in the slice and
-bank that its entry names, and the nodes of its tree are cached in that bank only.
+The tile has four slices with one bank each. A volume is walked in the slice that
+its entry names, and the nodes of its tree are cached in that slice's bank only.
 Each bank holds 256 nodes, direct mapped at slot = node_addr[7:0] xor
 node_addr[15:8], and checks the cached node by its tag node_addr[39:8]. After a core
 reset every slot is empty.
 
 A walk that needs a node that is not cached waits in one of the bank's four miss
 entries. Walks that miss on the same node in one bank share the entry, and the
-entry issues one node fetch with ``nf_id`` = {slice, bank, entry}. At most one fetch
+entry issues one node fetch with ``nf_id`` = {slice, 2'b00, entry}. At most one fetch
 with a given ``nf_id`` is outstanding at a time. A bank admits at most eight walks
 at a time, and each slice queues up to eight further requests.
 
@@ -559,12 +559,13 @@ A fill is a burst of three beats with indices 0, 1 and 2 and one ``fill_id``, wi
 fill beats at the port, but idle cycles may separate them. Fills for different
 fetches arrive in any order.
 
-The top discards every beat whose ``fill_id`` has bank[1] set. Each slice checks the
-bursts routed to it. A beat of index 0 always starts a new burst. A beat that does
-not continue the burst in progress (wrong index, other id, ``fill_last`` not equal
-to index 2) is discarded together with the burst in progress. Beats that arrive
-with no burst in progress and an index other than 0 are discarded, which is how the
-rest of a burst cut by a core reset is removed.
+The top discards every beat whose ``fill_id`` has a bank field other than 0. Each
+slice checks the bursts routed to it. A beat of index 0 starts a new burst, except
+that one with ``fill_last`` high is discarded as a burst of its own. A beat that
+does not continue the burst in progress (wrong index, other id, ``fill_last`` not
+equal to index 2) is discarded together with the burst in progress. A beat of index
+1 or 2 that arrives with no burst in progress is discarded and not counted, for
+example after a core reset.
 
 Writeback beats
 ~~~~~~~~~~~~~~~
@@ -704,13 +705,13 @@ Control and status
    * - 0x800
      - ID
      - R
-     - 0xA5700042: [31:16] part 0xA570, [15:8] version 0, [7:4] slices (4), [3:0]
-       banks per slice (2)
+     - 0xA5700041: [31:16] part 0xA570, [15:8] version 0, [7:4] slices (4), [3:0]
+       banks per slice (1)
    * - 0x801
      - CMD
      - R/W
-     - [1:0] command, [5:4] slice, [8] bank, [16] done (read only), [31] go (write
-       only, reads 0); other bits read 0
+     - [1:0] command, [5:4] slice, [8] bank (0, see section Commands), [16] done
+       (read only), [31] go (write only, reads 0); other bits read 0
    * - 0x802
      - CMD_NODE_LO
      - R/W
@@ -730,7 +731,7 @@ Control and status
    * - 0x80C
      - FILL_DROP_TOP
      - R
-     - [15:0] fills discarded at the top for an id with bank[1] set
+     - [15:0] fills discarded at the top for an id whose bank field is not 0
    * - 0x80D
      - DUP_TAG
      - R
@@ -740,14 +741,10 @@ Control and status
      - R/W
      - write [0] = 1 starts BIST; read [1] done, [2] pass; other bits read 0
    * - 0x811
-     - BIST_FAIL_LO
+     - BIST_FAIL
      - R
-     - [31:0] fail flags of macros 0 to 31
-   * - 0x812
-     - BIST_FAIL_HI
-     - R
-     - [21:0] fail flags of macros 32 to 53
-   * - 0x840 + m, m = 0 to 53
+     - [29:0] fail flags of macros 0 to 29, macro m in bit m; other bits read 0
+   * - 0x840 + m, m = 0 to 29
      - BIST_RESULT_m
      - R
      - [31] fail flag of macro m, [7:0] its first failing address (0 when it passed)
@@ -765,16 +762,20 @@ Commands
 
 Firmware writes the node address into CMD_NODE_LO and CMD_NODE_HI, then writes CMD
 with go = 1. The write clears done, and done returns to 1 when the command has
-finished, including the transfer of the last beat of each of its writebacks. A write
-with go = 1 while done is 0 is ignored. A write with go = 0 changes only the stored
-fields.
+finished, including the transfer of the last beat of each of its writebacks. A node
+command also waits for a writeback of its node that is already in the bank's
+writeback buffer (evicted by a fill), and a bank command waits for every writeback in
+that buffer. A write with go = 1 while done is 0 is ignored. A write with go = 0
+changes only the stored fields.
+
+The bank field must be 0. A command with bank 1 finishes at once and has no effect.
 
 .. list-table::
    :header-rows: 1
 
    * - Code
      - Command
-     - Effect in the named slice and bank
+     - Effect in the named slice
    * - 0
      - WRITEBACK_NODE
      - If the node is cached and dirty, write it back and mark it clean. It stays
@@ -801,29 +802,30 @@ Fill drops
 A slice's fill-drop counter counts one for each burst that it drops: a complete
 burst whose id names no miss entry waiting for a fill, a complete burst whose
 header differs from the entry's tag, a complete burst for an entry that an
-invalidate command has marked, and a burst in progress that a non-continuing beat
-ends. Single beats discarded while no burst is in progress are not counted.
-FILL_DROP_TOP counts one for each beat of index 0 that the top discards.
+invalidate command has marked, a burst in progress that a non-continuing beat
+ends, and a beat of index 0 with ``fill_last`` high. Beats of index 1 or 2 discarded
+while no burst is in progress are not counted. FILL_DROP_TOP counts one for each
+beat of index 0 that the top discards.
 
 Macro numbering
 ~~~~~~~~~~~~~~~
 
-The 54 SRAM macros are numbered for the BIST results as follows.
+The 30 SRAM macros are numbered for the BIST results as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro m
      - Macro
-   * - 12s + 6b + 0
-     - slice s, bank b, key macro 0 (tag, keys 0 to 2)
-   * - 12s + 6b + 1
-     - slice s, bank b, key macro 1 (keys 3 to 6)
-   * - 12s + 6b + 2 + p, p = 0 to 3
-     - slice s, bank b, payload macro p (children or records 2p and 2p+1)
-   * - 48 + t, t = 0 to 3
+   * - 6s + 0
+     - slice s, key macro 0 (tag, keys 0 to 2)
+   * - 6s + 1
+     - slice s, key macro 1 (keys 3 to 6)
+   * - 6s + 2 + p, p = 0 to 3
+     - slice s, payload macro p (children or records 2p and 2p+1)
+   * - 24 + t, t = 0 to 3
      - volume table macro t (volumes 256t to 256t+255)
-   * - 52, 53
+   * - 28, 29
      - completion buffer macros 0 and 1
 
 For the 64-word completion buffer macros the first failing address uses bits [5:0].
@@ -831,7 +833,7 @@ For the 64-word completion buffer macros the first failing address uses bits [5:
 Memory self-test (BIST)
 -----------------------
 
-BIST runs March C- at the core clock on all 54 macros at once, with all-zero and
+BIST runs March C- at the core clock on all 30 macros at once, with all-zero and
 all-one backgrounds: w0 on every address, then ascending r0 w1, ascending r1 w0,
 descending r0 w1, descending r1 w0, and finally r0 on every address. Each macro
 records a fail flag and the first address at which a read differed.
@@ -864,7 +866,7 @@ registers shift least significant bit first, bit 0 nearest ``tdo``.
        bit 0 set); selected in Test-Logic-Reset
    * - BIST
      - 4'b0100
-     - 57-bit BIST register
+     - 33-bit BIST register
    * - SCAN_MODE
      - 4'b0101
      - 1-bit bypass register; ``test_mode`` is 1 while this is the current
@@ -873,7 +875,7 @@ registers shift least significant bit first, bit 0 nearest ``tdo``.
      - 4'b1111 and every other code
      - 1-bit bypass register, captures 0
 
-.. list-table:: BIST data register (57 bits)
+.. list-table:: BIST data register (33 bits)
    :header-rows: 1
 
    * - Bits
@@ -888,13 +890,14 @@ registers shift least significant bit first, bit 0 nearest ``tdo``.
    * - [2]
      - pass (done and no fail flag set)
      - nothing
-   * - [56:3]
-     - fail flags of macros 0 to 53 (macro m in bit m+3)
+   * - [32:3]
+     - fail flags of macros 0 to 29 (macro m in bit m+3)
      - nothing
 
 The fail flags in the BIST register are valid when done is captured as 1. Done and
 the flags are captured through synchronizers, so a capture may show the state of up
-to three ``tck`` cycles earlier. A host that polls shifts in bit 0 = 0, which also clears the start bit for the next run.
+to three ``tck`` cycles earlier. A host that polls shifts in bit 0 = 0, which also
+clears the start bit for the next run.
 
 In test mode the reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n``
 reach the flip-flops directly. Clock gates are open while ``scan_en`` is 1. The
@@ -965,15 +968,19 @@ Ports during reset
 No port takes or offers a transfer while the logic behind it is in reset. Each
 handshake output (``req_ready``, ``cpl_valid``, ``nf_valid``, ``fill_ready``,
 ``wb_valid``, ``reg_ack``) is gated by registers of its own domain, so it changes
-only at its own clock edge. The gate closes in the cycle in which the logic enters
-reset and opens one cycle after the logic leaves it.
+only at a rising edge of its own clock, in every mode. The gate closes in the cycle
+in which the logic enters reset and opens one cycle after the logic leaves it.
 
-Because of the synchronizer, the core enters reset at the second rising edge of
-``clk`` at which ``rst_n`` is sampled low. Transfers at the first two of those edges
-can still take place, and they are lost. The requester and the memory side must
-stop offering transfers before they assert ``rst_n``. From the third edge until the
-logic leaves reset, every ``clk`` handshake output is low. The same holds for
-``reg_ack`` and ``reg_rst_n`` with ``reg_clk``.
+With ``test_mode`` 0 (func and bist) the reset passes the synchronizer, so the core
+enters reset at the second rising edge of ``clk`` at which ``rst_n`` is sampled low.
+Transfers at the first two of those edges can still take place, and they are lost.
+From the third edge until the logic leaves reset, every ``clk`` handshake output is
+low. With ``test_mode`` 1 (shift and capture) the synchronizer is bypassed, so the
+core enters reset at the first edge at which ``rst_n`` is sampled low. A transfer at
+that edge can still take place and is lost, and from the second edge every ``clk``
+handshake output is low. The same holds for ``reg_ack`` and ``reg_rst_n`` with
+``reg_clk``. The requester and the memory side must stop offering transfers before
+they assert ``rst_n``.
 
 Core reset
 ~~~~~~~~~~
@@ -981,15 +988,24 @@ Core reset
 After ``rst_n`` rises, the volume table is cleared by a sweep of 256 cycles, with
 ``req_ready`` low. ``req_ready`` rises at most 300 ``clk`` cycles after ``rst_n``
 rises, when nothing else holds it low. The other ``clk`` handshake outputs can rise
-from a few cycles after release. A writeback cut by the reset is not resumed, and a
-fill burst cut by the reset is discarded when its remaining beats arrive (section
-Fill beats).
+from a few cycles after release. A writeback cut by the reset is not resumed, and
+the memory side drops a fill burst cut by the reset (section Requirements on the
+memory side).
 
-A register access that is in progress when the core's reset ends (``reg_req`` high,
-``reg_ack`` not yet raised) completes with read data 0 and no effect. This includes an access whose ``reg_req`` rose while ``rst_n`` was low. An
-access whose ``reg_req`` rises more than 4 ``reg_clk`` cycles after ``rst_n`` rises
-is performed normally once the sweep has ended. For one that rises in between,
-either outcome is correct. ``reg_ack`` never rises while the core is in reset.
+``reg_ack`` never rises while the core is in reset. It does not rise at a
+``reg_clk`` edge at which ``rst_n`` has been sampled low at three or more
+consecutive rising edges of ``clk`` (two or more with ``test_mode`` 1), that is,
+once the core has been in reset for a whole ``clk`` cycle. After ``rst_n`` rises it
+does not rise before the volume sweep has ended. An acknowledge that rises earlier,
+while the core is entering reset, answers an access that was performed before the
+reset, with its normal read data.
+
+A register access that the reset catches before its acknowledge (``reg_req`` high,
+``reg_ack`` low) is answered after the sweep with read data 0, and a write answered
+this way has no effect after the reset. This includes an access whose ``reg_req``
+rose while ``rst_n`` was low. An access whose ``reg_req`` rises more than 4
+``reg_clk`` cycles after ``rst_n`` rises is performed normally once the sweep has
+ended. For one that rises in between, either outcome is correct.
 
 Register port reset
 ~~~~~~~~~~~~~~~~~~~
@@ -1030,12 +1046,12 @@ Requirements on firmware
 ------------------------
 
 * Every node's header is node_addr[39:8] of that node. A node belongs to one volume,
-  and a volume's nodes are cached only in the slice and bank of its entry. Leaves are
-  well-formed (section Leaf lookup).
+  and a volume's nodes are cached only in the slice of its entry. Every volume entry
+  has bank 0. Leaves are well-formed (section Leaf lookup).
 * A change to a cached node in memory becomes visible to the tile only through an
   invalidate command for that node, written after the memory write is complete.
-* A volume entry is changed (new root, slice or bank) only after the volume's
-  requests have completed and its nodes in the old bank have been written back and
+* A volume entry is changed (new root or slice) only after the volume's requests
+  have completed and its nodes in the old slice have been written back and
   invalidated.
 * After a SPAN or LEAF_FULL completion, firmware rebuilds the leaf in this order:
 
@@ -1052,8 +1068,8 @@ Requirements on firmware
   8. resume overwrites.
 
 * Before a planned core reset, firmware stops requests, waits for STATUS to read
-  0x1F, and writes back every bank (WRITEBACK_BANK), because a reset loses dirty
-  leaves.
+  0x1F, and writes back the bank of every slice (WRITEBACK_BANK), because a reset
+  loses dirty leaves.
 * BIST is started only as described in section Memory self-test.
 
 Performance
@@ -1064,7 +1080,7 @@ Latency
 
 A lone cached depth-3 lookup completes at most 19 cycles after its request
 transferred: the completion transfers at most 19 rising edges of ``clk`` after the
-request's transfer edge. This holds for every slice and bank when the tile is
+request's transfer edge. This holds for every slice when the tile is
 otherwise idle, the volume entry is loaded, the root, inner node and leaf are cached,
 no register access is in progress and ``cpl_ready`` is high. The testbench reports
 the largest value seen as the figure ``hit_latency_cycles``.
@@ -1073,16 +1089,17 @@ Throughput
 ~~~~~~~~~~
 
 The sustained all-hit workload reaches at least 0.95 translations per cycle. The
-workload uses eight depth-3 volumes, one in each slice and bank, whose nodes are all
-cached without slot conflicts before measuring starts. It offers a lookup in every
+workload uses eight depth-3 volumes, two in each slice, whose nodes are all cached
+without slot conflicts before measuring starts. It offers a lookup in every
 cycle in which a tag is free, with random volumes and LBAs, up to 64 tags in flight,
 and ``cpl_ready`` high. The figure ``translations_per_cycle`` is the number of
 completions transferred divided by the cycles of a window of at least 10,000 cycles
 after the warm-up. The same figure, with the same lower limit, is measured with four
 volumes, one in each slice.
 
-A bank performs one node step per cycle, so one volume alone, whose walks all use
-one bank, runs at up to one third of a depth-3 translation per cycle.
+A slice performs one node step per cycle, so a slice, and with it one volume alone,
+runs at up to one third of a depth-3 translation per cycle. A load that reaches 0.95
+must therefore be spread over all four slices.
 
 Slice boundary
 --------------
@@ -1131,11 +1148,12 @@ top can use them as ordinary readies.
    * - ``nf_id``
      - 3
      - out
-     - {bank, entry[1:0]}
+     - {bank, entry[1:0]}, bank always 0
    * - ``fill_*``
      - as top
      - in, out
-     - fill beats routed to this slice; ``fill_id`` is {bank, entry[1:0]}
+     - fill beats routed to this slice; ``fill_id`` is {bank, entry[1:0]}, and the
+       top routes only bank 0
    * - ``wb_*``
      - as top
      - out, in
@@ -1152,7 +1170,8 @@ top can use them as ordinary readies.
    * - ``ctl_cmd``, ``ctl_bank``, ``ctl_node``
      - 2, 1, 40
      - in
-     - command code, bank and node address
+     - command code, bank and node address; a command with bank 1 finishes at
+       once with no effect
    * - ``sts_done``
      - 1
      - out
@@ -1174,11 +1193,12 @@ top can use them as ordinary readies.
      - out
      - high from the end of a run until the next start; 0 after reset
    * - ``bist_fail``
-     - 12
+     - 6
      - out
-     - fail flag of slice macro k = 6b + i in bit k (numbering as above)
+     - fail flag of slice macro k in bit k, in the order key 0, key 1, payload 0
+       to 3 (macro 6s + k of section Macro numbering)
    * - ``bist_fail_addr``
-     - 96
+     - 48
      - out
      - first failing address of slice macro k in bits [8k+7:8k]
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
@@ -1196,7 +1216,7 @@ top can use them as ordinary readies.
    * - [7:2]
      - tag
    * - [8]
-     - bank
+     - bank (always 0)
    * - [10:9]
      - depth (1 to 3)
    * - [50:11]
@@ -1208,6 +1228,6 @@ top can use them as ordinary readies.
    * - [138:99]
      - new_pba
 
-The top completes NO_VOLUME, depth 0 and reserved ops itself, so a slice receives
-only op 0 or 1 and depth 1 to 3. The slice port's ``rst_n`` is the synchronized core
-reset, delivered through the top's reset pipeline.
+The top completes NO_VOLUME, depth 0, bank 1 and reserved ops itself, so a slice
+receives only op 0 or 1, depth 1 to 3 and bank 0. The slice port's ``rst_n`` is the
+synchronized core reset, delivered through the top's reset pipeline.

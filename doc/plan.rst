@@ -5,13 +5,13 @@ Lechwe-VMAP is the extent-map walker of the DPU's block-virtualization tile. It
 takes one request per cycle (volume, LBA, length, operation, tag), walks the
 volume's B+tree of extent maps, and returns up to four mapped extents per tag. The
 tile is built in ASAP7 at 1.4 GHz as a top level ``vmap_top`` with four copies of
-one hardened partition ``vmap_slice`` (``u_slice0`` to ``u_slice3``), about 267,000
-placed cells and 54 SRAM macros in all.
+one hardened partition ``vmap_slice`` (``u_slice0`` to ``u_slice3``), about 243,000
+cells and 30 SRAM macros in all.
 
-The top reads a 1,024-entry volume table, dispatches each request to the slice and
-bank that the volume's entry names, merges the slices' completions and returns them
-from a 64-tag buffer. Each slice caches tree nodes in two banks (B = 2) and walks
-them with a fixed three-cycle node step. Misses leave on the node-fetch link, and
+The top reads a 1,024-entry volume table, dispatches each request to the slice that
+the volume's entry names, merges the slices' completions and returns them from a
+64-tag buffer. Each slice caches tree nodes in one bank (B = 1) and walks them with
+a fixed three-cycle node step. Misses leave on the node-fetch link, and
 fills and dirty-leaf writebacks use 256-bit links. A register port on its own clock
 loads the table and reads status, and an IEEE 1149.1 TAP runs the memory self-test
 and selects scan mode.
@@ -94,9 +94,9 @@ Request path
 A request is taken into the input register when ``req_ready`` is high. In the
 next cycle the volume macro selected by volume[9:8] is read at volume[7:0]. Its
 entry is decoded in the cycle after, and the request leaves on the dispatch bus
-with the entry's root, depth and bank in the dispatch word. A request whose entry
-is not valid, whose depth is 0 or whose op is 2 or 3 is completed by the top
-itself and never reaches a slice.
+with the entry's root and depth in the dispatch word, whose bank bit is 0. A request
+whose entry is not valid, whose depth is 0 or whose bank bit is 1, or whose op is 2
+or 3, is completed by the top itself and never reaches a slice.
 
 ``req_ready`` is low while the tag of the request in the input register is in
 flight, while the target slice's queue is full, during the volume sweep, in the
@@ -135,10 +135,10 @@ slice reach the pins in the order the slice sent them, so the done pulses return
 in that order.
 
 Fill beats enter one register and are routed by ``fill_id`` slice field onto the
-shared fill bus, with one valid per slice. Beats whose bank field is 2 or 3 are
-discarded and counted. ``fill_ready`` is low while the target slice's fill buffer
-is full, and because the target is known only from the beat itself, the top looks
-at the beat held in its input register.
+shared fill bus, with one valid per slice. Beats whose bank field is 1, 2 or 3 are
+discarded and counted, because no slice has a second bank. ``fill_ready`` is low
+while the target slice's fill buffer is full, and because the target is known only
+from the beat itself, the top looks at the beat held in its input register.
 
 Register port
 ~~~~~~~~~~~~~
@@ -155,23 +155,34 @@ The register file performs an access only while its synchronized request is high
 An access whose request falls first, because ``reg_rst_n`` reset the front end, is
 abandoned. When the core leaves reset with the request already high, the register
 file answers that access with read data 0 and no effect, because it cannot know
-whether the access began before the reset. Volume table accesses wait for the
-sweep, and a volume table access takes one cycle of the volume macro, in which
-``req_ready`` is low.
+whether the access began before the reset.
+
+Volume table accesses wait for the sweep, and a volume table access takes one cycle
+of the volume macro, in which ``req_ready`` is low.
+
+An acknowledge can already be crossing back when the core enters reset, and
+``reg_ack`` must not rise once the core is in reset. The front end's acknowledge
+register therefore also samples a flag that a ``clk`` register holds high while the
+core is out of reset. It samples the flag directly, because a two-flop synchronizer
+would learn of the reset up to two ``reg_clk`` cycles late. The register's output
+has a whole ``reg_clk`` period to settle before the front end reads it back, and the
+crossing is listed with this reason in the constraints. A withheld answer leaves the
+request high. The core reset clears the acknowledge level, and the register file
+answers the access again, with read data 0, once the core has left reset.
 
 Slice
 -----
 
-A slice has two banks, each with six 256x128 macros, a request queue shared by
-both banks, a fill buffer, a writeback serializer and the port registers toward the
-spine. A volume's walks all run in the bank that its entry names, so a node is
-cached in one bank only and the banks never hold copies of each other's nodes.
+A slice has one bank of six 256x128 macros, a request queue, a fill buffer, a
+writeback serializer and the port registers toward the spine. A volume's walks all
+run in the slice that its entry names, so a node is cached in one slice only. The
+RTL keeps the bank count as the parameter ``BANKS`` of ``vmap_pkg``, set to 1.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro (256x128)
-     - Per bank
+     - Count
      - Word at slot
    * - key macro 0
      - 1
@@ -183,21 +194,21 @@ cached in one bank only and the banks never hold copies of each other's nodes.
      - 4
      - children or records 0 and 1, 2 and 3, 4 and 5, 6 and 7
 
-Each bank caches 256 nodes, direct mapped at slot = node_addr[7:0] xor
+The bank caches 256 nodes, direct mapped at slot = node_addr[7:0] xor
 node_addr[15:8] with tag node_addr[39:8]. The xor spreads the nodes of a tree that
 firmware allocates in one region over all slots. The valid, dirty and latched bits
 of each slot are flip-flops cleared by reset, because the macros are unknown at
 power-up.
 
-Each bank has eight walk contexts, four miss entries and one writeback buffer
+The bank has eight walk contexts, four miss entries and one writeback buffer
 entry. A context holds a walk's op, tag, LBA range, new PBA, depth, current level,
 current node address and the bounds L and U inherited from its parent.
 
 Node step
 ~~~~~~~~~
 
-A node step takes exactly three cycles, and each bank starts one step every
-cycle. Three walks share a bank as a ring of three slots, one in each stage.
+A node step takes exactly three cycles, and the bank starts one step every
+cycle. Three walks share the bank as a ring of three slots, one in each stage.
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +237,17 @@ The loop S1 to S3 is the critical loop of the design: the payload read in S1
 decides the next key address in S3, through the eight-way compare fanout and the
 BIST multiplexers at the macro pins.
 
-A continuing walk always owns its ring slot. A free ring slot is given, in this
-order, to a fill or writeback pass, a replayed walk, then a new walk from the
-queue. A walk leaves the ring into its context when it misses, when no miss entry
-is free, when it meets a slot latched by another overwrite, or when it meets a slot
-reserved for a pass. It replays when its fill lands, a miss entry frees, the latch
-clears or the pass is done. A lone cached depth-3 walk spends nine cycles in the
-ring and leaves with its completion formed.
+A continuing walk always owns its ring slot, and it gives the slot up at its
+leaf's S2. The completion register is loaded in the next cycle without the macros,
+so that this S3 goes to the next owner of the slot. A free ring slot is given, in
+this order, to a fill or writeback pass, the lowest-numbered replayable context,
+then a new walk from the queue. A walk leaves the ring into its context at S2 when
+it misses, when no miss entry is free, when the next slot is latched by another
+overwrite, or when the next slot is reserved for a pass. A new or replayed walk that
+would be parked for one of these reasons stays in the queue or its context and takes
+no ring slot. A parked walk replays when its fill lands, a miss entry frees, the
+latch clears or the pass is done. A lone cached depth-3 walk holds a ring slot for
+eight cycles, and its completion is formed in the ninth.
 
 Walks
 ~~~~~
@@ -256,35 +271,38 @@ Misses and fills
 
 A tag mismatch in S1 takes the walk out of the ring. Its context joins the miss
 entry that already waits for the same node, or takes a free one, which issues one
-node fetch with id {slice, bank, entry}. With no free entry the walk waits in its
+node fetch with id {slice, 2'b00, entry}. With no free entry the walk waits in its
 context and replays when an entry frees.
 
 The slice fill buffer collects the three beats of a fill. A fill is installed only
 if its id names a miss entry that waits for a fill and its header equals that
 entry's tag. Any other fill is dropped and counted. After a core reset the buffer
-drops beats until one with index 0.
+drops beats, without counting them, until one with index 0.
 
 Installing takes ring passes. If the victim slot holds a dirty leaf, a first pass
 reads it into the writeback buffer and clears the slot's valid bit. A second pass
 writes the fill into the six macros. The walks of the entry then replay from the
 step that missed. Three rules keep passes and walks apart:
 
-* no fill or writeback pass is granted for a slot while a walk that holds that slot
-  is in the ring,
+* no fill or writeback pass is granted while any walk is in S3 or S1, whatever
+  node it holds, nor for a dirty victim while the writeback buffer is full,
 * once a pass waits for a slot, the slot is reserved, and a walk that would newly
   start a step on it is parked until the pass is done,
 * after a fill is installed, the walks of its entry read it before another pass is
   granted for the same slot.
 
-The first rule stops a walk from seeing parts of two nodes. The second stops a
-stream of hits from starving a fill, which would hold the shared fill bus and stop
-the misses of every slice. The third stops two walks whose nodes share a slot from
-evicting each other's node for ever.
+The first rule stops a walk from seeing parts of two nodes. It is stronger than a
+compare against the slot and costs little, because the ring model found that a
+waiting pass enters the ring within six cycles. The second rule stops a stream of
+hits from starving a fill, which would hold the shared fill bus and stop the misses
+of every slice. The third stops two walks whose nodes share a slot from evicting
+each other's node for ever.
 
 A miss entry has at most one fetch outstanding. When an invalidate command matches
 an entry whose fetch is out, the entry is marked. Its fill is dropped and counted on
 arrival, and only then does the entry fetch the node again, so that two fills with
-one id are never expected at once.
+one id are never expected at once. An entry whose fetch has not yet left the slice
+is not marked, because that fetch will read memory after the command.
 
 Writebacks
 ~~~~~~~~~~
@@ -306,25 +324,35 @@ and again in S1 of the slot being read, because two overwrites in adjacent ring
 slots can both pass the S2 check before either sets the bit. A walk that meets
 another overwrite's latch is parked until the bit clears.
 
-The overwrite keeps its ring slot. In the following rounds it checks that the range
-lies inside one record, forms the head, new and tail records, shifts the later
-records and keys, and writes the new leaf into the six macros in one S3. That pass
-sets the dirty bit and clears the latch, and the OK completion is formed. A range
-outside one record returns SPAN, and a result with more than eight records returns
-LEAF_FULL. Before either is sent the leaf is written back if dirty and its slot
-invalidated, the latch is cleared, and the completion waits in the context for the
-writeback's ``wb_done``.
+The overwrite keeps its ring slot. In the leaf's S2 it checks that the range lies
+inside one record, forms the head, new and tail records and shifts the later records
+and keys. In the next S3 it writes the new leaf into all six macros at once. That
+write sets the dirty bit and clears the latch, the OK completion is formed, and the
+ring slot is given up at the following S2.
+
+A range outside one record returns SPAN, and a result with more than eight records
+returns LEAF_FULL. Before either is sent the leaf is written back if dirty and its
+slot invalidated, and the completion waits in the context for the writeback's
+``wb_done``. The latch is cleared when the slot is invalidated, which is also when
+the dirty leaf enters the writeback buffer. Walks parked on the latch then miss, and
+their fetch waits for the same ``wb_done``.
 
 Commands
 ~~~~~~~~
 
 The register file sends one command at a time to a slice on ``ctl_*``. The bank
 runs a command as passes over the named slot or over all 256 slots. Each pass
-follows the slot rules above, and a latched slot is skipped until its latch clears.
-A writeback pass reads a dirty leaf into the writeback buffer. An invalidate pass
-writes back a dirty leaf first and then clears the valid bit. Invalidate commands
-also compare against the bank's miss entries. ``sts_done`` pulses when the last
-pass has finished and every ``wb_done`` of the command has returned.
+follows the slot rules above, and a command waits at a latched slot until the latch
+clears. A writeback pass reads a dirty leaf into the writeback buffer. An invalidate
+pass writes back a dirty leaf first and then clears the valid bit. Invalidate
+commands also compare against the bank's miss entries.
+
+A node command also compares against the writeback buffer. When a fill has already
+evicted the node into the buffer, the slot no longer holds it, but memory does not
+hold it either until that writeback's ``wb_done``, so the command waits for it. A
+bank command waits for every writeback in the buffer. ``sts_done`` pulses when the
+last pass has finished and all these ``wb_done`` pulses have returned. A command
+naming bank 1 is finished at once by the slice shell and reaches no bank.
 
 Resets
 ------
@@ -335,18 +363,23 @@ two pipeline registers, each of which is a port register or sits near one. The
 core logic therefore enters reset at the second ``clk`` edge after ``rst_n`` is
 sampled low, and the slices two cycles later.
 
-Each handshake output is the output of a register of its own domain, ANDed with
-the synchronized reset and with that reset delayed by one cycle. The gate closes in
-the cycle in which the logic enters reset and opens one cycle after the logic leaves
-it, and it changes only at an edge of its own clock. No raw reset reaches a port.
+Each handshake output is the output of a register of its own domain, ANDed with a
+gate register of the same domain. The gate register follows the reset that the logic
+sees and that reset delayed by one cycle, so it closes in the cycle in which the
+logic enters reset and opens one cycle after the logic leaves it. Because the gate
+term is a register, the output changes only at an edge of its own clock in test
+mode too, where the synchronizers pass ``rst_n`` and ``reg_rst_n`` straight through.
+No reset reaches a port except through a register.
 
 The minimum lengths in the interface specification cover the following. For
 ``rst_n``, the synchronizer and the slice pipeline delay the start and the end of
 the reset alike, and the synchronizer can lose one cycle at either end. With 16
 cycles every flip-flop on ``clk`` is held for at least 14 edges, more than the
 depth of any pipeline, so each stage is cleared while the stage before it is also
-held, and the ``clk`` side of the register handshake is cleared. For ``reg_rst_n``, eight ``reg_clk``
-cycles keep the front end's request low for about 40 ns, long enough for the
+held, and the ``clk`` side of the register handshake is cleared. The 16 cycles
+(11.4 ns) also span two ``reg_clk`` edges, so the register port's own copy of
+``rst_n`` sees every core reset. For ``reg_rst_n``, eight ``reg_clk`` cycles keep the
+front end's request low for about 40 ns, long enough for the
 register file to see it fall and drop its acknowledge before the front end samples
 the acknowledge again. ``trst_n`` acts at once and needs only to overlap a ``tck``
 edge.
@@ -391,18 +424,22 @@ a margin of two cycles for the eastern slices.
 Throughput
 ~~~~~~~~~~
 
-The links limit the tile to one request a cycle. A bank finishes one depth-3
-translation every three cycles, so a slice sustains 2/3 and the tile 8/3, 2.7 times
-the link rate. The sustained workload spreads its volumes over every slice and
-bank, which loads each bank to 0.125 translations, or 0.375 node steps, a cycle.
+The links limit the tile to one request a cycle. A slice's bank finishes one
+depth-3 translation every three cycles, so a slice sustains 1/3 and the tile 4/3,
+1.33 times the link rate. The sustained workload spreads its volumes over every
+slice. At the required 0.95 translations a cycle each bank then carries 0.2375
+translations, or 0.71 node steps, a cycle, about 71% of its step capacity, and 75%
+when the requests arrive at the full link rate.
 
-In-order dispatch stalls every slice while one slice's queue is full. With one
-volume per slice, each used bank carries 0.25 translations a cycle, 75% of its
-capacity. For this case four-entry queues were estimated at 0.949 to 0.953
-translations a cycle, short of the target, and eight-entry queues at about 0.998,
-which is why the queues hold eight entries. The bench runs workload and
-one_volume_per_slice measure both cases. One volume alone runs at up to 1/3 translation a cycle, because its walks
-all use one bank.
+In-order dispatch stalls every slice while one slice's queue is full. At 75% load
+four-entry queues were estimated at 0.949 to 0.953 translations a cycle, short of
+the target, and eight-entry queues at about 0.998, which is why the queues hold
+eight entries. The bench runs workload (two volumes in each slice) and
+one_volume_per_slice measure the figure.
+
+A workload on fewer slices cannot reach the target. On three slices each bank
+would need 95% of its capacity, and one volume alone runs at up to 1/3 translation
+a cycle.
 
 Timing budget
 -------------
@@ -433,7 +470,7 @@ figures are estimates until the macros have slow-corner views.
      - BIST multiplexer and the wires to six macros about 120 um apart
    * - top to slice
      - one cycle
-     - register to register across at most 400 um of spine, repeated
+     - register to register across at most 350 um of spine, repeated
    * - ports
      - request and completion 45% of the period outside (321 ps), memory links 55%
        (393 ps), register port 40% of 5 ns
@@ -441,12 +478,14 @@ figures are estimates until the macros have slow-corner views.
 
 At RVT the S1 cone takes about 440 ps, at about 60 ps a logic level, and at SLVT
 about 290 ps, which leaves about 100 ps of margin. Its compare and select gates are
-therefore SLVT from the start, about 10,000 cells or under 4% of the tile against
-the 35% limit on SLVT cells.
+therefore SLVT from the start. The first synthesis put 16.9% of the slice's cells
+(8,582 of 50,690) and 6.3% of the top's (2,531 of 40,225) in SLVT, against the 35%
+limit. Repair after placement raises the share, to 21 to 23% in the placed slice
+with two banks.
 
 The memory-side pins are on the north edge and their port registers in the middle
-of the spine, about 160 um away. Those wires are repeated on M7 over the northern
-slices, about 100 ps, inside the 300 ps left by the 55% budget.
+of the spine, about 140 um away. Those wires are repeated on M7 over the northern
+slices, under 100 ps, inside the 300 ps left by the 55% budget.
 
 ``test_mode`` comes from a ``tck`` register and is static during every mode, and
 the BIST results cross from ``clk`` to ``tck`` only when done is high. Both are
@@ -455,7 +494,7 @@ false paths between the clocks, each written with its reason in the constraints.
 Floorplan
 ---------
 
-The outline is 524 x 370 um (1.42:1, wide). A horizontal spine 50 um high runs the
+The outline is 460 x 326 um (1.41:1, wide). A horizontal spine 50 um high runs the
 full width at mid height and holds all top logic and the six top macros. The two
 northern slices are placed mirrored (MX) and the two southern ones unmirrored, so
 every slice's port edge faces the spine and its macros lie along the die's north or
@@ -469,10 +508,10 @@ south edge.
      - Size
    * - horizontal
      - west channel, slice, middle channel, slice, east margin
-     - 12 + 250 + 8 + 250 + 4 = 524 um
+     - 12 + 218 + 8 + 218 + 4 = 460 um
    * - vertical
      - south margin, slice, spine, slice, north margin
-     - 6 + 154 + 50 + 154 + 6 = 370 um
+     - 6 + 132 + 50 + 132 + 6 = 326 um
 
 Every channel is at most 12 um wide. The west channel carries the clock trunk, the
 scan port buffers and the register port wires.
@@ -480,21 +519,29 @@ scan port buffers and the register port wires.
 Slice
 ~~~~~
 
-The slice's core area follows from its content. Twelve 256x128 macros of
-16.72 x 84.0 um (1,405 um2 each) make 16,860 um2, and about 58,000 cells of
-0.12 um2 on average make 6,960 um2, 23,820 um2 in all. At 62% utilization (cells
-and macros over the core) this needs 38,400 um2, which the 250 x 154 um slice
-(38,500 um2) provides.
+The slice's core area follows from its content. Six 256x128 macros of
+16.72 x 84.0 um (1,405 um2 each) take 8,430 um2. The first synthesis gave 50,690
+standard cells of 7,768 um2 in all, 0.153 um2 on average. Its total of 16,024 um2
+counts the macros at their Liberty area of 1,376 um2 each, not at their footprint.
+At 62% utilization (cells and macros over the core) the synthesized 16,200 um2 need
+26,100 um2.
 
-The twelve macros stand in one row along the slice's far edge, with their 84 um
-side across the slice. The macro pins are all on the left edge on M4, so each
-bank's six macros form three facing pairs (payload 0 and 1, the key macros, payload
-2 and 3), with the compare and select logic in the 6 to 8 um gap between the two
-macros of a pair. The key pair sits between the payload pairs, so the select
-reaches both payload pairs over the shortest wire. Six pairs take
-6 x (2 x 16.72 + 7) = 243 um of the 250 um edge. The macros are turned to face
-their logic by mirroring and are never rotated by 90 degrees. The remaining 70 um
-toward the port edge holds the control, queues, buffers and port registers.
+Placement and clock-tree repair add cells. In the placed slice with two banks the
+cell area grew by 20% from synthesis to the clock tree, and with the same growth
+the slice will hold about 9,300 um2 of cells and need 28,600 um2 (an estimate). The
+218 x 132 um slice (28,780 um2) provides this, at 56% utilization after synthesis
+and about 62% after the clock tree.
+
+The six macros stand in one row along the slice's far edge, with their 84 um side
+across the slice. The macro pins are all on the left edge on M4, so the macros form
+three facing pairs (payload 0 and 1, the key macros, payload 2 and 3), with the
+compare and select logic in the 6 to 8 um gap between the two macros of a pair. The
+key pair sits between the payload pairs, so the select reaches both payload pairs
+over the shortest wire. The three pairs take 3 x (2 x 16.72 + 8) = 124 um and are
+centred on the 218 um edge, in line with the clock pin at the middle of the port
+edge. The macros are turned to face their logic by mirroring and are never rotated
+by 90 degrees. The 46 um band toward the port edge and the 47 um at either end of
+the row hold the control, queues, buffers and port registers.
 
 Spine
 ~~~~~
@@ -518,36 +565,47 @@ Spine
      - 2:1 node-fetch and writeback arbiters; in the east half, the completion
        pre-merge
 
-The spine holds about 10,100 um2 of top cells and macros: 35,000 cells of 0.12 um2
-(4,200 um2), four 256x64 macros of 702 um2 and two 64x256 macros of 1,556 um2. Its
-height is set by the 46.8 um completion buffer macros and by the horizontal buses on
-M4 and M6.
+The top's first synthesis gave 40,225 standard cells of 6,480 um2. With the same
+20% growth (about 7,800 um2), four 256x64 macros of 702 um2 and two 64x256 macros of
+1,556 um2, the spine holds about 13,700 um2, 60% of its 460 x 50 um. Its height is
+set by the 46.8 um completion buffer macros and by the horizontal buses on M4 and
+M6.
 
-The busiest cut is just west of the memory port's final stage. It carries the
-dispatch bus to the eastern slices, one completion stream from the east, the fill
-bus, one writeback stream and one node-fetch stream.
+The busiest cut is at the middle of the spine, just west of the memory port's final
+stage. It carries the dispatch bus to the eastern slices, one completion stream from
+the east, the fill bus to the western slices, one writeback stream and one
+node-fetch stream from the west, and the command, status and BIST wires of the
+eastern slices.
 
 .. list-table::
    :header-rows: 1
 
    * - Bus
      - Wires
-   * - dispatch (139-bit word, four valids, four readies)
-     - 147
+   * - dispatch (139-bit word, valid and ready of slices 2 and 3)
+     - 143
    * - completion (256 data, tag, count, status, valid, ready)
      - 271
-   * - fill (256 data, id, beat, last, four valids, ready)
-     - 267
-   * - writeback (256 data, 64 address, beat, last, valid, ready)
-     - 325
-   * - node fetch (64 address, id, valid, ready)
-     - 69
+   * - fill (256 data, id, beat, last, valid and ready of slices 0 and 1)
+     - 266
+   * - writeback (256 data, 64 address, beat, last, valid, ready, ``wb_done`` of
+       slices 0 and 1)
+     - 327
+   * - node fetch (64 address, 4-bit id, valid, ready)
+     - 70
+   * - commands and status of slices 2 and 3 (shared code, bank and node; valid,
+       ready, done, idle and 16-bit drop counter of each)
+     - 83
+   * - BIST of slices 2 and 3 (start, two done, 2 x 6 fail flags, 2 x 48 address
+       bits)
+     - 111
    * - total
-     - 1,079
+     - 1,271
 
 In 50 um, M4 (48 nm pitch) offers about 1,040 horizontal tracks and M6 (64 nm) about
-780. After the top's power straps about 1,700 remain, so the cut uses about 64% of
-them. Without the arbiters in each half the same cut carried about 1,740 wires.
+780. After the top's power straps about 1,700 remain, so the cut uses about 75% of
+them. Without the arbiters in each half, a second completion, writeback and fetch
+stream would cross as well, about 660 more wires.
 
 Pins
 ~~~~
@@ -586,9 +644,10 @@ spine's own registers hang off the same tree. The trunk is a non-default-rule ro
 on M6 and M7 with x12 to x16 drivers about 160 um apart. Each slice builds its own
 tree, with the macros' clock pins on the register tree.
 
-The wire from the corner to a slice clock pin is about 185 um north, 260 um east to
-the spine's middle, 129 um to the middle of a half and 25 um to the pin, close to
-600 um for every slice. With ordinary x4 repeaters on M7 this took about 337 ps.
+The wire from the corner to a slice clock pin is about 163 um north, 224 um east to
+the spine's middle, 109 to 125 um to the middle of a half and 25 um to the pin,
+about 520 to 540 um for the four slices. With ordinary x4 repeaters on M7 this
+takes about 300 ps, over the budget below.
 
 .. list-table::
    :header-rows: 1
@@ -615,24 +674,24 @@ Power
 -----
 
 Each rail is fed from bumps on a 50 um grid, VSS offset by 25 um from VDD, taken as
-feed points on the M9 straps under each bump. The 524 x 370 um outline has about
-70 bumps per rail. Slices have M1 and M2 rails and M5 and M6 straps, with their
+feed points on the M9 straps under each bump. The 460 x 326 um outline has about
+60 bumps per rail. Slices have M1 and M2 rails and M5 and M6 straps, with their
 supply pins on M6. The top has M7 straps that land on the slices' M6 pins and an M8
 and M9 mesh.
 
 Static drop is limited to 3% per rail at 1.25 times peak power, which is 2.4% at
 peak. The drops of the two levels add, so the limit is shared as 0.6% inside a slice
 and 1.8% in the top. The slice takes the smaller share because its grid spans only
-154 um from the M7 straps that feed it, while the top carries the whole tile's
+132 um from the M7 straps that feed it, while the top carries the whole tile's
 current from the bumps.
 
 Each SRAM is counted at 3 mW, its power at one access a cycle, whatever the
-workload's activity: 36 mW per slice and 162 mW for the tile. Peak is the larger of
-all-macro BIST and full-rate walks with fills. Every macro is already at its
-one-access figure, so a workload with the macros at 3 mW bounds both. The slice's
-power run drives ``u_slice0`` at its full walk rate with fills. The top's run is the
-sustained workload, with each slice copy counted at its own run's power. The power
-of the BIST run is measured to confirm the bound.
+workload's activity: 18 mW per slice and 90 mW for the 30 macros of the tile. Peak
+is the larger of all-macro BIST and full-rate walks with fills. Every macro is
+already at its one-access figure, so a workload with the macros at 3 mW bounds both.
+The slice's power run drives ``u_slice0`` at its full walk rate with fills. The
+top's run is the sustained workload, with each slice copy counted at its own run's
+power. The power of the BIST run is measured to confirm the bound.
 
 Test
 ----
@@ -670,7 +729,7 @@ and ``reg_rst_n`` straight through. Clock gates are ICGs behind
 Memory self-test
 ~~~~~~~~~~~~~~~~
 
-Each slice has one March C- engine with eight address bits for its twelve macros.
+Each slice has one March C- engine with eight address bits for its six macros.
 The top has one with eight address bits for the volume macros and one with six for
 the completion buffer macros, so no 64-word macro is tested through aliased
 addresses. Each engine drives the test bus of its macros, and each SRAM wrapper
@@ -741,11 +800,11 @@ Memories
    * - tag and keys
      - fakeram_256x128
      - 16.72 x 84.0
-     - 16
+     - 8
    * - child pointers and extent records
      - fakeram_256x128
      - 16.72 x 84.0
-     - 32
+     - 16
    * - volume table
      - fakeram_256x64
      - 16.72 x 42.0
@@ -757,7 +816,7 @@ Memories
    * - total
      -
      -
-     - 54
+     - 30
 
 Every macro is instantiated inside its wrapper under the kit's module name.
 
@@ -771,17 +830,40 @@ Size
      - Planned cells
      - Macros
    * - ``vmap_slice``
-     - 58,000 each
-     - 12
+     - 50,696 each
+     - 6
    * - ``vmap_top`` (own cells)
-     - 35,000
+     - 40,231
      - 6
    * - tile
-     - 267,000
-     - 54
+     - 243,015
+     - 30
 
-With B = 1 the tile would have 30 macros. The cell counts are checked at the first
-synthesis, and where they differ this document is corrected to the synthesized size.
+The planned cells are the counts of the first synthesis (SS, RVT and SLVT cells,
+high effort), with each macro counted as one cell. They replace the first estimates
+of 58,000 cells for a slice with two banks and 35,000 for the top, and they are
+neither padded nor cut to meet those estimates.
+
+.. list-table:: First synthesis of the slice
+   :header-rows: 1
+
+   * - B
+     - Cells
+     - Macros
+     - Area, macros at Liberty area (um2)
+   * - 2
+     - 97,927
+     - 12
+     - 30,686
+   * - 1
+     - 50,696
+     - 6
+     - 16,024
+
+The requirements accept B = 1 or 2. B = 1 is the value whose slice comes nearest
+the planned 58,000 cells, so the design uses B = 1. The top's count comes from its
+RTL with two banks. One bank removes only part of the BIST result collection, so
+the count stands until the top is synthesized again.
 
 Protocol models
 ---------------
@@ -792,11 +874,15 @@ covers walks, miss entries, fills, writebacks, the leaf latch, invalidates and
 flushes, and treats every message that a state does not expect as an error. The
 ring model follows one bank's ring cycle by cycle with its tables, and only the
 stalls and bypasses that this document states. Both check ownership, data, order and
-deadlock. What each model leaves out is stated beside it.
+deadlock. What each model leaves out is stated beside it. Both pass with every rule
+on, and each rule switched off alone gives a counterexample, which is kept as a test
+case in ``tests/cases/model``.
 
 Status
 ------
 
-The RTL is not frozen. None of the budgets above has yet been checked against a
-synthesized or placed netlist, and no bench run or protocol model result is
-recorded here. Results are kept with the runs.
+The RTL is not frozen. The sizes above rest on the first synthesis of both levels.
+The slice placements recorded with the runs so far were made with two banks, so
+their figures do not apply to the design with one bank. No budget has yet been
+checked against a placed netlist with one bank, and no bench run result is recorded
+here. Results are kept with the runs.
