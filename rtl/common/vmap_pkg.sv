@@ -2,7 +2,7 @@ package vmap_pkg;
 
   // sizes
   localparam int SLICES = 4;
-  localparam int BANKS = 2;
+  localparam int BANKS = 1;
   localparam int TAGS = 64;
   localparam int VOLUMES = 1024;
   localparam int MISS_ENTRIES = 4;

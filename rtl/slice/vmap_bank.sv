@@ -432,6 +432,7 @@ module vmap_bank
   logic read_overwrite;
   logic read_acquire;
   logic read_match;
+  logic read_selected;
   logic s2_acquiring;
 
   logic [2:0] select_index;
@@ -473,7 +474,8 @@ module vmap_bank
   );
 
   // read passes of installs and commands
-  assign read_match = read_valid & (~s1_command | command_whole_bank | (macro_rdata[31:0] == command_tag));
+  assign read_selected = ~s1_command | command_whole_bank | (macro_rdata[31:0] == command_tag);
+  assign read_match = read_valid & read_selected;
   assign wb_capture = (s1_kind == K_EVICT) & s1_reserve;
   assign wb_capture_load = read_match & read_dirty;
   assign evict_done = (s1_kind == K_EVICT) & ~s1_command;
@@ -771,8 +773,11 @@ module vmap_bank
       end
     end
 
+    // The dirty bit is cleared for every slot a capture selects, clean or invalid as well, which keeps
+    // the 256-way reads of slot_valid and slot_dirty off the path to the dirty flops. An invalid
+    // slot's dirty bit is never read, and a fill clears it anyway.
     if (s1_kind == K_EVICT) begin
-      if (wb_capture && wb_capture_load) begin
+      if (wb_capture && read_selected) begin
         dirty_clear[s1_slot] = 1'b1;
       end
       if (read_match && (!s1_command || command_invalidate)) begin

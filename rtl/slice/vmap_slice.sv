@@ -53,8 +53,8 @@ module vmap_slice
   // memory test
   input  logic bist_start,
   output logic bist_done,
-  output logic [11:0] bist_fail,
-  output logic [95:0] bist_fail_addr,
+  output logic [6*BANKS-1:0] bist_fail,
+  output logic [48*BANKS-1:0] bist_fail_addr,
 
   // scan
   input  logic scan_en,

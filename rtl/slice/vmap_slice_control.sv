@@ -29,35 +29,58 @@ module vmap_slice_control
 );
 
   logic held;
-  logic held_bank;
   logic ctl_ready_d;
   logic accept;
+  logic present;
+  logic absent_done;
   logic issue;
   logic [BANKS:0] drop_events;
   logic [1:0] drops;
 
   // command register
   assign accept = ctl_valid_q & ctl_ready_d;
+  assign present = int'(ctl_bank_q) < BANKS;
   assign issue = |(command_valid & command_ready);
 
-  always_comb begin
-    command_valid = '0;
-    command_valid[held_bank] = held;
+  if (BANKS > 1) begin : g_route
+    logic held_bank;
+
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        held_bank <= ctl_bank_q;
+      end
+    end
+
+    always_comb begin
+      command_valid = '0;
+      command_valid[held_bank] = held;
+    end
+  end else begin : g_single
+    assign command_valid = held;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
     end else if (accept) begin
-      held <= 1'b1;
+      held <= present;
     end else if (issue) begin
       held <= 1'b0;
     end
   end
 
+  // A command for a bank this slice does not have is finished at once and changes nothing, so that
+  // firmware waiting for its done bit does not hang.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      absent_done <= 1'b0;
+    end else begin
+      absent_done <= accept & ~present;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      held_bank <= ctl_bank_q;
       command <= ctl_cmd_q;
       command_node <= ctl_node_q;
     end
@@ -92,9 +115,9 @@ module vmap_slice_control
       sts_fill_drops <= '0;
       sts_idle <= 1'b0;
     end else begin
-      sts_done <= |command_done;
+      sts_done <= (|command_done) | absent_done;
       sts_fill_drops <= sts_fill_drops + 16'(drops);
-      sts_idle <= (&bank_idle) & shell_empty & ~held & ~accept;
+      sts_idle <= (&bank_idle) & shell_empty & ~held & ~accept & ~absent_done;
     end
   end
 

@@ -29,39 +29,49 @@ module vmap_slice_cpl_arbiter
     logic [3:0] status;
   } completion_t;
 
-  logic priority_bank;
-  logic pick;
   logic take;
   logic sender_ready;
   completion_t completion_in;
   completion_t completion_out;
 
   // round robin
-  always_comb begin
-    pick = priority_bank;
-    if (!bank_valid[priority_bank]) begin
-      pick = ~priority_bank;
+  if (BANKS > 1) begin : g_pick
+    logic priority_bank;
+    logic pick;
+
+    always_comb begin
+      pick = priority_bank;
+      if (!bank_valid[priority_bank]) begin
+        pick = ~priority_bank;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        priority_bank <= 1'b0;
+      end else if (take) begin
+        priority_bank <= ~pick;
+      end
+    end
+
+    assign completion_in.data = bank_data[pick];
+    assign completion_in.tag = bank_tag[pick];
+    assign completion_in.count = bank_count[pick];
+    assign completion_in.status = bank_status[pick];
+
+    always_comb begin
+      bank_ready = '0;
+      bank_ready[pick] = take;
+    end
+  end else begin : g_single
+    assign completion_in.data = bank_data[0];
+    assign completion_in.tag = bank_tag[0];
+    assign completion_in.count = bank_count[0];
+    assign completion_in.status = bank_status[0];
+    assign bank_ready = take;
   end
 
   assign take = (|bank_valid) & sender_ready;
-  assign completion_in.data = bank_data[pick];
-  assign completion_in.tag = bank_tag[pick];
-  assign completion_in.count = bank_count[pick];
-  assign completion_in.status = bank_status[pick];
-
-  always_comb begin
-    bank_ready = '0;
-    bank_ready[pick] = take;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      priority_bank <= 1'b0;
-    end else if (take) begin
-      priority_bank <= ~pick;
-    end
-  end
 
   vmap_slice_sender #(.WIDTH($bits(completion_t)), .DEPTH(3)) u_sender (
     .clk(clk),

@@ -23,37 +23,45 @@ module vmap_slice_fetch_arbiter
     logic [39:0] node;
   } fetch_t;
 
-  logic priority_bank;
-  logic pick;
   logic take;
   logic sender_ready;
   fetch_t fetch_in;
   fetch_t fetch_out;
 
   // round robin
-  always_comb begin
-    pick = priority_bank;
-    if (!bank_valid[priority_bank]) begin
-      pick = ~priority_bank;
+  if (BANKS > 1) begin : g_pick
+    logic priority_bank;
+    logic pick;
+
+    always_comb begin
+      pick = priority_bank;
+      if (!bank_valid[priority_bank]) begin
+        pick = ~priority_bank;
+      end
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        priority_bank <= 1'b0;
+      end else if (take) begin
+        priority_bank <= ~pick;
+      end
+    end
+
+    assign fetch_in.id = {pick, bank_entry[pick]};
+    assign fetch_in.node = bank_node[pick];
+
+    always_comb begin
+      bank_ready = '0;
+      bank_ready[pick] = take;
+    end
+  end else begin : g_single
+    assign fetch_in.id = {1'b0, bank_entry[0]};
+    assign fetch_in.node = bank_node[0];
+    assign bank_ready = take;
   end
 
   assign take = (|bank_valid) & sender_ready;
-  assign fetch_in.id = {pick, bank_entry[pick]};
-  assign fetch_in.node = bank_node[pick];
-
-  always_comb begin
-    bank_ready = '0;
-    bank_ready[pick] = take;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      priority_bank <= 1'b0;
-    end else if (take) begin
-      priority_bank <= ~pick;
-    end
-  end
 
   vmap_slice_sender #(.WIDTH($bits(fetch_t)), .DEPTH(3)) u_sender (
     .clk(clk),

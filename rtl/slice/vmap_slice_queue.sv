@@ -23,6 +23,7 @@ module vmap_slice_queue
   // head register in front of a ring of the later entries
   dispatch_t head;
   logic head_valid;
+  logic head_select;
   dispatch_t ring [RING_DEPTH];
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -48,14 +49,15 @@ module vmap_slice_queue
   endfunction
 
   // A dispatch that finds the queue empty goes to its bank straight from the input register, which
-  // saves a cycle of latency.
+  // saves a cycle of latency. The walk word fans out across the bank's admission logic, so its select
+  // has a register copy of head_valid to itself.
   assign push = dsp_valid_q & dsp_ready_d;
-  assign walk = head_valid ? head : dsp_data_q;
+  assign walk = head_select ? head : dsp_data_q;
 
   always_comb begin
     walk_valid = '0;
     for (int b = 0; b < BANKS; b++) begin
-      walk_valid[b] = (head_valid | push) & (int'(walk.bank) == b);
+      walk_valid[b] = (head_valid | push) & (BANKS == 1 || int'(walk.bank) == b);
     end
   end
 
@@ -90,14 +92,17 @@ module vmap_slice_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
+      head_select <= 1'b0;
       read_pointer <= '0;
       write_pointer <= '0;
       ring_count <= '0;
     end else begin
       if (!head_valid) begin
         head_valid <= push & ~pop;
+        head_select <= push & ~pop;
       end else if (pop) begin
         head_valid <= ring_has | push;
+        head_select <= ring_has | push;
       end
       if (ring_read) begin
         read_pointer <= advance(read_pointer);

@@ -27,13 +27,12 @@ module vmap_slice_writeback
 
   // node being sent, read in place from the bank that holds it
   logic active;
-  logic lock_bank;
   logic [1:0] sent;
-  logic priority_bank;
   logic valid_d;
 
-  logic pick;
   logic start;
+  logic [39:0] lock_node;
+  logic [NODE_BITS-1:0] lock_data;
   logic accepted;
   logic refused;
   logic [1:0] sent_after;
@@ -43,20 +42,9 @@ module vmap_slice_writeback
   logic [1:0] next_beat;
   logic [255:0] next_data;
 
-  // owners of writebacks still waiting for their done pulse
-  logic owner [OWNER_DEPTH];
-  logic [OWNER_BITS-1:0] owner_head;
-  logic [OWNER_BITS-1:0] owner_tail;
+  // writebacks still waiting for their done pulse
   logic [OWNER_BITS:0] owner_count;
   logic owner_pop;
-
-  // round robin between the banks, held for the three beats of a node
-  always_comb begin
-    pick = priority_bank;
-    if (!bank_valid[priority_bank]) begin
-      pick = ~priority_bank;
-    end
-  end
 
   assign start = ~active & (|bank_valid) & (owner_count < (OWNER_BITS + 1)'(OWNER_DEPTH));
 
@@ -84,34 +72,25 @@ module vmap_slice_writeback
 
   always_comb begin
     case (next_beat)
-      2'd1: next_data = bank_data[lock_bank][511:256];
-      2'd2: next_data = bank_data[lock_bank][767:512];
-      default: next_data = bank_data[lock_bank][255:0];
+      2'd1: next_data = lock_data[511:256];
+      2'd2: next_data = lock_data[767:512];
+      default: next_data = lock_data[255:0];
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      lock_bank <= 1'b0;
       sent <= '0;
-      priority_bank <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
-      lock_bank <= pick;
       sent <= '0;
-      priority_bank <= ~pick;
     end else if (finished) begin
       active <= 1'b0;
       sent <= '0;
     end else begin
       sent <= sent_after;
     end
-  end
-
-  always_comb begin
-    bank_ready = '0;
-    bank_ready[lock_bank] = finished;
   end
 
   // port registers
@@ -123,7 +102,7 @@ module vmap_slice_writeback
   always_ff @(posedge clk) begin
     if (next_valid) begin
       wb_data <= next_data;
-      wb_addr <= {24'b0, bank_node[lock_bank]};
+      wb_addr <= {24'b0, lock_node};
       wb_beat <= next_beat;
       wb_last <= next_beat == 2'd2;
     end
@@ -133,24 +112,78 @@ module vmap_slice_writeback
   assign owner_pop = wb_done_q & (owner_count != '0);
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      owner[owner_tail] <= pick;
+    if (!rst_n) begin
+      owner_count <= '0;
+    end else begin
+      owner_count <= owner_count + (OWNER_BITS + 1)'(start) - (OWNER_BITS + 1)'(owner_pop);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      owner_head <= '0;
-      owner_tail <= '0;
-      owner_count <= '0;
-      bank_done <= '0;
-    end else begin
-      owner_head <= owner_head + OWNER_BITS'(owner_pop);
-      owner_tail <= owner_tail + OWNER_BITS'(start);
-      owner_count <= owner_count + (OWNER_BITS + 1)'(start) - (OWNER_BITS + 1)'(owner_pop);
-      bank_done <= '0;
-      if (owner_pop) begin
-        bank_done[owner[owner_head]] <= 1'b1;
+  if (BANKS > 1) begin : g_pick
+    logic priority_bank;
+    logic pick;
+    logic lock_bank;
+    logic owner [OWNER_DEPTH];
+    logic [OWNER_BITS-1:0] owner_head;
+    logic [OWNER_BITS-1:0] owner_tail;
+
+    // round robin between the banks, held for the three beats of a node
+    always_comb begin
+      pick = priority_bank;
+      if (!bank_valid[priority_bank]) begin
+        pick = ~priority_bank;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lock_bank <= 1'b0;
+        priority_bank <= 1'b0;
+      end else if (start) begin
+        lock_bank <= pick;
+        priority_bank <= ~pick;
+      end
+    end
+
+    assign lock_node = bank_node[lock_bank];
+    assign lock_data = bank_data[lock_bank];
+
+    always_comb begin
+      bank_ready = '0;
+      bank_ready[lock_bank] = finished;
+    end
+
+    // owner of each writeback, oldest first
+    always_ff @(posedge clk) begin
+      if (start) begin
+        owner[owner_tail] <= pick;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owner_head <= '0;
+        owner_tail <= '0;
+        bank_done <= '0;
+      end else begin
+        owner_head <= owner_head + OWNER_BITS'(owner_pop);
+        owner_tail <= owner_tail + OWNER_BITS'(start);
+        bank_done <= '0;
+        if (owner_pop) begin
+          bank_done[owner[owner_head]] <= 1'b1;
+        end
+      end
+    end
+  end else begin : g_single
+    assign lock_node = bank_node[0];
+    assign lock_data = bank_data[0];
+    assign bank_ready = finished;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_done <= '0;
+      end else begin
+        bank_done <= owner_pop;
       end
     end
   end

@@ -13,14 +13,15 @@ module vmap_tap
   output logic bist_start,
   input  logic bist_done,
   input  logic bist_pass,
-  input  logic [53:0] bist_fail
+  input  logic [SLICES*6*BANKS+5:0] bist_fail
 );
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_BIST = 4'b0100;
   localparam logic [3:0] IR_SCAN_MODE = 4'b0101;
   localparam logic [31:0] IDCODE_VALUE = 32'h0A570001;
-  localparam int BIST_BITS = 57;
+  localparam int MACROS = SLICES * 6 * BANKS + 6;
+  localparam int BIST_BITS = MACROS + 3;
 
   typedef enum logic [3:0] {
     TEST_LOGIC_RESET = 4'hF,
@@ -49,7 +50,7 @@ module vmap_tap
   logic status_rst_n;
   logic bist_done_sync;
   logic bist_pass_sync;
-  logic [53:0] bist_fail_sync;
+  logic [MACROS-1:0] bist_fail_sync;
 
   // state machine
   always_comb begin
@@ -110,7 +111,7 @@ module vmap_tap
   assign status_rst_n = (state != TEST_LOGIC_RESET);
 
   vmap_sync #(
-    .WIDTH(56)
+    .WIDTH(MACROS + 2)
   ) u_status_sync (
     .clk(tck),
     .rst_n(status_rst_n),

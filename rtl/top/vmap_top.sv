@@ -62,6 +62,7 @@ module vmap_top
   output logic [15:0] scan_out
 );
 
+  localparam int MACROS = SLICES * 6 * BANKS + 6;
   localparam int CPL_BITS = 269;
   localparam int NF_BITS = 70;
   localparam int WB_BITS = 325;
@@ -70,6 +71,7 @@ module vmap_top
   logic test_mode;
   logic core_rst_n;
   logic [4:0] core_open;
+  logic core_running;
   logic [3:0] slice_rst_n;
   logic register_rst_n;
   logic register_open;
@@ -185,16 +187,16 @@ module vmap_top
   logic [11:0] completion_fail_addr;
   logic [3:0] slice_bist_start;
   logic [3:0] slice_bist_done;
-  logic [3:0][11:0] slice_bist_fail;
-  logic [3:0][95:0] slice_bist_fail_addr;
+  logic [3:0][6*BANKS-1:0] slice_bist_fail;
+  logic [3:0][48*BANKS-1:0] slice_bist_fail_addr;
   logic tap_bist_start;
   logic register_bist_start;
   logic bist_hold;
   logic bist_busy;
   logic bist_done;
   logic bist_pass;
-  logic [53:0] bist_fail;
-  logic [431:0] bist_fail_addr;
+  logic [MACROS-1:0] bist_fail;
+  logic [8*MACROS-1:0] bist_fail_addr;
 
   // resets
   vmap_top_reset u_reset (
@@ -205,6 +207,7 @@ module vmap_top
     .test_mode(test_mode),
     .core_rst_n(core_rst_n),
     .core_open(core_open),
+    .core_running(core_running),
     .slice_rst_n(slice_rst_n),
     .register_rst_n(register_rst_n),
     .register_open(register_open)
@@ -494,7 +497,7 @@ module vmap_top
   assign slice_output_ready = {slice_wb_ready, slice_nf_ready, slice_cpl_ready};
 
   for (genvar i = 0; i < 12; i++) begin : g_ready_rule
-    refusal_lasts_two_cycles : assert property (@(posedge clk) disable iff (!core_rst_n)
+    refusal_lasts_two_cycles : assert property (@(posedge clk) disable iff (!slice_rst_n[i % 4])
       $fell(slice_output_ready[i]) |=> !slice_output_ready[i]);
   end
 
@@ -534,7 +537,8 @@ module vmap_top
     .hold_wdata(hold_wdata),
     .core_ack(core_ack),
     .core_busy(core_busy),
-    .core_rdata(core_rdata)
+    .core_rdata(core_rdata),
+    .core_running(core_running)
   );
 
   vmap_top_regfile u_regfile (

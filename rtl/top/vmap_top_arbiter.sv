@@ -37,10 +37,11 @@ module vmap_top_arbiter #(
   assign pick = eligible[1] & (!eligible[0] | !last_grant);
   assign selected = pick ? in_data[1] : in_data[0];
 
+  // Refused through reset, so a ready that falls as the logic enters reset stays low until the slice is in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 1'b0;
-      fell <= '0;
+      fell <= '1;
     end else begin
       fell <= ready_q & ~in_ready;
       if (stage_ready && (|take)) begin

@@ -19,18 +19,19 @@ module vmap_top_bist
   // slices
   output logic [3:0] slice_start,
   input  logic [3:0] slice_done,
-  input  logic [47:0] slice_fail,
-  input  logic [383:0] slice_fail_addr,
+  input  logic [SLICES*6*BANKS-1:0] slice_fail,
+  input  logic [SLICES*48*BANKS-1:0] slice_fail_addr,
 
   // results
   output logic busy,
   output logic done,
   output logic pass,
-  output logic [53:0] fail,
-  output logic [431:0] fail_addr
+  output logic [SLICES*6*BANKS+5:0] fail,
+  output logic [8*(SLICES*6*BANKS+6)-1:0] fail_addr
 );
 
-  localparam int UNITS = 6;
+  localparam int UNITS = SLICES + 2;
+  localparam int SLICE_MACROS = SLICES * 6 * BANKS;
 
   logic tap_start_sync;
   logic tap_start_previous;
@@ -44,7 +45,7 @@ module vmap_top_bist
   logic all_finished;
   logic finishing;
   logic [11:0] completion_fail_addr_q;
-  logic [415:0] other_fail_addr_q;
+  logic [8*SLICE_MACROS+31:0] other_fail_addr_q;
 
   // tap start, taken on its rising edge
   vmap_sync #(

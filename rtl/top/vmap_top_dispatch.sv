@@ -29,6 +29,7 @@ module vmap_top_dispatch
   logic look_valid;
   request_t look_request;
   logic local_entry;
+  logic bank_missing;
   logic [3:0] target;
   logic [3:0] status;
   dispatch_t word;
@@ -55,7 +56,8 @@ module vmap_top_dispatch
   end
 
   // entry decode
-  assign local_entry = !entry.valid | (entry.depth == 2'd0) | look_request.op[1];
+  assign bank_missing = 32'(entry.bank) >= BANKS;
+  assign local_entry = !entry.valid | (entry.depth == 2'd0) | bank_missing | look_request.op[1];
   assign status = !entry.valid ? ST_NO_VOLUME : ST_ERROR;
 
   always_comb begin

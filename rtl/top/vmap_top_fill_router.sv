@@ -1,4 +1,6 @@
-module vmap_top_fill_router #(
+module vmap_top_fill_router
+  import vmap_pkg::*;
+#(
   parameter int CREDITS = 4
 ) (
   input  logic clk,
@@ -34,6 +36,7 @@ module vmap_top_fill_router #(
   logic [1:0] in_beat;
   logic in_last;
   logic arrival;
+  logic bank_missing;
   logic keep;
   logic drop;
 
@@ -61,10 +64,11 @@ module vmap_top_fill_router #(
     in_last <= fill_last;
   end
 
-  // ids naming bank 2 or 3 have no slice bank to go to
+  // ids naming a bank the slices do not have
   assign arrival = in_valid & in_ready;
-  assign keep = arrival & !in_id[3];
-  assign drop = arrival & in_id[3];
+  assign bank_missing = 32'(in_id[3:2]) >= BANKS;
+  assign keep = arrival & !bank_missing;
+  assign drop = arrival & bank_missing;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

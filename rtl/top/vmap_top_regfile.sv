@@ -42,11 +42,11 @@ module vmap_top_regfile
   input  logic bist_busy,
   input  logic bist_done,
   input  logic bist_pass,
-  input  logic [53:0] bist_fail,
-  input  logic [431:0] bist_fail_addr
+  input  logic [SLICES*6*BANKS+5:0] bist_fail,
+  input  logic [8*(SLICES*6*BANKS+6)-1:0] bist_fail_addr
 );
 
-  localparam logic [31:0] ID_VALUE = 32'hA5700042;
+  localparam logic [31:0] ID_VALUE = {16'hA570, 8'h00, 4'(SLICES), 4'(BANKS)};
 
   localparam logic [11:0] ADDR_ID = 12'h800;
   localparam logic [11:0] ADDR_CMD = 12'h801;
@@ -132,8 +132,8 @@ module vmap_top_regfile
   // register read values, in two stages
   // The BIST results lie along the spine, so the read multiplexer is cut by a register. SELECT gives it the cycle.
   assign macro = address[5:0];
-  assign fail_flags = {10'b0, bist_fail};
-  assign fail_addresses = {80'b0, bist_fail_addr};
+  assign fail_flags = 64'(bist_fail);
+  assign fail_addresses = (64 * 8)'(bist_fail_addr);
 
   always_comb begin
     control_value = 32'b0;
@@ -150,8 +150,8 @@ module vmap_top_regfile
       ADDR_FILL_DROP_TOP: control_value = {16'b0, top_fill_drops};
       ADDR_DUP_TAG: control_value = {16'b0, duplicate_count};
       ADDR_BIST_CTRL: control_value = {29'b0, bist_pass, bist_done, 1'b0};
-      ADDR_BIST_FAIL_LO: control_value = bist_fail[31:0];
-      ADDR_BIST_FAIL_HI: control_value = {10'b0, bist_fail[53:32]};
+      ADDR_BIST_FAIL_LO: control_value = fail_flags[31:0];
+      ADDR_BIST_FAIL_HI: control_value = fail_flags[63:32];
       default: control_value = 32'b0;
     endcase
   end

@@ -17,13 +17,15 @@ module vmap_top_regport (
   output logic [31:0] hold_wdata,
   input  logic core_ack,
   input  logic core_busy,
-  input  logic [31:0] core_rdata
+  input  logic [31:0] core_rdata,
+  input  logic core_running
 );
 
   typedef enum logic [1:0] {
     IDLE = 2'd0,
     WAIT = 2'd1,
-    DONE = 2'd2
+    CHECK = 2'd2,
+    DONE = 2'd3
   } state_t;
 
   state_t state;
@@ -35,6 +37,7 @@ module vmap_top_regport (
   logic busy_sync;
   logic [1:0] settle_count;
   logic settled;
+  logic answer_stale;
 
   // pin sampling
   always_ff @(posedge clk) begin
@@ -75,12 +78,17 @@ module vmap_top_regport (
   // four-phase sequence
   // The hold registers have no reset and change only in IDLE, so the core side never sees them move while
   // request is high, not even across a reset of this domain.
+  // An answer can still be crossing when the core enters reset, and reg_ack must not rise once it has. The
+  // acknowledge and read data flops therefore sample core_running from the clk domain directly: a two-flop
+  // synchronizer would see the reset too late. Their outputs have a whole reg_clk period to settle before
+  // they are read. A withheld answer leaves request high, and the core answers it again after its reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       request <= 1'b0;
       ack_flop <= 1'b0;
       reg_rdata <= '0;
+      answer_stale <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
@@ -90,11 +98,22 @@ module vmap_top_regport (
           end
         end
         WAIT: begin
-          if (ack_sync) begin
+          if (!ack_sync) begin
+            answer_stale <= 1'b0;
+          end else if (!answer_stale) begin
+            ack_flop <= core_running;
+            reg_rdata <= (hold_write || !core_running) ? 32'b0 : core_rdata;
+            state <= CHECK;
+          end
+        end
+        CHECK: begin
+          if (ack_flop) begin
             request <= 1'b0;
-            ack_flop <= 1'b1;
-            reg_rdata <= hold_write ? 32'b0 : core_rdata;
             state <= DONE;
+          end else begin
+            reg_rdata <= '0;
+            answer_stale <= 1'b1;
+            state <= WAIT;
           end
         end
         default: begin

@@ -7,34 +7,41 @@ module vmap_top_reset (
 
   output logic core_rst_n,
   output logic [4:0] core_open,
+  output logic core_running,
   output logic [3:0] slice_rst_n,
   output logic register_rst_n,
   output logic register_open
 );
 
   logic core_sync_n;
-  logic west_sync_n;
-  logic north_sync_n;
+  logic [4:0] core_gate_n;
   logic core_copy_n;
   logic [4:0] core_gate_delayed;
   logic register_sync_n;
+  logic register_gate_n;
   logic register_gate_delayed;
 
-  // synchronizers, with second-stage copies for the logic, the west gates and the north gates
+  // synchronizers, with a flop copy for each handshake gate and one for the register answer
   vmap_reset_sync #(
-    .COPIES(3)
+    .COPIES(1),
+    .GATES(6)
   ) u_core_sync (
     .clk(clk),
     .rst_async_n(rst_n),
     .test_mode(test_mode),
-    .rst_n({north_sync_n, west_sync_n, core_sync_n})
+    .rst_n(core_sync_n),
+    .gate_n({core_running, core_gate_n})
   );
 
-  vmap_reset_sync u_register_sync (
+  vmap_reset_sync #(
+    .COPIES(1),
+    .GATES(1)
+  ) u_register_sync (
     .clk(reg_clk),
     .rst_async_n(reg_rst_n),
     .test_mode(test_mode),
-    .rst_n(register_sync_n)
+    .rst_n(register_sync_n),
+    .gate_n(register_gate_n)
   );
 
   // one pipeline flop to the top logic, two to each slice
@@ -50,9 +57,9 @@ module vmap_top_reset (
     register_gate_delayed <= register_rst_n;
   end
 
-  // The gates take the synchronizer output itself, so they close a cycle before the logic enters reset and no
-  // transfer is taken at the third edge. Their delayed term opens them a cycle after the logic leaves reset.
-  assign core_open = {{3{north_sync_n}}, {2{west_sync_n}}} & core_gate_delayed;
-  assign register_open = register_sync_n & register_gate_delayed;
+  // In functional mode the gates close a cycle before the logic enters reset, so no transfer is taken at the
+  // third edge. The delayed term opens them a cycle after the logic leaves reset.
+  assign core_open = core_gate_n & core_gate_delayed;
+  assign register_open = register_gate_n & register_gate_delayed;
 
 endmodule

@@ -47,12 +47,13 @@ module vmap_top_wb_arbiter #(
   assign selected = pick ? in_data[1] : in_data[0];
   assign taken_last = pick ? in_last[1] : in_last[0];
 
+  // Refused through reset, so a ready that falls as the logic enters reset stays low until the slice is in reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 1'b0;
       locked <= 1'b0;
       owner <= 1'b0;
-      fell <= '0;
+      fell <= '1;
     end else begin
       fell <= ready_q & ~in_ready;
       if (stage_ready && (|take)) begin
