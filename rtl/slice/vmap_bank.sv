@@ -361,6 +361,7 @@ module vmap_bank
   vmap_bank_completion u_completion (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(completion_push),
     .push_data(completion_data),
     .push_tag(completion_tag),
@@ -717,6 +718,7 @@ module vmap_bank
   vmap_bank_overwrite u_overwrite (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .capture((s1_kind == K_WALK) & read_acquire),
     .read_data(macro_rdata),
     .take(take_latch),
@@ -955,6 +957,7 @@ module vmap_bank
   vmap_bank_writeback u_writeback (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .reserve(wb_reserve | grant_evict | (grant_command & command_dirty_q)),
     .capture(wb_capture),
     .capture_load(wb_capture_load),

@@ -3,6 +3,7 @@ module vmap_bank_completion
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic push,
   input  logic [255:0] push_data,
@@ -25,6 +26,11 @@ module vmap_bank_completion
   logic [5:0] second_tag;
   logic [2:0] second_count;
   logic [3:0] second_status;
+  logic move_up;
+  logic head_load;
+  logic second_load;
+  logic head_clk;
+  logic second_clk;
 
   assign cpl_valid = held != 2'd0;
   assign pop = cpl_valid & cpl_ready;
@@ -39,24 +45,36 @@ module vmap_bank_completion
   end
 
   // the head is a register, the second entry moves up behind it
-  always_ff @(posedge clk) begin
-    if (held == 2'd2 && pop) begin
-      cpl_data <= second_data;
-      cpl_tag <= second_tag;
-      cpl_count <= second_count;
-      cpl_status <= second_status;
-    end else if (push && (held == 2'd0 || (held == 2'd1 && pop))) begin
-      cpl_data <= push_data;
-      cpl_tag <= push_tag;
-      cpl_count <= push_count;
-      cpl_status <= push_status;
-    end
-    if (push && ((held == 2'd1 && !pop) || (held == 2'd2 && pop))) begin
-      second_data <= push_data;
-      second_tag <= push_tag;
-      second_count <= push_count;
-      second_status <= push_status;
-    end
+  assign move_up = (held == 2'd2) & pop;
+  assign head_load = move_up | (push & ((held == 2'd0) | ((held == 2'd1) & pop)));
+  assign second_load = push & (((held == 2'd1) & ~pop) | move_up);
+
+  vmap_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .scan_en(scan_en),
+    .gclk(head_clk)
+  );
+
+  vmap_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(second_load),
+    .scan_en(scan_en),
+    .gclk(second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    cpl_data <= move_up ? second_data : push_data;
+    cpl_tag <= move_up ? second_tag : push_tag;
+    cpl_count <= move_up ? second_count : push_count;
+    cpl_status <= move_up ? second_status : push_status;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_data <= push_data;
+    second_tag <= push_tag;
+    second_count <= push_count;
+    second_status <= push_status;
   end
 
 endmodule

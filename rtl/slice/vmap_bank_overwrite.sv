@@ -3,6 +3,7 @@ module vmap_bank_overwrite
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // leaf read by an overwrite that may take the latch
   input  logic capture,
@@ -34,6 +35,8 @@ module vmap_bank_overwrite
   output logic [NODE_BITS-1:0] updated
 );
 
+  logic leaf_clk;
+  logic take_clk;
   logic [2:0] split_index;
   logic [3:0] split_records;
   logic [3:0] state;
@@ -70,28 +73,38 @@ module vmap_bank_overwrite
   end
 
   // the whole leaf is kept from the read stage, before the hit is known
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      leaf <= read_data;
-    end
+  vmap_clock_gate u_leaf_gate (
+    .clk(clk),
+    .enable(capture),
+    .scan_en(scan_en),
+    .gclk(leaf_clk)
+  );
+
+  always_ff @(posedge leaf_clk) begin
+    leaf <= read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      leaf_node <= node;
-      leaf_dirty <= dirty;
-      split_index <= index;
-      split_records <= records;
-      state <= record[63:60];
-      blocks <= record[59:40];
-      pba <= record[39:0];
-      offset <= start_offset;
-      next <= next_start;
-      split_width <= width;
-      split_lba <= lba;
-      split_end <= range_end;
-      split_new_pba <= new_pba;
-    end
+  vmap_clock_gate u_take_gate (
+    .clk(clk),
+    .enable(take),
+    .scan_en(scan_en),
+    .gclk(take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    leaf_node <= node;
+    leaf_dirty <= dirty;
+    split_index <= index;
+    split_records <= records;
+    state <= record[63:60];
+    blocks <= record[59:40];
+    pba <= record[39:0];
+    offset <= start_offset;
+    next <= next_start;
+    split_width <= width;
+    split_lba <= lba;
+    split_end <= range_end;
+    split_new_pba <= new_pba;
   end
 
   // the split is worked out in two registered steps while the overwrite makes its holding pass, so

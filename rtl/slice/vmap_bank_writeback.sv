@@ -3,6 +3,7 @@ module vmap_bank_writeback
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // a read pass holds the buffer from its grant to its read stage
   input  logic reserve,
@@ -40,6 +41,7 @@ module vmap_bank_writeback
 
   logic reserved;
   logic load;
+  logic buffer_clk;
   logic [39:0] open_node [DEPTH];
   logic [DEPTH-1:0] open_valid;
   logic [1:0] head;
@@ -71,11 +73,18 @@ module vmap_bank_writeback
     end
   end
 
-  always_ff @(posedge clk) begin
+  vmap_clock_gate u_buffer_gate (
+    .clk(clk),
+    .enable(capture | copy),
+    .scan_en(scan_en),
+    .gclk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (capture) begin
       wb_data <= capture_data;
       wb_node <= capture_node;
-    end else if (copy) begin
+    end else begin
       wb_data <= copy_data;
       wb_node <= copy_node;
     end

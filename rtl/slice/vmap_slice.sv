@@ -180,6 +180,7 @@ module vmap_slice
   vmap_slice_fill u_fill (
     .clk(clk),
     .rst_n(rst_core_q),
+    .scan_en(scan_en),
     .port_open(port_open),
     .fill_valid_q(fill_valid_q),
     .fill_data_q(fill_data_q),
@@ -201,6 +202,7 @@ module vmap_slice
   vmap_slice_writeback u_writeback (
     .clk(clk),
     .rst_n(rst_core_q),
+    .scan_en(scan_en),
     .port_open(port_open),
     .bank_valid(bank_wb_valid),
     .bank_ready(bank_wb_ready),
@@ -223,6 +225,7 @@ module vmap_slice
   vmap_slice_fetch_arbiter u_fetch_arbiter (
     .clk(clk),
     .rst_n(rst_core_q),
+    .scan_en(scan_en),
     .port_open(port_open),
     .bank_valid(bank_nf_valid),
     .bank_ready(bank_nf_ready),
@@ -241,6 +244,7 @@ module vmap_slice
   vmap_slice_cpl_arbiter u_cpl_arbiter (
     .clk(clk),
     .rst_n(rst_core_q),
+    .scan_en(scan_en),
     .port_open(port_open),
     .bank_valid(bank_cpl_valid),
     .bank_ready(bank_cpl_ready),

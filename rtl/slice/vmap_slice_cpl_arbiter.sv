@@ -3,6 +3,7 @@ module vmap_slice_cpl_arbiter
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic port_open,
 
   input  logic [BANKS-1:0] bank_valid,
@@ -73,9 +74,10 @@ module vmap_slice_cpl_arbiter
 
   assign take = (|bank_valid) & sender_ready;
 
-  vmap_slice_sender #(.WIDTH($bits(completion_t)), .DEPTH(3)) u_sender (
+  vmap_slice_sender #(.WIDTH($bits(completion_t)), .DEPTH(3), .CLOCK_GATES(1'b1)) u_sender (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .port_open(port_open),
     .in_valid(|bank_valid),
     .in_ready(sender_ready),

@@ -3,6 +3,7 @@ module vmap_slice_fill
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic port_open,
 
   input  logic fill_valid_q,
@@ -84,22 +85,41 @@ module vmap_slice_fill
   assign collecting_next = beat ? (start | (extend & ~complete)) : collecting;
   assign collect_id_next = start ? fill_id_q : collect_id;
 
-  // beat writes
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      for (int s = 0; s < 2; s++) begin
-        if (start && int'(beat_bank) == b && int'(write_slot[b]) == s) begin
-          buffer[b][s][255:0] <= fill_data_q;
-          buffer_entry[b][s] <= fill_id_q[1:0];
+  // beat writes, each third of a buffer behind its own clock gate
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic selected;
+      logic [2:0] load;
+      logic [2:0] part_clk;
+      logic [1:0] entry;
+
+      assign selected = int'(write_slot[b]) == s;
+      assign load[0] = start & (int'(beat_bank) == b) & selected;
+      assign load[1] = extend & (int'(collect_id[2]) == b) & selected & (fill_beat_q == 2'd1);
+      assign load[2] = extend & (int'(collect_id[2]) == b) & selected & (fill_beat_q != 2'd1);
+
+      for (genvar p = 0; p < 3; p++) begin : g_part
+        logic [255:0] part;
+
+        vmap_clock_gate u_gate (
+          .clk(clk),
+          .enable(load[p]),
+          .scan_en(scan_en),
+          .gclk(part_clk[p])
+        );
+
+        always_ff @(posedge part_clk[p]) begin
+          part <= fill_data_q;
         end
-        if (extend && int'(collect_id[2]) == b && int'(write_slot[b]) == s) begin
-          if (fill_beat_q == 2'd1) begin
-            buffer[b][s][511:256] <= fill_data_q;
-          end else begin
-            buffer[b][s][767:512] <= fill_data_q;
-          end
-        end
+
+        assign buffer[b][s][256 * p +: 256] = part;
       end
+
+      always_ff @(posedge part_clk[0]) begin
+        entry <= fill_id_q[1:0];
+      end
+
+      assign buffer_entry[b][s] = entry;
     end
   end
 

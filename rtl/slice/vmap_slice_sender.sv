@@ -2,11 +2,13 @@ module vmap_slice_sender
   import vmap_pkg::*;
 #(
   parameter int WIDTH = 64,
-  parameter int DEPTH = 3
+  parameter int DEPTH = 3,
+  parameter bit CLOCK_GATES = 1'b0
 )
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic port_open,
 
   input  logic in_valid,
@@ -84,9 +86,49 @@ module vmap_slice_sender
   assign pick = advance(head_after, offset);
   assign stored = COUNT_BITS'(offset) < count_after;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[tail] <= in_data;
+  // wide senders load each entry and the port register through a clock gate
+  if (CLOCK_GATES) begin : g_gated
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic entry_clk;
+      logic [WIDTH-1:0] stored;
+
+      vmap_clock_gate u_gate (
+        .clk(clk),
+        .enable(push & (tail == POINTER_BITS'(i))),
+        .scan_en(scan_en),
+        .gclk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= in_data;
+      end
+
+      assign entry[i] = stored;
+    end
+
+    logic port_clk;
+
+    vmap_clock_gate u_port_gate (
+      .clk(clk),
+      .enable(next_valid),
+      .scan_en(scan_en),
+      .gclk(port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_data <= picked;
+    end
+  end else begin : g_plain
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry[tail] <= in_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (next_valid) begin
+        port_data <= picked;
+      end
     end
   end
 
@@ -114,12 +156,6 @@ module vmap_slice_sender
       if (stored && pick == POINTER_BITS'(i)) begin
         picked = entry[i];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (next_valid) begin
-      port_data <= picked;
     end
   end
 

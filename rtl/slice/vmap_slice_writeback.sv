@@ -3,6 +3,7 @@ module vmap_slice_writeback
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic port_open,
 
   input  logic [BANKS-1:0] bank_valid,
@@ -99,13 +100,20 @@ module vmap_slice_writeback
     valid_d <= port_open & wb_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (next_valid) begin
-      wb_data <= next_data;
-      wb_addr <= {24'b0, lock_node};
-      wb_beat <= next_beat;
-      wb_last <= next_beat == 2'd2;
-    end
+  logic beat_clk;
+
+  vmap_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(next_valid),
+    .scan_en(scan_en),
+    .gclk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    wb_data <= next_data;
+    wb_addr <= {24'b0, lock_node};
+    wb_beat <= next_beat;
+    wb_last <= next_beat == 2'd2;
   end
 
   // done routing
