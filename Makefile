@@ -2,6 +2,7 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD := build
+CI := $(BUILD)/ci
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
@@ -12,12 +13,13 @@ include tools/tools.mk
 all: place-slice
 
 help:
-	@echo "stages: synth-slice floorplan-slice place-slice cts-slice route-slice"
-	@echo "checks: early-slice check-floorplan-slice bench-slice"
+	@echo "slice: synth-slice floorplan-slice place-slice views-slice cts-slice route-slice"
+	@echo "top: synth-top floorplan-top place-top"
+	@echo "checks: bench-slice early-slice check-floorplan-slice bench-top early-top check-floorplan-top ci"
 
 # A stage reruns when the digest of its inputs and settings changes, whatever the files' dates.
 # Each stage's digest takes in the one before it, and a stale key file is removed at parse time.
-digest = $(shell { cat $(1) /dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
+digest = $(shell { cat $(1) /dev/null 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
 expire = $(shell test "$$(cat $(1) 2>/dev/null)" = "$(2)" || rm -f $(1))
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["$(2)"]))' $(1) 2>/dev/null)
 
@@ -69,7 +71,7 @@ $(call expire,$(SLICE)/place.key,$(SLICE_PLACE_KEY))
 $(call expire,$(SLICE)/cts.key,$(SLICE_CTS_KEY))
 $(call expire,$(SLICE)/route.key,$(SLICE_ROUTE_KEY))
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice early-slice check-floorplan-slice bench-slice ci-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice early-slice check-floorplan-slice bench-slice
 synth-slice: $(SLICE)/synth.key
 floorplan-slice: $(SLICE)/floorplan.key
 place-slice: $(SLICE)/place.key
@@ -131,8 +133,32 @@ slice-report:
 		$(PNR_RUN) flow/slice/report_placed.tcl > $(SLICE)/reports/$(NAME).log 2>&1
 	grep -E "^(wns|tns|hold|cells|area|utilization|Total )" $(SLICE)/reports/$(NAME).log
 
+# views for the top: an abstract and one timing model a corner, each corner in a session of its own,
+# since with several corners loaded the fast model takes the slow clock-to-output. The constraints lose
+# their set_driving_cell line, which would add the input driver's delay to every arc.
+SLICE_VIEW_LIBS = $(call kit_libs,RVT SLVT,$(1)) $(LIB_DIR)/fakeram_256x128.lib
+SLICE_VIEWS_KEY := $(call digest,flow/slice/views.tcl $(SLICE_SDC),$(SLICE_PLACE_KEY))
+$(call expire,$(SLICE)/views.key,$(SLICE_VIEWS_KEY))
+
+.PHONY: views-slice
+views-slice: $(SLICE)/views.key
+
+$(SLICE)/views.key: | $(SLICE)/place.key
+	mkdir -p $(SLICE)/views
+	sed '/set_driving_cell/d' $(SLICE_SDC) > $(SLICE)/views/vmap_slice.sdc
+	DB=$(SLICE)/place.odb SDC=$(SLICE)/views/vmap_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) CORNER=slow \
+		LIBS='$(call SLICE_VIEW_LIBS,SS)' LIB=$(SLICE)/vmap_slice_slow.lib LEF=$(SLICE)/vmap_slice.lef \
+		$(PNR_RUN) flow/slice/views.tcl > $(SLICE)/views/slow.log 2>&1 || { tail -20 $(SLICE)/views/slow.log; exit 1; }
+	DB=$(SLICE)/place.odb SDC=$(SLICE)/views/vmap_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) CORNER=fast \
+		LIBS='$(call SLICE_VIEW_LIBS,FF)' LIB=$(SLICE)/vmap_slice_fast.lib \
+		$(PNR_RUN) flow/slice/views.tcl > $(SLICE)/views/fast.log 2>&1 || { tail -20 $(SLICE)/views/fast.log; exit 1; }
+	DB=$(SLICE)/place.odb SDC=$(SLICE)/views/vmap_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) CORNER=typical \
+		LIBS='$(call SLICE_VIEW_LIBS,TT)' LIB=$(SLICE)/vmap_slice_typical.lib \
+		$(PNR_RUN) flow/slice/views.tcl > $(SLICE)/views/typical.log 2>&1 || { tail -20 $(SLICE)/views/typical.log; exit 1; }
+	echo $(SLICE_VIEWS_KEY) > $@
+
 early-slice: $(SLICE)/place.key
-	$(SIGNOFF) run signoff/vmap_slice.toml --early $(SLICE)/place.def --out $(BUILD)/signoff-early-slice -j $(THREADS)
+	$(SIGNOFF) run signoff/vmap_slice.toml --early $(SLICE)/place.def --out $(CI)/early-slice -j $(THREADS)
 
 # the placed slice against the floorplan targets, with the flow's own settings read back from its configuration
 slice_setting = $(shell $(SLICE_ORFS) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
@@ -145,11 +171,30 @@ check-floorplan-slice: $(SLICE)/place.key
 		$(PNR_RUN) scripts/check_floorplan.tcl
 
 bench-slice:
-	$(SIGNOFF) run signoff/vmap_slice.toml --only lock,design,bench
-
-ci-slice: bench-slice place-slice early-slice check-floorplan-slice
+	$(SIGNOFF) run signoff/vmap_slice.toml --only lock,design,bench --out $(CI)/bench-slice -j $(THREADS)
 
 # the top's stages use the definitions above
 -include flow/top/top.mk
 
-ci: ci-slice $(CI_TOP)
+# continuous integration
+# Each step runs in a make of its own and in this order, so that the top's make reads the views that the
+# slice's steps have just written. A failed step does not stop the later ones, but fails the target.
+CI_STEPS := bench-slice bench-top place-slice views-slice early-slice check-floorplan-slice \
+	place-top early-top check-floorplan-top
+
+ci:
+	mkdir -p $(CI)
+	: > $(CI)/steps.txt
+	failed=""; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(CI)/$$step.log 2>&1; then \
+			result=pass; \
+		else \
+			result=FAIL; \
+			failed="$$failed $$step"; \
+			tail -20 $(CI)/$$step.log; \
+		fi; \
+		echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
+	done; \
+	test -z "$$failed" || { echo "ci: failed steps:$$failed"; exit 1; }

@@ -992,13 +992,14 @@ from a few cycles after release. A writeback cut by the reset is not resumed, an
 the memory side drops a fill burst cut by the reset (section Requirements on the
 memory side).
 
-``reg_ack`` never rises while the core is in reset. It does not rise at a
-``reg_clk`` edge at which ``rst_n`` has been sampled low at three or more
-consecutive rising edges of ``clk`` (two or more with ``test_mode`` 1), that is,
-once the core has been in reset for a whole ``clk`` cycle. After ``rst_n`` rises it
-does not rise before the volume sweep has ended. An acknowledge that rises earlier,
-while the core is entering reset, answers an access that was performed before the
-reset, with its normal read data.
+The register port learns of a core reset through a two-flop synchronizer of
+``rst_n`` on ``reg_clk``, and it withholds every new acknowledge from the second edge
+after the first one that samples ``rst_n`` low. Because a fall just before an edge
+can be missed by that edge, ``reg_ack`` does not rise at a ``reg_clk`` edge that
+comes later than the third ``reg_clk`` edge after ``rst_n`` falls, until the volume
+sweep after the reset has ended. This holds in every mode. An acknowledge that rises at one of
+the first three edges answers an access that the core performed before its reset,
+and carries the normal read data of that access.
 
 A register access that the reset catches before its acknowledge (``reg_req`` high,
 ``reg_ack`` low) is answered after the sweep with read data 0, and a write answered

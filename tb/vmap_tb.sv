@@ -30,6 +30,7 @@ module vmap_tb;
   localparam int RST_CYCLES = 16;
   localparam int REG_RST_CYCLES = 8;
   localparam int TRST_CYCLES = 2;
+  localparam int REG_ACK_FALL_EDGES = 3;
 
   // clocks and resets
   logic clk = 0;
@@ -514,22 +515,44 @@ module vmap_tb;
     end
   end
 
-  // reg_ack follows reg_rst_n the same way and never rises while the core is in reset
+  // reg_ack follows reg_rst_n the same way, and a core reset closes it from the fourth reg_clk edge after
+  // rst_n falls until the volume sweep has ended
   int reg_low_edges = 0;
   logic ack_before = 0;
+  bit core_fell = 0;
+  int fall_edges = 0;
+  bit closed_before = 0;
+  int fall_edges_before = 0;
+  always @(negedge rst_n) begin
+    core_fell = 1;
+    fall_edges = 0;
+  end
+
   always @(posedge reg_clk) begin
     if (armed) begin
       reg_low_edges = reg_rst_n ? 0 : reg_low_edges + 1;
       if (reg_low_edges >= 3 && reg_ack !== 1'b0) begin
         fail("reg_ack high in register port reset");
       end
-      if (reg_ack === 1'b1 && ack_before !== 1'b1 && low_edges >= (test_mode_expected ? 2 : 3)) begin
-        fail("reg_ack rose while the core was in reset");
+
+      // reg_ack seen here was set at the previous edge, so the rise is judged by that edge's count
+      if (reg_ack === 1'b1 && ack_before !== 1'b1 && closed_before) begin
+        fail($sformatf("reg_ack rose at reg_clk edge %0d after rst_n fell, before the volume sweep ended",
+                       fall_edges_before));
       end
       if (reg_ack === 1'b0 && reg_rdata !== 32'b0 && reg_low_edges == 0) begin
         fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
       end
     end
+
+    if (core_fell) begin
+      fall_edges++;
+      if (rst_n && since_release >= 256) begin
+        core_fell = 0;
+      end
+    end
+    closed_before = core_fell && fall_edges > REG_ACK_FALL_EDGES;
+    fall_edges_before = fall_edges;
     ack_before = reg_ack;
   end
 

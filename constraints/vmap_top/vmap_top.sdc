@@ -147,12 +147,6 @@ if {$mode eq "shift"} {
     set_false_path -hold -from [get_ports rst_n]
     set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $register_period
     set_false_path -hold -from [get_ports reg_rst_n]
-
-    # a reset pin reaches the handshake gates only through the bypass multiplexer, which is off outside
-    # the scan modes. Synthesis builds that multiplexer with a consensus term that keeps the pin's arc
-    # alive under the case analysis, so these paths are cut by name.
-    set_false_path -from [get_ports rst_n] -to [get_ports {req_ready cpl_valid nf_valid fill_ready wb_valid}]
-    set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
 }
 
 # the test reset clears the TAP asynchronously, and the tester releases it with tck held still.
@@ -160,8 +154,10 @@ set_max_delay -ignore_clock_latency -from [get_ports trst_n] [expr {0.25 * $test
 set_false_path -hold -from [get_ports trst_n]
 
 # clock crossings
-# every crossing goes through a two-flop synchronizer or is held data qualified by one, so each
-# direction is bounded by the faster clock's period and its hold check is cut.
+# every crossing goes through a two-flop synchronizer or is held data qualified by one, except the core
+# reset gate (u_reset.u_core_sync.gate_n[5]), which the register port's answer flops sample directly so
+# that an answer can be withheld at the first reg_clk edge of a core reset. Nothing reads those flops for
+# a reg_clk period. Each direction is bounded by the faster clock's period and its hold check is cut.
 set crossings [list \
     clk reg_clk $core_period \
     reg_clk clk $core_period \

@@ -23,12 +23,15 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)
 
-# floorplan: four slices round a horizontal spine, channels of 12 um at most; the die follows the slice's outline
-export TOP_WEST_CHANNEL ?= 12.0
-export TOP_MIDDLE_CHANNEL ?= 4.0
-export TOP_EAST_CHANNEL ?= 3.64
-export TOP_EDGE_CHANNEL ?= 2.0
-export TOP_SPINE_HEIGHT ?= 53.34
+# floorplan: four slices round a horizontal spine at mid height, in a die of 460 x 326 um. Two slices
+# of 224.154 um leave 11.69 um of width for the three channels, and two of 129.06 um leave 67.88 um of
+# height. The slices stand 1.19 um from the die's edge, where the rows end, so that the spine is 65.5 um
+# high. The horizontal wires past the SRAM row have only the strips above and below it and M6 over it.
+export TOP_WEST_CHANNEL ?= 6.0
+export TOP_MIDDLE_CHANNEL ?= 3.0
+export TOP_EAST_CHANNEL ?= 2.692
+export TOP_EDGE_CHANNEL ?= 1.19
+export TOP_SPINE_HEIGHT ?= 65.50
 TOP_SLICE_SIZE := $(shell awk '/^MACRO vmap_slice/ { found = 1 } found && $$1 == "SIZE" { print $$2, $$4; exit }' $(TOP_SLICE_LEF))
 export TOP_DIE_WIDTH := $(shell echo $(TOP_SLICE_SIZE) | awk '{ printf "%.3f", $(TOP_WEST_CHANNEL) + 2 * $$1 + $(TOP_MIDDLE_CHANNEL) + $(TOP_EAST_CHANNEL) }')
 export TOP_DIE_HEIGHT := $(shell echo $(TOP_SLICE_SIZE) | awk '{ printf "%.3f", 2 * $(TOP_EDGE_CHANNEL) + 2 * $$2 + $(TOP_SPINE_HEIGHT) }')

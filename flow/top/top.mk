@@ -35,12 +35,12 @@ TOP_LEFS = $(KIT_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.
 
 TOP_SYNTH_KEY := $(call digest,$(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_RTL) $(TOP_SYNTH_LIBS) $(TOP_DONT_USE))
 TOP_FLOORPLAN_KEY := $(call digest,$(addprefix flow/top/,config.mk macros.tcl pins.tcl pdn.tcl) $(TOP_SDC) $(TOP_SLICE_VIEWS),$(TOP_SYNTH_KEY) $(TOP_DONT_USE))
-TOP_PLACE_KEY := $(call digest,flow/top/config.mk,$(TOP_FLOORPLAN_KEY))
+TOP_PLACE_KEY := $(call digest,flow/top/config.mk,$(TOP_FLOORPLAN_KEY) repair)
 $(call expire,$(TOP)/synth.key,$(TOP_SYNTH_KEY))
 $(call expire,$(TOP)/floorplan.key,$(TOP_FLOORPLAN_KEY))
 $(call expire,$(TOP)/place.key,$(TOP_PLACE_KEY))
 
-.PHONY: synth-top abstract-top floorplan-top place-top early-top check-floorplan-top bench-top ci-top
+.PHONY: synth-top abstract-top floorplan-top place-top early-top check-floorplan-top bench-top
 synth-top: $(TOP)/synth.key
 $(TOP)/synth.key: SYNTH_DONT_USE = $(TOP_DONT_USE)
 abstract-top: $(TOP_ABSTRACT)/vmap_slice.lef
@@ -69,15 +69,16 @@ $(TOP_ABSTRACT)/vmap_slice.lef: rtl/slice/vmap_slice.sv rtl/common/vmap_pkg.sv f
 $(TOP_ABSTRACT)/vmap_slice_slow.lib $(TOP_ABSTRACT)/vmap_slice_fast.lib: $(TOP_ABSTRACT)/vmap_slice.lef ;
 
 # the stock flow takes the netlist as it stands and runs the floorplan with our hooks
-$(TOP)/floorplan.key: $(TOP_SLICE_VIEWS) | $(TOP)/synth.key
+$(TOP)/floorplan.key: | $(TOP_SLICE_VIEWS) $(TOP)/synth.key
 	rm -rf $(TOP_WORK)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
-	$(MAKE) --no-print-directory top-save STAGE=2_floorplan NAME=floorplan
+	$(MAKE) --no-print-directory top-save STAGE=2_floorplan CONSTRAINTS=2_floorplan NAME=floorplan
 	echo $(TOP_FLOORPLAN_KEY) > $@
 
+# placement ends with a setup repair, as the slice's does
 $(TOP)/place.key: | $(TOP)/floorplan.key
-	$(TOP_ORFS) do-place
-	$(MAKE) --no-print-directory top-save STAGE=3_place NAME=place
+	$(TOP_ORFS) do-place do-3_6_place_repair_timing
+	$(MAKE) --no-print-directory top-save STAGE=3_6_place_repair_timing CONSTRAINTS=3_place NAME=place
 	$(MAKE) --no-print-directory top-report NAME=place
 	echo $(TOP_PLACE_KEY) > $@
 
@@ -85,7 +86,7 @@ $(TOP)/place.key: | $(TOP)/floorplan.key
 .PHONY: top-save top-report
 top-save:
 	cp $(TOP_RESULTS)/$(STAGE).odb $(TOP)/$(NAME).odb
-	cp $(TOP_RESULTS)/$(STAGE).sdc $(TOP)/$(NAME).sdc
+	cp $(TOP_RESULTS)/$(CONSTRAINTS).sdc $(TOP)/$(NAME).sdc
 	DB=$(TOP)/$(NAME).odb DEF=$(TOP)/$(NAME).def $(PNR_RUN) flow/top/write_def.tcl > $(TOP)/$(NAME).def.log 2>&1
 	LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(NAME).def IMAGE=$(TOP)/$(NAME).png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/$(NAME).png.log 2>&1 \
@@ -101,14 +102,10 @@ top-report:
 	grep -E "^(wns|tns|hold|cells|area|spine|Total)" $(TOP)/reports/$(NAME).log
 
 early-top: $(TOP)/place.key
-	$(SIGNOFF) run signoff/vmap_top.toml --early $(TOP)/place.def --out $(TOP)/signoff-early -D slice=$(TOP_SLICE_DIR)
+	$(SIGNOFF) run signoff/vmap_top.toml --early $(TOP)/place.def --out $(CI)/early-top -D slice=$(TOP_SLICE_DIR) -j $(THREADS)
 
 check-floorplan-top: $(TOP)/place.key
 	LEFS='$(TOP_LEFS)' DEF=$(TOP)/place.def CONFIG=flow/top/config.mk $(PNR_RUN) scripts/check_top_floorplan.tcl
 
 bench-top:
-	$(SIGNOFF) run signoff/vmap_top.toml --only lock,design,bench
-
-ci-top: bench-top place-top early-top check-floorplan-top
-CI_TOP := ci-top
-ci: ci-top
+	$(SIGNOFF) run signoff/vmap_top.toml --only lock,design,bench --out $(CI)/bench-top -j $(THREADS)

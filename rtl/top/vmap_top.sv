@@ -71,7 +71,6 @@ module vmap_top
   logic test_mode;
   logic core_rst_n;
   logic [4:0] core_open;
-  logic core_running;
   logic [3:0] slice_rst_n;
   logic register_rst_n;
   logic register_open;
@@ -163,6 +162,7 @@ module vmap_top
   logic core_ack;
   logic core_busy;
   logic [31:0] core_rdata;
+  logic [31:0] answer_rdata;
   logic access_valid;
   logic access_write;
   logic [9:0] access_volume;
@@ -207,7 +207,6 @@ module vmap_top
     .test_mode(test_mode),
     .core_rst_n(core_rst_n),
     .core_open(core_open),
-    .core_running(core_running),
     .slice_rst_n(slice_rst_n),
     .register_rst_n(register_rst_n),
     .register_open(register_open)
@@ -531,15 +530,24 @@ module vmap_top
     .reg_wdata(reg_wdata),
     .ack_flop(ack_flop),
     .reg_rdata(reg_rdata),
+    .core_reset_n(rst_n),
+    .table_ready(table_ready),
     .request(register_request),
     .hold_write(hold_write),
     .hold_addr(hold_addr),
     .hold_wdata(hold_wdata),
     .core_ack(core_ack),
     .core_busy(core_busy),
-    .core_rdata(core_rdata),
-    .core_running(core_running)
+    .core_rdata(answer_rdata)
   );
+
+  // The register file clears its read data in reset, possibly while the reg_clk side still sees the synchronized
+  // acknowledge of that answer. This copy loads only while the acknowledge is high, so it holds through the reset.
+  always_ff @(posedge clk) begin
+    if (core_ack) begin
+      answer_rdata <= core_rdata;
+    end
+  end
 
   vmap_top_regfile u_regfile (
     .clk(clk),

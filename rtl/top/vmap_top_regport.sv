@@ -10,6 +10,10 @@ module vmap_top_regport (
   output logic ack_flop,
   output logic [31:0] reg_rdata,
 
+  // core reset pin and core side status
+  input  logic core_reset_n,
+  input  logic table_ready,
+
   // toward the register file on the core clock
   output logic request,
   output logic hold_write,
@@ -17,15 +21,13 @@ module vmap_top_regport (
   output logic [31:0] hold_wdata,
   input  logic core_ack,
   input  logic core_busy,
-  input  logic [31:0] core_rdata,
-  input  logic core_running
+  input  logic [31:0] core_rdata
 );
 
   typedef enum logic [1:0] {
     IDLE = 2'd0,
     WAIT = 2'd1,
-    CHECK = 2'd2,
-    DONE = 2'd3
+    DONE = 2'd2
   } state_t;
 
   state_t state;
@@ -35,9 +37,11 @@ module vmap_top_regport (
   logic [31:0] wdata_q;
   logic ack_sync;
   logic busy_sync;
+  logic table_sync;
+  logic core_up;
   logic [1:0] settle_count;
   logic settled;
-  logic answer_stale;
+  logic caught;
 
   // pin sampling
   always_ff @(posedge clk) begin
@@ -54,17 +58,26 @@ module vmap_top_regport (
     wdata_q <= reg_wdata;
   end
 
-  // core side status
+  // synchronizers
   vmap_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_status_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d({core_busy, core_ack}),
-    .q({busy_sync, ack_sync})
+    .d({table_ready, core_busy, core_ack}),
+    .q({table_sync, busy_sync, ack_sync})
   );
 
-  // The synchronizer reads 0 for two cycles after reset, so no access starts before it shows the core side's state.
+  vmap_sync #(
+    .WIDTH(1)
+  ) u_core_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(core_reset_n),
+    .q(core_up)
+  );
+
+  // The synchronizers read 0 for two cycles after reset, so no access starts before they show the core side's state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_count <= '0;
@@ -78,42 +91,33 @@ module vmap_top_regport (
   // four-phase sequence
   // The hold registers have no reset and change only in IDLE, so the core side never sees them move while
   // request is high, not even across a reset of this domain.
-  // An answer can still be crossing when the core enters reset, and reg_ack must not rise once it has. The
-  // acknowledge and read data flops therefore sample core_running from the clk domain directly: a two-flop
-  // synchronizer would see the reset too late. Their outputs have a whole reg_clk period to settle before
-  // they are read. A withheld answer leaves request high, and the core answers it again after its reset.
+  // An access that sees core_up low is caught by the core reset. It keeps request high and takes the register
+  // file's answer after the sweep, with data 0. table_ready falls with the core's acknowledge and stays low
+  // through the sweep, so an acknowledge from before the reset has left the synchronizer before it is taken.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       request <= 1'b0;
+      caught <= 1'b0;
       ack_flop <= 1'b0;
       reg_rdata <= '0;
-      answer_stale <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
+          caught <= 1'b0;
           if (req_q && settled && !busy_sync) begin
             request <= 1'b1;
             state <= WAIT;
           end
         end
         WAIT: begin
-          if (!ack_sync) begin
-            answer_stale <= 1'b0;
-          end else if (!answer_stale) begin
-            ack_flop <= core_running;
-            reg_rdata <= (hold_write || !core_running) ? 32'b0 : core_rdata;
-            state <= CHECK;
-          end
-        end
-        CHECK: begin
-          if (ack_flop) begin
+          if (!core_up) begin
+            caught <= 1'b1;
+          end else if (ack_sync && table_sync) begin
+            ack_flop <= 1'b1;
+            reg_rdata <= (hold_write || caught) ? 32'b0 : core_rdata;
             request <= 1'b0;
             state <= DONE;
-          end else begin
-            reg_rdata <= '0;
-            answer_stale <= 1'b1;
-            state <= WAIT;
           end
         end
         default: begin

@@ -7,7 +7,6 @@ module vmap_top_reset (
 
   output logic core_rst_n,
   output logic [4:0] core_open,
-  output logic core_running,
   output logic [3:0] slice_rst_n,
   output logic register_rst_n,
   output logic register_open
@@ -21,16 +20,16 @@ module vmap_top_reset (
   logic register_gate_n;
   logic register_gate_delayed;
 
-  // synchronizers, with a flop copy for each handshake gate and one for the register answer
+  // synchronizers, with a flop copy for each handshake gate
   vmap_reset_sync #(
     .COPIES(1),
-    .GATES(6)
+    .GATES(5)
   ) u_core_sync (
     .clk(clk),
     .rst_async_n(rst_n),
     .test_mode(test_mode),
     .rst_n(core_sync_n),
-    .gate_n({core_running, core_gate_n})
+    .gate_n(core_gate_n)
   );
 
   vmap_reset_sync #(
