@@ -7,3 +7,6 @@ slice-5,vmap_slice,cts (setup and hold repair),298.0 x 183.6,114636,16895,61.7,2
 slice-5r,vmap_slice,route (extracted),298.0 x 183.6,116498,17007,61.9,23.7,-15.2,-465,-7.5,758,0,slice_5_clock_tree.rst
 slice-6,vmap_slice,place (setup repair),222.0 x 126.9,56854,8773,61.1,22.8,13.2,0,0.7,2485,,slice_6_one_bank.rst
 slice-7,vmap_slice,place (setup repair),222.0 x 126.9,58591,8914,61.6,25.2,4.5,0,4.5,290,,slice_6_one_bank.rst
+top-1,vmap_top,place,457.8 x 323.8,51241,7274,33.7,,-113.4,-44944,2.0,133165,,top_2_slice_views.rst
+top-2,vmap_top,place (setup repair),457.8 x 323.8,50586,6979,28.8,,-0.6,-1.2,13.2,33740,,top_2_slice_views.rst
+top-1,vmap_top,place,460 x 326 (die),50586,6979,28.8 (spine),,-0.6,-1.2,13.2,33740,,top_1_real_slice_views.rst
