@@ -9,4 +9,3 @@ slice-6,vmap_slice,place (setup repair),222.0 x 126.9,56854,8773,61.1,22.8,13.2,
 slice-7,vmap_slice,place (setup repair),222.0 x 126.9,58591,8914,61.6,25.2,4.5,0,4.5,290,,slice_6_one_bank.rst
 top-1,vmap_top,place,457.8 x 323.8,51241,7274,33.7,,-113.4,-44944,2.0,133165,,top_2_slice_views.rst
 top-2,vmap_top,place (setup repair),457.8 x 323.8,50586,6979,28.8,,-0.6,-1.2,13.2,33740,,top_2_slice_views.rst
-top-1,vmap_top,place,460 x 326 (die),50586,6979,28.8 (spine),,-0.6,-1.2,13.2,33740,,top_1_real_slice_views.rst
