@@ -108,4 +108,5 @@ check-floorplan-top: $(TOP)/place.key
 	LEFS='$(TOP_LEFS)' DEF=$(TOP)/place.def CONFIG=flow/top/config.mk $(PNR_RUN) scripts/check_top_floorplan.tcl
 
 bench-top:
-	$(SIGNOFF) run signoff/vmap_top.toml --only lock,design,bench --out $(CI)/bench-top -j $(THREADS)
+	rm -rf $(CI)/top-bench
+	$(SIGNOFF) run signoff/vmap_top.toml --only lock,design,bench --out $(CI)/top-bench -j $(THREADS)
