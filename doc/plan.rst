@@ -494,8 +494,12 @@ false paths between the clocks, each written with its reason in the constraints.
 Floorplan
 ---------
 
-The outline is 460 x 326 um (1.41:1, wide). A horizontal spine 50 um high runs the
-full width at mid height and holds all top logic and the six top macros. The two
+The outline is 460 x 326 um (1.41:1, wide). A horizontal spine 65.5 um high runs the
+full width at mid height and holds all top logic and the six top macros. The
+architecture planned about 50 um; the slice's outline came out at 224.15 x 129.06 um
+with one bank (below), and the height that the smaller slices leave inside the same
+outline went to the spine, whose first placement overflowed at its west end (see
+Spine). The two
 northern slices are placed mirrored (MX) and the two southern ones unmirrored, so
 every slice's port edge faces the spine and its macros lie along the die's north or
 south edge.
@@ -508,10 +512,10 @@ south edge.
      - Size
    * - horizontal
      - west channel, slice, middle channel, slice, east margin
-     - 12 + 218 + 8 + 218 + 4 = 460 um
+     - 6 + 224.15 + 3 + 224.15 + 2.69 = 460 um
    * - vertical
      - south margin, slice, spine, slice, north margin
-     - 6 + 132 + 50 + 132 + 6 = 326 um
+     - 1.19 + 129.06 + 65.5 + 129.06 + 1.19 = 326 um
 
 Every channel is at most 12 um wide. The west channel carries the clock trunk, the
 scan port buffers and the register port wires.
@@ -529,8 +533,11 @@ At 62% utilization (cells and macros over the core) the synthesized 16,200 um2 n
 Placement and clock-tree repair add cells. In the placed slice with two banks the
 cell area grew by 20% from synthesis to the clock tree, and with the same growth
 the slice will hold about 9,300 um2 of cells and need 28,600 um2 (an estimate). The
-218 x 132 um slice (28,780 um2) provides this, at 56% utilization after synthesis
-and about 62% after the clock tree.
+planned 218 x 132 um slice (28,780 um2) provides this, at 56% utilization after
+synthesis and about 62% after the clock tree. The flow's core is 222.0 x 126.9 um
+(28,171 um2) inside a 224.15 x 129.06 um outline, on the rows' and tracks' grid; the
+first placements on it (runs slice-6 and slice-7 of the run table) came to 61.1 and
+61.6%.
 
 The six macros stand in one row along the slice's far edge, with their 84 um side
 across the slice. The macro pins are all on the left edge on M4, so the macros form
@@ -538,7 +545,7 @@ three facing pairs (payload 0 and 1, the key macros, payload 2 and 3), with the
 compare and select logic in the 6 to 8 um gap between the two macros of a pair. The
 key pair sits between the payload pairs, so the select reaches both payload pairs
 over the shortest wire. The three pairs take 3 x (2 x 16.72 + 8) = 124 um and are
-centred on the 218 um edge, in line with the clock pin at the middle of the port
+centred on the 222 um edge, in line with the clock pin at the middle of the port
 edge. The macros are turned to face their logic by mirroring and are never rotated
 by 90 degrees. The 46 um band toward the port edge and the 47 um at either end of
 the row hold the control, queues, buffers and port registers.

@@ -86,7 +86,7 @@ foreach {name width} [list \
     report [expr {$width >= 0 && $width <= $limit}] [format "%s channel %.2f um, at most %.0f" $name $width $limit]
 }
 set spine [expr {$north_bottom - $south_top}]
-report [expr {$spine >= 40.0 && $spine <= 60.0}] [format "spine %.2f um high, planned about 50" $spine]
+report [expr {$spine >= 60.0 && $spine <= 70.0}] [format "spine %.2f um high, planned 65.5" $spine]
 
 # SRAMs: in the spine, never turned by 90 degrees, completion buffer at the west end
 set srams {}
