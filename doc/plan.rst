@@ -161,14 +161,15 @@ Volume table accesses wait for the sweep, and a volume table access takes one cy
 of the volume macro, in which ``req_ready`` is low.
 
 An acknowledge can already be crossing back when the core enters reset, and
-``reg_ack`` must not rise once the core is in reset. The front end's acknowledge
-register therefore also samples a flag that a ``clk`` register holds high while the
-core is out of reset. It samples the flag directly, because a two-flop synchronizer
-would learn of the reset up to two ``reg_clk`` cycles late. The register's output
-has a whole ``reg_clk`` period to settle before the front end reads it back, and the
-crossing is listed with this reason in the constraints. A withheld answer leaves the
-request high. The core reset clears the acknowledge level, and the register file
-answers the access again, with read data 0, once the core has left reset.
+``reg_ack`` must not rise once the core is in reset. The front end therefore takes
+``rst_n`` itself through a two-flop synchronizer on ``reg_clk`` and withholds the
+answer from the second edge after the first one that samples it low, so ``reg_ack``
+never rises later than the third ``reg_clk`` edge after ``rst_n`` falls. The read
+data that the front end samples comes from a ``clk`` register that loads only while
+the register file acknowledges, so a core reset cannot change it while the
+synchronized acknowledge is still high. A withheld answer leaves the request high.
+The core reset clears the acknowledge level, and the register file answers the
+access again, with read data 0, once the core has left reset.
 
 Slice
 -----

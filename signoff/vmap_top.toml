@@ -109,13 +109,13 @@ reason = "held from before the request rises until the acknowledge is seen"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regfile.ack", "u_regfile.busy"]
-reason = "acknowledge and busy of the handshake from clk to reg_clk"
+from = ["u_regfile.ack", "u_regfile.busy", "u_volume_table.ready"]
+reason = "acknowledge, busy and the volume table's ready, from clk to reg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regfile.rdata"]
-reason = "read data held from before the acknowledge rises until the request falls"
+from = ["answer_rdata"]
+reason = "read data held from before the acknowledge rises until the request falls, across a core reset too"
 
 # TAP and memory test
 [[crossing]]
