@@ -50,25 +50,26 @@ include flow/slice/slice.mk
 # the top's stages use the definitions above
 -include flow/top/top.mk
 
+# mutants and coverage of each level's bench, each in a folder of its own
+.PHONY: mutants-slice mutants-top coverage-slice coverage-top
+mutants-slice mutants-top coverage-slice coverage-top:
+	rm -rf $(CI)/$@
+	$(SIGNOFF) run signoff/vmap_$(lastword $(subst -, ,$@)).toml --only $(firstword $(subst -, ,$@)) --out $(CI)/$@ -j $(THREADS)
+
 # continuous integration
-# Each step runs in a make of its own and in this order, so that the top's make reads the views that the
-# slice's steps have just written. A failed step does not stop the later ones, but fails the target.
-CI_STEPS := bench-slice bench-top place-slice views-slice early-slice check-floorplan-slice \
+# Two lanes run side by side: the layout of both levels, in order, since the top reads the views that the slice's
+# steps have just written, and the function checks on the sources. Each lane keeps the threads of one run.
+CI_LAYOUT_STEPS := place-slice views-slice early-slice check-floorplan-slice \
 	place-top early-top check-floorplan-top
+CI_FUNCTION_STEPS := bench-slice bench-top mutants-slice mutants-top
 
 ci:
+	rm -rf $(CI)
 	mkdir -p $(CI)
 	: > $(CI)/steps.txt
-	failed=""; \
-	for step in $(CI_STEPS); do \
-		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step > $(CI)/$$step.log 2>&1; then \
-			result=pass; \
-		else \
-			result=FAIL; \
-			failed="$$failed $$step"; \
-			tail -20 $(CI)/$$step.log; \
-		fi; \
-		echo "$$step $$result $$(( $$(date +%s) - start )) s" | tee -a $(CI)/steps.txt; \
-	done; \
-	test -z "$$failed" || { echo "ci: failed steps:$$failed"; exit 1; }
+	MAKE="$(MAKE)" scripts/run_steps.sh $(CI) layout $(CI_LAYOUT_STEPS) & layout=$$!; \
+	MAKE="$(MAKE)" scripts/run_steps.sh $(CI) function $(CI_FUNCTION_STEPS) & function=$$!; \
+	status=0; \
+	wait $$layout || status=1; \
+	wait $$function || status=1; \
+	exit $$status
