@@ -26,3 +26,10 @@ SIM_EXE := poppy
 SIM_VERSION = $(SIM_EXE) --version
 EQUIV_EXE := eqcheck
 EQUIV_VERSION = $(EQUIV_EXE) --version
+
+# simulate FILELIST,TOPS,PLUSARGS
+simulate = $(SIM_EXE) sim -f $(1) $(addprefix --top ,$(2)) $(3) --seed 1 --timescale 1ns/1ps --threads $(THREADS)
+
+# simulate_activity FILELIST,TOPS,PLUSARGS,SAIF,SCOPE,FROM (FROM in ps; the run ends at its own finish)
+simulate_activity = $(SIM_EXE) sim -f $(1) $(addprefix --top ,$(2)) $(3) --seed 1 --timescale 1ns/1ps -nospecify \
+	--threads $(THREADS) --activity $(4) --activity-scope $(5) --activity-from $(6)
