@@ -7,6 +7,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 include tools/tools.mk
+-include tools/gates.mk
 -include model/model.mk
 
 .PHONY: all help ci
@@ -49,6 +50,12 @@ include flow/slice/slice.mk
 
 # the top's stages use the definitions above
 -include flow/top/top.mk
+
+# the project's own checks of what sign-off does not measure
+-include scripts/checks.mk
+
+# gate-level simulation and equivalence
+-include tb/gates/gates.mk
 
 # mutants and coverage of each level's bench, each in a folder of its own
 .PHONY: mutants-slice mutants-top coverage-slice coverage-top

@@ -1,0 +1,151 @@
+Own sign-off checks
+===================
+
+The sign-off command judges timing per level, the layout and the function, but several limits of the
+specification lie outside it: the clock budgets across the hierarchy, the cell mix, the slice utilization, the
+top's channels, the scan chains, the power of the memory test and flat timing of the top with its four slice
+copies. The scripts in ``scripts/checks`` measure these on the final layouts. Each one exits non-zero on a
+miss, on a missing or unreadable input and on an unfinished tool session, and each was seen to fail on a bad
+input kept in ``tests/cases/checks``.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 26 36
+
+   * - Check
+     - Limit
+     - Input
+     - Seen to fail on
+   * - Clock insertion at every ``clk`` sink, from the ``clk`` port through the top tree into each slice copy
+     - 650 ps at SS
+     - flat timing session, every mode
+     - ``flat_bad``: a slice flop at 702 ps
+   * - Skew within one slice copy
+     - 60 ps at SS
+     - flat timing session
+     - ``flat_bad``: 75 ps inside ``u_slice1``
+   * - Skew across the slice copies, and between spine registers and slice port registers
+     - 120 ps at SS
+     - flat timing session
+     - ``flat_bad``: spine and port registers 180 ps apart
+   * - Clock-network slew where the SDC sets ``set_max_transition -clock_path``
+     - the SDC's value
+     - flat timing session, every mode and corner
+     - ``flat_bad``: 71 ps against a 60 ps limit at FF
+   * - SLVT share of cells, per level
+     - 35% at most
+     - final database
+     - ``bad_cells.def``: 2 of 5 cells
+   * - Hold-buffer area, per level
+     - under 7% of cell area
+     - final database
+     - ``bad_cells.def`` (47.6%), and ``bad_hold_name.def``, where an inverter carries a hold name
+   * - Slice utilization
+     - 62% within 2 points
+     - final slice database
+     - ``bad_cells.def``: 5.3%
+   * - Top channels between slices and at the die's edges
+     - 12 um at most
+     - final top database
+     - ``bad_channels.def``: a 20 um west channel and 14.2 um at the north edge
+   * - Scan chains
+     - lengths within 2%, hops of 40 um at most, lockup latches
+     - final DEFs, slice chain report
+     - ``bad_chains.def``: a 60 um hop, a chain that leaves without a latch, lengths 50% apart
+   * - Power of the memory test run
+     - the signed-off ``power_mw`` of the level
+     - final netlists, parasitics, sign-off ``report.json``
+     - ``bad_bist_power.txt`` against fixture reports of 300 mW (tile) and 85 mW (slice), and a report that
+       has no ``power_mw``
+   * - Flat timing: WNS, TNS and worst hold
+     - no negative slack
+     - both final netlists and parasitics, four modes, SS and FF
+     - ``flat_bad``: setup WNS -12.5 ps, a session without parasitics, an unfinished session
+
+Flat timing
+-----------
+
+Each final database is read once to write its netlist and its parasitics with the router's extraction and the
+kit's rules. The kit has one rule set, so one SPEF serves both corners. These copies in ``build/checks`` are
+what every later session reads. The top's netlist is linked with the slice netlist, keeping the hierarchy, and
+the slice SPEF is read once for each copy with ``read_spef -path``. One session is run for each mode of the top's sign-off
+configuration (``func``, ``shift``, ``capture``, ``bist``), with the SDC files that it names for the mode and
+the mode variable set as sign-off sets it, and for each corner (SS for setup, FF for hold, one corner loaded),
+with clocks propagated. A driver without parasitics fails the run
+where its net reaches another pin.
+
+Clock figures come from the same sessions. Insertion is the late arrival of the rising edge at each register,
+latch and SRAM clock pin of ``clk``, so it includes the SDC's 5% late derate. Skew is the spread of those
+arrivals within a group. The slice port registers and the spine registers facing them are the end points of
+the timing paths through a slice copy's ports. Slew is read at every pin that carries a clock: buffers, clock
+gates, multiplexers and clock pins. The SDC's clock-path limits are recorded as the SDC is read, so the check
+uses the value that the SDC sets. Neither SDC sets one at present, so the slew check prints a note and judges
+nothing until one is added.
+
+Cell mix, hold buffers and utilization
+--------------------------------------
+
+Cells are the standard cells of the level, without fill, decap, taps and macros, so the top counts its own
+cells and not the slices'. SLVT cells are those whose master ends in ``_ASAP7_75t_SL``.
+
+A hold buffer is an instance named ``hold<N>``, which is how the resizer names the buffers of its hold repair,
+on a master with one signal input and one signal output. A hold name on any other master fails the check,
+because it shows that the name no longer marks the hold repair. Buffers placed by hand in an ECO are added
+through ``HOLD_BUFFERS``.
+
+Utilization is cells, taps and macros over the core area, as the sign-off placement figure counts it. The
+slice core was sized for the planned content at 62%, and the clock tree, hold buffers and repair are added
+inside that fixed outline. The figure is held within 2 points of 62% (about 560 um2 of the 28,171 um2 core, or
+some 3,500 cells of the average size). Outside that band the core no longer fits the content it was sized
+for and should be resized, which moves the top's floorplan.
+
+Channels and chains
+-------------------
+
+A channel is the gap between two slices side by side in a row, and between a slice and a die edge with no
+other slice in between. The spine between the northern and southern rows holds the top's logic and is judged
+by the floorplan check.
+
+The chain check is ``scripts/check_chains.py`` on the final DEFs. The slice is checked as a partition with
+four chains, and the top with sixteen, each entering a slice copy whose chain lengths come from
+``build/slice/scan_chains.rpt``. The TAP's flops on ``tck`` stay out of the chains.
+
+Memory test power
+-----------------
+
+The window of the memory test is taken from an RTL run of the bench's ``bist`` test: from the rise of the
+core test controller's ``busy`` to its fall in the first run (1,265.6 to 3,102.7 ns, 2,573 cycles of
+``clk``). The same test then runs on the final netlists with the kit's cell models, and the activity of that
+window is written as SAIF. The netlist run stops at the window's end, so it does not check the test's result.
+That is left to the bench's ``bist`` run on the final netlist in sign-off's gate-level simulation.
+
+Power is computed at the typical corner, which sign-off uses for its power figure, with the parasitics, the
+``func`` SDC and 3 mW added to each SRAM's Liberty power, as the sign-off figure counts it. The whole tile is
+compared with the top's ``power_mw``, which counts each slice copy at its own run's power, and the hottest
+slice copy with the slice's ``power_mw``. The check passes when the memory test lies at or under the
+signed-off figure, which confirms that the workload bounds it.
+
+Make targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Runs
+   * - ``own-checks-slice``
+     - SLVT share, hold buffers, utilization, chains and memory test power of the slice
+   * - ``own-checks-top``
+     - SLVT share, hold buffers, channels, chains and memory test power of the top
+   * - ``flat-timing``
+     - extraction, the eight flat sessions, slack per mode and corner, insertion, skew and slew
+   * - ``check-scripts``
+     - every check on its bad inputs, each of which must fail with its stated reason
+
+Inputs default to ``build/slice/final.{odb,def}``, ``build/top/final.{odb,def}`` and
+``build/signoff/vmap_<level>/report.json``. They can be given on make's command line (``CHECKS_DB_slice``,
+``CHECKS_DB_top``, ``CHECKS_DEF_slice``, ``CHECKS_DEF_top``, ``CHECKS_SIGNOFF``).

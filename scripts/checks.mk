@@ -1,0 +1,212 @@
+CHECKS := $(BUILD)/checks
+
+# inputs: the final layouts of both levels and the sign-off reports
+CHECKS_DB_slice ?= $(SLICE)/final.odb
+CHECKS_DB_top ?= $(TOP)/final.odb
+CHECKS_DEF_slice ?= $(SLICE)/final.def
+CHECKS_DEF_top ?= $(TOP)/final.def
+CHECKS_CHAIN_REPORT ?= $(SLICE)/scan_chains.rpt
+CHECKS_SIGNOFF ?= $(BUILD)/signoff
+
+# the specification's limits
+SLVT_MAX_PCT := 35
+HOLD_MAX_PCT := 7
+UTILIZATION_PCT := 62
+UTILIZATION_TOLERANCE := 2
+CHANNEL_MAX_UM := 12
+INSERTION_MAX_PS := 650
+SLICE_SKEW_PS := 60
+CROSS_SKEW_PS := 120
+CHAIN_BALANCE_PCT := 2
+CHAIN_HOP_UM := 40
+MACRO_MW := fakeram_256x128 3.0 fakeram_256x64 3.0 fakeram7_64x256 3.0
+
+# hold repair names its buffers hold<N>, and buffers placed by hand in an ECO are added here
+HOLD_BUFFERS ?= hold*
+SLVT_CELLS := *_ASAP7_75t_SL
+
+.PHONY: own-checks-slice own-checks-top flat-timing check-scripts
+own-checks-slice:
+	mkdir -p $(CHECKS)/slice
+	: > $(CHECKS)/slice/steps.txt
+	MAKE="$(MAKE)" scripts/run_steps.sh $(CHECKS)/slice slice \
+		own-vt-slice own-hold-slice own-utilization-slice own-chains-slice bist-power-slice
+
+own-checks-top:
+	mkdir -p $(CHECKS)/top
+	: > $(CHECKS)/top/steps.txt
+	MAKE="$(MAKE)" scripts/run_steps.sh $(CHECKS)/top top \
+		own-vt-top own-hold-top own-channels-top own-chains-top bist-power-top
+
+# cell mix and area, per level
+.PHONY: own-vt-slice own-vt-top own-hold-slice own-hold-top own-utilization-slice own-channels-top \
+	own-chains-slice own-chains-top
+own-vt-slice own-vt-top: own-vt-%:
+	DB=$(CHECKS_DB_$*) SLVT_CELLS='$(SLVT_CELLS)' SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+		$(PNR_RUN) scripts/checks/vt_share.tcl
+
+own-hold-slice own-hold-top: own-hold-%:
+	DB=$(CHECKS_DB_$*) HOLD_BUFFERS='$(HOLD_BUFFERS)' HOLD_MAX_PCT=$(HOLD_MAX_PCT) \
+		$(PNR_RUN) scripts/checks/hold_buffers.tcl
+
+own-utilization-slice:
+	DB=$(CHECKS_DB_slice) UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+		$(PNR_RUN) scripts/checks/utilization.tcl
+
+own-channels-top:
+	DB=$(CHECKS_DB_top) PARTITION=vmap_slice CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) \
+		$(PNR_RUN) scripts/checks/channels.tcl
+
+# scan chains on the final DEFs
+own-chains-slice:
+	python3 scripts/check_chains.py --def $(CHECKS_DEF_slice) $(addprefix --lef ,$(SLICE_LEFS)) \
+		--chains 4 --partition --balance $(CHAIN_BALANCE_PCT) --hop-limit $(CHAIN_HOP_UM)
+
+own-chains-top:
+	python3 scripts/check_chains.py --def $(CHECKS_DEF_top) $(addprefix --lef ,$(TOP_LEFS)) \
+		--chains 16 --block 'u_slice*=$(CHECKS_CHAIN_REPORT)' --plain 'u_tap.*' --plain-clock tck \
+		--balance $(CHAIN_BALANCE_PCT) --hop-limit $(CHAIN_HOP_UM)
+
+# Parasitics and netlists are written in one session from each final database, so their names agree and
+# the later sessions read a copy that the layout runs cannot change underneath them.
+CHECKS_PARASITICS := $(CHECKS)/parasitics
+PARASITICS_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+extract = mkdir -p $(CHECKS_PARASITICS) && DB=$(1) RULES=$(PARASITICS_RULES) SPEF=$(2).spef NETLIST=$(2).v \
+	$(PNR_RUN) scripts/checks/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+$(CHECKS_PARASITICS)/vmap_slice.spef: $(CHECKS_DB_slice) scripts/checks/extract.tcl
+	$(call extract,$(CHECKS_DB_slice),$(CHECKS_PARASITICS)/vmap_slice)
+
+$(CHECKS_PARASITICS)/vmap_top.spef: $(CHECKS_DB_top) scripts/checks/extract.tcl
+	$(call extract,$(CHECKS_DB_top),$(CHECKS_PARASITICS)/vmap_top)
+
+$(CHECKS_PARASITICS)/vmap_%.v: $(CHECKS_PARASITICS)/vmap_%.spef ;
+
+CHECKS_NETLISTS := $(CHECKS_PARASITICS)/vmap_slice.v $(CHECKS_PARASITICS)/vmap_top.v
+CHECKS_SPEFS := $(CHECKS_PARASITICS)/vmap_slice.spef $(CHECKS_PARASITICS)/vmap_top.spef
+CHECKS_SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(TOP_SRAM_LIBS)
+
+# flat timing of the top with its four slice copies, one session for each mode and corner
+FLAT := $(CHECKS)/flat
+FLAT_MODE_SDCS := $(shell python3 scripts/checks/modes.py signoff/vmap_top.toml)
+FLAT_MODES := $(foreach entry,$(FLAT_MODE_SDCS),$(firstword $(subst =, ,$(entry))))
+FLAT_CORNERS := slow fast
+flat_libs = $(call kit_libs,RVT SLVT,$(if $(filter slow,$(1)),SS,FF)) $(CHECKS_SRAM_LIBS)
+
+flat-timing: $(CHECKS_NETLISTS) $(CHECKS_SPEFS)
+	@test -n '$(FLAT_MODES)' || { echo "no modes read from signoff/vmap_top.toml"; exit 1; }
+	rm -rf $(FLAT)
+	mkdir -p $(FLAT)
+	for entry in $(FLAT_MODE_SDCS); do \
+		mode=$${entry%%=*}; \
+		sdcs=$${entry#*=}; \
+		for corner in $(FLAT_CORNERS); do \
+			case $$corner in \
+				slow) libs='$(call flat_libs,slow)' ;; \
+				fast) libs='$(call flat_libs,fast)' ;; \
+			esac; \
+			MODE=$$mode CORNER=$$corner OUT=$(FLAT) CLOCK=clk TOP=vmap_top PARTITION=vmap_slice LIBS="$$libs" \
+			NETLISTS='$(CHECKS_NETLISTS)' SPEF=$(CHECKS_PARASITICS)/vmap_top.spef \
+			PARTITION_SPEF=$(CHECKS_PARASITICS)/vmap_slice.spef SDC="$${sdcs//,/ }" \
+			$(PNR_RUN) scripts/checks/flat_timing.tcl > $(FLAT)/$${mode}_$${corner}.log 2>&1 \
+			|| { echo "flat timing: $$mode at $$corner did not finish"; tail -5 $(FLAT)/$${mode}_$${corner}.log; }; \
+		done; \
+	done
+	status=0; \
+	python3 scripts/checks/flat_results.py slack $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+		| tee $(FLAT)/slack.rpt || status=1; \
+	python3 scripts/checks/flat_results.py clocks $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+		--insertion $(INSERTION_MAX_PS) --slice-skew $(SLICE_SKEW_PS) --cross-skew $(CROSS_SKEW_PS) \
+		| tee $(FLAT)/clocks.rpt || status=1; \
+	exit $$status
+
+# power of the memory test run: its window from an RTL run, its activity from the final netlists over that
+# window, and power at the corner of the sign-off power figure
+POWER := $(CHECKS)/power
+POWER_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv
+POWER_LIBS := $(call kit_libs,RVT SLVT,TT) $(CHECKS_SRAM_LIBS)
+POWER_MODE := func
+comma := ,
+POWER_SDC := $(subst $(comma), ,$(patsubst $(POWER_MODE)=%,%,$(filter $(POWER_MODE)=%,$(FLAT_MODE_SDCS))))
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+
+$(POWER)/window.txt: $(TOP_RTL) $(call bench_files,$(TOP_DESIGN)) scripts/checks/bist_window.sv
+	mkdir -p $(POWER)
+	@test -n '$(call simulate,f,t,p)' || { echo "tools/tools.mk defines no simulate"; exit 1; }
+	printf '%s\n' $(TOP_RTL) $(POWER_MODELS) models/AO22x1_ASAP7_75t_R.sv $(call bench_files,$(TOP_DESIGN)) \
+		scripts/checks/bist_window.sv > $(POWER)/rtl.f
+	$(call simulate,$(POWER)/rtl.f,vmap_tb bist_window,+test=bist) > $(POWER)/rtl.log 2>&1 \
+		|| { tail -20 $(POWER)/rtl.log; exit 1; }
+	grep -E '^FIGURE bist_(from|to)_ns ' $(POWER)/rtl.log | awk '{ print $$2, $$3 }' > $@.new
+	test $$(wc -l < $@.new) -eq 2 || { echo "the RTL run gave no memory test window"; exit 1; }
+	mv $@.new $@
+
+# cell models for the netlist run, from the kit's Liberty
+$(POWER)/cells.v:
+	mkdir -p $(POWER)
+	TMPDIR=/tmp yosys -q -p "$(foreach library,$(call kit_libs,RVT SLVT,TT),read_liberty -ignore_miss_func -ignore_miss_dir $(library);) \
+		write_verilog -noattr $@" > $(POWER)/cells.log 2>&1 || { tail -20 $(POWER)/cells.log; exit 1; }
+
+$(POWER)/bist.saif: $(POWER)/window.txt $(POWER)/cells.v $(CHECKS_NETLISTS)
+	@test -n '$(call simulate_activity,f,t,p,s,c,0)' || { echo "tools/tools.mk defines no simulate_activity"; exit 1; }
+	printf '%s\n' $(POWER)/cells.v tb/scan/physical_cells.sv $(POWER_MODELS) $(CHECKS_NETLISTS) \
+		rtl/common/vmap_pkg.sv $(call bench_files,$(TOP_DESIGN)) scripts/checks/bist_window.sv > $(POWER)/gate.f
+	from_ps=$$(awk '$$1 == "bist_from_ns" { printf "%.0f", $$2 * 1000 }' $(POWER)/window.txt); \
+	to_ns=$$(awk '$$1 == "bist_to_ns" { print $$2 }' $(POWER)/window.txt); \
+	$(call simulate_activity,$(POWER)/gate.f,vmap_tb bist_stop,+test=bist +bist_to_ns=$$to_ns,$@,vmap_tb.dut,$$from_ps) \
+		> $(POWER)/gate.log 2>&1 || { tail -20 $(POWER)/gate.log; rm -f $@; exit 1; }
+	grep -q '^bist_stop: window ends' $(POWER)/gate.log || { echo "the netlist run did not reach the window's end"; rm -f $@; exit 1; }
+
+$(POWER)/bist_power.txt: $(POWER)/bist.saif $(CHECKS_SPEFS) scripts/checks/bist_power.tcl
+	@test -n '$(POWER_SDC)' || { echo "signoff/vmap_top.toml has no mode $(POWER_MODE)"; exit 1; }
+	LIBS='$(POWER_LIBS)' NETLISTS='$(CHECKS_NETLISTS)' TOP=vmap_top PARTITION=vmap_slice \
+		SPEF=$(CHECKS_PARASITICS)/vmap_top.spef PARTITION_SPEF=$(CHECKS_PARASITICS)/vmap_slice.spef \
+		MODE=$(POWER_MODE) SDC='$(POWER_SDC)' SCOPE=vmap_tb/dut SAIF=$(POWER)/bist.saif MACRO_MW='$(MACRO_MW)' OUT=$@ \
+		$(PNR_RUN) scripts/checks/bist_power.tcl > $(POWER)/power.log 2>&1 || { tail -20 $(POWER)/power.log; rm -f $@; exit 1; }
+
+.PHONY: bist-power-slice bist-power-top
+bist-power-slice bist-power-top: bist-power-%: $(POWER)/bist_power.txt
+	python3 scripts/checks/bist_power.py $(POWER)/bist_power.txt $(CHECKS_SIGNOFF)/vmap_$*/report.json --level $*
+
+# Every check must fail on its bad input in tests/cases/checks, and for the reason given.
+CASES := tests/cases/checks
+CASE_LEFS := $(KIT_LEFS)
+expect_fail = scripts/checks/expect_fail.sh '$(1)'
+
+check-scripts:
+	mkdir -p $(CHECKS)/cases
+	$(call expect_fail,SLVT share 40.00%) env LEFS='$(CASE_LEFS)' DEF=$(CASES)/bad_cells.def SLVT_CELLS='$(SLVT_CELLS)' \
+		SLVT_MAX_PCT=$(SLVT_MAX_PCT) $(PNR_RUN) scripts/checks/vt_share.tcl
+	$(call expect_fail,hold buffers take 47.62%) env LEFS='$(CASE_LEFS)' DEF=$(CASES)/bad_cells.def \
+		HOLD_BUFFERS='$(HOLD_BUFFERS)' HOLD_MAX_PCT=$(HOLD_MAX_PCT) $(PNR_RUN) scripts/checks/hold_buffers.tcl
+	$(call expect_fail,hold7 matches the hold buffer names) env LEFS='$(CASE_LEFS)' DEF=$(CASES)/bad_hold_name.def \
+		HOLD_BUFFERS='$(HOLD_BUFFERS)' HOLD_MAX_PCT=$(HOLD_MAX_PCT) $(PNR_RUN) scripts/checks/hold_buffers.tcl
+	$(call expect_fail,utilization 5.25%) env LEFS='$(CASE_LEFS)' DEF=$(CASES)/bad_cells.def \
+		UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) $(PNR_RUN) scripts/checks/utilization.tcl
+	$(call expect_fail,u_slice1 north channel 14.190 um) env LEFS='$(CASE_LEFS) $(CASES)/slice_outline.lef' \
+		DEF=$(CASES)/bad_channels.def PARTITION=vmap_slice CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) $(PNR_RUN) scripts/checks/channels.tcl
+	$(call expect_fail,no layout file) env DB=$(CHECKS)/cases/missing.odb PARTITION=vmap_slice CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) \
+		$(PNR_RUN) scripts/checks/channels.tcl
+	$(call expect_fail,hop of 60.0 um) python3 scripts/check_chains.py --def $(CASES)/bad_chains.def \
+		$(addprefix --lef ,$(KIT_LEFS)) --chains 2 --partition --balance $(CHAIN_BALANCE_PCT) --hop-limit $(CHAIN_HOP_UM)
+	$(call expect_fail,setup WNS -12.5 ps) python3 scripts/checks/flat_results.py slack $(CASES)/flat_bad \
+		--modes func --corners slow fast
+	$(call expect_fail,timed without extracted parasitics) python3 scripts/checks/flat_results.py slack $(CASES)/flat_bad \
+		--modes shift --corners slow
+	$(call expect_fail,did not finish) python3 scripts/checks/flat_results.py slack $(CASES)/flat_bad \
+		--modes capture --corners slow
+	$(call expect_fail,insertion 702.0 ps) python3 scripts/checks/flat_results.py clocks $(CASES)/flat_bad \
+		--modes func --corners slow fast --insertion $(INSERTION_MAX_PS) --slice-skew $(SLICE_SKEW_PS) --cross-skew $(CROSS_SKEW_PS)
+	$(call expect_fail,skew within u_slice1 75.0 ps) python3 scripts/checks/flat_results.py clocks $(CASES)/flat_bad \
+		--modes func --corners slow fast --insertion $(INSERTION_MAX_PS) --slice-skew $(SLICE_SKEW_PS) --cross-skew $(CROSS_SKEW_PS)
+	$(call expect_fail,spine to slice port registers 180.0 ps) python3 scripts/checks/flat_results.py clocks $(CASES)/flat_bad \
+		--modes func --corners slow fast --insertion $(INSERTION_MAX_PS) --slice-skew $(SLICE_SKEW_PS) --cross-skew $(CROSS_SKEW_PS)
+	$(call expect_fail,slew 71.0 ps at u_slice0/clkbuf_1_0/Y) python3 scripts/checks/flat_results.py clocks $(CASES)/flat_bad \
+		--modes func --corners slow fast --insertion $(INSERTION_MAX_PS) --slice-skew $(SLICE_SKEW_PS) --cross-skew $(CROSS_SKEW_PS)
+	$(call expect_fail,tile memory test power 310.20 mW is over the signed-off 300.00 mW) python3 scripts/checks/bist_power.py $(CASES)/bad_bist_power.txt \
+		$(CASES)/signoff_report.json --level top
+	$(call expect_fail,u_slice2 memory test power 90.50 mW is over the signed-off 85.00 mW) python3 scripts/checks/bist_power.py \
+		$(CASES)/bad_bist_power.txt $(CASES)/signoff_slice_report.json --level slice
+	$(call expect_fail,has no figure power_mw) python3 scripts/checks/bist_power.py $(CASES)/bad_bist_power.txt \
+		$(CASES)/signoff_partial_report.json --level top
+	@echo "check-scripts: every check failed on its bad input"

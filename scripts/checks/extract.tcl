@@ -1,0 +1,4 @@
+read_db $::env(DB)
+extract_parasitics -ext_model_file $::env(RULES)
+write_spef $::env(SPEF)
+write_verilog $::env(NETLIST)
