@@ -54,9 +54,15 @@ switch -- $mode {
 
 # port drivers and loads
 set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
+set scan_out [get_ports scan_out*]
+set outputs {}
+foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+        lappend outputs $port
+    }
+}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 2.0 $outputs
+set_load 2.0 [all_outputs]
 
 # every port is registered at the top across the spine, which takes 60% of the cycle each way
 set outside [at_mean_arrival clk]
@@ -69,4 +75,18 @@ set_output_delay {*}$outside -min 0 $outputs
 # That is still tighter than the shift mode's budget, and keeps placement from repairing 20,000 scan enables at speed.
 if {$mode eq "flow"} {
     set_input_delay {*}$outside -max 0 [get_ports {scan_en test_mode}]
+}
+
+# scan chain ends
+# Each chain leaves through a lockup latch that opens on the falling edge, so scan_out is timed against the
+# falling edge, with the same share of the period outside.
+set_output_delay {*}$outside -clock_fall -max [expr {0.60 * $period}] $scan_out
+set_output_delay {*}$outside -clock_fall -min 0 $scan_out
+if {$mode eq "flow"} {
+    set_output_delay {*}$outside -clock_fall -max 0 $scan_out
+}
+
+# The tester samples scan_out only while it shifts, so setup to it is cut in the other modes. Hold stays timed.
+if {$mode in {func capture bist}} {
+    set_false_path -setup -to $scan_out
 }

@@ -77,6 +77,39 @@ proc scan::port_net {block bterm} {
     return $net
 }
 
+# a buffer between a scan port and the chain, placed at the port, since the ports were buffered before the
+# chains existed. For an input the net behind the buffer is returned.
+proc scan::port_buffer {block bterm} {
+    set master [[ord::get_db] findMaster [scan::setting SCAN_PORT_BUFFER BUFx4_ASAP7_75t_R]]
+    if {$master eq "NULL"} {
+        error "scan_stitch.tcl: no [scan::setting SCAN_PORT_BUFFER BUFx4_ASAP7_75t_R] in the libraries"
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set outer [scan::port_net $block $bterm]
+    set inner [odb::dbNet_create $block ${name}_buffered]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$outer getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+    } else {
+        $bterm disconnect
+        $bterm connect $inner
+        [$buffer findITerm A] connect $outer
+        [$buffer findITerm Y] connect $inner
+    }
+    lassign [scan::center $bterm] x y
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $inner
+}
+
 # remove the cells that drove a net which lost its last load, back to the ties
 proc scan::prune {net} {
     if {$net eq "NULL" || [$net getBTermCount] > 0} {
@@ -176,6 +209,76 @@ proc scan::lockup {block chain number source net} {
     if {[$source isPlaced]} {
         $latch setPlacementStatus PLACED
     }
-    $latch setDoNotTouch 1
     return $latch
+}
+
+# chain report, with elements {name kind x y domain} from port to port
+proc scan::write_report {block chains summary block_chains hop_limit report_file caller} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    set stream [open $report_file w]
+    puts $stream "design [$block getName]"
+    puts $stream "hop_limit_um $hop_limit"
+    set lengths {}
+    set worst 0.0
+    set total_latches 0
+    foreach chain $chains {
+        set index [lindex $chain 0]
+        set elements [dict get $summary $index]
+        set flops 0
+        set latches 0
+        set domains {}
+        set longest 0.0
+        set wire 0.0
+        set inner [lrange $elements 1 end-1]
+        if {$block_chains > 0} {
+            set inner [lrange $elements 1 end-2]
+        }
+        for {set i 0} {$i < [llength $inner]} {incr i} {
+            set element [lindex $inner $i]
+            if {[lindex $element 1] eq "flop"} {
+                incr flops
+            } else {
+                incr latches
+            }
+            if {[lsearch -exact $domains [lindex $element 4]] < 0} {
+                lappend domains [lindex $element 4]
+            }
+            if {$i > 0} {
+                set hop [expr {[scan::distance [lrange [lindex $inner [expr {$i - 1}]] 2 3] [lrange $element 2 3]] / $dbu}]
+                set wire [expr {$wire + $hop}]
+                set longest [expr {max($longest, $hop)}]
+            }
+        }
+        set entry_hop [expr {[scan::distance [lrange [lindex $elements 0] 2 3] [lrange [lindex $inner 0] 2 3]] / $dbu}]
+        set exit_element [expr {$block_chains > 0 ? "end-1" : "end"}]
+        set exit_hop [expr {[scan::distance [lrange [lindex $inner end] 2 3] [lrange [lindex $elements $exit_element] 2 3]] / $dbu}]
+        lappend lengths $flops
+        set worst [expr {max($worst, $longest)}]
+        incr total_latches $latches
+        set line [format "chain %d in %s out %s length %d latches %d domains %s longest_hop_um %.2f wire_um %.1f entry_um %.2f exit_um %.2f" \
+            $index [lindex $elements 0 0] [lindex $elements end 0] $flops $latches [join $domains ,] $longest $wire $entry_hop $exit_hop]
+        if {$block_chains > 0} {
+            append line " block [lindex $elements end-1 0]"
+        }
+        puts $stream $line
+    }
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest_chain [tcl::mathfunc::max {*}$lengths]
+    set spread [expr {100.0 * ($longest_chain - $shortest) / max(1, $shortest)}]
+    puts $stream [format "total chains %d flops %d latches %d shortest %d longest %d spread_percent %.3f longest_hop_um %.2f" \
+        [llength $lengths] [expr [join $lengths +]] $total_latches $shortest $longest_chain $spread $worst]
+    foreach chain $chains {
+        set index [lindex $chain 0]
+        puts $stream "order $index"
+        foreach element [dict get $summary $index] {
+            puts $stream [format "  %s %s %.3f %.3f %s" [lindex $element 0] [lindex $element 1] \
+                [expr {[lindex $element 2] / $dbu}] [expr {[lindex $element 3] / $dbu}] [lindex $element 4]]
+        }
+    }
+    close $stream
+    puts [format "%s: %d chains, %d to %d flops (%.2f%% apart), %d lockup latches, longest hop %.1f um, report in %s" \
+        $caller [llength $lengths] $shortest $longest_chain $spread $total_latches $worst $report_file]
+    if {$worst > $hop_limit} {
+        puts "$caller: warning, a hop is longer than $hop_limit um"
+    }
 }

@@ -145,7 +145,7 @@ foreach chain $chains {
     if {$port eq "NULL"} {
         error "scan_stitch.tcl: no port scan_in\[$index\]"
     }
-    set net [scan::port_net $block $port]
+    set net [scan::port_buffer $block $port]
     set at [scan::center $port]
     set elements [list [list [$port getName] port {*}$at]]
     set previous ""
@@ -193,6 +193,7 @@ foreach chain $chains {
         }
         $out_port connect $net
     }
+    scan::port_buffer $block $out_port
     lappend elements [list [$out_port getName] port {*}[scan::center $out_port]]
     dict set summary $index $elements
 }
@@ -203,69 +204,4 @@ if {$tie ne "NULL"} {
 }
 
 # report
-set stream [open $report_file w]
-puts $stream "design [$block getName]"
-puts $stream "hop_limit_um $hop_limit"
-set lengths {}
-set worst 0.0
-set total_latches 0
-foreach chain $chains {
-    set index [lindex $chain 0]
-    set elements [dict get $summary $index]
-    set flops 0
-    set latches 0
-    set domains {}
-    set longest 0.0
-    set wire 0.0
-    set inner [lrange $elements 1 end-1]
-    if {$block_chains > 0} {
-        set inner [lrange $elements 1 end-2]
-    }
-    for {set i 0} {$i < [llength $inner]} {incr i} {
-        set element [lindex $inner $i]
-        if {[lindex $element 1] eq "flop"} {
-            incr flops
-        } else {
-            incr latches
-        }
-        if {[lsearch -exact $domains [lindex $element 4]] < 0} {
-            lappend domains [lindex $element 4]
-        }
-        if {$i > 0} {
-            set hop [expr {[scan::distance [lrange [lindex $inner [expr {$i - 1}]] 2 3] [lrange $element 2 3]] / $dbu}]
-            set wire [expr {$wire + $hop}]
-            set longest [expr {max($longest, $hop)}]
-        }
-    }
-    set entry_hop [expr {[scan::distance [lrange [lindex $elements 0] 2 3] [lrange [lindex $inner 0] 2 3]] / $dbu}]
-    set exit_element [expr {$block_chains > 0 ? "end-1" : "end"}]
-    set exit_hop [expr {[scan::distance [lrange [lindex $inner end] 2 3] [lrange [lindex $elements $exit_element] 2 3]] / $dbu}]
-    lappend lengths $flops
-    set worst [expr {max($worst, $longest)}]
-    incr total_latches $latches
-    set line [format "chain %d in %s out %s length %d latches %d domains %s longest_hop_um %.2f wire_um %.1f entry_um %.2f exit_um %.2f" \
-        $index [lindex $elements 0 0] [lindex $elements end 0] $flops $latches [join $domains ,] $longest $wire $entry_hop $exit_hop]
-    if {$block_chains > 0} {
-        append line " block [lindex $elements end-1 0]"
-    }
-    puts $stream $line
-}
-set shortest [tcl::mathfunc::min {*}$lengths]
-set longest_chain [tcl::mathfunc::max {*}$lengths]
-set spread [expr {100.0 * ($longest_chain - $shortest) / max(1, $shortest)}]
-puts $stream [format "total chains %d flops %d latches %d shortest %d longest %d spread_percent %.3f longest_hop_um %.2f" \
-    [llength $lengths] [expr [join $lengths +]] $total_latches $shortest $longest_chain $spread $worst]
-foreach chain $chains {
-    set index [lindex $chain 0]
-    puts $stream "order $index"
-    foreach element [dict get $summary $index] {
-        puts $stream [format "  %s %s %.3f %.3f %s" [lindex $element 0] [lindex $element 1] \
-            [expr {[lindex $element 2] / $dbu}] [expr {[lindex $element 3] / $dbu}] [lindex $element 4]]
-    }
-}
-close $stream
-puts [format "scan_stitch.tcl: %d chains, %d to %d flops (%.2f%% apart), %d lockup latches, longest hop %.1f um, report in %s" \
-    [llength $lengths] $shortest $longest_chain $spread $total_latches $worst $report_file]
-if {$worst > $hop_limit} {
-    puts "scan_stitch.tcl: warning, a hop is longer than $hop_limit um"
-}
+scan::write_report $block $chains $summary $block_chains $hop_limit $report_file "scan_stitch.tcl"

@@ -28,8 +28,12 @@ export IO_CONSTRAINTS = $(SLICE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# scan flops in place of plain ones before anything is placed
-export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/scan_swap.tcl
+# scan flops in place of plain ones before anything is placed, and four chains stitched by place once the
+# pins stand, after the first global placement
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_REPORT ?= $(PROJECT_ROOT)/build/slice/scan_chains.rpt
 
 # macros and keep-outs
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
@@ -50,7 +54,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY ?= 0.55
 export TNS_END_PERCENT = 100
 
-# clock tree, with repair in our own hook once the constraints are read against the tree
-export SLICE_SDC = $(SDC_FILE)
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts.tcl
+# later stages keep their settings apart, so that a change there reruns only from that stage
+include $(SLICE_FLOW_DIR)/clock.mk
+include $(SLICE_FLOW_DIR)/route.mk

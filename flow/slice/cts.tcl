@@ -1,7 +1,123 @@
-# port budgets count from the built tree, so the constraints are read again before setup repair
+# port budgets count from the built tree, so the constraints are read again before the macros are hung on it
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing_helper
+
+# macro clock pins onto the register tree
+# Each macro gets a clock buffer of its own beside its clock pin, since the pin is heavy and lies at the far
+# edge. The buffer is fed from a tree net, grown from the macro's own clock net through buffers alone so that
+# the phase is kept, such that the macro is clocked SLICE_MACRO_CLOCK_LEAD before the mean register arrival
+# at the slow corner. Clocking the macros a little early gives their input pins hold margin, which their
+# 50 ps hold time needs, and their read paths setup margin.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {![info exists ::slice_macro_clocks] || [llength $::slice_macro_clocks] == 0} {
+    error "cts.tcl: no macro clock pins were taken off before the tree"
+}
+
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend nets {*}[tree_nets $output]
+            }
+        }
+    }
+    return $nets
+}
+
+proc slow_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts.tcl: no rising clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(SLICE_MACRO_CLOCK_BUFFER)]
+set target [expr {[mean_clock_arrival clk slow] - $::env(SLICE_MACRO_CLOCK_LEAD)}]
+
+# The feed is the tree net whose driver's arrival, plus the delay through the new buffer and the wire to it,
+# comes nearest the aim. The delay is taken as SLICE_MACRO_CLOCK_BUFFER_DELAY and 0.2 ps a micron of wire at
+# first, then as measured behind the last pick, with the wire's share moved to the new distance.
+proc pick_feed {net_name pin_x pin_y aim delay} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set best ""
+    set best_cost inf
+    foreach net [tree_nets [[ord::get_db_block] findNet $net_name]] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] || [string match clkbuf_macro_* [[$iterm getInst] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            set arrival [slow_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+            set cost [expr {abs($arrival + $delay + 0.2 * $distance - $aim) + 0.05 * $distance}]
+            if {$cost < $best_cost} {
+                set best [list $net $arrival $distance]
+                set best_cost $cost
+            }
+        }
+    }
+    return $best
+}
+
+set buffers {}
+set count 0
+foreach {name net_name} $::slice_macro_clocks {
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$count]
+    set output [odb::dbNet_create $block clknet_macro_$count]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation $pin_x [expr {$pin_y + 2 * $dbu}]
+    $buffer setPlacementStatus PLACED
+    dict set buffers $name [list $buffer $net_name $pin_x $pin_y $::env(SLICE_MACRO_CLOCK_BUFFER_DELAY)]
+    incr count
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+    dict for {name entry} $buffers {
+        lassign $entry buffer net_name pin_x pin_y delay
+        lassign [pick_feed $net_name $pin_x $pin_y $target $delay] feed arrival distance
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $feed
+        dict set buffers $name [list $buffer $net_name $pin_x $pin_y $delay $arrival $distance]
+        puts [format "cts.tcl: pass %d, %s fed from %s at %.1f ps, %.1f um away" $pass [$buffer getName] \
+            [$feed getName] $arrival $distance]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set worst 0.0
+    dict for {name entry} $buffers {
+        lassign $entry buffer net_name pin_x pin_y delay arrival distance
+        set clocked [slow_arrival [get_pins $name/clk]]
+        set worst [expr {max($worst, abs($clocked - $target))}]
+        dict set buffers $name [list $buffer $net_name $pin_x $pin_y [expr {$clocked - $arrival - 0.2 * $distance}]]
+        puts [format "cts.tcl: pass %d, %s clocked at %.1f ps at the slow corner, aim %.1f ps" $pass $name $clocked $target]
+    }
+    if {$worst < 10.0} {
+        break
+    }
+}
+
+# scan chains in leaf order, with the chain report written again
+source $::env(PROJECT_ROOT)/flow/scan/scan_reorder.tcl
+detailed_placement
+estimate_parasitics -placement
+
+# setup repair against the tree
+# Hold waits for the global routes, which put the tree's arrivals some 30 ps later than this estimate does,
+# so that hold buffers go in once, where they are needed.
+estimate_parasitics -placement
+repair_timing_helper -setup
 detailed_placement

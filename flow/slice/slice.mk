@@ -7,29 +7,38 @@ SLICE_NETLIST := $(SLICE)/synth/vmap_slice.v
 SLICE_CONFIG := $(PROJECT)/flow/slice/config.mk
 SLICE_WORK := $(PROJECT)/$(SLICE)/orfs
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/vmap_slice/base
+SLICE_ORFS_REPORTS := $(SLICE_WORK)/reports/asap7/vmap_slice/base
 SLICE_ORFS = $(call orfs,$(SLICE_CONFIG),$(SLICE_WORK)) \
 	PROJECT_ROOT=$(PROJECT) SYNTH_NETLIST_FILES=$(PROJECT)/$(SLICE_NETLIST) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(DONT_USE)' SCAN_REPORT=$(PROJECT)/$(SLICE)/scan_chains.rpt
 SLICE_LEFS := $(KIT_LEFS) $(LEF_DIR)/fakeram_256x128.lef
 SLICE_BANKS := $(shell sed -n 's/.*localparam int BANKS = \([0-9]*\);.*/\1/p' rtl/common/vmap_pkg.sv)
 
 SLICE_SYNTH_KEY := $(call digest,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLICE_RTL) $(SLICE_SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
-SLICE_FLOORPLAN_KEY := $(call digest,$(addprefix flow/slice/,config.mk scan_swap.tcl macros.tcl pins.tcl pdn.tcl) $(SLICE_SDC),$(SLICE_SYNTH_KEY) $(DONT_USE))
-SLICE_PLACE_KEY := $(call digest,flow/slice/config.mk,$(SLICE_FLOORPLAN_KEY) repair)
-SLICE_CTS_KEY := $(call digest,flow/slice/cts.tcl,$(SLICE_PLACE_KEY))
-SLICE_ROUTE_KEY := $(call digest,,$(SLICE_CTS_KEY))
+SLICE_FLOORPLAN_KEY := $(call digest,$(addprefix flow/slice/,config.mk macros.tcl pins.tcl pdn.tcl) \
+	$(addprefix flow/scan/,scan_swap.tcl scan_procs.tcl) $(SLICE_SDC),$(SLICE_SYNTH_KEY) $(DONT_USE))
+SLICE_PLACE_KEY := $(call digest,$(addprefix flow/scan/,scan_stitch.tcl scan_order.tcl),$(SLICE_FLOORPLAN_KEY) repair)
+SLICE_CTS_KEY := $(call digest,$(addprefix flow/slice/,clock.mk cts_prepare.tcl cts.tcl) flow/scan/scan_reorder.tcl,$(SLICE_PLACE_KEY))
+SLICE_GRT_KEY := $(call digest,flow/slice/route.mk flow/slice/global_route.tcl flow/slice/global_route_repair.tcl,$(SLICE_CTS_KEY))
+SLICE_ROUTE_KEY := $(call digest,,$(SLICE_GRT_KEY))
+SLICE_FINAL_KEY := $(call digest,,$(SLICE_ROUTE_KEY))
 $(call expire,$(SLICE)/synth.key,$(SLICE_SYNTH_KEY))
 $(call expire,$(SLICE)/floorplan.key,$(SLICE_FLOORPLAN_KEY))
 $(call expire,$(SLICE)/place.key,$(SLICE_PLACE_KEY))
 $(call expire,$(SLICE)/cts.key,$(SLICE_CTS_KEY))
+$(call expire,$(SLICE)/grt.key,$(SLICE_GRT_KEY))
 $(call expire,$(SLICE)/route.key,$(SLICE_ROUTE_KEY))
+$(call expire,$(SLICE)/final.key,$(SLICE_FINAL_KEY))
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice route-slice early-slice check-floorplan-slice bench-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice early-slice \
+	check-floorplan-slice check-chains-slice bench-slice
 synth-slice: $(SLICE)/synth.key
 floorplan-slice: $(SLICE)/floorplan.key
 place-slice: $(SLICE)/place.key
 cts-slice: $(SLICE)/cts.key
+grt-slice: $(SLICE)/grt.key
 route-slice: $(SLICE)/route.key
+final-slice: $(SLICE)/final.key
 
 $(SLICE)/synth.key:
 	@test -n "$(SLICE_RTL)" || { echo "no RTL files in $(SLICE_DESIGN)"; exit 1; }
@@ -61,11 +70,38 @@ $(SLICE)/cts.key: | $(SLICE)/place.key
 	$(MAKE) --no-print-directory slice-report NAME=cts TREE=1
 	echo $(SLICE_CTS_KEY) > $@
 
-$(SLICE)/route.key: | $(SLICE)/cts.key
-	$(SLICE_ORFS) do-route
+# Detailed routing starts only when the repaired setup slack at global route is within SLICE_GRT_WNS_MIN of
+# the clock, since extracted wires after it read some tens of ps better than the global route's estimate,
+# and at most SLICE_GRT_OVERFLOW_MAX tracks of overflow are left. What is left lies in the gcells beside the
+# M2-to-M5 supply via stacks north of the key macros, whose room the global router counts coarsely, and the
+# detailed router has cleared 45 of them without a violation.
+SLICE_GRT_WNS_MIN ?= -25
+SLICE_GRT_OVERFLOW_MAX ?= 50
+$(SLICE)/grt.key: | $(SLICE)/cts.key
+	$(SLICE_ORFS) do-5_1_grt
+	$(MAKE) --no-print-directory slice-save STAGE=5_1_grt CONSTRAINTS=5_1_grt NAME=grt
+	$(MAKE) --no-print-directory slice-report NAME=grt TREE=1 GLOBAL=1
+	overflow=$$(grep -o 'congestion:[0-9]*' $(SLICE_ORFS_REPORTS)/congestion_post_slice_repair.rpt | cut -d: -f2 | paste -sd+ | bc); \
+		echo "overflow $${overflow:-0} after repair" | tee -a $(SLICE)/reports/grt.log; \
+		test "$${overflow:-0}" -le $(SLICE_GRT_OVERFLOW_MAX) || { echo "global route overflow left, see $(SLICE_ORFS_REPORTS)"; exit 1; }
+	awk '/^wns/ { found = 1; if ($$2 < $(SLICE_GRT_WNS_MIN)) { print "setup at global route " $$2 " ps, under $(SLICE_GRT_WNS_MIN)"; exit 1 } } \
+		END { if (!found) { print "no setup slack in $(SLICE)/reports/grt.log"; exit 1 } }' $(SLICE)/reports/grt.log
+	echo $(SLICE_GRT_KEY) > $@
+
+$(SLICE)/route.key: | $(SLICE)/grt.key
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory slice-save STAGE=5_route CONSTRAINTS=5_route NAME=route
 	$(MAKE) --no-print-directory slice-report NAME=route TREE=1 ROUTED=1
 	echo $(SLICE_ROUTE_KEY) > $@
+
+# final database, netlist and GDS, the macros left empty in the GDS
+$(SLICE)/final.key: | $(SLICE)/route.key
+	$(SLICE_ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory slice-save STAGE=6_final CONSTRAINTS=6_final NAME=final
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE)/final.v
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final.gds
+	$(MAKE) --no-print-directory slice-report NAME=final TREE=1 ROUTED=1
+	echo $(SLICE_FINAL_KEY) > $@
 
 # database and DEF of a stage, and a picture of it
 .PHONY: slice-save slice-report
@@ -83,31 +119,32 @@ slice-report:
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(LIB_DIR)/fakeram_256x128.lib' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(LIB_DIR)/fakeram_256x128.lib' \
 		REPORTS=$(SLICE)/reports/$(NAME) \
-		$(PNR_RUN) flow/slice/report_placed.tcl > $(SLICE)/reports/$(NAME).log 2>&1
-	grep -E "^(wns|tns|hold|cells|area|utilization|Total )" $(SLICE)/reports/$(NAME).log
+		$(PNR_RUN) flow/slice/report.tcl > $(SLICE)/reports/$(NAME).log 2>&1
+	grep -E "^(wns|tns|hold|cells|area|utilization|clock at|Total )" $(SLICE)/reports/$(NAME).log
 
-# views for the top: an abstract and one timing model a corner, each corner in a session of its own,
+# views for the top: an abstract, a GDS and one timing model a corner, each corner in a session of its own,
 # since with several corners loaded the fast model takes the slow clock-to-output. The constraints lose
-# their set_driving_cell line, which would add the input driver's delay to every arc.
+# their set_driving_cell line, which would add the input driver's delay to every arc. They come from the
+# final database, or from another saved stage named by SLICE_VIEWS_FROM.
+SLICE_VIEWS_FROM ?= final
+SLICE_VIEWS_ROUTED := $(if $(filter route final,$(SLICE_VIEWS_FROM)),1,)
 SLICE_VIEW_LIBS = $(call kit_libs,RVT SLVT,$(1)) $(LIB_DIR)/fakeram_256x128.lib
-SLICE_VIEWS_KEY := $(call digest,flow/slice/views.tcl $(SLICE_SDC),$(SLICE_PLACE_KEY))
+SLICE_VIEWS_KEY := $(call digest,flow/slice/views.tcl $(SLICE_SDC),$(SLICE_VIEWS_FROM) $(SLICE_$(shell echo $(SLICE_VIEWS_FROM) | tr a-z A-Z)_KEY))
 $(call expire,$(SLICE)/views.key,$(SLICE_VIEWS_KEY))
+slice_view = $(3) DB=$(SLICE)/$(SLICE_VIEWS_FROM).odb SDC=$(SLICE)/views/vmap_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	ROUTED=$(SLICE_VIEWS_ROUTED) CORNER=$(1) LIBS='$(call SLICE_VIEW_LIBS,$(2))' LIB=$(SLICE)/vmap_slice_$(1).lib \
+	$(PNR_RUN) flow/slice/views.tcl > $(SLICE)/views/$(1).log 2>&1 || { tail -20 $(SLICE)/views/$(1).log; exit 1; }
 
 .PHONY: views-slice
 views-slice: $(SLICE)/views.key
 
-$(SLICE)/views.key: | $(SLICE)/place.key
+$(SLICE)/views.key: | $(SLICE)/$(SLICE_VIEWS_FROM).key
 	mkdir -p $(SLICE)/views
 	sed '/set_driving_cell/d' $(SLICE_SDC) > $(SLICE)/views/vmap_slice.sdc
-	DB=$(SLICE)/place.odb SDC=$(SLICE)/views/vmap_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) CORNER=slow \
-		LIBS='$(call SLICE_VIEW_LIBS,SS)' LIB=$(SLICE)/vmap_slice_slow.lib LEF=$(SLICE)/vmap_slice.lef \
-		$(PNR_RUN) flow/slice/views.tcl > $(SLICE)/views/slow.log 2>&1 || { tail -20 $(SLICE)/views/slow.log; exit 1; }
-	DB=$(SLICE)/place.odb SDC=$(SLICE)/views/vmap_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) CORNER=fast \
-		LIBS='$(call SLICE_VIEW_LIBS,FF)' LIB=$(SLICE)/vmap_slice_fast.lib \
-		$(PNR_RUN) flow/slice/views.tcl > $(SLICE)/views/fast.log 2>&1 || { tail -20 $(SLICE)/views/fast.log; exit 1; }
-	DB=$(SLICE)/place.odb SDC=$(SLICE)/views/vmap_slice.sdc PLATFORM_DIR=$(PLATFORM_DIR) CORNER=typical \
-		LIBS='$(call SLICE_VIEW_LIBS,TT)' LIB=$(SLICE)/vmap_slice_typical.lib \
-		$(PNR_RUN) flow/slice/views.tcl > $(SLICE)/views/typical.log 2>&1 || { tail -20 $(SLICE)/views/typical.log; exit 1; }
+	$(call slice_view,slow,SS,LEF=$(SLICE)/vmap_slice.lef)
+	$(call slice_view,fast,FF)
+	$(call slice_view,typical,TT)
+	if [ -f $(SLICE)/$(SLICE_VIEWS_FROM).gds ]; then cp $(SLICE)/$(SLICE_VIEWS_FROM).gds $(SLICE)/vmap_slice.gds; fi
 	echo $(SLICE_VIEWS_KEY) > $@
 
 early-slice: $(SLICE)/place.key
@@ -122,6 +159,22 @@ check-floorplan-slice: $(SLICE)/place.key
 		HALO_X=$(call slice_setting,MACRO_ROWS_HALO_X) HALO_Y=$(call slice_setting,MACRO_ROWS_HALO_Y) \
 		MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
 		$(PNR_RUN) scripts/check_floorplan.tcl
+
+# scan chains of the placed slice, traced from the DEF against the chain rules
+SLICE_CHAIN_LEFS := $(addprefix --lef ,$(SLICE_LEFS))
+CHAINS_DEF ?= $(SLICE)/place.def
+check-chains-slice: $(SLICE)/place.key
+	python3 scripts/check_chains.py --def $(CHAINS_DEF) $(SLICE_CHAIN_LEFS) --chains 4 --partition
+	python3 scripts/check_chains.py --report $(SLICE)/scan_chains.rpt --chains 4 --partition
+
+# the chain check on its own cases: two faulty inputs must fail and a clean one pass
+CHAIN_CASES := tests/cases/scan
+CHAIN_CASE_LEFS := --lef $(LEF_DIR)/asap7_tech_1x_201209.lef --lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+.PHONY: check-chains-cases
+check-chains-cases:
+	python3 scripts/check_chains.py --def $(CHAIN_CASES)/good_chains.def $(CHAIN_CASE_LEFS) --chains 2 --partition
+	! python3 scripts/check_chains.py --def $(CHAIN_CASES)/bad_chains.def $(CHAIN_CASE_LEFS) --chains 5 --partition
+	! python3 scripts/check_chains.py --report $(CHAIN_CASES)/bad_chains.rpt --chains 2 --partition
 
 bench-slice:
 	$(SIGNOFF) run signoff/vmap_slice.toml --only lock,design,bench --out $(CI)/bench-slice -j $(THREADS)

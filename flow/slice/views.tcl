@@ -3,9 +3,20 @@ foreach library $::env(LIBS) {
 }
 read_db $::env(DB)
 set ::SIGNOFF_MODE func
+set routed [expr {[info exists ::env(ROUTED)] && [string is true -strict $::env(ROUTED)]}]
+
+# a routed slice is timed with its tree and extracted wires, a placed one with ideal clocks and estimates
+if {$routed} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name vmap_slice_$::env(CORNER) -cell_name vmap_slice $::env(LIB)
 

@@ -17,8 +17,11 @@ if {[info exists ::clock_tree_built]} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set routed [expr {[info exists ::env(ROUTED)] && [string is true -strict $::env(ROUTED)]}]
+set global [expr {[info exists ::env(GLOBAL)] && [string is true -strict $::env(GLOBAL)]}]
 if {$routed} {
     extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} elseif {$global} {
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
@@ -34,9 +37,17 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 puts [format "wns %.1f ps" [worst_slack -max -corner slow]]
 puts [format "tns %.1f ps" [total_negative_slack -max -corner slow]]
 puts [format "hold %.1f ps at fast, %.1f ps at slow" [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+report_checks -path_delay min -corner fast -group_path_count 100000 -slack_max 0 -format end -digits 1 > $reports/hold_ends.txt
 if {[info exists ::clock_tree_built]} {
     report_clock_skew -setup -corner slow -digits 1 > $reports/clock_skew.txt
     report_clock_latency -corner slow -digits 1 > $reports/clock_latency.txt
+    foreach corner {slow fast} {
+        with_output_to_variable text {report_clock_latency -corner $corner -digits 1}
+        if {[regexp {([-0-9.]+)\s+([-0-9.]+) latency\s+([-0-9.]+) skew} $text -> least most skew]} {
+            puts [format "clock at %s: insertion %s to %s ps, skew %s ps, mean register %.1f ps" $corner $least $most \
+                $skew [mean_clock_arrival clk $corner]]
+        }
+    }
 }
 
 # size
@@ -66,8 +77,8 @@ puts [format "area cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $m
 puts [format "utilization %.1f%% (cells and macros over the core)" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # congestion from a global route
-if {!$routed} {
-    set_global_routing_layer_adjustment M2-M6 0.25
+if {!$routed && !$global} {
+    source [file join [file dirname [info script]] global_route.tcl]
     set_routing_layers -signal M2-M6 -clock M4-M6
     global_route -verbose -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/congestion.rpt
 }

@@ -1,0 +1,86 @@
+Slice runs 10 to 16: global and detailed routing
+================================================
+
+The slice is judged at global route, where the stock step repairs setup and hold on the global routes, and
+the project's hook (``flow/slice/global_route_repair.tcl``) reads the constraints again on those routes and
+repairs once more. Detailed routing, fillers, the final database and the GDS follow only when the setup slack
+there is within 25 ps of the clock and the overflow is small.
+
+Overflow
+--------
+
+Run 10 routed with the platform's reserve of 25% on every layer and overflowed by 1,674 tracks, 878 after
+repair. The overflow lay in a band north of the key macros and over the payload pair's gap (x 60 to 125 um,
+y 20 to 129 um), where the pins of each facing pair leave their 8 um gap. Over the macros only M5 and M6 are
+free, so every wire that leaves a gap sideways takes M6, which had the most overflow (500)::
+
+   M5              713534        275226           38.57%             0 /  2 / 412
+   M6              451998        232988           51.55%             2 /  0 / 500
+   Total          2862656       1152376           40.26%             6 /  5 / 1674
+
+The supply straps on M5 and M6 are blockages that the global router already counts, and the upper layers
+carry few cell pins, so run 11 kept less back there (``flow/slice/global_route.tcl``): 25% on M2, 20% on M3
+and M4, 10% on M5 and M6. Overflow fell to 17, and 13 after repair. Runs 13 and 15 lowered the reserve further,
+to 15% on M4, 10% on M3 and 5% on M5 and M6. The overflow left, 34 tracks in run 15, sits in the gcells that
+hold a pair of M5 straps (x 109.4, 114.8 and 120.2 um) north of the key macros, where the M2-to-M5 via stacks
+of the grid take room that the global router counts coarsely. A rerun with 100 congestion iterations in place
+of 30 gave the same result.
+
+A copy of run 13's global route, with 45 tracks of overflow, went through detailed routing to 0 violations in
+57 s. The flow therefore starts detailed routing with up to 50 tracks left (``SLICE_GRT_OVERFLOW_MAX``), which
+departs from the rule of no overflow at all.
+
+Repair at global route
+----------------------
+
+In run 11 the port budgets went wrong after repair: the constraints had been written after the tree, with the
+reference register for the port delays picked on placement estimates, and a fresh reading on the global
+routes showed hold misses of 15 ps at ``scan_out`` and the port input registers. Run 12 added the second
+repair on the constraints read again, which cleared the input registers. The ``scan_out`` hold stayed at
+-9 ps until run 13 let repair buffer the lockup latches' outputs, and run 14 added a buffer at each scan port.
+
+=========================  ========  ========  ========  ========  ========  ========
+Figure at global route     Run 10    Run 11    Run 12    Run 13    Run 14    Run 15
+=========================  ========  ========  ========  ========  ========  ========
+WNS at SS (ps)             -18.2     -0.7      +0.9      +2.3      -0.1      -6.4
+Hold at FF (ps)            -10.3     -15.0     -9.4      +8.0      +7.2      +7.1
+Overflow after repair      878       13        21        45        43        34
+Cells                      61,779    58,211    59,316    58,074    56,569    57,339
+=========================  ========  ========  ========  ========  ========  ========
+
+Run 16: routed and final
+------------------------
+
+Run 16 took run 15's global route through detailed routing (0 violations after the last iteration), filler
+cells without decaps, the final database and the GDS, with the macros left as empty cells. Timing with
+extracted parasitics, the tree propagated and the constraints read in flow mode::
+
+   wns 7.4 ps
+   tns 0.0 ps
+   hold 0.2 ps at fast, 21.2 ps at slow
+   clock at slow: insertion 149.3 to 233.6 ps, skew 84.3 ps, mean register 198.1 ps
+   clock at fast: insertion 100.0 to 150.5 ps, skew 50.5 ps, mean register 126.0 ps
+   cells 57339, SLVT 27.1%
+   area cells 8872 um2, macros 8427 um2, core 28171 um2
+   utilization 61.4% (cells and macros over the core)
+
+Setup came out 14 ps better than at global route. The chain check and the floorplan check passed on the final
+DEF, with a longest hop of 38.0 um. The views for the top (abstract, three timing models and the GDS) were
+written from this database.
+
+=============================  ========  ========
+Stage (THREADS=4)              Wall (s)  Note
+=============================  ========  ========
+Synthesis                      31
+Floorplan                      11        with the scan swap
+Placement                      52        with stitching and repair
+Clock tree                     35        with the reorder and setup repair
+Global route                   47        with both repairs
+Detailed route                 45
+Fillers, final, GDS            23
+Views                          26        three corners and the abstract
+Reports and pictures           about 60  one report and picture a stage
+=============================  ========  ========
+
+Not run here: the sign-off's power, ir, drc and lvs checks, gate-level simulation of the final netlist, the
+shift benches on it, and an equivalence check of the final netlist.
