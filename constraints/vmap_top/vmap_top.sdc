@@ -29,6 +29,7 @@ create_clock -name tck -period $test_period [get_ports tck]
 
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+set_max_transition -clock_path 60 [all_clocks]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -131,8 +132,42 @@ set_output_delay {*}$test_outside -min 0 [get_ports tdo]
 set scan_in [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -max [expr {0.40 * $core_period}] $scan_in
 set_input_delay {*}$outside -min 0 $scan_in
-set_output_delay {*}$outside -max [expr {0.40 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Every chain ends on a slice's lockup latch, which opens while clk is low, so scan_out is timed from the
+# falling edge with the same share of the period outside.
+set_output_delay {*}$outside -clock_fall -max [expr {0.40 * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$outside -clock_fall -min 0 [get_ports scan_out*]
+
+# The scan ports and the enable carry data only in shift, whose clock is seven core periods long. The
+# flow's own mode times everything at the core period, so it gives their paths those seven periods and
+# repair spends no cells on them. Hold stays at the launch edge, and shift times them at 5 ns.
+if {$mode eq "flow"} {
+    set shift_cycles [expr {int(5000 / $core_period)}]
+    set_multicycle_path -setup $shift_cycles -from [get_ports {scan_in* scan_en}]
+    set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports {scan_in* scan_en}]
+    set_multicycle_path -setup $shift_cycles -to [get_ports scan_out*]
+    set_multicycle_path -hold [expr {$shift_cycles - 1}] -to [get_ports scan_out*]
+
+    # scan_en and the scan inputs reach the register port's flops only in shift, where clk and reg_clk come
+    # from one source, so the bound of the clk to reg_clk crossing does not apply to them. Shift times them
+    # at 5 ns.
+    set_false_path -setup -from [get_ports {scan_in* scan_en}] -to [get_clocks reg_clk]
+
+    # A chain changes between clk and reg_clk through a lockup latch, and that hop shifts only in shift mode
+    # as well. The latches exist once the chains are stitched, so the constraints read before that find none.
+    set lockups [get_pins -quiet scan_lockup_*/Q]
+    if {[llength $lockups] > 0} {
+        set_false_path -setup -from [get_clocks clk] -through $lockups -to [get_clocks reg_clk]
+        set_false_path -setup -from [get_clocks reg_clk] -through $lockups -to [get_clocks clk]
+    }
+}
+
+# The tester drives scan_in and samples scan_out only while it shifts, so setup through them is cut in the
+# other modes. Hold stays timed.
+if {$mode in {func capture bist}} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}
 
 # resets
 # outside the scan modes each reset is asynchronous and enters through a two-flop synchronizer, whose

@@ -44,10 +44,19 @@ export IO_PLACER_V = M7
 
 # macros and keep-outs
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
-export TOP_SRAM_GAP ?= 6.0
+export TOP_COMPLETION_GAP ?= 40.0
+export TOP_VOLUME_GAP ?= 6.0
+export TOP_VOLUME_MARGIN ?= 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1.0 1.0
+
+# scan flops in place of plain ones before anything is placed, and sixteen chains stitched by place once
+# the pins stand, each a top segment that ends in one slice chain
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_REPORT ?= $(PROJECT_ROOT)/build/top/scan_chains.rpt
 
 # power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -59,3 +68,17 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY ?= 0.65
 export TNS_END_PERCENT = 100
+
+# clock tree: the trunk and the H-tree down to a leaf in each half are placed by hand, the trees below the
+# leaves by the tree builder, and repair runs in our own hook once the constraints are read against the tree
+export TOP_SDC = $(SDC_FILE)
+export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# routing and the final report
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+export SKIP_REPORT_METRICS = 1

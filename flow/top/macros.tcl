@@ -1,4 +1,4 @@
-# four slices round the spine, and the top's six SRAMs at the spine's west end
+# four slices round the spine, the completion buffer at its west end and the volume table at its east end
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -54,27 +54,47 @@ foreach inst $slices {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
 }
 
-# SRAMs in facing pairs from the west end: completion buffer, then volume table
-set srams [concat [instances_of fakeram7_64x256] [instances_of fakeram_256x64]]
-if {[llength $srams] != 6} {
-    error "macros.tcl: expected six SRAMs in the top, found [llength $srams]"
+# SRAMs in facing pairs: the west macro of a pair is mirrored about y, so that both face the gap
+# between them with their pins.
+set completion [instances_of fakeram7_64x256]
+set volume [instances_of fakeram_256x64]
+set srams [concat $completion $volume]
+if {[llength $completion] != 2 || [llength $volume] != 4} {
+    error "macros.tcl: expected two completion and four volume SRAMs, found [llength $completion] and [llength $volume]"
+}
+set between 2.0
+
+proc row_width {instances gap between} {
+    set width 0.0
+    foreach inst $instances {
+        set width [expr {$width + [microns [[$inst getMaster] getWidth]]}]
+    }
+    set pairs [expr {[llength $instances] / 2}]
+    return [expr {$width + $pairs * $gap + ($pairs - 1) * $between}]
 }
 
-# the west macro of a pair is mirrored about y, so that both face the gap between them with
-# their pins, where the wrapper's BIST multiplexers are placed.
-set gap $::env(TOP_SRAM_GAP)
-set between 2.0
-set x $west
-foreach {west_sram east_sram} $srams {
-    foreach inst [list $west_sram $east_sram] orient {MY R0} {
-        set master [$inst getMaster]
-        set width [microns [$master getWidth]]
-        set height [microns [$master getHeight]]
-        set y [expr {$spine_bottom + ($spine_top - $spine_bottom - $height) / 2}]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-        set x [expr {$x + $width + ($orient eq "MY" ? $gap : $between)}]
+proc place_pairs {instances x bottom top gap between} {
+    foreach {west_sram east_sram} $instances {
+        foreach inst [list $west_sram $east_sram] orient {MY R0} {
+            set master [$inst getMaster]
+            set width [microns [$master getWidth]]
+            set y [expr {$bottom + ($top - $bottom - [microns [$master getHeight]]) / 2}]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+            set x [expr {$x + $width + ($orient eq "MY" ? $gap : $between)}]
+        }
     }
 }
+
+# The completion buffer's gap is wide enough for its read multiplexer, prefetch queue and port stage, so
+# that the 1,046 macro pins are wired inside it. With only the BIST multiplexers there, the read path
+# sat in the strips above and below the macros and its wires overflowed M6 over them.
+place_pairs $completion $west $spine_bottom $spine_top $::env(TOP_COMPLETION_GAP) $between
+
+# The volume table stands at the east end, where few wires pass along the spine.
+set core_right [microns [[$block getCoreArea] xMax]]
+set volume_width [row_width $volume $::env(TOP_VOLUME_GAP) $between]
+place_pairs $volume [expr {$core_right - $::env(TOP_VOLUME_MARGIN) - $volume_width}] \
+    $spine_bottom $spine_top $::env(TOP_VOLUME_GAP) $between
 
 foreach inst [concat $slices $srams] {
     $inst setPlacementStatus FIRM

@@ -1,6 +1,3 @@
-# core links on the west edge at the spine, memory links on the north edge, register port, TAP and scan on
-# the south edge under the southwestern slice, and clk and rst_n at the southwest corner
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -45,10 +42,10 @@ pins_on top [expr {$middle - 150.0}] [expr {$middle - 50.0}] {nf_*}
 pins_on top [expr {$middle - 50.0}] [expr {$middle + 50.0}] {fill_*}
 pins_on top [expr {$middle + 50.0}] [expr {$middle + 150.0}] {wb_*}
 
-# clock and core reset in the west channel
-pins_on bottom 2.0 [expr {$west - 2.0}] {clk rst_n}
+# clock, core reset and scan at the foot of the west channel, whose wires run north in it and over the
+# slice edge beside it
+pins_on bottom 0.5 [expr {$west + 6.0}] {clk rst_n scan_*}
 
-# register port, TAP and scan under the southwestern slice
+# register port and TAP under the southwestern slice
 pins_on bottom [expr {$west + 10.0}] [expr {$west + 110.0}] {reg_*}
 pins_on bottom [expr {$west + 110.0}] [expr {$west + 130.0}] {tck tms tdi tdo trst_n}
-pins_on bottom [expr {$west + 130.0}] [expr {$west + 200.0}] {scan_*}

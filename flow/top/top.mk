@@ -19,7 +19,7 @@ TOP_DONT_USE := $(filter-out DFFASRHQN*_ASAP7*,$(DONT_USE))
 # from the slice's planned outline, its grid script and its port budget.
 SLICE_VIEWS := $(BUILD)/slice
 TOP_ABSTRACT := $(TOP)/abstract
-TOP_SLICE_DIR := $(if $(wildcard $(SLICE_VIEWS)/vmap_slice.lef),$(SLICE_VIEWS),$(TOP_ABSTRACT))
+TOP_SLICE_DIR ?= $(if $(wildcard $(SLICE_VIEWS)/vmap_slice.lef),$(SLICE_VIEWS),$(TOP_ABSTRACT))
 TOP_SLICE_LEF := $(TOP_SLICE_DIR)/vmap_slice.lef
 TOP_SLICE_LIB_SLOW := $(TOP_SLICE_DIR)/vmap_slice_slow.lib
 TOP_SLICE_LIB_FAST := $(TOP_SLICE_DIR)/vmap_slice_fast.lib
@@ -34,18 +34,38 @@ TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_WORK)) \
 TOP_LEFS = $(KIT_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.lef $(TOP_SLICE_LEF)
 
 TOP_SYNTH_KEY := $(call digest,$(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_RTL) $(TOP_SYNTH_LIBS) $(TOP_DONT_USE))
-TOP_FLOORPLAN_KEY := $(call digest,$(addprefix flow/top/,config.mk macros.tcl pins.tcl pdn.tcl) $(TOP_SDC) $(TOP_SLICE_VIEWS),$(TOP_SYNTH_KEY) $(TOP_DONT_USE))
-TOP_PLACE_KEY := $(call digest,flow/top/config.mk,$(TOP_FLOORPLAN_KEY) repair)
+TOP_SCAN := $(wildcard flow/scan/*.tcl)
+TOP_FLOORPLAN_KEY := $(call digest,$(addprefix flow/top/,config.mk macros.tcl pins.tcl pdn.tcl) $(TOP_SCAN) $(TOP_SDC) $(TOP_SLICE_VIEWS),$(TOP_SYNTH_KEY) $(TOP_DONT_USE))
+TOP_PLACE_KEY := $(call digest,flow/top/config.mk flow/top/scan_stitch.tcl $(TOP_SCAN),$(TOP_FLOORPLAN_KEY) repair)
+TOP_CTS_KEY := $(call digest,$(addprefix flow/top/,clock_trunk.tcl cts.tcl),$(TOP_PLACE_KEY))
+TOP_GRT_KEY := $(call digest,flow/top/fastroute.tcl,$(TOP_CTS_KEY))
+TOP_ROUTE_KEY := $(call digest,,$(TOP_GRT_KEY))
+TOP_ECO_KEY := $(call digest,flow/top/eco.tcl,$(TOP_ROUTE_KEY))
+TOP_SLICE_GDS := $(SLICE_VIEWS)/vmap_slice.gds
+TOP_FILL_CELLS := $(foreach vt,R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+TOP_FINAL_KEY := $(call digest,flow/top/final_report.tcl $(TOP_SLICE_GDS),$(TOP_ECO_KEY))
 $(call expire,$(TOP)/synth.key,$(TOP_SYNTH_KEY))
 $(call expire,$(TOP)/floorplan.key,$(TOP_FLOORPLAN_KEY))
 $(call expire,$(TOP)/place.key,$(TOP_PLACE_KEY))
+$(call expire,$(TOP)/cts.key,$(TOP_CTS_KEY))
+$(call expire,$(TOP)/grt.key,$(TOP_GRT_KEY))
+$(call expire,$(TOP)/route.key,$(TOP_ROUTE_KEY))
+$(call expire,$(TOP)/eco.key,$(TOP_ECO_KEY))
+$(call expire,$(TOP)/final.key,$(TOP_FINAL_KEY))
 
-.PHONY: synth-top abstract-top floorplan-top place-top early-top check-floorplan-top bench-top
+.PHONY: synth-top abstract-top floorplan-top place-top cts-top grt-top route-top eco-top final-top
+.PHONY: early-top check-floorplan-top check-chains-top bench-top
 synth-top: $(TOP)/synth.key
 $(TOP)/synth.key: SYNTH_DONT_USE = $(TOP_DONT_USE)
 abstract-top: $(TOP_ABSTRACT)/vmap_slice.lef
 floorplan-top: $(TOP)/floorplan.key
 place-top: $(TOP)/place.key
+cts-top: $(TOP)/cts.key
+grt-top: $(TOP)/grt.key
+route-top: $(TOP)/route.key
+eco-top: $(TOP)/eco.key
+final-top: $(TOP)/final.key
 
 $(TOP)/synth.key:
 	@test -n "$(TOP_RTL)" || { echo "no RTL files in $(TOP_DESIGN)"; exit 1; }
@@ -82,11 +102,61 @@ $(TOP)/place.key: | $(TOP)/floorplan.key
 	$(MAKE) --no-print-directory top-report NAME=place
 	echo $(TOP_PLACE_KEY) > $@
 
+# the stock flow starts its tree from the placement before repair, so it is handed the repaired one
+$(TOP)/cts.key: | $(TOP)/place.key
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts
+	$(MAKE) --no-print-directory top-save STAGE=4_cts CONSTRAINTS=4_cts NAME=cts
+	$(MAKE) --no-print-directory top-report NAME=cts TREE=1
+	echo $(TOP_CTS_KEY) > $@
+
+# global routing stops on overflow, so detailed routing starts only from a clean route
+$(TOP)/grt.key: | $(TOP)/cts.key
+	$(TOP_ORFS) do-grt
+	$(MAKE) --no-print-directory top-save STAGE=5_1_grt CONSTRAINTS=5_1_grt NAME=grt
+	$(MAKE) --no-print-directory top-report NAME=grt TREE=1 SKIP_CONGESTION=1
+	grep -A12 "Final congestion report" $(TOP_WORK)/logs/asap7/vmap_top/base/5_1_grt.log > $(TOP)/reports/grt/overflow.txt
+	echo $(TOP_GRT_KEY) > $@
+
+$(TOP)/route.key: | $(TOP)/grt.key
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory top-save STAGE=5_route CONSTRAINTS=5_route NAME=route
+	$(MAKE) --no-print-directory top-report NAME=route TREE=1 ROUTED=1
+	echo $(TOP_ROUTE_KEY) > $@
+
+# the last setup and hold misses of the routed layout, repaired and routed again by script
+$(TOP)/eco.key: | $(TOP)/route.key
+	DB=$(TOP)/route.odb SDC=$(PROJECT)/$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(TOP)/eco.odb \
+		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
+		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
+		DONT_USE='$(TOP_DONT_USE)' HOLD_SLACK_MARGIN=5 FILL_CELLS='$(TOP_FILL_CELLS)' \
+		$(PNR_RUN) flow/top/eco.tcl > $(TOP)/eco.log 2>&1 || { tail -20 $(TOP)/eco.log; exit 1; }
+	cp $(TOP)/route.sdc $(TOP)/eco.sdc
+	$(MAKE) --no-print-directory top-save-db NAME=eco
+	$(MAKE) --no-print-directory top-report NAME=eco TREE=1 ROUTED=1
+	echo $(TOP_ECO_KEY) > $@
+
+# final layout, and its GDS with the slices' own merged in by KLayout
+$(TOP)/final.key: | $(TOP)/eco.key
+	@test -f $(TOP_SLICE_GDS) || { echo "no slice GDS at $(TOP_SLICE_GDS)"; exit 1; }
+	cp $(TOP)/eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP)/eco.sdc $(TOP_RESULTS)/5_route.sdc
+	$(TOP_ORFS) do-finish do-gds ADDITIONAL_GDS=$(PROJECT)/$(TOP_SLICE_GDS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP)/final.sdc
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP)/final.gds
+	$(MAKE) --no-print-directory top-save-db NAME=final
+	echo $(TOP_FINAL_KEY) > $@
+
 # database, DEF and picture of a stage
-.PHONY: top-save top-report
+.PHONY: top-save top-save-db top-report
 top-save:
 	cp $(TOP_RESULTS)/$(STAGE).odb $(TOP)/$(NAME).odb
 	cp $(TOP_RESULTS)/$(CONSTRAINTS).sdc $(TOP)/$(NAME).sdc
+	$(MAKE) --no-print-directory top-save-db NAME=$(NAME)
+
+top-save-db:
 	DB=$(TOP)/$(NAME).odb DEF=$(TOP)/$(NAME).def $(PNR_RUN) flow/top/write_def.tcl > $(TOP)/$(NAME).def.log 2>&1
 	LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(NAME).def IMAGE=$(TOP)/$(NAME).png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/$(NAME).png.log 2>&1 \
@@ -95,17 +165,23 @@ top-save:
 top-report:
 	mkdir -p $(TOP)/reports
 	DB=$(TOP)/$(NAME).odb SDC=$(PROJECT)/$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		TREE=$(TREE) ROUTED=$(ROUTED) SKIP_CONGESTION=$(SKIP_CONGESTION) FASTROUTE_TCL=flow/top/fastroute.tcl \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
 		REPORTS=$(TOP)/reports/$(NAME) \
 		$(PNR_RUN) flow/top/report_placed.tcl > $(TOP)/reports/$(NAME).log 2>&1
-	grep -E "^(wns|tns|hold|cells|area|spine|Total)" $(TOP)/reports/$(NAME).log
+	grep -E "^(wns|tns|hold|cells|area|spine|clock|Total)" $(TOP)/reports/$(NAME).log
 
 early-top: $(TOP)/place.key
 	$(SIGNOFF) run signoff/vmap_top.toml --early $(TOP)/place.def --out $(CI)/early-top -D slice=$(TOP_SLICE_DIR) -j $(THREADS)
 
 check-floorplan-top: $(TOP)/place.key
 	LEFS='$(TOP_LEFS)' DEF=$(TOP)/place.def CONFIG=flow/top/config.mk $(PNR_RUN) scripts/check_top_floorplan.tcl
+
+# every chain from its port through a top segment into its slice chain and out, each fault failing the target
+check-chains-top: $(TOP)/place.key
+	python3 scripts/check_chains.py --def $(TOP)/place.def $(addprefix --lef ,$(TOP_LEFS)) --chains 16 \
+		--block 'u_slice*=$(SLICE_VIEWS)/scan_chains.rpt' --plain 'u_tap.*' --plain-clock tck
 
 bench-top:
 	rm -rf $(CI)/top-bench

@@ -1,0 +1,148 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# spine and slice clock pins
+set slices {}
+set spine_bottom 0
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vmap_slice"} {
+        continue
+    }
+    lappend slices $inst
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MX"} {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+    } else {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    }
+}
+if {[llength $slices] != 4} {
+    error "clock_trunk.tcl: expected four slices, found [llength $slices]"
+}
+set middle_y [microns [expr {($spine_bottom + $spine_top) / 2}]]
+set die_middle [microns [expr {[[$block getDieArea] xMax] / 2}]]
+set west_x {}
+set east_x {}
+foreach inst $slices {
+    lassign [[$inst findITerm clk] getAvgXY] found x y
+    if {!$found} {
+        error "clock_trunk.tcl: no place for the clock pin of [$inst getName]"
+    }
+    if {[microns $x] < $die_middle} {
+        lappend west_x [microns $x]
+    } else {
+        lappend east_x [microns $x]
+    }
+}
+proc mean {values} {
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + $value}]
+    }
+    return [expr {$sum / [llength $values]}]
+}
+set west_leaf [mean $west_x]
+set east_leaf [mean $east_x]
+
+# The SRAM clock pins leave the net while the tree is built, since the tree builder would give them a
+# macro tree of their own, early against the registers. cts.tcl hangs them on the register tree.
+set ::sram_clock_pins {}
+set completion_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+        set completion_east [expr {max($completion_east, [[$inst getBBox] xMax])}]
+    }
+    if {[[$inst getMaster] getName] in {fakeram_256x64 fakeram7_64x256}} {
+        set term [$inst findITerm clk]
+        if {[$term getNet] ne "NULL"} {
+            $term disconnect
+            lappend ::sram_clock_pins [$inst getName]
+        }
+    }
+}
+
+# trunk and H-tree
+set port [$block findBTerm clk]
+set root [$port getNet]
+set buffer [$db findMaster $::env(TOP_TRUNK_BUFFER)]
+if {$buffer eq "NULL"} {
+    error "clock_trunk.tcl: no cell $::env(TOP_TRUNK_BUFFER)"
+}
+create_ndr -name clock_trunk -width *2 -spacing *2
+
+proc trunk_stage {name x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::trunk_master $name]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend ::trunk_cells $name
+    return $net
+}
+set ::trunk_master $buffer
+set ::trunk_cells {}
+
+# Only the port and the trunk stay on the root net: registers and slices move to the two leaves.
+# The scan lockup latches are kept from edits, so each is freed while its clock pin moves.
+set sinks {}
+foreach term [$root getITerms] {
+    lappend sinks $term
+}
+set held {}
+foreach term $sinks {
+    set inst [$term getInst]
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+    $term disconnect
+}
+
+set west_end [expr {[microns [[$block getCoreArea] xMin]] + 0.5}]
+set after_completion [expr {[microns $completion_east] + 2.0}]
+set corner [trunk_stage clk_trunk_corner $west_end $middle_y $root]
+set west [trunk_stage clk_trunk_west $after_completion $middle_y $corner]
+set middle [trunk_stage clk_trunk_middle $die_middle $middle_y $west]
+set leaf_west [trunk_stage clk_leaf_west $west_leaf $middle_y $middle]
+set leaf_east [trunk_stage clk_leaf_east $east_leaf $middle_y $middle]
+set trunk_nets [list [$root getName] clk_trunk_corner clk_trunk_west clk_trunk_middle]
+
+# The registers of each half and its two slice clock pins hang on its leaf, below which the tree builder
+# balances the slices' own insertion delay, from their timing views, against the spine's registers.
+foreach term $sinks {
+    lassign [$term getAvgXY] found x y
+    $term connect [expr {$found && [microns $x] >= $die_middle ? $leaf_east : $leaf_west}]
+}
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+
+# the trunk nets have double width and spacing, and nothing later resizes them
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+set_dont_touch [get_cells $::trunk_cells]
+set_dont_touch [get_nets $trunk_nets]
+global_connect
+
+# trees below the two leaves, and the register port and TAP clocks from their ports
+set tree_nets [list clk_leaf_west clk_leaf_east]
+foreach clock {reg_clk tck} {
+    lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
+}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets]
+puts [format "clock_trunk.tcl: trunk at y %.2f, stages at x %.2f %.2f %.2f, leaves at %.2f and %.2f; %d sinks, %d SRAM clock pins held" \
+    $middle_y $west_end $after_completion $die_middle $west_leaf $east_leaf [llength $sinks] [llength $::sram_clock_pins]]

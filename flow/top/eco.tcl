@@ -1,0 +1,96 @@
+define_corners slow fast
+foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE)
+# timing reads the extraction back from SPEF, as every tool takes it
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+proc extract {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_spef $spef
+}
+extract $rules $::env(OUT).spef
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
+report_checks -path_delay max -group_path_count 10 -format end > $::env(OUT).setup_before.txt
+report_checks -path_delay min -group_path_count 10 -format end > $::env(OUT).hold_before.txt
+if {$setup >= 0 && $hold >= 0} {
+    puts "eco: nothing to repair"
+    write_db $::env(OUT)
+    exit
+}
+
+# what each net connects before the edits
+set block [ord::get_db_block]
+proc net_terms {net} {
+    set terms {}
+    foreach term [$net getITerms] {
+        lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    return [lsort $terms]
+}
+set before {}
+foreach net [$block getNets] {
+    dict set before [$net getName] [net_terms $net]
+}
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+# repair on extracted parasitics, then legalize
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+
+# nets whose pins changed or moved lose their wires and are routed again
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL"} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_terms $net]} {
+        dict set changed $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $changed {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT).drc.rpt -verbose 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract $rules $::env(OUT).spef
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+write_db $::env(OUT)
