@@ -1,4 +1,4 @@
-Slice runs 10 to 16: global and detailed routing
+Slice runs 10 to 17: global and detailed routing
 ================================================
 
 The slice is judged at global route, where the stock step repairs setup and hold on the global routes, and
@@ -65,8 +65,58 @@ extracted parasitics, the tree propagated and the constraints read in flow mode:
    utilization 61.4% (cells and macros over the core)
 
 Setup came out 14 ps better than at global route. The chain check and the floorplan check passed on the final
-DEF, with a longest hop of 38.0 um. The views for the top (abstract, three timing models and the GDS) were
-written from this database.
+DEF, with a longest hop of 38.0 um.
+
+The sign-off timing group on this layout (``--only timing``, 38 minutes at 4 jobs) passed its sdc, clocks,
+constrained, exceptions, electrical, parasitics and corners checks. Setup was met in every mode, by 15 ps in
+``func`` at SS. One scan hop missed hold at FF in every mode::
+
+   fail hold/func/FF: -0.000656 ns (at least 0), gen_bank[0].u_bank.u_completion.second_data[214]$_SDFF_PP0_/QN
+        to u_cpl_arbiter.u_sender.g_gated.g_entry[1].stored[46]$_DFF_P_/SI; 1 of 24784 endpoints miss
+
+Run 17: chains after legalization, and the ECO stage
+----------------------------------------------------
+
+The chain check on the placed DEF of a fresh build failed: legalization and placement repair had moved flops
+after stitching, and four hops had grown from at most 36.4 um to 43 to 49 um. Run 17 orders each chain again
+on the legal placement, after the placement's repair (``flow/slice/place_scan.tcl``), and the ordering now aims
+at 30 um so that later moves stay within 40. The shorter scan wires also took the overflow at global route
+down to 9.
+
+The hold miss of run 16 is handled by an ECO stage on the routed slice (``flow/slice/eco.tcl``): the routed
+database is timed with extracted parasitics, hold is repaired to 3 ps at both corners with no setup given up,
+the nets whose pins changed lose their wires and are routed again, and the fillers go back. In run 17 the
+router's own repair had already left 7 ps, so the stage changed nothing but the fillers.
+
+::
+
+   eco.tcl: before, setup 11.9 ps at slow, hold 7.0 ps at fast and 20.9 ps at slow
+   eco.tcl: after, setup 11.9 ps at slow, hold 7.1 ps at fast and 20.9 ps at slow
+   wns 11.9 ps
+   tns 0.0 ps
+   hold 7.1 ps at fast, 20.9 ps at slow
+   cells 57266, SLVT 28.3%
+   area cells 8845 um2, macros 8427 um2, core 28171 um2
+   utilization 61.3% (cells and macros over the core)
+
+On run 16's routed database the same stage found two endpoints under 3 ps, put in 27 hold buffers, routed 51
+nets again in 15 s with no violation, and left hold at +7.3 ps.
+
+Read without derates on the extracted final layout, the registers are clocked 199 to 235 ps after the clock
+pin at SS (skew 36 ps) and 122 to 152 ps at FF (30 ps), within the 330 ps and 60 ps budgets, and the macros
+167 to 173 ps at SS. The chain check passed on the placed and the final DEF (longest hop 34.6 and 32.3 um) and
+on the chain report, and the floorplan check passed on the final DEF. The sign-off placement, grid and macros
+checks passed on run 17, and antenna is not applicable, since the kit has no antenna rules.
+
+=====================  ==========  ========  ========
+Figure                 Run 15      Run 16    Run 17
+=====================  ==========  ========  ========
+Overflow at GR         34          34        9
+WNS at SS (ps)         -6.4 at GR  +7.4      +11.9
+Hold at FF (ps)        +7.1 at GR  +0.2      +7.1
+Router violations                  0         0
+Cells                  57,339      57,339    57,266
+=====================  ==========  ========  ========
 
 =============================  ========  ========
 Stage (THREADS=4)              Wall (s)  Note
@@ -77,10 +127,13 @@ Placement                      52        with stitching and repair
 Clock tree                     35        with the reorder and setup repair
 Global route                   47        with both repairs
 Detailed route                 45
+ECO                            15        on run 16's database
 Fillers, final, GDS            23
 Views                          26        three corners and the abstract
 Reports and pictures           about 60  one report and picture a stage
 =============================  ========  ========
 
-Not run here: the sign-off's power, ir, drc and lvs checks, gate-level simulation of the final netlist, the
-shift benches on it, and an equivalence check of the final netlist.
+A whole slice from an empty build folder took 8 minutes at 4 threads, stage reports and pictures included.
+
+Not run here: the sign-off's power, ir, drc and lvs checks and the logic group, gate-level simulation of the
+final netlist, the shift benches on it, and an equivalence check of the final netlist.

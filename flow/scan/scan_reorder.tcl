@@ -1,8 +1,3 @@
-# sourced once the clock tree is built, on chains that scan_stitch.tcl made, with the same variables. Each chain
-# keeps its flops, which are ordered again so that consecutive flops share a leaf of the tree where they can,
-# because a hop between leaves needs hold buffers for the skew between them. Chains that change clock inside
-# the level, or run through blocks, are left as they are.
-
 source [file join [file dirname [info script]] scan_procs.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 
@@ -10,6 +5,8 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set chain_count [scan::setting SCAN_CHAINS 4]
 set hop_limit [scan::setting SCAN_HOP_LIMIT 40]
+# Cells still move after the chains are made, in legalization and repair, so the order aims at a quarter less.
+set hop_aim [scan::setting SCAN_HOP_AIM [expr {0.75 * $hop_limit}]]
 set sync_first [scan::setting SCAN_SYNC_FIRST {*_sync.meta*}]
 set report_file [scan::setting SCAN_REPORT scan_chains.rpt]
 
@@ -80,6 +77,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
             set net [[$inst findITerm Q] getNet]
         }
     }
+    # a chain that changes clock inside the level keeps its order, latches and all
     if {[llength $latches] != 1 || [llength $flops] == 0} {
         puts "scan_reorder.tcl: chain $index has [llength $latches] lockup latches and is left as it is"
         continue
@@ -126,6 +124,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
 
     # order by place and leaf, and keep hops within the limit
+    # After the tree, consecutive flops then share a clock leaf where they can, since a hop between leaves needs
+    # hold buffers for the skew between them.
     set tile_setting [scan::setting SCAN_TILE ""]
     if {$tile_setting ne ""} {
         set tile [expr {$tile_setting * $dbu}]
@@ -141,7 +141,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
         set tile [expr {min(8 * $dbu, max(2 * $dbu, sqrt(6.0 * $area / [llength $units])))}]
     }
     set path [scan::order $units [scan::center $in_port] $tile [expr {$hop_limit * $dbu / 2}]]
-    set path [scan::repair $path [expr {$hop_limit * $dbu}]]
+    set path [scan::repair $path [expr {$hop_aim * $dbu}]]
 
     # stitch again
     set old_nets {}

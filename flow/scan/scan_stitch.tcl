@@ -1,6 +1,3 @@
-# sourced after a global placement with the pins placed, once scan_swap.tcl has run, with the variables SCAN_CHAINS (4),
-# SCAN_REPORT (chain report file), SCAN_HOP_LIMIT (40 um), SCAN_SYNC_FIRST (*_sync.meta*), SCAN_TILE (um) and SCAN_TIE
-
 source [file join [file dirname [info script]] scan_procs.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
 
@@ -8,6 +5,8 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set chain_count [scan::setting SCAN_CHAINS 4]
 set hop_limit [scan::setting SCAN_HOP_LIMIT 40]
+# Cells still move after the chains are made, in legalization and repair, so the order aims at a quarter less.
+set hop_aim [scan::setting SCAN_HOP_AIM [expr {0.75 * $hop_limit}]]
 set sync_first [scan::setting SCAN_SYNC_FIRST {*_sync.meta*}]
 set tie [$block findNet [scan::setting SCAN_TIE scan_tie]]
 set report_file [scan::setting SCAN_REPORT scan_chains.rpt]
@@ -125,7 +124,7 @@ foreach chain $chains {
         set tile [expr {min(8 * $dbu, max(2 * $dbu, sqrt(6.0 * $area / [llength $members])))}]
     }
     set path [scan::order $members [lrange $chain 1 2] $tile [expr {$hop_limit * $dbu / 2}]]
-    set path [scan::repair $path [expr {$hop_limit * $dbu}]]
+    set path [scan::repair $path [expr {$hop_aim * $dbu}]]
     # a chain into a block ends at the block's pin
     if {$block_chains > 0} {
         set path [lreverse $path]

@@ -1,6 +1,3 @@
-# sourced after the floorplan and before global placement, with the variables SCAN_CLOCKS (clk reg_clk), SCAN_ENABLE
-# (scan_en), SCAN_KEEP (instances left plain, u_tap.*) and SCAN_TIE (net that holds SI until stitching, scan_tie)
-
 source [file join [file dirname [info script]] scan_procs.tcl]
 
 set block [ord::get_db_block]

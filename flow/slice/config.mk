@@ -32,6 +32,7 @@ export IO_PLACER_V = M5
 # pins stand, after the first global placement
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan/scan_stitch.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(SLICE_FLOW_DIR)/place_scan.tcl
 export SCAN_CHAINS = 4
 export SCAN_REPORT ?= $(PROJECT_ROOT)/build/slice/scan_chains.rpt
 

@@ -6,8 +6,8 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # macro clock pins onto the register tree
-# Each macro gets a clock buffer of its own beside its clock pin, since the pin is heavy and lies at the far
-# edge. The buffer is fed from a tree net, grown from the macro's own clock net through buffers alone so that
+# Each macro gets a clock buffer of its own beside its clock pin, since the pin lies at the south edge, far
+# from every leaf buffer of the tree. The buffer is fed from a tree net, grown from the macro's own clock net through buffers alone so that
 # the phase is kept, such that the macro is clocked SLICE_MACRO_CLOCK_LEAD before the mean register arrival
 # at the slow corner. Clocking the macros a little early gives their input pins hold margin, which their
 # 50 ps hold time needs, and their read paths setup margin.
@@ -113,7 +113,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # scan chains in leaf order, with the chain report written again
 source $::env(PROJECT_ROOT)/flow/scan/scan_reorder.tcl
 detailed_placement
-estimate_parasitics -placement
 
 # setup repair against the tree
 # Hold waits for the global routes, which put the tree's arrivals some 30 ps later than this estimate does,

@@ -17,20 +17,24 @@ SLICE_BANKS := $(shell sed -n 's/.*localparam int BANKS = \([0-9]*\);.*/\1/p' rt
 SLICE_SYNTH_KEY := $(call digest,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLICE_RTL) $(SLICE_SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
 SLICE_FLOORPLAN_KEY := $(call digest,$(addprefix flow/slice/,config.mk macros.tcl pins.tcl pdn.tcl) \
 	$(addprefix flow/scan/,scan_swap.tcl scan_procs.tcl) $(SLICE_SDC),$(SLICE_SYNTH_KEY) $(DONT_USE))
-SLICE_PLACE_KEY := $(call digest,$(addprefix flow/scan/,scan_stitch.tcl scan_order.tcl),$(SLICE_FLOORPLAN_KEY) repair)
+SLICE_PLACE_KEY := $(call digest,$(addprefix flow/scan/,scan_stitch.tcl scan_order.tcl scan_reorder.tcl) \
+	flow/slice/place_scan.tcl,$(SLICE_FLOORPLAN_KEY) repair)
 SLICE_CTS_KEY := $(call digest,$(addprefix flow/slice/,clock.mk cts_prepare.tcl cts.tcl) flow/scan/scan_reorder.tcl,$(SLICE_PLACE_KEY))
 SLICE_GRT_KEY := $(call digest,flow/slice/route.mk flow/slice/global_route.tcl flow/slice/global_route_repair.tcl,$(SLICE_CTS_KEY))
 SLICE_ROUTE_KEY := $(call digest,,$(SLICE_GRT_KEY))
-SLICE_FINAL_KEY := $(call digest,,$(SLICE_ROUTE_KEY))
+SLICE_ECO_HOLD_MARGIN ?= 3
+SLICE_ECO_KEY := $(call digest,flow/slice/eco.tcl,$(SLICE_ROUTE_KEY) $(SLICE_ECO_HOLD_MARGIN))
+SLICE_FINAL_KEY := $(call digest,,$(SLICE_ECO_KEY))
 $(call expire,$(SLICE)/synth.key,$(SLICE_SYNTH_KEY))
 $(call expire,$(SLICE)/floorplan.key,$(SLICE_FLOORPLAN_KEY))
 $(call expire,$(SLICE)/place.key,$(SLICE_PLACE_KEY))
 $(call expire,$(SLICE)/cts.key,$(SLICE_CTS_KEY))
 $(call expire,$(SLICE)/grt.key,$(SLICE_GRT_KEY))
 $(call expire,$(SLICE)/route.key,$(SLICE_ROUTE_KEY))
+$(call expire,$(SLICE)/eco.key,$(SLICE_ECO_KEY))
 $(call expire,$(SLICE)/final.key,$(SLICE_FINAL_KEY))
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice early-slice \
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice final-slice early-slice \
 	check-floorplan-slice check-chains-slice bench-slice
 synth-slice: $(SLICE)/synth.key
 floorplan-slice: $(SLICE)/floorplan.key
@@ -38,6 +42,7 @@ place-slice: $(SLICE)/place.key
 cts-slice: $(SLICE)/cts.key
 grt-slice: $(SLICE)/grt.key
 route-slice: $(SLICE)/route.key
+eco-slice: $(SLICE)/eco.key
 final-slice: $(SLICE)/final.key
 
 $(SLICE)/synth.key:
@@ -88,14 +93,37 @@ $(SLICE)/grt.key: | $(SLICE)/cts.key
 		END { if (!found) { print "no setup slack in $(SLICE)/reports/grt.log"; exit 1 } }' $(SLICE)/reports/grt.log
 	echo $(SLICE_GRT_KEY) > $@
 
+# every stage that routes must end without a router violation
+router_violations = violations=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(1) | tail -1); \
+	echo "router violations $${violations:-unknown}" | tee -a $(SLICE)/reports/$(2).log; \
+	test "$${violations:-1}" -eq 0
+
 $(SLICE)/route.key: | $(SLICE)/grt.key
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(MAKE) --no-print-directory slice-save STAGE=5_route CONSTRAINTS=5_route NAME=route
 	$(MAKE) --no-print-directory slice-report NAME=route TREE=1 ROUTED=1
+	$(call router_violations,$(SLICE_WORK)/logs/asap7/vmap_slice/base/5_2_route.log,route)
 	echo $(SLICE_ROUTE_KEY) > $@
 
+# The last hold misses are repaired on the routed slice with extracted parasitics, to SLICE_ECO_HOLD_MARGIN
+# in ps, and only the nets that the repair touched are routed again. The stock final stage then starts from
+# the result.
+$(SLICE)/eco.key: | $(SLICE)/route.key
+	mkdir -p $(SLICE)/reports
+	DB=$(SLICE)/route.odb OUT=$(SLICE_RESULTS)/5_route.odb SDC=$(PROJECT)/$(SLICE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(LIB_DIR)/fakeram_256x128.lib' \
+		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(LIB_DIR)/fakeram_256x128.lib' \
+		DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(call slice_setting,FILL_CELLS)' \
+		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) REPORTS=$(SLICE)/reports \
+		$(PNR_RUN) flow/slice/eco.tcl > $(SLICE)/reports/eco_repair.log 2>&1 || { tail -20 $(SLICE)/reports/eco_repair.log; exit 1; }
+	grep -E "^eco.tcl|Number of violations" $(SLICE)/reports/eco_repair.log | tail -4
+	$(MAKE) --no-print-directory slice-save STAGE=5_route CONSTRAINTS=5_route NAME=eco
+	$(MAKE) --no-print-directory slice-report NAME=eco TREE=1 ROUTED=1
+	$(call router_violations,$(SLICE)/reports/eco_repair.log,eco)
+	echo $(SLICE_ECO_KEY) > $@
+
 # final database, netlist and GDS, the macros left empty in the GDS
-$(SLICE)/final.key: | $(SLICE)/route.key
+$(SLICE)/final.key: | $(SLICE)/eco.key
 	$(SLICE_ORFS) do-finish do-gds
 	$(MAKE) --no-print-directory slice-save STAGE=6_final CONSTRAINTS=6_final NAME=final
 	cp $(SLICE_RESULTS)/6_final.v $(SLICE)/final.v
@@ -160,11 +188,14 @@ check-floorplan-slice: $(SLICE)/place.key
 		MAX_ROUTING_LAYER=$(call slice_setting,MAX_ROUTING_LAYER) \
 		$(PNR_RUN) scripts/check_floorplan.tcl
 
-# scan chains of the placed slice, traced from the DEF against the chain rules
+# scan chains traced from the placed DEF, and from the final one once it exists, against the chain rules, and
+# the chain report that the top reads
 SLICE_CHAIN_LEFS := $(addprefix --lef ,$(SLICE_LEFS))
-CHAINS_DEF ?= $(SLICE)/place.def
+CHAINS_DEF ?= $(SLICE)/place.def $(wildcard $(SLICE)/final.def)
 check-chains-slice: $(SLICE)/place.key
-	python3 scripts/check_chains.py --def $(CHAINS_DEF) $(SLICE_CHAIN_LEFS) --chains 4 --partition
+	for def in $(CHAINS_DEF); do \
+		python3 scripts/check_chains.py --def $$def $(SLICE_CHAIN_LEFS) --chains 4 --partition || exit 1; \
+	done
 	python3 scripts/check_chains.py --report $(SLICE)/scan_chains.rpt --chains 4 --partition
 
 # the chain check on its own cases: two faulty inputs must fail and a clean one pass

@@ -1,0 +1,73 @@
+define_corners slow fast
+foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts [format "eco.tcl: before, setup %.1f ps at slow, hold %.1f ps at fast and %.1f ps at slow" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
+
+# pins and places of every routed net, to find the nets that the repair touches
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set block [ord::get_db_block]
+set before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before [$net getName] [net_signature $net]
+    }
+}
+
+# hold repair on extracted parasitics
+# The fillers go first so that new buffers can be legalized. Setup keeps its margin of 0, so hold takes no
+# setup slack that the routed slice has not got.
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
+detailed_placement
+check_placement
+
+# wires of the touched nets go, and the router lays them again
+set touched 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+}
+puts "eco.tcl: $touched nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(OUT)
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+puts [format "eco.tcl: after, setup %.1f ps at slow, hold %.1f ps at fast and %.1f ps at slow" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]]
