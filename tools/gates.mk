@@ -46,7 +46,7 @@ cd $(1) && { status=0; $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || status=$
   echo "constants $(or $(strip $(8)),none)"; \
   echo "clocks $(strip $(7))"; \
   echo "ports left out $(or $(strip $(10)),none)"; \
-  echo "netlist edits $(or $(strip $(11)),none)"; \
+  echo "netlist edits $(or $(subst ',,$(subst ",,$(strip $(11)))),none)"; \
   echo "exit $$(cat $(1)/status)"; \
   grep -m1 "Verdict:" $(1)/run.log | sed 's/.*\] //' || echo "no verdict"; } | tee $(1)/result.txt
 endef
