@@ -79,11 +79,13 @@ where its net reaches another pin.
 
 Clock figures come from the same sessions. Insertion is the late arrival of the rising edge at each register,
 latch and SRAM clock pin of ``clk``, so it includes the SDC's 5% late derate. Skew is the spread of those
-arrivals within a group. The slice port registers and the spine registers facing them are the end points of
+arrivals within a group, with the SRAMs counted as sinks like the registers. The report also gives the spread
+within a slice over flops and latches alone, which shows when the SRAMs alone break the limit. The slice port registers and the spine registers facing them are the end points of
 the timing paths through a slice copy's ports. Slew is read at every pin that carries a clock: buffers, clock
 gates, multiplexers and clock pins. The SDC's clock-path limits are recorded as the SDC is read, so the check
-uses the value that the SDC sets. Neither SDC sets one at present, so the slew check prints a note and judges
-nothing until one is added.
+uses the value that the SDC sets (60 ps on every clock in the top's SDC). The flat sessions read only the top's
+SDC, so a limit that the slice's SDC alone set would not be judged here. Where no SDC sets a limit, the check
+prints a note and judges no slew.
 
 Cell mix, hold buffers and utilization
 --------------------------------------

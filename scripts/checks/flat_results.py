@@ -52,7 +52,8 @@ def read_table(folder, mode, corner, kind, columns):
 
 def check_slack(args):
     failures = []
-    print("%-8s %-5s %12s %14s %12s %14s" % ("mode", "corner", "setup WNS ps", "setup TNS ps", "hold WNS ps", "hold TNS ps"))
+    print("%-8s %-5s %12s %14s %12s %14s %14s %14s" % ("mode", "corner", "setup WNS ps", "setup TNS ps", "hold WNS ps",
+                                                      "hold TNS ps", "across setup", "across hold"))
     for mode in args.modes:
         for corner in args.corners:
             facts = read_summary(args.folder, mode, corner)
@@ -62,10 +63,11 @@ def check_slack(args):
                 failures.append("%s at %s: %s loaded drivers without parasitics"
                                 % (mode, corner, facts.get("unannotated_loaded_drivers", "an unknown number of")))
             try:
-                figures = [float(facts[key]) for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps")]
+                figures = [float(facts[key]) for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
+                                                         "boundary_setup_wns_ps", "boundary_hold_wns_ps")]
             except (KeyError, ValueError):
                 raise Unreadable("%s at %s: slack figures missing" % (mode, corner))
-            print("%-8s %-5s %12.1f %14.1f %12.1f %14.1f" % (mode, corner, *figures))
+            print("%-8s %-5s %12.1f %14.1f %12.1f %14.1f %14.1f %14.1f" % (mode, corner, *figures))
             if figures[0] < 0:
                 failures.append("%s at %s: setup WNS %.1f ps" % (mode, corner, figures[0]))
             if figures[2] < 0:
@@ -80,7 +82,7 @@ def spread(values):
 def check_clocks(args):
     failures = []
     columns = ("pin", "owner", "kind", "port", "late_ps", "early_ps")
-    print("%-8s %9s %7s %9s %9s %9s" % ("mode", "insertion", "sinks", "in slice", "slices", "spine"))
+    print("%-8s %9s %7s %9s %9s %9s %9s" % ("mode", "insertion", "sinks", "in slice", "registers", "slices", "spine"))
     for mode in args.modes:
         facts = read_summary(args.folder, mode, args.slow)
         sinks = read_table(args.folder, mode, args.slow, "sinks", columns)
@@ -100,9 +102,12 @@ def check_clocks(args):
         if len(owners) != int(facts.get("partitions", -1)):
             failures.append("%s: sinks in %d slice copies, %s in the design" % (mode, len(owners), facts.get("partitions")))
         inner = 0.0
+        registers = 0.0
         for owner in owners:
             value = spread([row["late_ps"] for row in sinks if row["owner"] == owner])
             inner = max(inner, value)
+            registers = max(registers, spread([row["late_ps"] for row in sinks
+                                               if row["owner"] == owner and row["kind"] != "macro"]))
             if value > args.slice_skew:
                 failures.append("%s: skew within %s %.1f ps, limit %.0f" % (mode, owner, value, args.slice_skew))
         across = spread([row["late_ps"] for row in sinks if row["owner"] != "top"])
@@ -117,7 +122,8 @@ def check_clocks(args):
             between = max(max(spine) - min(ports), max(ports) - min(spine))
             if between > args.cross_skew:
                 failures.append("%s: spine to slice port registers %.1f ps apart, limit %.0f" % (mode, between, args.cross_skew))
-        print("%-8s %9.1f %7d %9.1f %9.1f %9.1f" % (mode, worst["late_ps"], len(sinks), inner, across, between))
+        print("%-8s %9.1f %7d %9.1f %9.1f %9.1f %9.1f"
+              % (mode, worst["late_ps"], len(sinks), inner, registers, across, between))
 
     # slew on the clock network wherever the constraints limit it
     judged = 0

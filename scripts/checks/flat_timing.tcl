@@ -108,6 +108,24 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
     -digits 1 > $stem.hold.txt
 report_check_types -violators -max_slew -max_capacitance > $stem.electrical.txt
 
+# paths that cross into or out of a slice copy, which no level sees alone
+set boundary [get_pins -quiet [lmap instance $partitions {string cat [get_full_name $instance] /*}]]
+foreach {delay name} {max setup min hold} {
+    set worst ""
+    foreach path [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        error "no $name path crosses a slice boundary"
+    }
+    puts $summary [format "boundary_${name}_wns_ps %.2f" $worst]
+    report_checks -through $boundary -path_delay $delay -group_path_count 10 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 > $stem.boundary_$name.txt
+}
+
 # registers at the slice ports and the spine registers across from them
 set slice_side {}
 set spine_side {}

@@ -4,6 +4,9 @@ import re
 import sys
 
 MACRO = re.compile(r"^\s*(fakeram\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]*)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)\s*;", re.M)
 
 
 def plain(name):
@@ -43,6 +46,74 @@ def read_macros(path):
     return macros
 
 
+# Chains as the netlist has them, from each scan input through buffers, scan flops and lockup latches to the scan
+# output. The chain report is written when the chains are stitched and again when they are ordered anew, so it
+# need not match a netlist written from an earlier stage.
+def trace_chains(path, count):
+    with open(path) as netlist:
+        text = netlist.read()
+    loads = {}
+    cells = {}
+    for match in INSTANCE.finditer(text):
+        cell, name, body = match.groups()
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = dict(PIN.findall(body))
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            loads.setdefault(net, []).append((name, pin))
+    for target, source in ASSIGN.findall(text):
+        loads.setdefault(source.strip(), []).append((None, target.strip()))
+
+    def followers(net):
+        found = []
+        pending = [(net, 0)]
+        seen = set()
+        while pending:
+            current, inversions = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for name, pin in loads.get(current, []):
+                if name is None:
+                    if re.fullmatch(r"scan_out\[\d+\]", pin):
+                        found.append(("port", pin, inversions))
+                    else:
+                        pending.append((pin, inversions))
+                    continue
+                cell, pins = cells[name]
+                if pin == "SI" and cell.startswith("SDF"):
+                    found.append(("flop", name, inversions))
+                elif pin == "D" and cell.startswith("DLL"):
+                    found.append(("latch", name, inversions))
+                elif pin == "A" and set(pins) == {"A", "Y"} and re.match(r"(BUF|HB|INV|CKINV)", cell):
+                    pending.append((pins["Y"], inversions + (1 if "INV" in cell else 0)))
+            if re.fullmatch(r"scan_out\[\d+\]", current):
+                found.append(("port", current, inversions))
+        return found
+
+    chains = []
+    for number in range(count):
+        flops = []
+        net = "scan_in[%d]" % number
+        while True:
+            found = followers(net)
+            if len(found) != 1:
+                sys.exit("capture_flops.py: chain %d after %d flops leads to %s" % (number, len(flops), found or "nothing"))
+            kind, name, inversions = found[0]
+            if inversions % 2:
+                sys.exit("capture_flops.py: chain %d inverts on its way to %s" % (number, name))
+            if kind == "port":
+                break
+            if kind == "flop":
+                flops.append(plain(name))
+                net = cells[name][1]["QN"]
+            else:
+                net = cells[name][1]["Q"]
+        chains.append(flops)
+    return chains
+
+
 def main():
     parser = argparse.ArgumentParser(description="per-flop tasks of the capture bench, from a chain report")
     parser.add_argument("report")
@@ -52,7 +123,14 @@ def main():
     parser.add_argument("--reference", default="u_ref")
     args = parser.parse_args()
 
-    chains = read_chains(args.report)
+    reported = read_chains(args.report)
+    chains = trace_chains(args.netlist, len(reported))
+    for number, (flops, listed) in enumerate(zip(chains, reported)):
+        if len(flops) != len(listed) or set(flops) != set(listed):
+            sys.exit("capture_flops.py: chain %d holds %d flops in the netlist and %d in the report"
+                     % (number, len(flops), len(listed)))
+        if flops != listed:
+            print("capture_flops.py: chain %d is ordered otherwise than in the report" % number)
     macros = read_macros(args.netlist)
     lengths = [len(flops) for flops in chains]
 

@@ -134,11 +134,6 @@ module capture_slice_bench;
   int capture_errors = 0;
   int unload_errors = 0;
   int unknown = 0;
-  int failures = 0;
-
-  function automatic logic [31:0] draw32();
-    return $urandom();
-  endfunction
 
   initial begin
     #10ms;
@@ -147,11 +142,11 @@ module capture_slice_bench;
 
   task automatic draw_inputs();
     dsp_valid = $urandom();
-    for (int i = 0; i < 139; i += 32) dsp_data[i +: 32] = draw32();
+    dsp_data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
     cpl_ready = $urandom();
     nf_ready = $urandom();
     fill_valid = $urandom();
-    for (int i = 0; i < 256; i += 32) fill_data[i +: 32] = draw32();
+    fill_data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
     fill_id = $urandom();
     fill_beat = $urandom();
     fill_last = $urandom();
@@ -160,10 +155,10 @@ module capture_slice_bench;
     ctl_valid = $urandom();
     ctl_cmd = $urandom();
     ctl_bank = 1'b0;
-    ctl_node = {draw32(), draw32()};
+    ctl_node = {$urandom(), $urandom()};
     bist_start = 1'b0;
     for (int m = 0; m < MACROS; m++) begin
-      for (int i = 0; i < 128; i += 32) macro_data[m][i +: 32] = draw32();
+      macro_data[m] = {$urandom(), $urandom(), $urandom(), $urandom()};
     end
   endtask
 

@@ -4,16 +4,19 @@ GATES_REAL = $(shell mkdir -p $(GATES) && cd $(GATES) && pwd -P)
 # netlists under test: the final netlist of a level once its flow writes one, else the latest current database
 GATES_SLICE_DB ?= $(if $(wildcard $(SLICE)/route.key),$(SLICE)/route.odb,$(SLICE)/place.odb)
 GATES_TOP_DB ?= $(if $(wildcard $(TOP)/route.key),$(TOP)/route.odb,$(TOP)/place.odb)
-GATES_SLICE_NETLIST ?= $(or $(wildcard $(SLICE)/final.v),$(GATES)/slice/netlist.v)
-GATES_TOP_NETLIST ?= $(or $(wildcard $(TOP)/final.v),$(GATES)/top/netlist.v)
+GATES_SLICE_NETLIST ?= $(if $(wildcard $(SLICE)/final.key),$(SLICE)/final.v,$(GATES)/slice/netlist.v)
+GATES_TOP_NETLIST ?= $(if $(wildcard $(TOP)/final.key),$(TOP)/final.v,$(GATES)/top/netlist.v)
 GATES_SLICE_CHAINS ?= $(SLICE)/scan_chains.rpt
 GATES_TOP_CHAINS ?= $(TOP)/scan_chains.rpt
 
+# a database counts only while the key of its stage is current
 $(GATES)/slice/netlist.v: $(GATES_SLICE_DB)
+	test -f $(basename $<).key || { echo "$< is out of date"; exit 1; }
 	mkdir -p $(@D)
 	DB=$< OUT=$@ $(PNR_RUN) tb/gates/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
 $(GATES)/top/netlist.v: $(GATES_TOP_DB)
+	test -f $(basename $<).key || { echo "$< is out of date"; exit 1; }
 	mkdir -p $(@D)
 	DB=$< OUT=$@ $(PNR_RUN) tb/gates/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
@@ -124,13 +127,13 @@ flush-bad: $(GATES_SLICE_NETLIST) $(GATES_CELLS)
 	! grep -q "scan flush PASS" $(GATES)/flush-bad/sim.log
 
 # the routed top with its four slices: memory self-test through the TAP, and control outputs after reset
-GATES_TOP_FILES = $(GATES_MODELS) models/fakeram_256x128.sv $(GATES_STUCK_RAM) models/fakeram7_64x256.sv \
+GATES_TOP_FILES = $(GATES_MODELS) models/fakeram_256x128.sv $(GATES_TABLE_RAM) models/fakeram7_64x256.sv \
 	tb/vmap_tap_driver.sv tb/vmap_reg_driver.sv tb/gates/gates_top_bench.sv $(GATES_SLICE_NETLIST) $(GATES_TOP_NETLIST)
-GATES_STUCK_RAM ?= models/fakeram_256x64.sv
+GATES_TABLE_RAM ?= models/fakeram_256x64.sv
 
 .PHONY: bist-netlist reset-netlist bist-bad reset-bad
 bist-netlist reset-netlist bist-bad reset-bad: $(GATES_TOP_NETLIST) $(GATES_SLICE_NETLIST) $(GATES_CELLS)
-bist-bad: GATES_STUCK_RAM = tests/cases/gates/fakeram_256x64_stuck.sv
+bist-bad: GATES_TABLE_RAM = tests/cases/gates/fakeram_256x64_stuck.sv
 
 bist-netlist reset-netlist:
 	rm -rf $(GATES)/$@
@@ -159,23 +162,19 @@ reset-bad:
 	grep -E "PASS|FAIL|unknown" $(GATES)/$@/sim.log
 	grep -q "req_ready unknown" $(GATES)/$@/sim.log
 
-.PHONY: gates gates-bad
-gates: equiv-synth-slice equiv-synth-top equiv-slice equiv-top flush-slice flush-top bist-netlist reset-netlist
-gates-bad: equiv-bad flush-bad bist-bad reset-bad
-
-# Load, capture and unload at the slice. The bad input holds the data inputs of the first eight flops of chain 0
-# at zero. The state that each flop captures is compared with what the
-# synthesized netlist, loaded with the same state directly and fed the same inputs and macro outputs, takes
-# at the same edge.
+# Load, capture and unload at the slice. The state that each flop captures is compared with what the synthesized
+# netlist of the same run, loaded with the same state directly and fed the same inputs and macro outputs, takes
+# at the same edge. The bad input holds the data inputs of 32 flops of chain 0 at zero and of the next 32 at one.
 GATES_CAPTURE_SEED ?= 1
 GATES_REFERENCE_NETLIST ?= $(SLICE_NETLIST)
 .PHONY: capture-slice capture-bad
 capture-slice capture-bad: $(GATES_SLICE_NETLIST) $(GATES_CELLS)
-capture-bad: GATES_CAPTURE_EDIT = --tie @$(GATES)/$@/stuck.txt D "1'b0"
+capture-bad: GATES_CAPTURE_EDIT = --tie @$(GATES)/$@/stuck_low.txt D "1'b0" --tie @$(GATES)/$@/stuck_high.txt D "1'b1"
 capture-slice capture-bad:
 	rm -rf $(GATES)/$@
 	mkdir -p $(GATES)/$@
-	python3 tb/gates/chain_flop.py $(GATES_SLICE_CHAINS) 0 0 --count 8 > $(GATES)/$@/stuck.txt
+	python3 tb/gates/chain_flop.py $(GATES_SLICE_CHAINS) 0 1000 --count 32 > $(GATES)/$@/stuck_low.txt
+	python3 tb/gates/chain_flop.py $(GATES_SLICE_CHAINS) 0 1032 --count 32 > $(GATES)/$@/stuck_high.txt
 	python3 tb/gates/netlist_edit.py $(GATES_SLICE_NETLIST) $(GATES)/$@/netlist.v --top vmap_slice --rename vmap_slice_netlist \
 		$(GATES_CAPTURE_EDIT)
 	python3 tb/gates/netlist_edit.py $(GATES_REFERENCE_NETLIST) $(GATES)/$@/reference.v --top vmap_slice --rename vmap_slice_reference
@@ -184,5 +183,9 @@ capture-slice capture-bad:
 		tb/gates/capture_slice_bench.sv $(GATES)/$@/netlist.v $(GATES)/$@/reference.v > $(GATES)/$@/files.f
 	$(call SIM_NETLIST,capture_slice_bench,$(GATES)/$@/files.f,+seed=$(GATES_CAPTURE_SEED)) > $(GATES)/$@/sim.log 2>&1 \
 		|| { tail -20 $(GATES)/$@/sim.log; $(if $(filter capture-bad,$@),true,exit 1); }
-	grep -E "^(load|capture|unload)" $(GATES)/$@/sim.log | head -30
-	$(if $(filter capture-bad,$@),! )grep -q "capture PASS" $(GATES)/$@/sim.log
+	grep -E "^(load|capture|unload)" $(GATES)/$@/sim.log
+	$(if $(filter capture-bad,$@),grep -q "capture errors [1-9]",grep -q "capture PASS") $(GATES)/$@/sim.log
+
+.PHONY: gates gates-bad
+gates: equiv-synth-slice equiv-synth-top equiv-slice equiv-top flush-slice flush-top bist-netlist reset-netlist capture-slice
+gates-bad: equiv-bad flush-bad bist-bad reset-bad capture-bad

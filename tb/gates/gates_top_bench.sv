@@ -161,11 +161,18 @@ module gates_top_bench;
     end
   end
 
-  // every domain in reset together, each held longer than its minimum
+  // Every domain enters reset together, each held longer than its minimum. The outputs are checked from
+  // 40 clk cycles into reset, when every synchronizer has passed the reset on.
   task automatic reset_all();
     trst_n = 1'b0;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (40) @(posedge clk);
+        checking = 1;
+      end
+    join_none
     repeat (3) @(posedge tck);
     trst_n = 1'b1;
     repeat (4) @(posedge reg_clk);

@@ -29,7 +29,7 @@ def main():
     parser.add_argument("--cell", nargs=2, action="append", default=[], metavar=("INST", "CELL"),
                         help="give one instance another cell with the same pins")
     parser.add_argument("--drop", action="append", default=[], metavar="CELL",
-                        help="leave out every instance of a cell matching CELL (cells without pins)")
+                        help="leave out every instance of a cell matching CELL (physical cells)")
     parser.add_argument("--rename", help="a new name for the top module")
     parser.add_argument("--note", help="a comment line put first")
     args = parser.parse_args()
@@ -46,6 +46,7 @@ def main():
     made_internal = set()
     changed = set()
     tied = 0
+    matched = set()
     dropped = 0
     dropping = False
 
@@ -106,6 +107,7 @@ def main():
                                     break
                                 rest = next(source)
                             tied += 1
+                            matched.add(pattern)
                 if ";" in line:
                     instance = None
             target.write(line)
@@ -114,8 +116,9 @@ def main():
         sys.exit("netlist_edit: no port %s in %s" % (", ".join(sorted(internal - made_internal)), args.top))
     if set(cells) - changed:
         sys.exit("netlist_edit: no instance %s" % ", ".join(sorted(set(cells) - changed)))
-    if args.tie and tied == 0:
-        sys.exit("netlist_edit: no pin was tied")
+    unmatched = sorted(set(pattern for pattern, pin, value in ties) - matched)
+    if unmatched:
+        sys.exit("netlist_edit: no pin to tie on %s" % ", ".join(unmatched))
     print("netlist_edit: %d ports made internal, %d pins tied, %d cells changed, %d instances left out"
           % (len(made_internal), tied, len(changed), dropped))
 
