@@ -57,6 +57,33 @@ include flow/slice/slice.mk
 # gate-level simulation and equivalence
 -include tb/gates/gates.mk
 
+# the final database of each level: constraints that match, endpoints that are constrained, legal macros,
+# connected supplies, routed nets, no router DRC, and slack that is met or listed in signoff/pending
+.PHONY: final-check-slice final-check-top
+final-check-slice: $(SLICE)/final.key
+	DB=$(SLICE)/final.odb SDC=$(SLICE)/final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(LIB_DIR)/fakeram_256x128.lib' \
+		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(LIB_DIR)/fakeram_256x128.lib' \
+		$(PNR_RUN) scripts/check_final.tcl > $(SLICE)/reports/final_check.log 2>&1 || true
+	python3 scripts/check_final.py $(SLICE)/reports/final_check.log --level vmap_slice
+
+final-check-top: $(TOP)/final.key
+	DB=$(TOP)/final.odb SDC=$(TOP)/final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
+		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
+		$(PNR_RUN) scripts/check_final.tcl > $(TOP)/reports/final_check.log 2>&1 || true
+	python3 scripts/check_final.py $(TOP)/reports/final_check.log --level vmap_top
+
+# the judge of the final check against its own cases: the good log passes, the bad and the cut-off ones fail
+.PHONY: final-check-cases
+final-check-cases:
+	python3 scripts/check_final.py tests/cases/final/good_final_check.log --level vmap_slice --pending /dev/null
+	! python3 scripts/check_final.py tests/cases/final/bad_final_check.log --level vmap_slice --pending /dev/null
+	! python3 scripts/check_final.py tests/cases/final/crashed_final_check.log --level vmap_slice --pending /dev/null
+	printf 'vmap_slice:slack:setup/func/SS  listed for the case\n' > $(BUILD)/pending_case
+	python3 scripts/check_final.py tests/cases/final/bad_final_check.log --level vmap_slice --pending $(BUILD)/pending_case \
+		| grep -q "listed  setup slack"
+
 # mutants and coverage of each level's bench, each in a folder of its own
 .PHONY: mutants-slice mutants-top coverage-slice coverage-top
 mutants-slice mutants-top coverage-slice coverage-top:
