@@ -81,8 +81,10 @@ final-check-cases:
 	! python3 scripts/check_final.py tests/cases/final/bad_final_check.log --level vmap_slice --pending /dev/null
 	! python3 scripts/check_final.py tests/cases/final/crashed_final_check.log --level vmap_slice --pending /dev/null
 	printf 'vmap_slice:slack:setup/func/SS  listed for the case\n' > $(BUILD)/pending_case
-	python3 scripts/check_final.py tests/cases/final/bad_final_check.log --level vmap_slice --pending $(BUILD)/pending_case \
+	sed 's/^setup wns 16.6 ps/setup wns -5.2 ps/' tests/cases/final/good_final_check.log > $(BUILD)/listed_case.log
+	python3 scripts/check_final.py $(BUILD)/listed_case.log --level vmap_slice --pending $(BUILD)/pending_case \
 		| grep -q "listed  setup slack"
+	! python3 scripts/check_final.py $(BUILD)/listed_case.log --level vmap_slice --pending /dev/null
 
 # mutants and coverage of each level's bench, each in a folder of its own
 .PHONY: mutants-slice mutants-top coverage-slice coverage-top
