@@ -4,21 +4,22 @@ GATES_REAL = $(shell mkdir -p $(GATES) && cd $(GATES) && pwd -P)
 # netlists under test: the final netlist of a level once its flow writes one, else the latest current database
 GATES_SLICE_DB ?= $(if $(wildcard $(SLICE)/route.key),$(SLICE)/route.odb,$(SLICE)/place.odb)
 GATES_TOP_DB ?= $(if $(wildcard $(TOP)/route.key),$(TOP)/route.odb,$(TOP)/place.odb)
-GATES_SLICE_NETLIST ?= $(if $(wildcard $(SLICE)/final.key),$(SLICE)/final.v,$(GATES)/slice/netlist.v)
-GATES_TOP_NETLIST ?= $(if $(wildcard $(TOP)/final.key),$(TOP)/final.v,$(GATES)/top/netlist.v)
+GATES_SLICE_NETLIST ?= $(if $(wildcard $(SLICE)/final.key),$(SLICE)/final.v,$(GATES)/slice/$(notdir $(basename $(GATES_SLICE_DB))).v)
+GATES_TOP_NETLIST ?= $(if $(wildcard $(TOP)/final.key),$(TOP)/final.v,$(GATES)/top/$(notdir $(basename $(GATES_TOP_DB))).v)
 GATES_SLICE_CHAINS ?= $(SLICE)/scan_chains.rpt
 GATES_TOP_CHAINS ?= $(TOP)/scan_chains.rpt
 
 # a database counts only while the key of its stage is current
-$(GATES)/slice/netlist.v: $(GATES_SLICE_DB)
+$(GATES)/slice/%.v $(GATES)/top/%.v: THREADS = 1
+$(GATES)/slice/%.v: $(SLICE)/%.odb
 	test -f $(basename $<).key || { echo "$< is out of date"; exit 1; }
 	mkdir -p $(@D)
-	DB=$< OUT=$@ $(PNR_RUN) tb/gates/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	DB=$< OUT=$@ $(PNR_RUN) tb/gates/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(GATES)/top/netlist.v: $(GATES_TOP_DB)
+$(GATES)/top/%.v: $(TOP)/%.odb
 	test -f $(basename $<).key || { echo "$< is out of date"; exit 1; }
 	mkdir -p $(@D)
-	DB=$< OUT=$@ $(PNR_RUN) tb/gates/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+	DB=$< OUT=$@ $(PNR_RUN) tb/gates/write_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # equivalence against the RTL, in functional mode
 GATES_SLICE_STAGES ?= $(SLICE)/synth/stages
