@@ -95,9 +95,12 @@ mutants-slice mutants-top coverage-slice coverage-top:
 # continuous integration
 # Two lanes run side by side: the layout of both levels, in order, since the top reads the views that the slice's
 # steps have just written, and the function checks on the sources. Each lane keeps the threads of one run.
-CI_LAYOUT_STEPS := place-slice views-slice early-slice check-floorplan-slice \
-	place-top early-top check-floorplan-top
-CI_FUNCTION_STEPS := bench-slice bench-top mutants-slice mutants-top
+CI_LAYOUT_STEPS := final-slice views-slice early-slice check-floorplan-slice check-chains-slice final-check-slice \
+	final-top early-top check-floorplan-top check-chains-top final-check-top \
+	equiv-slice equiv-top flush-slice capture-slice flush-top bist-netlist reset-netlist \
+	flush-bad capture-bad bist-bad reset-bad
+CI_FUNCTION_STEPS := bench-slice bench-top final-check-cases check-chains-cases check-scripts equiv-bad-case \
+	mutants-slice mutants-top
 
 ci:
 	rm -rf $(CI)

@@ -6,7 +6,28 @@ slice = "build/slice"
 
 [files]
 synth = "build/top/synthesis/vmap_top.v"
-def = "build/top/place.def"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# scan, added by the layout flow
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top segment enters a slice and where a chain changes clock"
+
+[[allow]]
+what = "unread_input"
+names = ["req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]", "req_data[110]", "req_data[111]",
+  "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]", "req_data[116]", "req_data[117]",
+  "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]",
+  "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "the request word's reserved bits 127 to 106 are ignored, as the interface specification states"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, so the scan ports are wired only in the layout"
 
 # port budgets of the shift mode, the TAP and scan, with drivers and loads; the other modes' budgets are locked
 [[timing.port]]

@@ -82,14 +82,14 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 
 proc trunk_stage {name x y input} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $::trunk_master $name]
+    set inst [odb::dbInst_create $block $::trunk_master ${name}_buffer]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$inst findITerm Y] connect $net
-    lappend ::trunk_cells $name
+    lappend ::trunk_cells ${name}_buffer
     return $net
 }
 set ::trunk_master $buffer
