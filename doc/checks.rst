@@ -63,29 +63,31 @@ Checks
    * - Flat timing: WNS, TNS and worst hold
      - no negative slack
      - both final netlists and parasitics, four modes, SS and FF
-     - ``flat_bad``: setup WNS -12.5 ps, a session without parasitics, an unfinished session
+     - ``flat_bad``: setup WNS -12.5 ps, a session without parasitics, one with 12 loaded drivers left
+       unannotated, an unfinished session
 
 Flat timing
 -----------
 
 Each final database is read once to write its netlist and its parasitics with the router's extraction and the
-kit's rules. The kit has one rule set, so one SPEF serves both corners. These copies in ``build/checks`` are
-what every later session reads. The top's netlist is linked with the slice netlist, keeping the hierarchy, and
-the slice SPEF is read once for each copy with ``read_spef -path``. One session is run for each mode of the top's sign-off
-configuration (``func``, ``shift``, ``capture``, ``bist``), with the SDC files that it names for the mode and
-the mode variable set as sign-off sets it, and for each corner (SS for setup, FF for hold, one corner loaded),
-with clocks propagated. A driver without parasitics fails the run
-where its net reaches another pin.
+kit's rules. The kit has one rule set, so one SPEF serves both corners. These copies in ``build/checks`` are what
+every later session reads. The top's netlist is linked with the slice netlist, keeping the hierarchy, and the
+slice SPEF is read once for each copy with ``read_spef -path``. One session is run for each mode of the top's
+sign-off configuration (``func``, ``shift``, ``capture``, ``bist``), with the SDC files that it names for the mode
+and the mode variable set as sign-off sets it, and for each corner (SS for setup, FF for hold, one corner loaded),
+with clocks propagated. A driver without parasitics fails the run where its net reaches another pin. Beside WNS,
+TNS and worst hold of the whole design, each session gives the worst setup and hold slack of the paths that cross
+a slice copy's ports, which neither level's own timing covers.
 
 Clock figures come from the same sessions. Insertion is the late arrival of the rising edge at each register,
-latch and SRAM clock pin of ``clk``, so it includes the SDC's 5% late derate. Skew is the spread of those
-arrivals within a group, with the SRAMs counted as sinks like the registers. The report also gives the spread
-within a slice over flops and latches alone, which shows when the SRAMs alone break the limit. The slice port registers and the spine registers facing them are the end points of
-the timing paths through a slice copy's ports. Slew is read at every pin that carries a clock: buffers, clock
-gates, multiplexers and clock pins. The SDC's clock-path limits are recorded as the SDC is read, so the check
-uses the value that the SDC sets (60 ps on every clock in the top's SDC). The flat sessions read only the top's
-SDC, so a limit that the slice's SDC alone set would not be judged here. Where no SDC sets a limit, the check
-prints a note and judges no slew.
+latch and SRAM clock pin of ``clk``, so it includes the SDC's 5% late derate. Skew is the spread of those arrivals
+within a group, with the SRAMs counted as sinks like the registers. The report also gives the spread within a
+slice over flops and latches alone, which shows when the SRAMs alone break the limit. The slice port registers and
+the spine registers facing them are the end points of the timing paths through a slice copy's ports. Slew is read
+at every pin that carries a clock: buffers, clock gates, multiplexers and clock pins. The SDC's clock-path limits
+are recorded as the SDC is read, so the check uses the value that the SDC sets (60 ps on every clock in the top's
+SDC). The flat sessions read only the top's SDC, so a limit that the slice's SDC alone set would not be judged
+here. Where no SDC sets a limit, the check prints a note and judges no slew.
 
 Cell mix, hold buffers and utilization
 --------------------------------------
@@ -128,7 +130,8 @@ Power is computed at the typical corner, which sign-off uses for its power figur
 ``func`` SDC and 3 mW added to each SRAM's Liberty power, as the sign-off figure counts it. The whole tile is
 compared with the top's ``power_mw``, which counts each slice copy at its own run's power, and the hottest
 slice copy with the slice's ``power_mw``. The check passes when the memory test lies at or under the
-signed-off figure, which confirms that the workload bounds it.
+signed-off figure, which confirms that the workload bounds it. Without a report that holds ``power_mw`` the check
+fails, so the top's comparison needs a whole sign-off run of the top.
 
 Make targets
 ------------

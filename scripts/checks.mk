@@ -1,6 +1,6 @@
 CHECKS := $(BUILD)/checks
 
-# inputs: the final layouts of both levels and the sign-off reports
+# final layouts of both levels and the sign-off reports
 CHECKS_DB_slice ?= $(SLICE)/final.odb
 CHECKS_DB_top ?= $(TOP)/final.odb
 CHECKS_DEF_slice ?= $(SLICE)/final.def
@@ -120,8 +120,8 @@ flat-timing: $(CHECKS_NETLISTS) $(CHECKS_SPEFS)
 		| tee $(FLAT)/clocks.rpt || status=1; \
 	exit $$status
 
-# power of the memory test run: its window from an RTL run, its activity from the final netlists over that
-# window, and power at the corner of the sign-off power figure
+# The memory test window comes from an RTL run, its activity from the final netlists over that window, and its
+# power from the corner of the sign-off power figure.
 POWER := $(CHECKS)/power
 POWER_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv
 POWER_LIBS := $(call kit_libs,RVT SLVT,TT) $(CHECKS_SRAM_LIBS)
@@ -147,10 +147,10 @@ $(POWER)/cells.v:
 	TMPDIR=/tmp yosys -q -p "$(foreach library,$(call kit_libs,RVT SLVT,TT),read_liberty -ignore_miss_func -ignore_miss_dir $(library);) \
 		write_verilog -noattr $@" > $(POWER)/cells.log 2>&1 || { tail -20 $(POWER)/cells.log; exit 1; }
 
-$(POWER)/bist.saif: $(POWER)/window.txt $(POWER)/cells.v $(CHECKS_NETLISTS)
+$(POWER)/bist.saif: $(POWER)/window.txt $(POWER)/cells.v $(CHECKS_NETLISTS) scripts/checks/bist_stop.sv
 	@test -n '$(call simulate_activity,f,t,p,s,c,0)' || { echo "tools/tools.mk defines no simulate_activity"; exit 1; }
 	printf '%s\n' $(POWER)/cells.v tb/scan/physical_cells.sv $(POWER_MODELS) $(CHECKS_NETLISTS) \
-		rtl/common/vmap_pkg.sv $(call bench_files,$(TOP_DESIGN)) scripts/checks/bist_window.sv > $(POWER)/gate.f
+		rtl/common/vmap_pkg.sv $(call bench_files,$(TOP_DESIGN)) scripts/checks/bist_stop.sv > $(POWER)/gate.f
 	from_ps=$$(awk '$$1 == "bist_from_ns" { printf "%.0f", $$2 * 1000 }' $(POWER)/window.txt); \
 	to_ns=$$(awk '$$1 == "bist_to_ns" { print $$2 }' $(POWER)/window.txt); \
 	$(call simulate_activity,$(POWER)/gate.f,vmap_tb bist_stop,+test=bist +bist_to_ns=$$to_ns,$@,vmap_tb.dut,$$from_ps) \
@@ -195,6 +195,8 @@ check-scripts:
 		--modes shift --corners slow
 	$(call expect_fail,did not finish) python3 scripts/checks/flat_results.py slack $(CASES)/flat_bad \
 		--modes capture --corners slow
+	$(call expect_fail,12 loaded drivers without parasitics) python3 scripts/checks/flat_results.py slack \
+		$(CASES)/flat_bad --modes bist --corners slow
 	$(call expect_fail,insertion 702.0 ps) python3 scripts/checks/flat_results.py clocks $(CASES)/flat_bad \
 		--modes func --corners slow fast --insertion $(INSERTION_MAX_PS) --slice-skew $(SLICE_SKEW_PS) --cross-skew $(CROSS_SKEW_PS)
 	$(call expect_fail,skew within u_slice1 75.0 ps) python3 scripts/checks/flat_results.py clocks $(CASES)/flat_bad \
