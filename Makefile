@@ -14,9 +14,12 @@ include tools/tools.mk
 all: place-slice
 
 help:
-	@echo "slice: synth-slice floorplan-slice place-slice views-slice cts-slice route-slice"
-	@echo "top: synth-top floorplan-top place-top"
-	@echo "checks: bench-slice early-slice check-floorplan-slice bench-top early-top check-floorplan-top ci"
+	@echo "slice: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice eco-slice final-slice views-slice"
+	@echo "top: synth-top floorplan-top place-top cts-top grt-top route-top eco-top final-top"
+	@echo "checks: bench-slice bench-top early-slice early-top check-floorplan-slice check-floorplan-top"
+	@echo "        check-chains-slice check-chains-top final-check-slice final-check-top mutants-slice mutants-top"
+	@echo "        own-checks-slice own-checks-top flat-timing gates gates-bad"
+	@echo "all: ci signoff"
 
 # A stage reruns when the digest of its inputs and settings changes, whatever the files' dates.
 # Each stage's digest takes in the one before it, and a stale key file is removed at parse time.
@@ -91,6 +94,21 @@ final-check-cases:
 mutants-slice mutants-top coverage-slice coverage-top:
 	rm -rf $(CI)/$@
 	$(SIGNOFF) run signoff/vmap_$(lastword $(subst -, ,$@)).toml --only $(firstword $(subst -, ,$@)) --out $(CI)/$@ -j $(THREADS)
+
+# the whole sign-off: every level rebuilt as far as GDS, the sign-off command at each level, then the project's
+# own checks, flat timing and the gate-level benches on the final layouts. The steps run in order, and a failed
+# step fails the target without stopping the later ones.
+SIGNOFF_STEPS := final-slice views-slice final-top signoff-slice signoff-top own-checks-slice own-checks-top \
+	flat-timing gates
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	mkdir -p $(BUILD)/signoff
+	: > $(BUILD)/signoff/steps.txt
+	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/signoff signoff $(SIGNOFF_STEPS)
+
+signoff-slice signoff-top:
+	$(SIGNOFF) run signoff/vmap_$(lastword $(subst -, ,$@)).toml --out $(BUILD)/signoff/vmap_$(lastword $(subst -, ,$@)) \
+		-j $(THREADS)
 
 # continuous integration
 # Two lanes run side by side: the layout of both levels, in order, since the top reads the views that the slice's
