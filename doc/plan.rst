@@ -362,7 +362,9 @@ Resets
 their own domain at the top. The synchronized core reset reaches the slices through
 two pipeline registers, each of which is a port register or sits near one. The
 core logic therefore enters reset at the second ``clk`` edge after ``rst_n`` is
-sampled low, and the slices two cycles later.
+sampled low, and the slices two cycles later. The synchronizer's first stage feeds
+only its second stage. The gate registers below take the second stage, and in test
+mode the first, through a kit AO22 selected by ``test_mode``.
 
 Each handshake output is the output of a register of its own domain, ANDed with a
 gate register of the same domain. The gate register follows the reset that the logic

@@ -25,9 +25,9 @@ reason = "the request word's reserved bits 127 to 106 are ignored, as the interf
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "the chains are stitched after global placement, so the scan ports are wired only in the layout"
+reason = "the chains are stitched after global placement, so the scan ports and the slices' chain inputs are wired only in the layout"
 
 # port budgets of the shift mode, the TAP and scan, with drivers and loads; the other modes' budgets are locked
 [[timing.port]]
@@ -147,27 +147,39 @@ reason = "start level from tck to clk, taken on its rising edge"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_bist.done", "u_bist.pass", "u_bist.fail"]
-reason = "results from clk to tck, each bit through its own two flops, and static while done is high"
+gated_by = ["u_tap.state"]
+reason = "results from clk to tck, each bit through its own two flops, and static while done is high; the TAP's Test-Logic-Reset state clears both stages"
+
+# scan and constant slice outputs
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*"]
+to = ["u_slice*.scan_in"]
+modes = ["func", "capture", "bist"]
+reason = "a chain that leaves reg_clk flops for a slice's clk chain passes a lockup latch; the path carries data only while shifting, when one tester source drives both clocks"
+
+[[crossing]]
+scheme = "other"
+from = ["u_slice*.nf_addr"]
+reason = "the slice ties node address bits 63 to 40 to 0, so its timing view gives those pins no clock; the bits are constant"
 
 [power]
 mode = "func"
-# bumps, 50 um apart, VDD 25 um off VSS; the die is 524 x 370 um
+# bumps, 50 um apart, VDD 25 um off VSS, each over its own M9 strap of the 460 x 326 um die
 sources.VDD = [
-    ["M9", 37.5, 37.5], ["M9", 87.5, 37.5], ["M9", 137.5, 37.5], ["M9", 187.5, 37.5], ["M9", 237.5, 37.5], ["M9", 287.5, 37.5], ["M9", 337.5, 37.5], ["M9", 387.5, 37.5], ["M9", 437.5, 37.5], ["M9", 487.5, 37.5],
-    ["M9", 37.5, 87.5], ["M9", 87.5, 87.5], ["M9", 137.5, 87.5], ["M9", 187.5, 87.5], ["M9", 237.5, 87.5], ["M9", 287.5, 87.5], ["M9", 337.5, 87.5], ["M9", 387.5, 87.5], ["M9", 437.5, 87.5], ["M9", 487.5, 87.5],
-    ["M9", 37.5, 137.5], ["M9", 87.5, 137.5], ["M9", 137.5, 137.5], ["M9", 187.5, 137.5], ["M9", 237.5, 137.5], ["M9", 287.5, 137.5], ["M9", 337.5, 137.5], ["M9", 387.5, 137.5], ["M9", 437.5, 137.5], ["M9", 487.5, 137.5],
-    ["M9", 37.5, 187.5], ["M9", 87.5, 187.5], ["M9", 137.5, 187.5], ["M9", 187.5, 187.5], ["M9", 237.5, 187.5], ["M9", 287.5, 187.5], ["M9", 337.5, 187.5], ["M9", 387.5, 187.5], ["M9", 437.5, 187.5], ["M9", 487.5, 187.5],
-    ["M9", 37.5, 237.5], ["M9", 87.5, 237.5], ["M9", 137.5, 237.5], ["M9", 187.5, 237.5], ["M9", 237.5, 237.5], ["M9", 287.5, 237.5], ["M9", 337.5, 237.5], ["M9", 387.5, 237.5], ["M9", 437.5, 237.5], ["M9", 487.5, 237.5],
-    ["M9", 37.5, 287.5], ["M9", 87.5, 287.5], ["M9", 137.5, 287.5], ["M9", 187.5, 287.5], ["M9", 237.5, 287.5], ["M9", 287.5, 287.5], ["M9", 337.5, 287.5], ["M9", 387.5, 287.5], ["M9", 437.5, 287.5], ["M9", 487.5, 287.5],
-    ["M9", 37.5, 337.5], ["M9", 87.5, 337.5], ["M9", 137.5, 337.5], ["M9", 187.5, 337.5], ["M9", 237.5, 337.5], ["M9", 287.5, 337.5], ["M9", 337.5, 337.5], ["M9", 387.5, 337.5], ["M9", 437.5, 337.5], ["M9", 487.5, 337.5],
+    ["M9", 37.5, 37.5], ["M9", 87.5, 37.5], ["M9", 137.5, 37.5], ["M9", 187.5, 37.5], ["M9", 237.5, 37.5], ["M9", 287.5, 37.5], ["M9", 337.5, 37.5], ["M9", 387.5, 37.5], ["M9", 437.5, 37.5],
+    ["M9", 37.5, 87.5], ["M9", 87.5, 87.5], ["M9", 137.5, 87.5], ["M9", 187.5, 87.5], ["M9", 237.5, 87.5], ["M9", 287.5, 87.5], ["M9", 337.5, 87.5], ["M9", 387.5, 87.5], ["M9", 437.5, 87.5],
+    ["M9", 37.5, 137.5], ["M9", 87.5, 137.5], ["M9", 137.5, 137.5], ["M9", 187.5, 137.5], ["M9", 237.5, 137.5], ["M9", 287.5, 137.5], ["M9", 337.5, 137.5], ["M9", 387.5, 137.5], ["M9", 437.5, 137.5],
+    ["M9", 37.5, 187.5], ["M9", 87.5, 187.5], ["M9", 137.5, 187.5], ["M9", 187.5, 187.5], ["M9", 237.5, 187.5], ["M9", 287.5, 187.5], ["M9", 337.5, 187.5], ["M9", 387.5, 187.5], ["M9", 437.5, 187.5],
+    ["M9", 37.5, 237.5], ["M9", 87.5, 237.5], ["M9", 137.5, 237.5], ["M9", 187.5, 237.5], ["M9", 237.5, 237.5], ["M9", 287.5, 237.5], ["M9", 337.5, 237.5], ["M9", 387.5, 237.5], ["M9", 437.5, 237.5],
+    ["M9", 37.5, 287.5], ["M9", 87.5, 287.5], ["M9", 137.5, 287.5], ["M9", 187.5, 287.5], ["M9", 237.5, 287.5], ["M9", 287.5, 287.5], ["M9", 337.5, 287.5], ["M9", 387.5, 287.5], ["M9", 437.5, 287.5],
 ]
 sources.VSS = [
-    ["M9", 12.5, 12.5], ["M9", 62.5, 12.5], ["M9", 112.5, 12.5], ["M9", 162.5, 12.5], ["M9", 212.5, 12.5], ["M9", 262.5, 12.5], ["M9", 312.5, 12.5], ["M9", 362.5, 12.5], ["M9", 412.5, 12.5], ["M9", 462.5, 12.5], ["M9", 512.5, 12.5],
-    ["M9", 12.5, 62.5], ["M9", 62.5, 62.5], ["M9", 112.5, 62.5], ["M9", 162.5, 62.5], ["M9", 212.5, 62.5], ["M9", 262.5, 62.5], ["M9", 312.5, 62.5], ["M9", 362.5, 62.5], ["M9", 412.5, 62.5], ["M9", 462.5, 62.5], ["M9", 512.5, 62.5],
-    ["M9", 12.5, 112.5], ["M9", 62.5, 112.5], ["M9", 112.5, 112.5], ["M9", 162.5, 112.5], ["M9", 212.5, 112.5], ["M9", 262.5, 112.5], ["M9", 312.5, 112.5], ["M9", 362.5, 112.5], ["M9", 412.5, 112.5], ["M9", 462.5, 112.5], ["M9", 512.5, 112.5],
-    ["M9", 12.5, 162.5], ["M9", 62.5, 162.5], ["M9", 112.5, 162.5], ["M9", 162.5, 162.5], ["M9", 212.5, 162.5], ["M9", 262.5, 162.5], ["M9", 312.5, 162.5], ["M9", 362.5, 162.5], ["M9", 412.5, 162.5], ["M9", 462.5, 162.5], ["M9", 512.5, 162.5],
-    ["M9", 12.5, 212.5], ["M9", 62.5, 212.5], ["M9", 112.5, 212.5], ["M9", 162.5, 212.5], ["M9", 212.5, 212.5], ["M9", 262.5, 212.5], ["M9", 312.5, 212.5], ["M9", 362.5, 212.5], ["M9", 412.5, 212.5], ["M9", 462.5, 212.5], ["M9", 512.5, 212.5],
-    ["M9", 12.5, 262.5], ["M9", 62.5, 262.5], ["M9", 112.5, 262.5], ["M9", 162.5, 262.5], ["M9", 212.5, 262.5], ["M9", 262.5, 262.5], ["M9", 312.5, 262.5], ["M9", 362.5, 262.5], ["M9", 412.5, 262.5], ["M9", 462.5, 262.5], ["M9", 512.5, 262.5],
-    ["M9", 12.5, 312.5], ["M9", 62.5, 312.5], ["M9", 112.5, 312.5], ["M9", 162.5, 312.5], ["M9", 212.5, 312.5], ["M9", 262.5, 312.5], ["M9", 312.5, 312.5], ["M9", 362.5, 312.5], ["M9", 412.5, 312.5], ["M9", 462.5, 312.5], ["M9", 512.5, 312.5],
-    ["M9", 12.5, 362.5], ["M9", 62.5, 362.5], ["M9", 112.5, 362.5], ["M9", 162.5, 362.5], ["M9", 212.5, 362.5], ["M9", 262.5, 362.5], ["M9", 312.5, 362.5], ["M9", 362.5, 362.5], ["M9", 412.5, 362.5], ["M9", 462.5, 362.5], ["M9", 512.5, 362.5],
+    ["M9", 12.5, 12.5], ["M9", 62.5, 12.5], ["M9", 112.5, 12.5], ["M9", 162.5, 12.5], ["M9", 212.5, 12.5], ["M9", 262.5, 12.5], ["M9", 312.5, 12.5], ["M9", 362.5, 12.5], ["M9", 412.5, 12.5],
+    ["M9", 12.5, 62.5], ["M9", 62.5, 62.5], ["M9", 112.5, 62.5], ["M9", 162.5, 62.5], ["M9", 212.5, 62.5], ["M9", 262.5, 62.5], ["M9", 312.5, 62.5], ["M9", 362.5, 62.5], ["M9", 412.5, 62.5],
+    ["M9", 12.5, 112.5], ["M9", 62.5, 112.5], ["M9", 112.5, 112.5], ["M9", 162.5, 112.5], ["M9", 212.5, 112.5], ["M9", 262.5, 112.5], ["M9", 312.5, 112.5], ["M9", 362.5, 112.5], ["M9", 412.5, 112.5],
+    ["M9", 12.5, 162.5], ["M9", 62.5, 162.5], ["M9", 112.5, 162.5], ["M9", 162.5, 162.5], ["M9", 212.5, 162.5], ["M9", 262.5, 162.5], ["M9", 312.5, 162.5], ["M9", 362.5, 162.5], ["M9", 412.5, 162.5],
+    ["M9", 12.5, 212.5], ["M9", 62.5, 212.5], ["M9", 112.5, 212.5], ["M9", 162.5, 212.5], ["M9", 212.5, 212.5], ["M9", 262.5, 212.5], ["M9", 312.5, 212.5], ["M9", 362.5, 212.5], ["M9", 412.5, 212.5],
+    ["M9", 12.5, 262.5], ["M9", 62.5, 262.5], ["M9", 112.5, 262.5], ["M9", 162.5, 262.5], ["M9", 212.5, 262.5], ["M9", 262.5, 262.5], ["M9", 312.5, 262.5], ["M9", 362.5, 262.5], ["M9", 412.5, 262.5],
+    ["M9", 12.5, 312.5], ["M9", 62.5, 312.5], ["M9", 112.5, 312.5], ["M9", 162.5, 312.5], ["M9", 212.5, 312.5], ["M9", 262.5, 312.5], ["M9", 312.5, 312.5], ["M9", 362.5, 312.5], ["M9", 412.5, 312.5],
 ]

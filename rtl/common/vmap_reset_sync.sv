@@ -12,7 +12,7 @@ module vmap_reset_sync #(
   logic meta;
   logic [COPIES-1:0] stage;
   logic func_mode;
-  logic gate_d;
+  logic gate;
 
   // plain flops, so reset assertion is also synchronized
   always_ff @(posedge clk) begin
@@ -35,19 +35,18 @@ module vmap_reset_sync #(
     );
   end
 
-  // copies for handshake gates, from a flop in both modes
-  // In test mode rst_n follows rst_async_n through the bypass, so these take rst_async_n at each edge instead,
-  // which keeps a gated output changing only at the clock edge. In functional mode they equal stage.
+  // handshake gates
+  // In functional mode they follow the second stage, since the first may feed only that flop. In test mode
+  // they follow the first, one edge after rst_async_n, while the bypass passes rst_async_n to the logic.
+  // Either way they change only at a clock edge.
   AO22x1_ASAP7_75t_R u_gate_select (
     .A1(test_mode),
-    .A2(rst_async_n),
+    .A2(meta),
     .B1(func_mode),
-    .B2(meta),
-    .Y(gate_d)
+    .B2(stage[0]),
+    .Y(gate)
   );
 
-  always_ff @(posedge clk) begin
-    gate_n <= {GATES{gate_d}};
-  end
+  assign gate_n = {GATES{gate}};
 
 endmodule
