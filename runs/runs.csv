@@ -9,3 +9,14 @@ slice-6,vmap_slice,place (setup repair),222.0 x 126.9,56854,8773,61.1,22.8,13.2,
 slice-7,vmap_slice,place (setup repair),222.0 x 126.9,58591,8914,61.6,25.2,4.5,0,4.5,290,,slice_6_one_bank.rst
 top-1,vmap_top,place,457.8 x 323.8,51241,7274,33.7,,-113.4,-44944,2.0,133165,,top_2_slice_views.rst
 top-2,vmap_top,place (setup repair),457.8 x 323.8,50586,6979,28.8,,-0.6,-1.2,13.2,33740,,top_2_slice_views.rst
+slice-8,vmap_slice,place (setup repair),222.0 x 126.9,52884,8360,59.6,25.0,2.5,0,2.3,1957,,slice_8_scan.rst
+slice-9,vmap_slice,cts (setup and hold repair),222.0 x 126.9,65672,9495,63.6,19.9,-42.4,-4064.9,-10.2,3073,,slice_9_clock_tree.rst
+slice-10,vmap_slice,grt (repair),222.0 x 126.9,61779,9213,62.6,25.7,-18.2,-65.0,-10.3,878,,slice_15_routing.rst
+slice-11,vmap_slice,grt (repair),222.0 x 126.9,58211,8917,61.6,26.5,-0.7,-0.7,-15.0,13,,slice_15_routing.rst
+slice-12,vmap_slice,grt (second repair),222.0 x 126.9,59316,9020,61.9,26.7,0.9,0,-9.4,21,,slice_15_routing.rst
+slice-13,vmap_slice,grt (second repair),222.0 x 126.9,58074,8927,61.6,29.6,2.3,0,8.0,45,,slice_9_clock_tree.rst
+slice-14,vmap_slice,grt (second repair),222.0 x 126.9,56569,8760,61.0,26.4,-0.1,-0.1,7.2,43,,slice_9_clock_tree.rst
+slice-15,vmap_slice,grt (second repair),222.0 x 126.9,57339,8872,61.4,27.1,-6.4,-10.0,7.1,34,,slice_15_routing.rst
+slice-16,vmap_slice,route (extracted),222.0 x 126.9,57339,8872,61.4,27.1,7.4,0,0.2,34,0,slice_15_routing.rst
+slice-17,vmap_slice,final (ECO; extracted),222.0 x 126.9,57266,8845,61.3,28.3,11.9,0,7.1,9,0,slice_15_routing.rst
+slice-18,vmap_slice,final (ECO; extracted),222.0 x 126.9,56404,8760,61.0,26.5,12.7,0,7.5,9,0,slice_15_routing.rst

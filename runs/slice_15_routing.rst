@@ -1,4 +1,4 @@
-Slice runs 10 to 17: global and detailed routing
+Slice runs 10 to 18: global and detailed routing
 ================================================
 
 The slice is judged at global route, where the stock step repairs setup and hold on the global routes, and
@@ -108,32 +108,73 @@ pin at SS (skew 36 ps) and 122 to 152 ps at FF (30 ps), within the 330 ps and 60
 on the chain report, and the floorplan check passed on the final DEF. The sign-off placement, grid and macros
 checks passed on run 17, and antenna is not applicable, since the kit has no antenna rules.
 
-=====================  ==========  ========  ========
-Figure                 Run 15      Run 16    Run 17
-=====================  ==========  ========  ========
-Overflow at GR         34          34        9
-WNS at SS (ps)         -6.4 at GR  +7.4      +11.9
-Hold at FF (ps)        +7.1 at GR  +0.2      +7.1
-Router violations                  0         0
-Cells                  57,339      57,339    57,266
-=====================  ==========  ========  ========
+Sign-off's slack check passed on run 17 in every mode and corner, with setup +22.7 ps in ``func`` at SS and
+hold +7.1 ps at FF. Its size, structure, equiv, rtl and crossings checks passed with the scan entries of the
+configuration (four lockup latches allowed, equivalence with ``scan_en`` held at 0 and the ``scan_out`` ports
+left out).
+
+Run 18: supply drop at the macro clock buffers
+----------------------------------------------
+
+The sign-off ir check failed on run 17 with a static drop of 1.29% on VDD against the slice's 0.6%::
+
+   fail drop/VDD: 1.2866 % (at most 0.6), 9.01 mV at _051196_ (71.01, 3.51)
+
+Only 24 cell pins were over the limit, all in the bottom rows of the payload pair's gap beside
+``clkbuf_macro_3``, the clock buffer of ``u_payload1``. The rails in a gap take current only where an M5 strap
+crosses them with vias, and the grid places no vias within a macro's keep-out, so the gap's VDD rails were fed
+from the one strap at x 66.2 um, 4.6 um of thin rail away from the buffer at the macro's edge. Run 18 puts each
+macro clock buffer on the VDD strap nearest its clock pin that lies clear of every macro and its keep-out.
+The macros then land within 10 ps of their aim after two picks of the feed.
+
+::
+
+   wns 12.7 ps
+   tns 0.0 ps
+   hold 7.5 ps at fast, 21.7 ps at slow
+   cells 56404, SLVT 26.5%
+   area cells 8760 um2, macros 8427 um2, core 28171 um2
+   utilization 61.0% (cells and macros over the core)
+
+Without derates the registers are clocked 200 to 233 ps after the clock pin at SS (skew 34 ps) and 122 to
+154 ps at FF (32 ps), the macros 163 to 177 ps at SS. The global route left 9 tracks of overflow, the router and
+the ECO stage no violation, and the chain and floorplan checks passed on the placed and final DEF.
+
+Sign-off on run 18: ir passed with 0.57% on VDD and 0.41% on VSS at 66.1 mW, which leaves little margin
+under the 0.6%, and slack passed in every mode and corner with setup +17.9 ps in ``func`` at SS and hold
++7.4 ps at FF. Its placement, macros, grid, routing, size, structure, equiv, rtl and crossings checks passed
+as well, and so did sdc, clocks, constrained, exceptions, electrical, parasitics and corners; antenna is not
+applicable.
+
+=====================  ==========  ========  ========  ========
+Figure                 Run 15      Run 16    Run 17    Run 18
+=====================  ==========  ========  ========  ========
+Overflow at GR         34          34        9         9
+WNS at SS (ps)         -6.4 at GR  +7.4      +11.9     +12.7
+Hold at FF (ps)        +7.1 at GR  +0.2      +7.1      +7.5
+Router violations                  0         0         0
+Cells                  57,339      57,339    57,266    56,404
+=====================  ==========  ========  ========  ========
 
 =============================  ========  ========
-Stage (THREADS=4)              Wall (s)  Note
+Stage of run 18 (THREADS=4)    Wall (s)  Note
 =============================  ========  ========
 Synthesis                      31
-Floorplan                      11        with the scan swap
-Placement                      52        with stitching and repair
-Clock tree                     35        with the reorder and setup repair
-Global route                   47        with both repairs
-Detailed route                 45
-ECO                            15        on run 16's database
-Fillers, final, GDS            23
+Floorplan                      9         with the scan swap
+Placement                      67        with stitching, repair and the first reorder
+Clock tree                     47        with the second reorder and setup repair
+Global route                   41        with both repairs
+Detailed route                 39
+ECO                            15
+Fillers, final, GDS            25
 Views                          26        three corners and the abstract
-Reports and pictures           about 60  one report and picture a stage
+Reports and pictures           about 80  one report and picture a stage
 =============================  ========  ========
 
-A whole slice from an empty build folder took 8 minutes at 4 threads, stage reports and pictures included.
+A whole slice from an empty build folder takes about 8.5 minutes at 4 threads, stage reports and pictures
+included. Of the sign-off groups, timing took 38 minutes at 4 jobs, most of it in the per-mode audits of the
+constraints, and power with ir 13 minutes.
 
-Not run here: the sign-off's power, ir, drc and lvs checks and the logic group, gate-level simulation of the
-final netlist, the shift benches on it, and an equivalence check of the final netlist.
+Not run on any of these runs: the sign-off's drc and lvs checks, the shift benches on the final netlist, and
+the whole sign-off run. The gatesim check (run 17) fails two of twelve tests on the synthesized netlist exactly
+as on the final one, so its cause lies before the layout.

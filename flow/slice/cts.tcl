@@ -67,6 +67,35 @@ proc pick_feed {net_name pin_x pin_y aim delay} {
     return $best
 }
 
+# The buffer sits on the supply strap nearest its pin. The rails in a macro gap are fed from the strap
+# crossings inside it alone, and a buffer at the macro's edge, away from them, dropped 1.3% of the supply.
+# Straps over a macro or its keep-out get no vias to the rails, so those are passed by.
+set kept_out {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend kept_out [expr {[$box xMin] - 1.3 * $dbu}] [expr {[$box xMax] + 1.3 * $dbu}]
+    }
+}
+set straps {}
+foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] < [$box getDX]} {
+            continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set free 1
+        foreach {low high} $kept_out {
+            if {$x > $low && $x < $high} {
+                set free 0
+            }
+        }
+        if {$free} {
+            lappend straps $x
+        }
+    }
+}
+
 set buffers {}
 set count 0
 foreach {name net_name} $::slice_macro_clocks {
@@ -77,7 +106,13 @@ foreach {name net_name} $::slice_macro_clocks {
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output
     $pin connect $output
-    $buffer setLocation $pin_x [expr {$pin_y + 2 * $dbu}]
+    set strap_x $pin_x
+    foreach x $straps {
+        if {abs($x - $pin_x) < abs($strap_x - $pin_x) || $strap_x == $pin_x} {
+            set strap_x $x
+        }
+    }
+    $buffer setLocation [expr {$strap_x - [$buffer_master getWidth] / 2}] [expr {$pin_y + 2 * $dbu}]
     $buffer setPlacementStatus PLACED
     dict set buffers $name [list $buffer $net_name $pin_x $pin_y $::env(SLICE_MACRO_CLOCK_BUFFER_DELAY)]
     incr count
