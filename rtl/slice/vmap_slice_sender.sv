@@ -161,8 +161,17 @@ module vmap_slice_sender
 
   assign empty = (count == '0) & ~port_valid & ~valid_d;
 
+  // assertions wait for the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a refused speculative beat must see ready low in the next cycle as well
-  refused_stays_refused : assert property (@(posedge clk) disable iff (!rst_n)
+  refused_stays_refused : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (refused && port_valid) |=> !port_ready_q);
 
 endmodule

@@ -198,8 +198,17 @@ module vmap_slice_writeback
 
   assign empty = ~active & ~valid_d & (owner_count == '0);
 
+  // assertions wait for the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a refused speculative beat must see ready low in the next cycle as well
-  refused_stays_refused : assert property (@(posedge clk) disable iff (!rst_n)
+  refused_stays_refused : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (refused && wb_valid) |=> !wb_ready_q);
 
 endmodule

@@ -495,8 +495,15 @@ module vmap_top
   // ready rule at the slice outputs
   assign slice_output_ready = {slice_wb_ready, slice_nf_ready, slice_cpl_ready};
 
+  // assertions wait for each slice's first reset, since the state before it is arbitrary
+  logic [3:0] reset_seen = '0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen | ~slice_rst_n;
+  end
+
   for (genvar i = 0; i < 12; i++) begin : g_ready_rule
-    refusal_lasts_two_cycles : assert property (@(posedge clk) disable iff (!slice_rst_n[i % 4])
+    refusal_lasts_two_cycles : assert property (@(posedge clk) disable iff (!slice_rst_n[i % 4] || !reset_seen[i % 4])
       $fell(slice_output_ready[i]) |=> !slice_output_ready[i]);
   end
 
