@@ -20,3 +20,9 @@ slice-15,vmap_slice,grt (second repair),222.0 x 126.9,57339,8872,61.4,27.1,-6.4,
 slice-16,vmap_slice,route (extracted),222.0 x 126.9,57339,8872,61.4,27.1,7.4,0,0.2,34,0,slice_15_routing.rst
 slice-17,vmap_slice,final (ECO; extracted),222.0 x 126.9,57266,8845,61.3,28.3,11.9,0,7.1,9,0,slice_15_routing.rst
 slice-18,vmap_slice,final (ECO; extracted),222.0 x 126.9,56404,8760,61.0,26.5,12.7,0,7.5,9,0,slice_15_routing.rst
+top-3,vmap_top,place (setup repair),457.8 x 323.8,49321,7790,32.2,16.8,13.7,0,1.1,88,,top_3_congestion.rst
+top-4,vmap_top,eco (routed; extracted),457.8 x 323.8,57518,8718,36.0,23.3,-45.2,-10297,8.3,33,0,top_4_clock_route.rst
+top-5,vmap_top,eco (routed; extracted),457.8 x 323.8,58371,8728,36.1,21.6,-0.2,-0.3,7.2,150,0,top_4_clock_route.rst
+top-6,vmap_top,eco (routed; extracted),457.8 x 323.8,58302,8843,36.5,23.4,-23.2,-642,5.6,205,0,top_4_clock_route.rst
+top-7,vmap_top,eco (routed; extracted),457.8 x 323.8,58755,8967,37.0,28.6,8.3,0,7.0,110,0,top_4_clock_route.rst
+top-9,vmap_top,final (routed; extracted),457.8 x 323.8,58980,8764,36.2,22.1,-37.3,-8753,8.0,145,0,top_4_clock_route.rst

@@ -115,6 +115,27 @@ foreach inst $srams {
 report [expr {$completion_left - $die_left <= $limit}] \
     [format "completion buffer %.2f um from the west edge, at most %.0f" [expr {$completion_left - $die_left}] $limit]
 report [expr {$completion_right <= $volume_left}] "completion buffer west of the volume table"
+set volume_right $die_left
+foreach inst $srams {
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set volume_right [expr {max($volume_right, [lindex [box_of $inst] 2])}]
+    }
+}
+report [expr {$die_right - $volume_right <= $limit}] \
+    [format "volume table %.2f um from the east edge, at most %.0f" [expr {$die_right - $volume_right}] $limit]
+
+# the completion pair's gap holds its read path
+set file [open $::env(CONFIG)]
+set settings [read $file]
+close $file
+set planned_gap 40.0
+regexp -line {^export TOP_COMPLETION_GAP\s*\??=\s*(\S+)} $settings -> planned_gap
+set completion [lsort -real -index 0 [lmap inst $srams {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    box_of $inst
+}]]
+set gap [expr {[llength $completion] == 2 ? [lindex $completion 1 0] - [lindex $completion 0 2] : 0.0}]
+report [expr {$gap >= $planned_gap - 0.01}] [format "completion pair %.2f um apart, planned %.1f" $gap $planned_gap]
 
 # pins on their planned sides, on routing layers up to M7
 set sides {
@@ -208,9 +229,6 @@ foreach supply {VDD VSS} {
     }
     report [expr {[dict exists $layers M8] && [dict exists $layers M9]}] "$supply mesh on M8 and M9"
 }
-set file [open $::env(CONFIG)]
-set settings [read $file]
-close $file
 set found [regexp -line {^export MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $settings -> layer]
 report [expr {$found && $layer eq "M7"}] "flow routes up to [expr {$found ? $layer : {an unset layer}}], planned M7"
 

@@ -148,13 +148,9 @@ if {$mode eq "flow"} {
     set_multicycle_path -setup $shift_cycles -to [get_ports scan_out*]
     set_multicycle_path -hold [expr {$shift_cycles - 1}] -to [get_ports scan_out*]
 
-    # scan_en and the scan inputs reach the register port's flops only in shift, where clk and reg_clk come
-    # from one source, so the bound of the clk to reg_clk crossing does not apply to them. Shift times them
-    # at 5 ns.
-    set_false_path -setup -from [get_ports {scan_in* scan_en}] -to [get_clocks reg_clk]
-
-    # A chain changes between clk and reg_clk through a lockup latch, and that hop shifts only in shift mode
-    # as well. The latches exist once the chains are stitched, so the constraints read before that find none.
+    # A chain changes between clk and reg_clk through a lockup latch, and that hop shifts only in shift mode,
+    # where the two clocks come from one source. The latches exist once the chains are stitched, so the
+    # constraints read before that find none.
     set lockups [get_pins -quiet scan_lockup_*/Q]
     if {[llength $lockups] > 0} {
         set_false_path -setup -from [get_clocks clk] -through $lockups -to [get_clocks reg_clk]
@@ -165,8 +161,35 @@ if {$mode eq "flow"} {
 # The tester drives scan_in and samples scan_out only while it shifts, so setup through them is cut in the
 # other modes. Hold stays timed.
 if {$mode in {func capture bist}} {
-    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk]
     set_false_path -setup -to [get_ports scan_out*]
+}
+
+# A chain that starts in the register port makes its scan input a crossing into reg_clk outside shift. The
+# input changes only at the 5 ns shift clock, so that crossing is bounded by its period. Which chains start
+# there depends on the stitch.
+if {$mode ne "shift"} {
+    set register_ends {}
+    set nets [get_nets -quiet -of_objects [get_ports scan_in*]]
+    for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } elseif {[string match u_regport* [get_full_name $pin]]} {
+                lappend register_ends $pin
+            }
+        }
+        set nets $next
+    }
+    if {[llength $register_ends] > 0} {
+        set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to $register_ends 5000
+    }
+}
+if {$mode eq "flow"} {
+    # scan_en reaches the register port's flops only in shift, where clk and reg_clk come from one source
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
 
 # resets

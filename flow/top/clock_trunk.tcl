@@ -143,6 +143,9 @@ set tree_nets [list clk_leaf_west clk_leaf_east]
 foreach clock {reg_clk tck} {
     lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -repair_clock_nets]
+# Buffers alone, since the chain check follows a tree through buffers and plain inverters, and the builder
+# otherwise takes clock inverters (CKINVDC) for the reg_clk tree.
+set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets]
 puts [format "clock_trunk.tcl: trunk at y %.2f, stages at x %.2f %.2f %.2f, leaves at %.2f and %.2f; %d sinks, %d SRAM clock pins held" \
     $middle_y $west_end $after_completion $die_middle $west_leaf $east_leaf [llength $sinks] [llength $::sram_clock_pins]]

@@ -51,9 +51,11 @@ export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1.0 1.0
 
-# scan flops in place of plain ones before anything is placed, and sixteen chains stitched by place once
-# the pins stand, each a top segment that ends in one slice chain
+# Scan flops replace plain ones before anything is placed, and sixteen chains, each a top segment that ends
+# in one slice chain, are stitched once global placement has placed the pins. Stitched later, on the legal
+# placement, the stitcher's partition came out unbalanced in two of three runs (45 to 1,558 flops a chain).
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_tie.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_REPORT ?= $(PROJECT_ROOT)/build/top/scan_chains.rpt

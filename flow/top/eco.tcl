@@ -52,7 +52,10 @@ foreach inst [$block getInsts] {
 # repair on extracted parasitics, then legalize
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Hold repair pads the far port inputs, which can cost them setup, so setup is repaired once more after it.
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
 
 # nets whose pins changed or moved lose their wires and are routed again

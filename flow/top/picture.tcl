@@ -7,4 +7,5 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground Instances/Physical/*} {
     lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(IMAGE)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$hidden $::env(IMAGE)

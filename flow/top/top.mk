@@ -36,7 +36,7 @@ TOP_LEFS = $(KIT_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.
 TOP_SYNTH_KEY := $(call digest,$(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_RTL) $(TOP_SYNTH_LIBS) $(TOP_DONT_USE))
 TOP_SCAN := $(wildcard flow/scan/*.tcl)
 TOP_FLOORPLAN_KEY := $(call digest,$(addprefix flow/top/,config.mk macros.tcl pins.tcl pdn.tcl) $(TOP_SCAN) $(TOP_SDC) $(TOP_SLICE_VIEWS),$(TOP_SYNTH_KEY) $(TOP_DONT_USE))
-TOP_PLACE_KEY := $(call digest,flow/top/config.mk flow/top/scan_stitch.tcl $(TOP_SCAN),$(TOP_FLOORPLAN_KEY) repair)
+TOP_PLACE_KEY := $(call digest,flow/top/config.mk flow/top/scan_tie.tcl flow/top/scan_stitch.tcl $(TOP_SCAN),$(TOP_FLOORPLAN_KEY) repair)
 TOP_CTS_KEY := $(call digest,$(addprefix flow/top/,clock_trunk.tcl cts.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call digest,flow/top/fastroute.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call digest,,$(TOP_GRT_KEY))
@@ -110,16 +110,27 @@ $(TOP)/cts.key: | $(TOP)/place.key
 	$(MAKE) --no-print-directory top-report NAME=cts TREE=1
 	echo $(TOP_CTS_KEY) > $@
 
-# global routing stops on overflow, so detailed routing starts only from a clean route
+# Detailed routing starts only when at most TOP_GRT_OVERFLOW_MAX tracks of overflow are left. What is left
+# lies thinly along the spine's edges, beside the slices' pin rows, where runs top-4 to top-6 left 197 to 205
+# and the detailed router cleared all of it without a violation.
+TOP_GRT_OVERFLOW_MAX ?= 300
 $(TOP)/grt.key: | $(TOP)/cts.key
 	$(TOP_ORFS) do-grt
 	$(MAKE) --no-print-directory top-save STAGE=5_1_grt CONSTRAINTS=5_1_grt NAME=grt
 	$(MAKE) --no-print-directory top-report NAME=grt TREE=1 SKIP_CONGESTION=1
 	grep -A12 "Final congestion report" $(TOP_WORK)/logs/asap7/vmap_top/base/5_1_grt.log > $(TOP)/reports/grt/overflow.txt
+	overflow=$$(awk '$$1 == "Total" { total = $$NF } END { print total }' $(TOP)/reports/grt/overflow.txt); \
+		echo "overflow $${overflow:-unread} after global route" | tee -a $(TOP)/reports/grt.log; \
+		test -n "$$overflow" && test "$$overflow" -le $(TOP_GRT_OVERFLOW_MAX) || { echo "global route overflow left"; exit 1; }
 	echo $(TOP_GRT_KEY) > $@
+
+# every routing step must end without a router violation
+router_clean = violations=$$(sed -n 's/.*Number of violations = \([0-9]*\).*/\1/p' $(1) | tail -1); \
+	echo "router violations $${violations:-unread} in $(1)"; test "$${violations:-1}" -eq 0
 
 $(TOP)/route.key: | $(TOP)/grt.key
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call router_clean,$(TOP_WORK)/logs/asap7/vmap_top/base/5_2_route.log)
 	$(MAKE) --no-print-directory top-save STAGE=5_route CONSTRAINTS=5_route NAME=route
 	$(MAKE) --no-print-directory top-report NAME=route TREE=1 ROUTED=1
 	echo $(TOP_ROUTE_KEY) > $@
@@ -131,6 +142,7 @@ $(TOP)/eco.key: | $(TOP)/route.key
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
 		DONT_USE='$(TOP_DONT_USE)' HOLD_SLACK_MARGIN=5 FILL_CELLS='$(TOP_FILL_CELLS)' \
 		$(PNR_RUN) flow/top/eco.tcl > $(TOP)/eco.log 2>&1 || { tail -20 $(TOP)/eco.log; exit 1; }
+	grep -q "nothing to repair" $(TOP)/eco.log || { $(call router_clean,$(TOP)/eco.log); }
 	cp $(TOP)/route.sdc $(TOP)/eco.sdc
 	$(MAKE) --no-print-directory top-save-db NAME=eco
 	$(MAKE) --no-print-directory top-report NAME=eco TREE=1 ROUTED=1
