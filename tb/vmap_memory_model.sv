@@ -164,6 +164,19 @@ module vmap_memory_model
     pending.push_front(item);
   endfunction
 
+  // a fetch stays outstanding until the last beat of its fill has transferred
+  function automatic bit id_outstanding(bit [5:0] id);
+    if (burst_active && !burst.stray && burst.id == id) begin
+      return 1;
+    end
+    foreach (pending[i]) begin
+      if (!pending[i].stray && pending[i].id == id) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic int pick();
     int ready [$];
     foreach (pending[i]) begin
@@ -195,6 +208,9 @@ module vmap_memory_model
     end
     if (wb_collecting && wb_address == address) begin
       report($sformatf("fetch of %h accepted while its writeback is half sent", address));
+    end
+    if (id_outstanding(nf_id)) begin
+      report($sformatf("fetch of %h with id %b while a fetch with that id is still unanswered", address, nf_id));
     end
     if (check_ids && expected_slice.exists(address)) begin
       if (nf_id[5:4] != expected_slice[address][1:0] || nf_id[3:2] != expected_bank[address][1:0]) begin

@@ -114,6 +114,7 @@ module vmap_reg_driver (
   // handshake rules
   logic req_before = 0;
   logic ack_before = 0;
+  logic [31:0] rdata_before = '0;
   always @(posedge reg_clk) begin
     if (reg_rst_n) begin
       if (reg_ack && !ack_before && !req_before) begin
@@ -122,9 +123,13 @@ module vmap_reg_driver (
       if (!reg_ack && ack_before && req_before) begin
         report("acknowledge fell while the request was still high");
       end
+      if (reg_ack && ack_before && reg_rdata !== rdata_before) begin
+        report($sformatf("read data changed from %h to %h while the acknowledge was high", rdata_before, reg_rdata));
+      end
     end
     req_before = reg_req;
     ack_before = reg_ack;
+    rdata_before = reg_rdata;
   end
 
 endmodule

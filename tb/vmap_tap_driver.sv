@@ -90,4 +90,44 @@ module vmap_tap_driver (
     step(0);
   endtask
 
+  // a scan of IR or DR that pauses after the first pause_at bits; with pause_at 0 it leaves Capture for Exit1,
+  // and with pause_at equal to length it goes from Exit2 to Update
+  task automatic shift_paused(input bit ir, input bit [127:0] value, input int length, input int pause_at,
+                              output bit [127:0] captured);
+    bit sampled;
+    captured = '0;
+    enter_idle();
+    step(1);
+    if (ir) begin
+      step(1);
+    end
+    step(0);
+    if (pause_at == 0) begin
+      step(1);
+    end else begin
+      step(0);
+      for (int i = 0; i < pause_at; i++) begin
+        clock(i == pause_at - 1, value[i], sampled);
+        captured[i] = sampled;
+      end
+    end
+
+    // Exit1, two cycles in Pause, Exit2
+    for (int k = 0; k < 4; k++) begin
+      clock(k == 3, 0, sampled);
+      if (sampled !== 1'b0) begin
+        report($sformatf("TDO high in the pause of a%s scan", ir ? "n IR" : " DR"));
+      end
+    end
+    if (pause_at < length) begin
+      step(0);
+      for (int i = pause_at; i < length; i++) begin
+        clock(i == length - 1, value[i], sampled);
+        captured[i] = sampled;
+      end
+    end
+    step(1);
+    step(0);
+  endtask
+
 endmodule

@@ -274,6 +274,7 @@ module vmap_tb;
   int generator_skip = 0;
   int generator_volumes [$];
   int generator_overwrite_percent = 0;
+  int generator_split_percent = 0;
   longint seq_transfer [int];
   longint seq_complete [int];
   bit [3:0] seq_status [int];
@@ -896,15 +897,23 @@ module vmap_tb;
     volume = generator_volumes[random_below(generator_volumes.size())];
     if (generator_mode == 2 && random_below(100) < generator_overwrite_percent) begin
 
-      // whole-record overwrite of a leaf with no other overwrite in flight
+      // overwrite of a whole record, or of a part that leaves a head, a tail or both, in a leaf with no other
+      // overwrite in flight
       leaf = volume_leaves[volume][random_below(volume_leaves[volume].size())];
       if (!overwrite_busy.exists(leaf)) begin
+        int blocks;
+        int offset;
         records = new();
         node = model.logical[leaf];
         records.load(node, leaf_lower[leaf], leaf_upper[leaf]);
         record = random_below(records.count);
-        word = overwrite_word(volume, records.start[record], node_entry(node, record)[59:40],
-                              40'(random_word()));
+        blocks = node_entry(node, record)[59:40];
+        offset = 0;
+        if (generator_split_percent > 0 && blocks > 1 && random_below(100) < generator_split_percent) begin
+          offset = random_below(blocks);
+          blocks = random_range(1, blocks - offset);
+        end
+        word = overwrite_word(volume, records.start[record] + offset, blocks, 40'(random_word()));
         overwrite_busy[leaf] = 1;
         return 1;
       end
@@ -1192,6 +1201,116 @@ module vmap_tb;
     flush_and_compare(burst_volumes);
     expect_register(REG_STATUS, 32'h1f, "status after the burst");
     expect_register(REG_FILL_DROP + 1, 0, "slice 1 fill drops");
+
+    merge_with_entries_taken();
+    completion_bursts();
+
+    // every slice at once: evictions of dirty leaves, partial overwrites and back-pressure on both output links
+    begin
+      int mixed [$];
+      for (int slice = 0; slice < 4; slice++) begin
+        int first;
+        int second;
+        first = volume_number(62 + 2 * slice);
+        second = volume_number(63 + 2 * slice);
+        void'(build_volume(first, slice, 0, 2, 4, 4, 40, 10));
+        void'(build_rival(second, slice, 0, first));
+        mixed.push_back(first);
+        mixed.push_back(second);
+      end
+      load_all(mixed);
+      u_memory.latency_min = 8;
+      u_memory.latency_max = 60;
+      u_memory.wb_ready_percent = 60;
+      cpl_ready_percent = 60;
+      generator_volumes = mixed;
+      generator_overwrite_percent = 30;
+      generator_split_percent = 60;
+      generator_gap = 0;
+      generator_mode = 2;
+      wait_cycles(4000);
+      generator_mode = 0;
+      wait_quiet(10000, "mixed traffic in every slice");
+      cpl_ready_percent = 100;
+      u_memory.wb_ready_percent = 100;
+      generator_split_percent = 0;
+      $display("mixed traffic: %0d fetches, %0d writebacks, %0d LEAF_FULL, %0d SPAN", u_memory.fetches,
+               u_memory.writebacks, leaf_full_seen, span_seen);
+      flush_and_compare(mixed);
+      foreach (mixed[i]) begin
+        read_volume(mixed[i]);
+      end
+    end
+    expect_register(REG_STATUS, 32'h1f, "status at the end");
+  endtask
+
+  // every slice finishes a burst of walks at once, on one fill each, so the slices' completions queue up behind
+  // the merge
+  task automatic completion_bursts();
+    int volumes [4];
+    addr_t leaves [4];
+    for (int slice = 0; slice < 4; slice++) begin
+      volumes[slice] = volume_number(74 + slice);
+      leaves[slice] = single_leaf_volume(volumes[slice], slice, 0, 6);
+      load_volume(volumes[slice]);
+      u_memory.hold_list.push_back(leaves[slice]);
+    end
+    for (int slice = 3; slice >= 0; slice--) begin
+      repeat ((slice == 0) ? 16 : 8) begin
+        void'(send(lookup_word(volumes[slice], random_below(int'(volume_total[volumes[slice]]) + 8),
+                               random_range(1, 40))));
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) begin
+      wait_fetch(leaves[slice], 1, 1000, "fetch behind a completion burst");
+    end
+    wait_cycles(60);
+    cpl_ready_percent = 70;
+    for (int slice = 0; slice < 4; slice++) begin
+      u_memory.release_node(leaves[slice], 0);
+    end
+    wait_quiet(3000, "completion bursts");
+    cpl_ready_percent = 100;
+  endtask
+
+  // a walk that finds its node's miss entry while every entry is taken shares it, so that it reads the fill
+  // before a fill for another node of the same slot replaces it, and the node is fetched once
+  task automatic merge_with_entries_taken();
+    int volumes [4];
+    addr_t leaves [4];
+    for (int k = 0; k < 4; k++) begin
+      volumes[k] = volume_number(70 + k);
+      leaves[k] = single_leaf_volume(volumes[k], 3, 0, 4, (k == 1) ? slot_of(leaves[0]) : -1);
+      load_volume(volumes[k]);
+      u_memory.hold_list.push_back(leaves[k]);
+    end
+    u_memory.latency_min = 4;
+    u_memory.latency_max = 4;
+    for (int k = 0; k < 4; k++) begin
+      void'(send(lookup_word(volumes[0], random_below(int'(volume_total[volumes[0]])), 3)));
+    end
+    for (int k = 1; k < 4; k++) begin
+      void'(send(lookup_word(volumes[k], 0, 5)));
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_fetch(leaves[k], 1, 1000, "fetch while the entries fill up");
+    end
+    void'(send(lookup_word(volumes[0], 1, 9)));
+    wait_cycles(60);
+    u_memory.release_node(leaves[0], 0);
+    while (!u_memory.fill_start_cycle.exists(leaves[0])) begin
+      @(posedge clk);
+    end
+    u_memory.release_node(leaves[1], 0);
+    u_memory.release_node(leaves[2], 40);
+    u_memory.release_node(leaves[3], 40);
+    wait_quiet(3000, "walks with every miss entry taken");
+    if (fetches_of(leaves[0]) != 1) begin
+      fail($sformatf("node %h fetched %0d times by walks that should have shared its miss entry", leaves[0],
+                     fetches_of(leaves[0])));
+    end
+    u_memory.latency_min = 12;
+    u_memory.latency_max = 40;
   endtask
 
   task automatic wait_fetch(addr_t node, int count, int limit, string what);
@@ -1534,7 +1653,108 @@ module vmap_tb;
     wait_done(first, 3000, "lookup after the bank invalidate");
     expect_register(REG_FILL_DROP + 2, 2, "the dropped fill of the bank invalidate");
     wait_quiet(2000, "end");
+
+    for (int slice = 0; slice < 4; slice++) begin
+      commands_in_slice(slice);
+    end
     expect_register(REG_STATUS, 32'h1f, "status at the end");
+  endtask
+
+  // in one slice: an invalidate while the node's fetch is out, then a node writeback held at the port
+  task automatic commands_in_slice(int slice);
+    int volume;
+    int volume_list [$];
+    addr_t leaves [$];
+    addr_t held;
+    addr_t other;
+    node_t node;
+    int ticket;
+    int count;
+    int writebacks;
+    bit [31:0] drops;
+    bit [31:0] data;
+    string where;
+    where = $sformatf("slice %0d", slice);
+    volume = volume_number(104 + slice);
+    void'(build_volume(volume, slice, 0, 2, 3, 4, 30, 0));
+    volume_list.push_back(volume);
+    load_volume(volume);
+    warm(volume_list);
+    leaves = volume_leaves[volume];
+    held = leaves[1];
+    other = leaves[2];
+    read_register(REG_FILL_DROP + 12'(slice), drops);
+
+    // one miss alone, so that the next fetch takes the entry that installed last
+    run_command(CMD_INVALIDATE_NODE, slice, 0, leaves[0], where);
+    ticket = send(lookup_word(volume, leaf_lower[leaves[0]], 2));
+    wait_done(ticket, 2000, {where, ": lone miss"});
+
+    // the fill of a fetch that is out when its node is invalidated is dropped, and the node fetched again
+    run_command(CMD_INVALIDATE_NODE, slice, 0, held, where);
+    count = fetches_of(held);
+    u_memory.hold_list.push_back(held);
+    ticket = send(lookup_word(volume, leaf_lower[held] + 1, 12));
+    wait_fetch(held, count + 1, 500, {where, ": held fetch"});
+    node = model.logical[held];
+    node = set_entry(node, 0, extent(4'd1, node_entry(node, 0)[59:40], 40'h5a_0000_0000 + 40'(slice)));
+    model.put_node(held, node, volume);
+    fork
+      run_command(CMD_INVALIDATE_NODE, slice, 0, held, {where, ": invalidate with a fetch out"});
+      begin
+        repeat (60) begin
+          @(posedge reg_clk);
+        end
+        u_memory.release_node(held, 0);
+      end
+    join
+    wait_done(ticket, 3000, {where, ": lookup after the invalidate"});
+    if (fetches_of(held) != count + 2) begin
+      fail($sformatf("%s: leaf fetched %0d times across its invalidate, expected twice", where,
+                     fetches_of(held) - count));
+    end
+    expect_register(REG_FILL_DROP + 12'(slice), drops + 1, {where, ": the dropped fill"});
+
+    // a leaf made dirty after its own fill stays cached until a command writes it back, while every walk
+    // context moves on to other nodes
+    writebacks = u_memory.writebacks;
+    ticket = send(replace_record(volume, held, 0));
+    wait_done(ticket, 2000, {where, ": overwrite"});
+    for (int k = 0; k < 8; k++) begin
+      void'(send(lookup_word(volume, leaf_lower[(k % 2 == 0) ? other : leaves[0]] + k, 3)));
+    end
+    wait_quiet(2000, {where, ": lookups of other leaves"});
+    count = fetches_of(held);
+    wait_cycles(60);
+    if (u_memory.writebacks != writebacks) begin
+      fail($sformatf("%s: a leaf was written back with no command and no fill for its slot", where));
+    end
+
+    // the done bit of a node writeback waits for the last beat at the port
+    u_memory.wb_stall = 1;
+    u_registers.write(REG_CMD_NODE_LO, held[31:0]);
+    u_registers.write(REG_CMD_NODE_HI, {24'b0, held[39:32]});
+    u_registers.write(REG_CMD, {1'b1, 14'b0, 1'b0, 7'b0, 1'b0, 2'b0, 2'(slice), 2'b0, CMD_WRITEBACK_NODE});
+    repeat (8) begin
+      read_register(REG_CMD, data);
+      if (data[16]) begin
+        fail($sformatf("%s: WRITEBACK_NODE done while its writeback was held at the port", where));
+        break;
+      end
+    end
+    u_memory.wb_stall = 0;
+    do begin
+      read_register(REG_CMD, data);
+    end while (!data[16]);
+    if (model.memory[held] != model.logical[held]) begin
+      fail($sformatf("%s: WRITEBACK_NODE done before the leaf reached memory", where));
+    end
+    ticket = send(lookup_word(volume, leaf_lower[held], 40));
+    wait_done(ticket, 2000, {where, ": lookup after the node writeback"});
+    if (fetches_of(held) != count) begin
+      fail($sformatf("%s: the leaf was fetched again after a node writeback", where));
+    end
+    wait_quiet(2000, where);
   endtask
 
   // a depth-1 volume whose root leaf sits at a chosen slot
@@ -2097,6 +2317,83 @@ module vmap_tb;
       wait_quiet(2000, "leaf moved back");
     end
 
+    // with the writeback buffer full, a SPAN on a dirty leaf waits for room, and so does a fill that must evict
+    // another dirty leaf, whose node is invalidated meanwhile
+    begin
+      int volume_g;
+      int volume_h;
+      int volume_k;
+      int volume_r;
+      int volume_x;
+      addr_t g;
+      addr_t h;
+      addr_t k;
+      addr_t r;
+      addr_t x;
+      int span;
+      int miss;
+      bit [31:0] drops;
+      bit [31:0] data;
+      node_t node;
+      volume_g = volume_number(143);
+      volume_h = volume_number(144);
+      volume_r = volume_number(145);
+      volume_x = volume_number(146);
+      volume_k = volume_number(147);
+      g = single_leaf_volume(volume_g, 1, 0, 4);
+      h = single_leaf_volume(volume_h, 1, 0, 4);
+      k = single_leaf_volume(volume_k, 1, 0, 4);
+      r = single_leaf_volume(volume_r, 1, 0, 4, slot_of(g));
+      x = single_leaf_volume(volume_x, 1, 0, 4, slot_of(k));
+      load_volume(volume_g);
+      load_volume(volume_h);
+      load_volume(volume_k);
+      load_volume(volume_r);
+      load_volume(volume_x);
+      ticket = send(replace_record(volume_g, g, 0));
+      wait_done(ticket, 2000, "overwrite of the first leaf");
+      ticket = send(replace_record(volume_h, h, 1));
+      wait_done(ticket, 2000, "overwrite of the second leaf");
+      ticket = send(replace_record(volume_k, k, 2));
+      wait_done(ticket, 2000, "overwrite of the third leaf");
+      read_register(REG_FILL_DROP + 1, drops);
+      u_memory.wb_stall = 1;
+      ticket = send(lookup_word(volume_r, 0, 4));
+      wait_done(ticket, 2000, "eviction into the writeback buffer");
+      records = new();
+      records.load(model.logical[h], leaf_lower[h], leaf_upper[h]);
+      span = send(overwrite_word(volume_h, records.start[1] - 1, 2, 40'h4_4444_4444));
+      count = fetches_of(x);
+      miss = send(lookup_word(volume_x, 1, 6));
+      wait_fetch(x, count + 1, 1000, "fetch of a node for the third leaf's slot");
+      wait_cycles(100);
+      if (seq_complete.exists(span)) begin
+        fail("SPAN completion offered while the writeback buffer was full");
+      end
+      node = model.logical[x];
+      node = set_entry(node, 0, extent(4'd1, node_entry(node, 0)[59:40], 40'h6b_0000_0001));
+      model.put_node(x, node, volume_x);
+      u_registers.write(REG_CMD_NODE_LO, x[31:0]);
+      u_registers.write(REG_CMD_NODE_HI, {24'b0, x[39:32]});
+      u_registers.write(REG_CMD, {1'b1, 14'b0, 1'b0, 7'b0, 1'b0, 2'b0, 2'd1, 2'b0, CMD_INVALIDATE_NODE});
+      wait_cycles(100);
+      u_memory.wb_stall = 0;
+      do begin
+        read_register(REG_CMD, data);
+      end while (!data[16]);
+      wait_done(span, 2000, "SPAN behind a full writeback buffer");
+      wait_done(miss, 3000, "lookup whose fill was invalidated while it waited");
+      if (seq_status.exists(span) && seq_status[span] != ST_SPAN) begin
+        fail($sformatf("overwrite across a record boundary completed with %s", status_name(seq_status[span])));
+      end
+      if (fetches_of(x) < count + 2) begin
+        fail($sformatf("node fetched %0d times across its invalidate, expected at least twice",
+                       fetches_of(x) - count));
+      end
+      expect_register(REG_FILL_DROP + 1, drops + 1, "the fill dropped while it waited for the buffer");
+      wait_quiet(2000, "after the full writeback buffer");
+    end
+
     // command register fields
     u_registers.write(REG_CMD_NODE_LO, leaf[31:0]);
     u_registers.write(REG_CMD_NODE_HI, {24'b0, leaf[39:32]});
@@ -2576,6 +2873,31 @@ module vmap_tb;
       fail("TDO high in Run-Test/Idle");
     end
 
+    // scans through the pause states, resumed from Exit2 or updated from it, and scans that shift nothing
+    u_tap.shift_paused(1, {124'b0, IR_IDCODE}, 4, 2, captured);
+    if (captured[3:0] !== 4'b0001) begin
+      fail($sformatf("IR captured %b in a paused scan", captured[3:0]));
+    end
+    u_tap.shift_paused(0, '0, 32, 13, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h in a paused scan", captured[31:0]));
+    end
+    u_tap.shift_paused(1, {124'b0, IR_BYPASS}, 4, 4, captured);
+    pattern = 16'(random_word());
+    u_tap.shift_dr({111'b0, 1'b0, pattern}, 17, captured);
+    if (captured[0] !== 1'b0 || captured[16:1] !== pattern) begin
+      fail("BYPASS loaded from Exit2-IR does not delay TDI by one cycle");
+    end
+    u_tap.shift_paused(1, {124'b0, IR_IDCODE}, 4, 0, captured);
+    u_tap.shift_paused(0, '0, 32, 0, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h in a scan paused before its first bit", captured[31:0]));
+    end
+    u_tap.shift_paused(0, '0, 32, 32, captured);
+    if (captured[31:0] !== IDCODE_VALUE) begin
+      fail($sformatf("IDCODE %h in a scan paused after its last bit", captured[31:0]));
+    end
+
     // SCAN_MODE: a bypass register, and rst_n reaches the flip-flops without the synchronizer
     pattern = 16'(random_word());
     u_tap.shift_ir(IR_SCAN_MODE, captured_ir);
@@ -2671,6 +2993,32 @@ module vmap_tb;
     end while (!data[1] && polls < 200);
     if (data[2:1] != 2'b11) begin
       fail($sformatf("BIST from the register port: control reads %h", data));
+    end
+
+    // a start bit left high through the TAP starts one run, and none after a core reset
+    quiet_core_reset();
+    wait_request_ready(300, "after the second BIST");
+    u_tap.shift_ir(IR_BIST, captured_ir);
+    stop_requests();
+    bist_register_scan(1, done, pass, fails);
+    polls = 0;
+    do begin
+      read_register(REG_BIST_CTRL, data);
+      polls++;
+    end while (!data[1] && polls < 200);
+    repeat (6) begin
+      expect_register(REG_BIST_CTRL, 32'h6, "BIST results while the start bit stays high");
+    end
+    quiet_core_reset();
+    wait_request_ready(300, "after a core reset with the start bit high");
+    wait_cycles(100);
+    if (req_ready !== 1'b1) begin
+      fail("a start bit held across a core reset started a run");
+    end
+    expect_register(REG_BIST_CTRL, 0, "BIST after a core reset with the start bit high");
+    bist_register_scan(0, done, pass, fails);
+    if (done) begin
+      fail("BIST done after a core reset with the start bit high");
     end
 
     quiet_core_reset();
