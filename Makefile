@@ -70,12 +70,16 @@ final-check-slice: $(SLICE)/final.key
 		$(PNR_RUN) scripts/check_final.tcl > $(SLICE)/reports/final_check.log 2>&1 || true
 	python3 scripts/check_final.py $(SLICE)/reports/final_check.log --level vmap_slice
 
+# the asynchronous resets, bounded by set_max_delay alone, the reserved request bits, which nothing reads, and
+# the first stages of the reset synchronizers that those resets feed
+TOP_UNCONSTRAINED := rst_n reg_rst_n trst_n 'req_data[[]10[6-9]]' 'req_data[[]11[0-9]]' 'req_data[[]12[0-7]]' \
+	'u_reset.u_core_sync.meta*/D' 'u_reset.u_register_sync.meta*/D'
 final-check-top: $(TOP)/final.key
 	DB=$(TOP)/final.odb SDC=$(TOP)/final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
 		$(PNR_RUN) scripts/check_final.tcl > $(TOP)/reports/final_check.log 2>&1 || true
-	python3 scripts/check_final.py $(TOP)/reports/final_check.log --level vmap_top
+	python3 scripts/check_final.py $(TOP)/reports/final_check.log --level vmap_top --expected $(TOP_UNCONSTRAINED)
 
 # the judge of the final check against its own cases: the good log passes, the bad and the cut-off ones fail
 .PHONY: final-check-cases

@@ -38,6 +38,8 @@ def main():
     parser.add_argument("log")
     parser.add_argument("--level", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--expected", nargs="*", default=[],
+                        help="ports and pins that may stand unconstrained, as patterns")
     args = parser.parse_args()
 
     with open(args.log, errors="replace") as handle:
@@ -46,6 +48,8 @@ def main():
     failures = []
     figures = {}
     section = None
+    warning = None
+    warnings = []
     for line in lines:
         if line in ("sdc begin", "setup begin"):
             section = line.split()[0]
@@ -57,7 +61,17 @@ def main():
         if section == "sdc" and re.search(r"\[(WARNING|ERROR) ", line):
             failures.append("constraint: " + line.strip())
         if section == "setup" and line.startswith("Warning:"):
-            failures.append("unconstrained: " + line.strip())
+            warning = line.strip()
+            warnings.append([warning, 0])
+            if not re.search(r"There are \d+ ", line):
+                failures.append("unconstrained: " + warning)
+            continue
+        if section == "setup" and warning and line.startswith("  ") and line.strip():
+            name = line.strip()
+            warnings[-1][1] += 1
+            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.expected):
+                failures.append(f"unconstrained: {name} ({warning})")
+            continue
         if line.startswith("illegal macro "):
             failures.append(line.strip())
         match = re.match(r"(macros|unconnected supply pins|unrouted nets|router drc) (\d+)$", line)
@@ -71,6 +85,10 @@ def main():
         if line == "check_final end":
             figures["end"] = True
 
+    for warning, count in warnings:
+        match = re.search(r"There are (\d+) ", warning)
+        if match and int(match.group(1)) != count:
+            failures.append(f"unconstrained: {warning} names {count}")
     for name in ("sdc", "setup", "macros", "unconnected supply pins", "unrouted nets", "router drc",
                  "setup wns", "hold wns", "end"):
         if name not in figures:
