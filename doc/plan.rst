@@ -563,8 +563,11 @@ Spine
    * - Region
      - Content
    * - west end
-     - request input, volume macros, completion merge and buffer macros, next to the
-       west pins
+     - request input, completion merge and the two completion buffer macros, which
+       stand 40 um apart with the buffer's read path between them, next to the west
+       pins
+   * - east end
+     - the four volume table macros, x 377 to 458 um
    * - west of middle
      - register port, TAP and BIST control, whose wires reach the south pins on M7
        and in the west channel
@@ -580,6 +583,12 @@ The top's first synthesis gave 40,225 standard cells of 6,480 um2. With the same
 1,556 um2, the spine holds about 13,700 um2, 60% of its 460 x 50 um. Its height is
 set by the 46.8 um completion buffer macros and by the horizontal buses on M4 and
 M6.
+
+The first placement with all six macros in one row at the west end (run top-2)
+overflowed by 33,740 in global routing, because the completion buffer's read path
+(about 2,700 flops) was squeezed into the strips beside the row and its wires
+crossed the row on M6 alone. With the volume table at the east end and the 40 um gap
+between the completion macros, the overflow fell to 88 (run top-3).
 
 The busiest cut is at the middle of the spine, just west of the memory port's final
 stage. It carries the dispatch bus to the eastern slices, one completion stream from
@@ -636,8 +645,8 @@ Pins
      - register port, TAP and scan, 119
      - west of the middle, on M7
    * - southwest corner
-     - ``clk``, ``rst_n``
-     - at the foot of the west channel
+     - ``clk``, ``rst_n``, scan ports
+     - on the south edge at x 0.5 to 12 um, the foot of the west channel
 
 Routing layers: slices route signals on M1 to M6 and keep their power grid at M6.
 The top routes up to M7, which crosses the slices vertically. M8 and M9 carry the
@@ -658,6 +667,14 @@ The wire from the corner to a slice clock pin is about 163 um north, 224 um east
 the spine's middle, 109 to 125 um to the middle of a half and 25 um to the pin,
 about 520 to 540 um for the four slices. With ordinary x4 repeaters on M7 this
 takes about 300 ps, over the budget below.
+
+As built, the trunk has BUFx16f stages at x 1.6, 114.5 and 230 um along the spine's
+mid-height (y 163 um) and a leaf for each half at x 117.7 and 344.8 um. Below each
+leaf the tree builder balances the spine registers against the two slice clock pins,
+using the slices' timing views. In run top-10 the slice clock pins are reached at
+about 351 ps at SS, 90 ps over the 260 ps budget, the spine registers at 529 to
+581 ps and the top SRAMs at 572 to 588 ps. The largest insertion at any sink stays
+under the 650 ps limit (587 ps measured flat across the levels).
 
 .. list-table::
    :header-rows: 1

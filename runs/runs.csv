@@ -26,3 +26,4 @@ top-5,vmap_top,eco (routed; extracted),457.8 x 323.8,58371,8728,36.1,21.6,-0.2,-
 top-6,vmap_top,eco (routed; extracted),457.8 x 323.8,58302,8843,36.5,23.4,-23.2,-642,5.6,205,0,top_4_clock_route.rst
 top-7,vmap_top,eco (routed; extracted),457.8 x 323.8,58755,8967,37.0,28.6,8.3,0,7.0,110,0,top_4_clock_route.rst
 top-9,vmap_top,final (routed; extracted),457.8 x 323.8,58980,8764,36.2,22.1,-37.3,-8753,8.0,145,0,top_4_clock_route.rst
+top-10,vmap_top,final (routed; extracted),457.8 x 323.8,58980,8764,36.2,22.1,-34.0,-7561,8.0,145,0,top_4_clock_route.rst
