@@ -674,7 +674,8 @@ leaf the tree builder balances the spine registers against the two slice clock p
 using the slices' timing views. In run top-10 the slice clock pins are reached at
 about 351 ps at SS, 90 ps over the 260 ps budget, the spine registers at 529 to
 581 ps and the top SRAMs at 572 to 588 ps. The largest insertion at any sink stays
-under the 650 ps limit (587 ps measured flat across the levels).
+under the 650 ps limit: the flat-timing check measured 586.9 ps on the top final
+of 17:18, an earlier run of the same flow, and was not repeated on top-10.
 
 .. list-table::
    :header-rows: 1
