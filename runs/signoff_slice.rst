@@ -1,0 +1,91 @@
+Whole sign-off of the slice
+===========================
+
+The sign-off command ran on every check of ``vmap_slice`` at commit efa7377, with the
+final layout of run slice-18 (``build/slice/final.def`` and ``final.gds``) and the
+synthesized netlist of the same RTL, at four threads. It took 54 minutes and ended
+in SIGNOFF PASS. The lock check was not applicable in that run because it ran in a
+separate checkout without the locked limits beside it; the CI runs of the bench, at
+every commit, compare the lock and pass it. The figures were recorded in
+``runs/signoff.csv``.
+
+Main figures: setup slack +17.9 ps and hold slack +7.4 ps over all modes and
+corners, power 66.1 mW in the slice's power run, static drop 0.57% on VDD and 0.41%
+on VSS against 0.6%, 45,319 synthesized cells, core 28,171 um2.
+
+An earlier whole run on run slice-16 (same session) failed bench, coverage, mutants
+and gate simulation on a testbench that was being edited at the time, structure on
+ports that were not yet listed, slack by 0.7 ps of hold at one endpoint, and drop on
+VDD (1.09% at a clock buffer of an SRAM). The last two were fixed in the layout
+(runs slice-17 and slice-18), the ports were listed with their reasons.
+
+Excerpt of the run's output::
+
+    signoff 1.6d: vmap_slice (block, asap7); logs in /var/cache/lechwe/snap2/signoff/vmap_slice
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 23 s
+            note: the design has 45185 of the 116000 cells planned
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 37 s
+            note: latches that are listed: 4
+            note: constant outputs that are listed: 24
+            note: unread inputs that are listed: 2
+    PASS  design       14 of 14 items passed, 83 s
+    PASS  grid         7 of 7 items passed, 127 s
+    PASS  equiv        6 of 6 items passed, 142 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  lvs          7 of 7 items passed, 345 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+    PASS  crossings    6 of 6 items passed, 376 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    PASS  placement    4 of 4 items passed, 584 s
+    PASS  macros       7 of 7 items passed, 913 s
+            note: fakeram_256x64 is not placed at this level, so its views were not compared
+            note: fakeram7_64x256 is not placed at this level, so its views were not compared
+    PASS  rtl          6 of 6 items passed, 915 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+    PASS  bench        15 of 15 items passed, 1003 s
+            note: tested through a level above, as vmap_tb.dut.u_slice0, vmap_tb.dut.u_slice1, vmap_tb.dut.u_slice2, vmap_tb.dut.u_slice3
+    PASS  coverage     3 of 3 items passed, 1155 s
+    PASS  power        3 of 3 items passed, 1450 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: the power of fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  routing      6 of 6 items passed, 1469 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  parasitics   3 of 3 items passed, 1572 s
+    PASS  electrical   25 of 25 items passed, 1572 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  slack        72 of 72 items passed, 1577 s
+            note: paths that touch fakeram_256x128 are estimates: the timing views are typical only
+    PASS  corners      17 of 17 items passed, 1577 s
+            note: one set of RC rules serves the slow and the fast corner
+    PASS  ir           2 of 2 items passed, 1580 s
+            note: static, with ideal supplies: VDD over its 24 pin shapes on M6; VSS over its 24 pin shapes on M6
+    PASS  drc          3 of 3 items passed, 2273 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x128
+            note: the deck ran on 60 of the die's 299 windows; --seed draws others
+            note: 32946 markers lie in 12 rules that stock blocks break too, and are not judged
+    PASS  gatesim      24 of 24 items passed, 2331 s
+    PASS  mutants      2 of 2 items passed, 2688 s
+            note: survivor 1 (all): rtl/common/vmap_march.sv:75: the value after 'end else if (finish) begin' stuck at 1, in the logic of u_march.done
+            note: survivor 26 (all): rtl/slice/vmap_bank_miss.sv:99: gen_bank[0].u_bank.u_miss.merge_hit stuck at 0 in 'merge_hit | free_hit', in the logic of gen_bank[0].u_bank.u_miss.miss_waits
+            note: survivor 30 (all): rtl/slice/vmap_bank_split.sv:74: gen_bank[0].u_bank.u_overwrite.u_split.index[2] inverted in 'k == int'(index)', in the logic of gen_bank[0].u_bank.u_overwrite.u_s
+            note: survivor 94 (control): rtl/slice/vmap_bank_command.sv:78: bit 0 of a constant inverted in 'S_PASS: begin', in the logic of gen_bank[0].u_bank.u_command.granted
+            note: survivor 99 (control): rtl/common/vmap_march.sv:86: bit 2 of 'address - 1'b1' stuck at 0, in the logic of u_march.address (Yosys's $sub, pin Y, bit 2 of 8)
+            note: survivor 110 (control): rtl/slice/vmap_slice_writeback.sv:54: '~wb_ready_q' stuck at 1 in 'valid_d & ~wb_ready_q', in the logic of u_writeback.refused
+    PASS  exceptions   3 of 3 items passed, 3244 s
+    PASS  clocks       20 of 20 items passed, 3245 s
+    PASS  constrained  33 of 33 items passed, 3245 s
+    PASS  sdc          38 of 38 items passed, 3246 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_hit_latency_cycles=18 bench_translations_per_cycle=0.9905 bench_one_volume_translations_per_cycle=0.991 bench_slice0_translations_per_cycle=0.194 synth_cells=45319 die_area_um2=2892
+    SIGNOFF PASS vmap_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
