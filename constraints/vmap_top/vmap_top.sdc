@@ -170,7 +170,7 @@ if {$mode in {func capture bist}} {
 # there depends on the stitch.
 if {$mode ne "shift"} {
     set register_ends {}
-    set nets [get_nets -quiet -of_objects [get_ports scan_in*]]
+    set nets [get_nets -quiet scan_in*]
     for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
         set next {}
         foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {

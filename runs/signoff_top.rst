@@ -1,0 +1,126 @@
+Whole sign-off of the top
+=========================
+
+The sign-off command ran on every check of ``vmap_top`` on the final top layout of
+17:09 in this session (an earlier run of the same flow, between runs top-4 and
+top-9), with the slice views of run slice-16, the committed sources of commit
+bc263ea and the top configuration as it then stood, at four threads. It took 118
+minutes and ended in SIGNOFF FAIL: 17 checks passed, 12 failed. The lock check was
+not applicable because the run used a separate checkout. The buffers of the clock
+trunk carried their nets' names in that layout, which the netlist reader refuses, so
+they were renamed ``NAME_buffer`` in the run's copy of the DEF, as the flow now
+names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Check
+     - Finding
+     - Since then
+   * - structure
+     - request bits 127 to 106 unread
+     - listed with their reason (reserved)
+   * - crossings
+     - chain lockups into slice scan inputs, the slices' constant address bits, the
+       reset synchronizer's first stage feeding the gates, the TAP's clear between
+       the status synchronizer's stages
+     - RTL changed for the first stage, the rest listed; not rerun
+   * - equiv, rtl
+     - the slices' scan inputs differ from synthesis
+     - listed as inserted by the layout; not rerun
+   * - ir
+     - feed points off the die (written for a larger outline)
+     - feed points on the 460 x 326 um die's straps; not rerun
+   * - gatesim
+     - handshake assertions fired from one random start, before reset
+     - assertions wait for the first reset; not rerun at the top
+   * - mutants
+     - 23 of 30 caught (bar 26)
+     - 29 of 30 with the bench of this session (CI)
+   * - slack
+     - setup -21.6 ps at SS from ``fill_id``; hold -139 ps at SS in shift, register
+       port to register file
+     - open, listed (setup -34.0 ps on run top-10)
+   * - clocks
+     - clock-pin slew 89 ps at TT against 60 ps at 55 pins
+     - open, listed
+   * - constrained
+     - scan paths from ``clk`` into ``reg_clk`` flops without a bound
+     - bound added where a chain starts in the register port; not rerun
+   * - levels, record
+     - the slice had no passing run in the same build; no recorded row
+     - the slice passes alone (see the slice's record); not rerun
+
+Excerpt of the run's output::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  placement    4 of 4 items passed, 34 s
+    FAIL  structure    6 of 7 items passed, 47 s
+            fail unread_input: 22 unread inputs not listed under [[allow]] what = "unread_input": req_data[106], req_data[107], req_data[108], req_data[109], req_data[110] and 17 more
+    PASS  grid         7 of 7 items passed, 56 s
+    PASS  design       14 of 14 items passed, 59 s
+    FAIL  crossings    9 of 15 items passed, 608 s
+            fail unlisted/func: 195 crossings with no [[crossing]] entry: scan_lockup_10_3 (reg_clk) to u_slice2.scan_in[2] (clk), scan_lockup_11_3 (reg_clk) to u_slice2.scan_in[3] (clk), scan_lockup_
+            fail unlisted/capture: 195 crossings with no [[crossing]] entry: scan_lockup_10_3 (reg_clk) to u_slice2.scan_in[2] (clk), scan_lockup_11_3 (reg_clk) to u_slice2.scan_in[3] (clk), scan_lock
+            fail unlisted/bist: 195 crossings with no [[crossing]] entry: scan_lockup_10_3 (reg_clk) to u_slice2.scan_in[2] (clk), scan_lockup_11_3 (reg_clk) to u_slice2.scan_in[3] (clk), scan_lockup_
+            fail other/rst_n: rst_n, reg_rst_n: matches no crossing that an earlier entry has not taken; see crossings/crossings.tsv (an input that the SDC times as synchronous counts once from names 
+            fail reset/rst_n: reg_rst_n to u_reset.u_register_sync.meta: stage 1 of 2 (u_reset.u_register_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds u_reset.u_regi
+            fail synchroniser/u_bist.done: u_bist.done to u_tap.u_status_sync.meta[0]: logic between stage 1 (u_tap.u_status_sync.meta[0]) and u_tap.u_status_sync.q[0] takes u_tap.state[0], u_tap.stat
+    FAIL  equiv        5 of 6 items passed, 984 s
+            fail macros: 16 of 2670 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], u_slice3/scan_in[1], u_slice3/scan_in[2], u_slice3/scan_in[3], u_slice2/scan_in[0] and 11 mor
+    PASS  lvs          7 of 7 items passed, 1024 s
+    PASS  power        5 of 5 items passed, 1114 s
+    ERROR ir           0 of 2 items passed, 1115 s
+            error drop/VDD: power.sources: ['M9', 487.5, 37.5] lies on no wire of VDD
+            error drop/VSS: power.sources: ['M9', 462.5, 12.5] lies on no wire of VSS
+    PASS  bench        17 of 17 items passed, 1806 s
+    PASS  parasitics   3 of 3 items passed, 1874 s
+    PASS  electrical   25 of 25 items passed, 1875 s
+    PASS  corners      17 of 17 items passed, 1879 s
+    FAIL  slack        78 of 84 items passed, 1880 s
+            fail setup/func/SS: -0.021564 ns (at least 0), fill_id[3] to u_fill_router.in_id[3]$_DFF_P_/D; 325 of 26548 endpoints miss, by 1.993 ns in all
+            fail hold/shift/SS: -0.13937 ns (at least 0), u_regport.hold_addr[7]$_DFFE_PP_/QN to u_regfile.address[7]$_DFFE_PP_/D; 47 of 26568 endpoints miss, by 4.893 ns in all
+            fail hold/shift/TT: -0.12254 ns (at least 0), u_regport.hold_addr[7]$_DFFE_PP_/QN to u_regfile.address[7]$_DFFE_PP_/D; 47 of 26568 endpoints miss, by 4.562 ns in all
+            fail hold/shift/FF: -0.11365 ns (at least 0), u_regport.hold_addr[7]$_DFFE_PP_/QN to u_regfile.address[7]$_DFFE_PP_/D; 47 of 26568 endpoints miss, by 4.42 ns in all
+            fail setup/capture/SS: -0.021564 ns (at least 0), fill_id[3] to u_fill_router.in_id[3]$_DFF_P_/D; 325 of 26541 endpoints miss, by 1.993 ns in all
+            fail setup/bist/SS: -0.021564 ns (at least 0), fill_id[3] to u_fill_router.in_id[3]$_DFF_P_/D; 325 of 26548 endpoints miss, by 1.993 ns in all
+    PASS  macros       15 of 15 items passed, 1893 s
+    FAIL  rtl          5 of 6 items passed, 1907 s
+            fail macros: 16 of 2670 macro inputs differ from the RTL: u_slice3/scan_in[0], u_slice3/scan_in[1], u_slice3/scan_in[2], u_slice3/scan_in[3], u_slice2/scan_in[0] and 11 more
+    PASS  routing      6 of 6 items passed, 2067 s
+    PASS  coverage     3 of 3 items passed, 2387 s
+    FAIL  gatesim      11 of 24 items passed, 2735 s
+            fail synth/test=workload: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' failed.; s
+            fail synth/test=one_volume_per_slice: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert
+            fail synth/test=slice_fill_rate: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' fai
+            fail synth/test=cold_miss_burst: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' fai
+            fail synth/test=reset_mid_fill: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' fail
+            fail synth/test=invalidate_fetch: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' fa
+            fail synth/test=overwrite_fill_slot: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert'
+            fail synth/test=firmware_rebuild: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' fa
+            fail synth/test=resets: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' failed.; see
+            fail synth/test=register_port: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' faile
+            fail synth/test=tap: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' failed.; see /v
+            fail synth/test=bist: fails from seed3: %Error: vmap_slice_sender.sv:165: Assertion failed in vmap_tb.dut.u_u_slice2.u_fetch_arbiter.u_sender.refused_stays_refused: 'assert' failed.; see /
+    PASS  exceptions   3 of 3 items passed, 3913 s
+    FAIL  constrained  30 of 33 items passed, 3915 s
+            fail crossings/func: clk to reg_clk: no bound on the paths to u_regport.hold_wdata[25]$_DFFE_PP_/SI, u_regport.wdata_q[29]$_DFF_P_/SI and 1 more
+            fail crossings/capture: clk to reg_clk: no bound on the paths to u_regport.hold_wdata[25]$_DFFE_PP_/SI, u_regport.wdata_q[29]$_DFF_P_/SI and 1 more
+            fail crossings/bist: clk to reg_clk: no bound on the paths to u_regport.hold_wdata[25]$_DFFE_PP_/SI, u_regport.wdata_q[29]$_DFF_P_/SI and 1 more
+    FAIL  clocks       40 of 44 items passed, 3915 s
+            fail slew/func/TT: 89.321 ps (at most 60), u_volume_table.macro_bist[32]$_DFF_P_/CLK; 55 of 12047 pins over
+            fail slew/shift/TT: 89.321 ps (at most 60), u_volume_table.macro_bist[32]$_DFF_P_/CLK; 55 of 12047 pins over
+            fail slew/capture/TT: 89.321 ps (at most 60), u_volume_table.macro_bist[32]$_DFF_P_/CLK; 55 of 12047 pins over
+            fail slew/bist/TT: 89.321 ps (at most 60), u_volume_table.macro_bist[32]$_DFF_P_/CLK; 55 of 12047 pins over
+    PASS  sdc          40 of 40 items passed, 3922 s
+    FAIL  mutants      1 of 2 items passed, 6370 s
+            fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent); see /var/cache/lechwe/snap1/signoff/top-1/mutants/mutants.csv
+    PASS  drc          3 of 3 items passed, 7072 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail vmap_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        2 of 2 items passed, 0 s
