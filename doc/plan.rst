@@ -909,8 +909,15 @@ case in ``tests/cases/model``.
 Status
 ------
 
-The RTL is not frozen. The sizes above rest on the first synthesis of both levels.
-The slice placements recorded with the runs so far were made with two banks, so
-their figures do not apply to the design with one bank. No budget has yet been
-checked against a placed netlist with one bank, and no bench run result is recorded
-here. Results are kept with the runs.
+The RTL is frozen from commit 4255c25 on. The bench reaches 99.4% of the lines and
+99.1% of the branches of the slice's RTL and 99.3% and 99.2% of the top's, and
+catches 29 of 30 drawn mutants at each level (17 of 20 in control logic). A later
+RTL change needs a reason from a report, a review or a failing test, which its
+commit names. The last changes before the freeze came from the crossing check (the
+reset synchronizer's first stage) and from gate-level simulation (assertions that
+wait for the first reset).
+
+Both levels reach routed GDS with one bank. The slice passes the whole sign-off
+(see its record with the runs). The top misses setup by 34 ps on its north inputs,
+hold in shift mode across ``reg_clk`` and ``clk``, the clock-pin slew limit and the
+scan chain balance; the list of open items in the README gives each with its run.
