@@ -60,6 +60,9 @@ include flow/slice/slice.mk
 # gate-level simulation and equivalence
 -include tb/gates/gates.mk
 
+# directed runs for the cases of the design review
+include tb/review/review.mk
+
 # the final database of each level: constraints that match, endpoints that are constrained, legal macros,
 # connected supplies, routed nets, no router DRC, and slack that is met or listed in signoff/pending
 .PHONY: final-check-slice final-check-top
@@ -121,7 +124,8 @@ CI_LAYOUT_STEPS := final-slice views-slice early-slice check-floorplan-slice che
 	final-top early-top check-floorplan-top check-chains-top final-check-top \
 	equiv-slice equiv-top flush-slice capture-slice flush-top bist-netlist reset-netlist \
 	flush-bad capture-bad bist-bad reset-bad
-CI_FUNCTION_STEPS := bench-slice bench-top final-check-cases check-chains-cases check-scripts equiv-bad-case \
+CI_FUNCTION_STEPS := bench-slice bench-top review-cases review-cases-bad final-check-cases check-chains-cases check-scripts \
+	equiv-bad-case \
 	mutants-slice mutants-top
 
 ci:

@@ -214,6 +214,12 @@ module vmap_tb;
   int requests_sent = 0;
   int completions = 0;
   bit verbose = 0;
+  string part = "";
+  // bad inputs of the bench's own checks, never given in a sign-off run: +stale_fill makes the memory side
+  // answer a fetch from before a core reset after it, +unsafe_rebuild makes firmware read a full leaf from
+  // memory without first draining the volume's overwrites and writing back and invalidating the leaf
+  bit stale_fill = 0;
+  bit unsafe_rebuild = 0;
 
   function automatic int total_errors();
     return errors + u_memory.errors + u_registers.errors + u_tap.errors;
@@ -1461,10 +1467,21 @@ module vmap_tb;
       u_memory.hold_list.push_back(first);
       void'(send(lookup_word(volume_c, 2, 3)));
       wait_fetch(first, 1, 500, "fetch of the first node");
+      id = u_memory.last_fetch_id[first];
       quiet_core_reset();
       wait_request_ready(300, "after the reset with a fetch out");
       load_volume(volume_d);
+      if (stale_fill) begin
+        u_memory.hold_list.push_back(second);
+      end
       ticket = send(lookup_word(volume_d, 2, 40));
+      if (stale_fill) begin
+        wait_fetch(second, 1, 500, "fetch of the node with the same tag");
+        $display("stale fill: fetch id %h before the reset, %h after it", id, u_memory.last_fetch_id[second]);
+        u_memory.inject(id, model.memory[first]);
+        wait_cycles(30);
+        u_memory.release_node(second, 0);
+      end
       wait_done(ticket, 2000, "lookup of the node with the same tag");
       if (fetches_of(second) != 1) begin
         fail($sformatf("node %h fetched %0d times", second, fetches_of(second)));
@@ -1820,6 +1837,8 @@ module vmap_tb;
     int slot;
     watchdog_cycles = 60000;
 
+    // +part=steady_hits runs the last part alone
+    if (part != "steady_hits") begin
     // an overwrite of leaf L and a fill for node X of the same slot, at offsets around each other
     volume_l = volume_number(120);
     volume_x = volume_number(121);
@@ -1922,6 +1941,7 @@ module vmap_tb;
       pair_list.push_back(volume_l);
       flush_and_compare(pair_list);
     end
+    end
 
     // steady hits on one slot while a fill for that slot waits
     volume_hits = volume_number(123);
@@ -1970,11 +1990,16 @@ module vmap_tb;
     int children;
     node_t first_node;
     node_t second_node;
-    wait_quiet(3000, "overwrites drained before the rebuild");
-    run_command(CMD_INVALIDATE_NODE, slice, bank, leaf, "leaf writeback and invalidate");
+    if (!unsafe_rebuild) begin
+      wait_quiet(3000, "overwrites drained before the rebuild");
+      run_command(CMD_INVALIDATE_NODE, slice, bank, leaf, "leaf writeback and invalidate");
+    end
     node = model.memory[leaf];
+    if (unsafe_rebuild) begin
+      wait_quiet(3000, "overwrites still in flight when the leaf was read");
+    end
     if (node != model.logical[leaf]) begin
-      fail($sformatf("leaf %h in memory is not current after its invalidate", leaf));
+      fail($sformatf("leaf %h as firmware read it from memory lacks a completed change", leaf));
     end
     records = new();
     records.load(node, leaf_lower[leaf], leaf_upper[leaf]);
@@ -3062,6 +3087,9 @@ module vmap_tb;
       end
     end
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("part=%s", part));
+    stale_fill = $test$plusargs("stale_fill");
+    unsafe_rebuild = $test$plusargs("unsafe_rebuild");
     u_memory.verbose = verbose;
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
     $display("run %s", test_name);
