@@ -1,10 +1,9 @@
 Lechwe-VMAP design review
 =========================
 
-The plan was reviewed before design work by reviewers who had taken no part in it
-and worked from the requirements and the plan alone. Each case below was worked
-step by step through the plan, and the plan was changed where the case failed. A
-second review of the revised plan added R2-1 to R2-6. After the first synthesis the
+The cases below come from reading the requirements and the plan before design work.
+Each case was worked step by step through the plan, and the plan was changed where
+the case failed. A second reading of the revised plan gave R2-1 to R2-6. After the first synthesis the
 number of banks per slice was changed from two to one (B = 1), and the new
 configuration was worked through in the same way, which gave B1-1 to B1-4. PM-1 and
 PM-2 do not come from a review. The protocol models found them. The fixes are part
@@ -14,6 +13,15 @@ The last column names the bench run, protocol model or flow check that covers th
 case. The message model and the ring model are the two Murphi models run by
 ``make model``. A case counts as covered only when that run has passed, and the run
 records say which runs have been made.
+
+Each of R2-1 to R2-6 also has a directed run in ``make review-cases``, listed in
+``tb/review/cases.txt``. The run passes on the design as it stands, and it is run a
+second time on a bad input that takes away the design's answer to the case: a patch
+of the RTL in ``tests/cases/review/``, or a bench setting that makes the memory side
+or the firmware break its rule. Each bad input must make the bench fail with the
+case's own message. The table names the bad input in the last column. The first
+run of the target on the design at commit 45449d5 passed every line and caught every
+bad input (section Directed runs of the review cases).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +148,7 @@ records say which runs have been made.
        north port. Fetches of that node, SPAN and LEAF_FULL completions and command
        done bits wait for it.
      - message model; bench runs overwrite_fill_slot (with ``wb_ready`` held low) and
-       firmware_rebuild
+       firmware_rebuild; bad input: ``wb_done`` taken from the slice port's last beat
    * - R2-2
      - A second overwrite parked on the latch of a full leaf replays after the
        LEAF_FULL writeback, changes the refetched leaf and returns OK. Firmware
@@ -151,7 +159,8 @@ records say which runs have been made.
        invalidates the leaf (INVALIDATE_NODE writes back before it invalidates),
        writes rebuilt leaves at new addresses, and invalidates the parent and the
        old leaf before overwrites resume.
-     - message model; bench run firmware_rebuild
+     - message model; bench run firmware_rebuild; bad input: firmware that reads the
+       leaf without draining the volume's overwrites and invalidating the leaf first
    * - R2-3
      - Lookups to a depth-1 volume hit slot s every second cycle, so some walk
        always holds s, and a fill for another node of slot s is never granted. The
@@ -160,7 +169,8 @@ records say which runs have been made.
      - Once a fill or writeback pass waits for a slot, no further walk starts a
        node step on that slot until the pass is done.
      - ring model; bench run overwrite_fill_slot (hits on the slot every second
-       cycle)
+       cycle, also run alone); bad input: a waiting pass that parks new walks only
+       once no walk holds its slot
    * - R2-4
      - A fill for node A from before a core reset returns after it, with the same id
        and the same tag as a new miss on node B, and is installed as B.
@@ -168,7 +178,8 @@ records say which runs have been made.
      - The memory side must discard every fetch accepted before a core reset,
        including a fill in progress. The interface specification states this
        requirement and the reason.
-     - bench run reset_mid_fill
+     - bench run reset_mid_fill (two leaves with one tag, the first fetch cut by a
+       core reset); bad input: a memory side that answers that fetch after the reset
    * - R2-5
      - A gate on the raw ``rst_n`` drops ``wb_valid`` inside the memory side's setup
        window, and the neighbour records half a transfer. Timing has no clock
@@ -177,7 +188,9 @@ records say which runs have been made.
      - Each handshake output is gated by registers of its own domain, closed by the
        synchronized reset in the cycle in which the logic enters reset and opened
        one cycle after it leaves. The raw gates are removed.
-     - bench run resets; the sign-off clock-domain crossing check
+     - bench run resets, whose link monitor fails an output that changes away from
+       its clock edge; the sign-off clock-domain crossing check; bad inputs:
+       ``req_ready`` and ``reg_ack`` also gated by their raw resets
    * - R2-6
      - Two overwrites of one cached leaf in adjacent ring slots both pass the S2
        latch check before either sets the bit, and the second writes a leaf built
@@ -186,7 +199,8 @@ records say which runs have been made.
      - The latched bit is checked again in S1 for the slot being read, and a walk
        that meets another overwrite's latch is parked until it clears.
      - ring model; bench run overwrite_fill_slot (two overwrites of one leaf in
-       adjacent slots)
+       adjacent slots); bad input: no check in S1 against an overwrite one stage
+       ahead
    * - B1-1
      - The first synthesis of the slice with two banks gave 97,927 cells against the
        planned 58,000. The planned 250 x 154 um slice cannot hold them at 62%
@@ -248,3 +262,55 @@ records say which runs have been made.
        before writing the parent (step 5 of the rebuild order). A late copy is then
        dropped, and a fetch still out fetches again.
      - message model; bench case stale_copy_of_reused_leaf
+
+Directed runs of the review cases
+---------------------------------
+
+The results of ``make review-cases`` at commit 45449d5 (``build/review/results.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 36 22
+
+   * - Case
+     - Run
+     - Bad input
+     - Result
+   * - R2-1
+     - ``+test=overwrite_fill_slot``
+     - ``fetch_overtakes_writeback.patch``
+     - passes; bad input caught: a fetch accepted before the newer copy was written back
+   * - R2-1
+     - ``+test=firmware_rebuild``
+     - ``fetch_overtakes_writeback.patch``
+     - passes; bad input caught: LEAF_FULL offered before the leaf reached memory
+   * - R2-2
+     - ``+test=firmware_rebuild``
+     - ``+unsafe_rebuild``
+     - passes; bad input caught: the leaf that firmware reads lacks a completed overwrite
+   * - R2-3
+     - ``+test=overwrite_fill_slot +part=steady_hits``
+     - ``fill_starved_by_hits.patch``
+     - passes (the lookup behind the busy slot completes in 49 cycles); bad input caught: the fill is never
+       installed
+   * - R2-4
+     - ``+test=reset_mid_fill``
+     - ``+stale_fill``
+     - passes; bad input caught: the old fill, with the same id (0x30) and tag, is installed and a lookup
+       returns the other leaf's extents
+   * - R2-5
+     - ``+test=resets``
+     - ``raw_reset_gate_req_ready.patch``, ``raw_reset_gate_reg_ack.patch``
+     - passes; both bad inputs caught: ``req_ready`` changes 0.214 ns after the ``clk`` edge, ``reg_ack``
+       1.5 ns after the ``reg_clk`` edge
+   * - R2-6
+     - ``+test=overwrite_fill_slot``
+     - ``latch_race_s1.patch``
+     - passes; bad input caught: the first of two overwrites is lost
+
+R2-4 rests on a requirement on the memory side, which the tile cannot check: with a
+memory side that breaks it, the design installs the wrong node, as the bad input
+shows. The interface specification states the requirement, and the bench's memory
+model keeps it. R2-2 likewise rests on the firmware order of the interface
+specification. The tile's part in it is that INVALIDATE_NODE writes a dirty leaf back
+before its done bit.
