@@ -338,6 +338,7 @@ module vmap_top
     .in_data(slice_cpl[3:2]),
     .out_valid(premerge_valid),
     .out_ready(premerge_ready),
+    .out_open(1'b1),
     .out_data(premerge_data)
   );
 
@@ -376,7 +377,8 @@ module vmap_top
     .in_valid(merged_valid),
     .in_data(merged_data),
     .out_valid(cpl_out_valid),
-    .out_ready(cpl_ready & core_open[1]),
+    .out_ready(cpl_ready),
+    .out_open(core_open[1]),
     .out_data(cpl_data),
     .out_tag(cpl_tag),
     .out_count(cpl_count),
@@ -403,6 +405,7 @@ module vmap_top
     .in_data(slice_nf[1:0]),
     .out_valid(half_nf_valid[0]),
     .out_ready(half_nf_ready[0]),
+    .out_open(1'b1),
     .out_data(half_nf[0])
   );
 
@@ -416,6 +419,7 @@ module vmap_top
     .in_data(slice_nf[3:2]),
     .out_valid(half_nf_valid[1]),
     .out_ready(half_nf_ready[1]),
+    .out_open(1'b1),
     .out_data(half_nf[1])
   );
 
@@ -429,7 +433,8 @@ module vmap_top
     .in_ready(half_nf_ready),
     .in_data(half_nf),
     .out_valid(nf_out_valid),
-    .out_ready(nf_ready & core_open[2]),
+    .out_ready(nf_ready),
+    .out_open(core_open[2]),
     .out_data({nf_addr, nf_id})
   );
 
@@ -449,6 +454,7 @@ module vmap_top
     .in_data(slice_wb[1:0]),
     .out_valid(half_wb_valid[0]),
     .out_ready(half_wb_ready[0]),
+    .out_open(1'b1),
     .out_data(half_wb[0])
   );
 
@@ -463,6 +469,7 @@ module vmap_top
     .in_data(slice_wb[3:2]),
     .out_valid(half_wb_valid[1]),
     .out_ready(half_wb_ready[1]),
+    .out_open(1'b1),
     .out_data(half_wb[1])
   );
 
@@ -477,7 +484,8 @@ module vmap_top
     .in_last({half_wb[1][256], half_wb[0][256]}),
     .in_data(half_wb),
     .out_valid(wb_out_valid),
-    .out_ready(wb_ready & core_open[4]),
+    .out_ready(wb_ready),
+    .out_open(core_open[4]),
     .out_data({wb_owner, wb_addr, wb_beat, wb_last, wb_data})
   );
 

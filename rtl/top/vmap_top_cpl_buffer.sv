@@ -11,6 +11,7 @@ module vmap_top_cpl_buffer
   // completion port registers
   output logic out_valid,
   input  logic out_ready,
+  input  logic out_open,
   output logic [255:0] out_data,
   output logic [5:0] out_tag,
   output logic [2:0] out_count,
@@ -186,6 +187,7 @@ module vmap_top_cpl_buffer
     .in_data(prefetch_valid ? prefetch_data : in_data),
     .out_valid(out_valid),
     .out_ready(out_ready),
+    .out_open(out_open),
     .out_data({out_status, out_count, out_tag, out_data})
   );
 
@@ -193,7 +195,7 @@ module vmap_top_cpl_buffer
     if (!rst_n) begin
       release_valid <= 1'b0;
     end else begin
-      release_valid <= out_valid & out_ready;
+      release_valid <= out_valid & out_ready & out_open;
     end
   end
 

@@ -12,6 +12,7 @@ module vmap_top_wb_arbiter #(
 
   output logic out_valid,
   input  logic out_ready,
+  input  logic out_open,
   output logic [WIDTH-1:0] out_data
 );
 
@@ -81,6 +82,7 @@ module vmap_top_wb_arbiter #(
       .in_data(selected),
       .out_valid(out_valid),
       .out_ready(out_ready),
+      .out_open(out_open),
       .out_data(out_data)
     );
   end else begin : g_skid
@@ -93,7 +95,7 @@ module vmap_top_wb_arbiter #(
       .in_ready(stage_ready),
       .in_data(selected),
       .out_valid(out_valid),
-      .out_ready(out_ready),
+      .out_ready(out_ready & out_open),
       .out_data(out_data)
     );
   end
