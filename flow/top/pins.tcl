@@ -6,11 +6,13 @@ set die_top [expr {[$die yMax] / double($dbu)}]
 set west $::env(TOP_WEST_CHANNEL)
 set middle [expr {$die_right / 2}]
 
-proc port_names {patterns} {
+proc port_names {patterns {except {}}} {
     set names {}
     foreach pattern $patterns {
         foreach port [get_ports -quiet $pattern] {
-            lappend names [get_name $port]
+            if {[get_name $port] ni $except} {
+                lappend names [get_name $port]
+            }
         }
     }
     if {[llength $names] == 0} {
@@ -19,8 +21,8 @@ proc port_names {patterns} {
     return $names
 }
 
-proc pins_on {edge from to patterns} {
-    set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $from $to] -pin_names [port_names $patterns]
+proc pins_on {edge from to patterns {except {}}} {
+    set_io_pin_constraint -region [format "%s:%.3f-%.3f" $edge $from $to] -pin_names [port_names $patterns $except]
 }
 
 # the spine's height follows from the slice's outline, which the floorplan reads from its LEF master.
@@ -38,9 +40,15 @@ pins_on left [expr {$spine_bottom + 1.0}] [expr {$spine_middle - 0.5}] {req_*}
 pins_on left [expr {$spine_middle + 0.5}] [expr {$spine_top - 1.0}] {cpl_*}
 
 # memory links across the middle of the north edge, above the final arbiters
-pins_on top [expr {$middle - 150.0}] [expr {$middle - 50.0}] {nf_*}
+set handshakes {nf_valid nf_ready wb_valid wb_ready}
+pins_on top [expr {$middle - 150.0}] [expr {$middle - 50.0}] {nf_*} $handshakes
 pins_on top [expr {$middle - 50.0}] [expr {$middle + 50.0}] {fill_*}
-pins_on top [expr {$middle + 50.0}] [expr {$middle + 150.0}] {wb_*}
+pins_on top [expr {$middle + 50.0}] [expr {$middle + 150.0}] {wb_*} $handshakes
+
+# The ready inputs of the fetch and writeback links reach the load select of every port register of their
+# link, so they and the valid outputs stand right above the two port stages in the middle of the spine.
+pins_on top [expr {$middle - 20.0}] [expr {$middle - 14.0}] {nf_valid nf_ready}
+pins_on top [expr {$middle + 20.0}] [expr {$middle + 26.0}] {wb_valid wb_ready}
 
 # clock, core reset and scan at the foot of the west channel, whose wires run north in it and over the
 # slice edge beside it
