@@ -228,3 +228,20 @@ foreach {from to bound} $crossings {
     set_max_delay -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to] $bound
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
 }
+
+# In shift the tester drives clk and reg_clk from one source, so the paths between them are timed. Only the
+# chains' hops through the lockup latches carry data there: scan_en selects the scan input of every flop, and
+# the functional crossings into the flops' data pins carry nothing, so their hold checks are cut.
+proc data_pins_of {clock} {
+    set pins {}
+    foreach pin [all_registers -clock [get_clocks $clock] -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "D" && ![string match scan_lockup_* [get_full_name $pin]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+if {$mode eq "shift"} {
+    set_false_path -hold -from [get_clocks reg_clk] -to [data_pins_of clk]
+    set_false_path -hold -from [get_clocks clk] -to [data_pins_of reg_clk]
+}
