@@ -49,11 +49,40 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 
+# The registers at either end of a path within 10 ps of a miss take their SLVT twins, which have the same
+# footprint and pins, so their wires stay. Repair does not change the flavour of a flop, and its hold buffers can
+# bring new paths near a miss, so this runs before and after it. The faster flops cost hold on the paths they
+# launch, which are repaired again.
+proc swap_near_misses {block} {
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 10] {
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+                continue
+            }
+            set name [[$inst getMaster] getName]
+            if {[regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_SL} twin] && [set master [[ord::get_db] findMaster $twin]] ne "NULL"} {
+                $inst swapMaster $master
+                incr swapped
+            }
+        }
+    }
+    puts "eco: $swapped registers near a miss take SLVT"
+}
+swap_near_misses $block
+
 # repair on extracted parasitics, then legalize
 remove_fillers
 global_route -start_incremental
 # Hold repair pads the far port inputs, which can cost them setup, so setup is repaired once more after it.
 repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -repair_tns 100 -verbose
+swap_near_misses $block
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -repair_tns 100 -verbose
 detailed_placement
