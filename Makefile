@@ -126,7 +126,7 @@ CI_LAYOUT_STEPS := final-slice views-slice early-slice check-floorplan-slice che
 	flush-bad capture-bad bist-bad reset-bad
 CI_FUNCTION_STEPS := bench-slice bench-top review-cases review-cases-bad final-check-cases check-chains-cases check-scripts \
 	equiv-bad-case \
-	mutants-slice mutants-top
+	coverage-slice coverage-top mutants-slice mutants-top
 
 ci:
 	rm -rf $(CI)

@@ -784,7 +784,8 @@ The bank field must be 0. A command with bank 1 finishes at once and has no effe
      - INVALIDATE_NODE
      - If the node is cached, write it back when dirty, then invalidate its slot. If
        a miss entry waits for this node, its fill is dropped and the node fetched
-       again.
+       again. The number of further fetches is not fixed, and the node can be fetched
+       more than once more while the command runs.
    * - 2
      - WRITEBACK_BANK
      - Write back every dirty node of the bank and mark it clean.

@@ -696,7 +696,10 @@ of 17:18, an earlier run of the same flow, and was not repeated on top-10.
 
 ``reg_clk`` and ``tck`` have short trees in the spine. In shift mode the tester
 drives ``clk`` and ``reg_clk`` from one 200 MHz source, and the two are timed
-together. In every other mode the three clocks are asynchronous.
+together. Only the chains' hops through the lockup latches carry data between them
+then, because ``scan_en`` selects every flop's scan input, so the hold checks of the
+functional crossings into flop data pins are cut in that mode. In every other mode
+the three clocks are asynchronous.
 
 Power
 -----

@@ -27,3 +27,7 @@ top-6,vmap_top,eco (routed; extracted),457.8 x 323.8,58302,8843,36.5,23.4,-23.2,
 top-7,vmap_top,eco (routed; extracted),457.8 x 323.8,58755,8967,37.0,28.6,8.3,0,7.0,110,0,top_4_clock_route.rst
 top-9,vmap_top,final (routed; extracted),457.8 x 323.8,58980,8764,36.2,22.1,-37.3,-8753,8.0,145,0,top_4_clock_route.rst
 top-10,vmap_top,final (routed; extracted),457.8 x 323.8,58980,8764,36.2,22.1,-34.0,-7561,8.0,145,0,top_4_clock_route.rst
+top-11,vmap_top,eco (routed; extracted),457.8 x 323.8,60561,,,24.3,-19.3,-2061,7.6,,0,top_11_north_ports.rst
+top-12,vmap_top,eco (routed; extracted),457.8 x 323.8,61282,8887,36.7,23.4,-11.9,-448,5.0,49,0,top_11_north_ports.rst
+top-13,vmap_top,eco (routed; extracted),457.8 x 323.8,60008,8808,36.4,24.7,-18.5,-56,7.3,132,0,top_11_north_ports.rst
+top-14,vmap_top,final (routed; extracted),457.8 x 323.8,60069,8812,36.4,24.9,-0.8,-1,7.3,132,0,top_11_north_ports.rst
