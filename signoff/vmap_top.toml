@@ -24,10 +24,28 @@ names = ["req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]", "re
 reason = "the request word's reserved bits 127 to 106 are ignored, as the interface specification states"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after global placement, so the scan ports and the slices' chain inputs are wired only in the layout"
+reason = "the chains are stitched after global placement, so the scan ports and the slices' chain inputs are wired only in the layout. The RTL ties the slices' chain inputs to 0, and the slice proves that it reads them only while scan_en is high, so they are held at 0 in both netlists"
+
+[inserted.hold]
+scan_en = 0
+"u_slice0/scan_in[0]" = 0
+"u_slice0/scan_in[1]" = 0
+"u_slice0/scan_in[2]" = 0
+"u_slice0/scan_in[3]" = 0
+"u_slice1/scan_in[0]" = 0
+"u_slice1/scan_in[1]" = 0
+"u_slice1/scan_in[2]" = 0
+"u_slice1/scan_in[3]" = 0
+"u_slice2/scan_in[0]" = 0
+"u_slice2/scan_in[1]" = 0
+"u_slice2/scan_in[2]" = 0
+"u_slice2/scan_in[3]" = 0
+"u_slice3/scan_in[0]" = 0
+"u_slice3/scan_in[1]" = 0
+"u_slice3/scan_in[2]" = 0
+"u_slice3/scan_in[3]" = 0
 
 # port budgets of the shift mode, the TAP and scan, with drivers and loads; the other modes' budgets are locked
 [[timing.port]]
