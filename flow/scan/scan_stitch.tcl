@@ -83,7 +83,11 @@ foreach inst $flops {
         }
     }
     if {$next eq ""} {
-        error "scan_stitch.tcl: no second stage behind [$inst getName]"
+        set loads {}
+        foreach term [[[$inst findITerm QN] getNet] getITerms] {
+            lappend loads "[[$term getInst] getName] ([[[$term getInst] getMaster] getName]/[[$term getMTerm] getName])"
+        }
+        error "scan_stitch.tcl: no second stage behind [$inst getName], whose output drives: [join $loads {, }]"
     }
     dict set follower $inst $next
     dict set followed $next 1
