@@ -31,3 +31,7 @@ top-11,vmap_top,eco (routed; extracted),457.8 x 323.8,60561,,,24.3,-19.3,-2061,7
 top-12,vmap_top,eco (routed; extracted),457.8 x 323.8,61282,8887,36.7,23.4,-11.9,-448,5.0,49,0,top_11_north_ports.rst
 top-13,vmap_top,eco (routed; extracted),457.8 x 323.8,60008,8808,36.4,24.7,-18.5,-56,7.3,132,0,top_11_north_ports.rst
 top-14,vmap_top,final (routed; extracted),457.8 x 323.8,60069,8812,36.4,24.9,-0.8,-1,7.3,132,0,top_11_north_ports.rst
+top-15a,vmap_top,eco (routed; extracted),457.8 x 323.8,57453,8601,35.5,21.1,-12.5,-781,7.5,192,0,top_15_power_grid.rst
+top-15b,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,9.7,,7.3,,,top_15_power_grid.rst
+top-15c,vmap_top,eco (routed; extracted),457.8 x 323.8,60118,8800,36.4,25.4,-8.7,-281,7.1,91,0,top_15_power_grid.rst
+top-15,vmap_top,final (routed; extracted),457.8 x 323.8,58983,8678,35.8,23.5,5.0,0,7.4,63,0,top_15_power_grid.rst

@@ -117,13 +117,8 @@ sdc = ["constraints/vmap_top/vmap_top.sdc"]
 name = "bist"
 sdc = ["constraints/vmap_top/vmap_top.sdc"]
 
-# resets
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "the scan modes bypass the reset synchronizers, so the tester drives the resets as data"
-
+# resets. In capture the constraints hold both resets inactive, and shift is not searched, so the scan
+# modes' bypass of the synchronizers makes no crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]

@@ -49,13 +49,17 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 
-# The registers at either end of a path within 10 ps of a miss take their SLVT twins, which have the same
+# The sign-off command's extraction found the north inputs 12 ps slower than this one (run top-14), so
+# setup repair aims 20 ps past zero.
+set setup_margin 20
+
+# The registers at either end of a path within the margin of a miss take their SLVT twins, which have the same
 # footprint and pins, so their wires stay. Repair does not change the flavour of a flop, and its hold buffers can
 # bring new paths near a miss, so this runs before and after it. The faster flops cost hold on the paths they
 # launch, which are repaired again.
 proc swap_near_misses {block} {
     set swapped 0
-    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max 10] {
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -slack_max $::setup_margin] {
         foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
             if {[get_property $pin is_port]} {
                 continue
@@ -79,12 +83,12 @@ swap_near_misses $block
 remove_fillers
 global_route -start_incremental
 # Hold repair pads the far port inputs, which can cost them setup, so setup is repaired once more after it.
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 swap_near_misses $block
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 detailed_placement
 
 # nets whose pins changed or moved lose their wires and are routed again
