@@ -123,7 +123,7 @@ signoff-slice signoff-top:
 CI_LAYOUT_STEPS := final-slice views-slice early-slice check-floorplan-slice check-chains-slice final-check-slice \
 	final-top early-top check-floorplan-top check-chains-top final-check-top \
 	equiv-slice equiv-top flush-slice capture-slice flush-top bist-netlist reset-netlist \
-	flush-bad capture-bad bist-bad reset-bad
+	flush-bad capture-bad bist-bad reset-bad bench-netlist-top bench-netlist-bad
 CI_FUNCTION_STEPS := bench-slice bench-top review-cases review-cases-bad final-check-cases check-chains-cases check-scripts \
 	equiv-bad-case \
 	coverage-slice coverage-top mutants-slice mutants-top

@@ -111,6 +111,9 @@ Simulations
    * - ``capture-slice``
      - slice, and the synthesized slice as reference
      - load, capture and unload (below)
+   * - ``bench-netlist-top``
+     - top, with the slices' RTL
+     - each of the testbench's twelve runs prints ``BENCH PASS``, from the unknown start of four-state simulation
 
 The outputs watched by ``reset-netlist`` (and during ``bist-netlist``) are ``req_ready``, ``cpl_valid``,
 ``nf_valid``, ``fill_ready``, ``wb_valid``, ``wb_last`` while ``wb_valid`` is high, ``reg_ack`` and ``tdo``.
@@ -151,6 +154,9 @@ given.
    * - ``capture-bad``
      - the data inputs of 32 flops of slice chain 0 tied to 0 and of the next 32 tied to 1
      - at least one capture difference
+   * - ``bench-netlist-bad``
+     - the driver of ``cpl_valid`` cut off in the top netlist
+     - ``workload`` does not pass
 
 Every simulation runs in four states in the simulator that ``tools/README.rst`` names. No other simulator
 stands in for it.

@@ -145,6 +145,36 @@ bist-netlist reset-netlist:
 	grep -E "PASS|FAIL|BIST register|unknown|reads|req_ready high" $(GATES)/$@/sim.log
 	grep -q "netlist $(@:-netlist=) PASS" $(GATES)/$@/sim.log
 
+# every run of the testbench on the routed top with the slices' RTL, the form of the sign-off command's gate-level
+# runs. The bad input is the same netlist with the driver of cpl_valid cut off.
+GATES_BENCH_TESTS := bist cold_miss_burst firmware_rebuild invalidate_fetch one_volume_per_slice overwrite_fill_slot \
+	register_port reset_mid_fill resets slice_fill_rate tap workload
+GATES_BENCH_FILES = $(GATES_MODELS) \
+	$(filter-out rtl/top/% models/AO22x1_ASAP7_75t_R.sv models/ICGx1_ASAP7_75t_R.sv,$(shell cat tb/files.f))
+
+.PHONY: bench-netlist-top bench-netlist-bad
+bench-netlist-top bench-netlist-bad: $(GATES_TOP_NETLIST) $(GATES_CELLS)
+bench-netlist-top:
+	rm -rf $(GATES)/$@
+	mkdir -p $(GATES)/$@
+	printf '%s\n' $(GATES_BENCH_FILES) $(GATES_TOP_NETLIST) > $(GATES)/$@/files.f
+	status=0; \
+	for test in $(GATES_BENCH_TESTS); do \
+		$(call SIM_NETLIST,vmap_tb,$(GATES)/$@/files.f,+test=$$test +period_ns=0.714) > $(GATES)/$@/$$test.log 2>&1; \
+		if grep -q "^BENCH PASS" $(GATES)/$@/$$test.log; then echo "$$test pass"; else echo "$$test FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+bench-netlist-bad:
+	rm -rf $(GATES)/$@
+	mkdir -p $(GATES)/$@
+	sed 's/\.Y(cpl_valid)/.Y(cpl_valid_cut)/' $(GATES_TOP_NETLIST) > $(GATES)/$@/netlist.v
+	! cmp -s $(GATES_TOP_NETLIST) $(GATES)/$@/netlist.v
+	printf '%s\n' $(GATES_BENCH_FILES) $(GATES)/$@/netlist.v > $(GATES)/$@/files.f
+	$(call SIM_NETLIST,vmap_tb,$(GATES)/$@/files.f,+test=workload +period_ns=0.714) > $(GATES)/$@/sim.log 2>&1 || true
+	grep -E "^BENCH" $(GATES)/$@/sim.log
+	! grep -q "^BENCH PASS" $(GATES)/$@/sim.log
+
 # bad inputs: the four volume-table macros with a stuck data bit, and a run with no reset at all
 bist-bad:
 	rm -rf $(GATES)/$@
@@ -188,5 +218,6 @@ capture-slice capture-bad:
 	$(if $(filter capture-bad,$@),grep -q "capture errors [1-9]",grep -q "capture PASS") $(GATES)/$@/sim.log
 
 .PHONY: gates gates-bad
-gates: equiv-synth-slice equiv-synth-top equiv-slice equiv-top flush-slice flush-top bist-netlist reset-netlist capture-slice
-gates-bad: equiv-bad flush-bad bist-bad reset-bad capture-bad
+gates: equiv-synth-slice equiv-synth-top equiv-slice equiv-top flush-slice flush-top bist-netlist reset-netlist capture-slice \
+	bench-netlist-top
+gates-bad: equiv-bad flush-bad bist-bad reset-bad capture-bad bench-netlist-bad
