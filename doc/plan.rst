@@ -913,14 +913,18 @@ Status
 ------
 
 The RTL is frozen from commit 4255c25 on. The bench reaches 99.4% of the lines and
-99.1% of the branches of the slice's RTL and 99.3% and 99.2% of the top's, and
-catches 29 of 30 drawn mutants at each level (17 of 20 in control logic). A later
-RTL change needs a reason from a report, a review or a failing test, which its
-commit names. The last changes before the freeze came from the crossing check (the
-reset synchronizer's first stage) and from gate-level simulation (assertions that
-wait for the first reset).
+99.1% of the branches of the slice's RTL and 99.2% and 99.1% of the top's, and
+catches 29 of 30 drawn mutants in the slice and 28 of 30 in the top (17 of 20 in
+control logic at each level). A later RTL change needs a reason from a report, a
+review or a failing test, which its commit names. The last changes before the freeze
+came from the crossing check (the reset synchronizer's first stage) and from
+gate-level simulation (assertions that wait for the first reset). One change came
+after it (commit 557e746), from the top's timing report: the north port stages
+prepare both next values of each register that a ready input reaches, so the ready
+only selects.
 
 Both levels reach routed GDS with one bank. The slice passes the whole sign-off
-(see its record with the runs). The top misses setup by 34 ps on its north inputs,
-hold in shift mode across ``reg_clk`` and ``clk``, the clock-pin slew limit and the
-scan chain balance; the list of open items in the README gives each with its run.
+(see its record with the runs). The top's whole sign-off fails static drop, one
+gate-level run and a stale pending row, and leaves setup by 3.5 ps on its north
+inputs and the clock-pin slew limit open; the list of open items in the README gives
+each with its run.

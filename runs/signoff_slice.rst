@@ -1,6 +1,17 @@
 Whole sign-off of the slice
 ===========================
 
+The last whole run was made at commit 22cd2fa on a fresh build from the committed sources, at four threads. It
+took 55 minutes and ended in SIGNOFF PASS with 28 checks passed, the lock check among them, and six not
+applicable (frozen, antenna, rebuilt, levels, goals, faults). The figures equal those below: setup +17.9 ps, hold
++7.4 ps, power 66.1 mW, 45,319 synthesized cells, and the 18 recorded figures matched. The slice's flow has
+changed since only in an error message of the scan stitcher (commit 3ccf63d)::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vmap_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The first whole run is described below.
+
 The sign-off command ran on every check of ``vmap_slice`` at commit efa7377, with the
 final layout of run slice-18 (``build/slice/final.def`` and ``final.gds``) and the
 synthesized netlist of the same RTL, at four threads. It took 54 minutes and ended

@@ -1,9 +1,72 @@
 Whole sign-off of the top
 =========================
 
-The sign-off command ran on every check of ``vmap_top`` on the final top layout of
-17:09 in this session (an earlier run of the same flow, between runs top-4 and
-top-9), with the slice views of run slice-16, the committed sources of commit
+The sign-off command ran on every check of ``vmap_top`` at commit 12b8a0d, on the final layout of run top-15 and
+the slice views and whole slice run of the same build (``runs/signoff_slice.rst``), at four threads. It took 105
+minutes and ended in SIGNOFF FAIL: 24 checks passed, three failed (gatesim, ir, levels) and three are open on
+the pending list (slack, clocks, record)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    OPEN  slack        81 of 84 items passed
+            fail setup/func/SS: -0.003497 ns (at least 0), fill_data[51] to u_fill_router.in_data[51]$_DFF_P_/D;
+            4 of 26538 endpoints miss, by 0.00675 ns in all
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 6.3254 % (at most 1.8), 44.3 mV at u_slice1 (118.077, 260.733)
+            fail drop/VSS: 6.0051 % (at most 1.8), 42 mV at u_slice3 (345.261, 261.117)
+    FAIL  gatesim      23 of 24 items passed
+            fail final/test=invalidate_fetch: fails from seed1, seed2, seed3, ones: BENCH FAIL
+    OPEN  clocks       40 of 44 items passed
+            fail slew/func/TT: 98.723 ps (at most 60), u_wb_east.g_skid.u_stage.spare_data[308]$_DFFE_PP_/CLK;
+            141 of 12043 pins over
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       1 of 2 items passed
+            fail pending/*: nothing fails under the pending row vmap_top:levels: remove the row
+    SIGNOFF FAIL vmap_top (not signed off): 24 passed; failed: gatesim, ir, levels; open: slack, clocks,
+    record; not applicable: frozen, antenna, rebuilt, faults
+
+Main figures: setup -3.5 ps at SS, hold +7.4 ps over every mode and corner, power 340.6 mW with each slice at the
+66.1 mW of its own run, 39,758 synthesized cells, cell area 8,678 um2, 1,132 excepted endpoints.
+
+The project's steps after it ran on the same build: the own checks of both levels (all passed but the top's
+chain check, which is listed) and flat timing (``flat_timing.rst``). The gate-level step stopped at once, because
+the scan stitcher's error-message change (3ccf63d) had expired the slice's placement key in this build. ``make
+gates`` then ran on the CI build of the same commit and passed.
+
+The levels failure is the pending row for the slice's run, which this build now passes, so the row was taken
+off. The memory-test power check of the project ran on the same build and passed: 326.2 mW in the memory test
+against the 340.6 mW signed here.
+
+Drop
+----
+
+The command counts each slice's power at one node near the slice's centre (the only voltage it reports for
+``u_slice1``). From its current file, the M6 supply pins inside the slice outlines carry the largest share of
+current times length, so most of the drop read lies on the slice's own pins on the way to that node. The slice's
+own run feeds the same pins over all their 24 shapes and reads 0.57%. With the slices' power left out, the
+same grid read 2.55% and 3.92% at the east end of the spine (``top_15_power_grid.rst``). A trial with M9 straps
+every 10 um, built the same way, read 5.89% and 5.72% with the slices counted, so the bump straps are not what
+limits it.
+
+Gate simulation
+---------------
+
+The failing run is the final netlist with the RTL slices in the command's simulator. The synthesized netlist
+passes the same test from the same four starts. The project's simulator ran the bench (``tb/files.f`` with the
+top's RTL replaced by ``build/top/final.v`` and the cell models of the gate-level benches, ``+test=invalidate_fetch``)
+from an unknown start and from three random starts (``-initreg random:1`` to ``random:3``) and passed all four,
+as did the synthesized netlist. The project's target ``bench-netlist-top``, added after this run and run in CI,
+simulates all twelve runs of the bench on the final top netlist from the unknown start, and all passed on this
+layout (its bad input, the driver of ``cpl_valid`` cut off, fails ``workload``). Equivalence of the final netlist
+against the RTL passes. The difference was not traced further, so the item stays open.
+
+An earlier whole run
+--------------------
+
+The first whole run was made on an earlier final top layout of the same flow, between runs top-4 and
+top-9, with the slice views of run slice-16, the committed sources of commit
 bc263ea and the top configuration as it then stood, at four threads. It took 118
 minutes and ended in SIGNOFF FAIL: 17 checks passed, 12 failed. The lock check was
 not applicable because the run used a separate checkout. The buffers of the clock

@@ -30,12 +30,12 @@ layout, at four threads:
      - Grid
      - Setup (flow, SS)
      - Hold (FF)
-     - Drop VDD / VSS
+     - Drop VDD / VSS (slices' power left out, see below)
    * - top-14
      - M8 1.6 um on the bump grid
      - -0.8 ps
      - +7.3 ps
-     - 8.59% / 7.56%
+     - 8.59% / 7.56% (whole run, slices counted)
    * - top-15b
      - as top-14, with the 20 ps repair margin
      - +9.7 ps
@@ -60,15 +60,24 @@ layout, at four threads:
 With three feed points along each strap under a bump in place of one, top-15a read 3.00% on VSS, so the
 feed model is not what limits the drop.
 
+These trials ran ``--only ir`` in an output folder of their own, where the command found no run of the slice
+and left the slices' own power out. The whole top run counts each slice at the 66.1 mW of its run and reads
+6.33% and 6.01% on top-15 (``signoff_top.rst``). Run with that power stated in a copy of the configuration, the
+check read the same on top-15, and 5.89% and 5.72% on a trial that adds M9 straps every 10 um.
+
 Open
 ----
 
-Drop still fails on top-15. The worst point is the volume table's last SRAM at the east end of the spine
+Drop still fails on top-15, worst at the slices in the whole run (see ``signoff_top.rst``). Without the slices'
+power the worst point is the volume table's last SRAM at the east end of the spine
 (449.5, 162.8 um). The last VSS bump column stands at x = 412.5 um, and the east end's current reaches it over
 about 37 um of M8. On top-15a the drop at the cells rose from about 4 mV at x = 350 um to 18 mV at
 x = 430 um along the spine.
 The remedies are a grid with more M8 metal at the east end, which costs clock and north-port timing as above, or
 SRAMs placed nearer a VSS bump column. Neither was tried.
+
+The reading of top-14's drop as a strap problem above was made before it was seen that the command counts a
+slice's power at one node, so part of the gain from the denser M8 may lie in that model rather than in the grid.
 
 Setup in the flow swings by about 10 ps between layouts that differ only in the power grid, because placement
 and the tree change with it. The signed figures are those of the whole top run (``signoff_top.rst``).
