@@ -35,6 +35,10 @@ chain check, which is listed) and flat timing (``flat_timing.rst``). The gate-le
 the scan stitcher's error-message change (3ccf63d) had expired the slice's placement key in this build. ``make
 gates`` then ran on the CI build of the same commit and passed.
 
+The figures were then recorded in ``runs/signoff.csv`` by a run of the checks that make them (bench, design,
+size, placement, routing, power, slack, exceptions, constrained) with ``--record`` on the same layout, which gave
+the same figures, so the pending row for the record was taken off.
+
 The levels failure is the pending row for the slice's run, which this build now passes, so the row was taken
 off. The memory-test power check of the project ran on the same build and passed: 326.2 mW in the memory test
 against the 340.6 mW signed here.
