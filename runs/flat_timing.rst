@@ -4,7 +4,7 @@ Flat timing across the levels
 The project's flat-timing check (``make flat-timing``) read the final netlist of run
 top-15 with four copies of the final netlist of the slice in the same build (the
 layout of run slice-18), each level's SPEF extracted from its final database, and the
-top's constraints of each mode, one mode and corner a session. It ran as a step of the
+top's constraints of each mode, one mode and corner in each run of the timer. It ran as a step of the
 whole sign-off at commit 12b8a0d. Insertion and skew are late, derated arrivals at SS.
 
 ::

@@ -24,7 +24,7 @@ Main figures: setup slack +17.9 ps and hold slack +7.4 ps over all modes and
 corners, power 66.1 mW in the slice's power run, static drop 0.57% on VDD and 0.41%
 on VSS against 0.6%, 45,319 synthesized cells, core 28,171 um2.
 
-An earlier whole run on run slice-16 (same session) failed bench, coverage, mutants
+An earlier whole run on run slice-16 failed bench, coverage, mutants
 and gate simulation on a testbench that was being edited at the time, structure on
 ports that were not yet listed, slack by 0.7 ps of hold at one endpoint, and drop on
 VDD (1.09% at a clock buffer of an SRAM). The last two were fixed in the layout
@@ -33,7 +33,6 @@ VDD (1.09% at a clock buffer of an SRAM). The last two were fixed in the layout
 Excerpt of the run's output::
 
     signoff 1.6d: vmap_slice (block, asap7); logs in /var/cache/lechwe/snap2/signoff/vmap_slice
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 23 s

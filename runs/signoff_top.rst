@@ -104,7 +104,7 @@ names them.
      - assertions wait for the first reset; not rerun at the top
    * - mutants
      - 23 of 30 caught (bar 26)
-     - 29 of 30 with the bench of this session (CI)
+     - 29 of 30 with the later bench (CI)
    * - slack
      - setup -21.6 ps at SS from ``fill_id``; hold -139 ps at SS in shift, register
        port to register file
@@ -122,7 +122,6 @@ names them.
 Excerpt of the run's output::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 26 s
