@@ -23,3 +23,7 @@ name = "clk"
 modes = ["func", "capture", "bist"]
 period_ns = 0.714
 uncertainty_ns = [0.008, 0.021]
+
+[[goal]]
+figure = "die_area_um2"
+max = 29000

@@ -62,3 +62,7 @@ min = 0.95
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 19
+
+[[goal]]
+figure = "die_area_um2"
+max = 155000
