@@ -15,15 +15,24 @@ TOP_SYNTH_RTL = $(filter-out rtl/slice/% models/%,$(TOP_RTL)) rtl/slice/vmap_sli
 # the TAP keeps its asynchronous test reset, so the top may use the one flop with a clear
 TOP_DONT_USE := $(filter-out DFFASRHQN*_ASAP7*,$(DONT_USE))
 
-# the slice's views come from the slice flow. Until it has written them, a stand-in abstract is made
-# from the slice's planned outline, its grid script and its port budget.
+# The top is built on the views that the slice flow writes, and its stages are keyed on the slice's
+# own stage keys, which make knows before it builds anything, so that one invocation that rebuilds the
+# slice also rebuilds the top after it. TOP_SLICE_DIR=build/top/abstract builds it instead on a stand-in
+# abstract made from the slice's planned outline, its grid script and its port budget.
 SLICE_VIEWS := $(BUILD)/slice
 TOP_ABSTRACT := $(TOP)/abstract
-TOP_SLICE_DIR ?= $(if $(wildcard $(SLICE_VIEWS)/vmap_slice.lef),$(SLICE_VIEWS),$(TOP_ABSTRACT))
+TOP_SLICE_DIR ?= $(SLICE_VIEWS)
 TOP_SLICE_LEF := $(TOP_SLICE_DIR)/vmap_slice.lef
 TOP_SLICE_LIB_SLOW := $(TOP_SLICE_DIR)/vmap_slice_slow.lib
 TOP_SLICE_LIB_FAST := $(TOP_SLICE_DIR)/vmap_slice_fast.lib
 TOP_SLICE_VIEWS := $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW) $(TOP_SLICE_LIB_FAST)
+ifeq ($(TOP_SLICE_DIR),$(SLICE_VIEWS))
+TOP_SLICE_BUILT := $(SLICE)/views.key
+TOP_SLICE_STATE := $(SLICE_VIEWS_KEY)
+else
+TOP_SLICE_BUILT := $(TOP_ABSTRACT)/vmap_slice.lef
+TOP_SLICE_STATE := $(call digest,$(TOP_SLICE_VIEWS),stand-in)
+endif
 
 TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_WORK)) \
 	PROJECT_ROOT=$(PROJECT) SYNTH_NETLIST_FILES=$(PROJECT)/$(TOP_NETLIST) \
@@ -35,7 +44,7 @@ TOP_LEFS = $(KIT_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.
 
 TOP_SYNTH_KEY := $(call digest,$(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_RTL) $(TOP_SYNTH_LIBS) $(TOP_DONT_USE))
 TOP_SCAN := $(wildcard flow/scan/*.tcl)
-TOP_FLOORPLAN_KEY := $(call digest,$(addprefix flow/top/,config.mk macros.tcl pins.tcl pdn.tcl) $(TOP_SCAN) $(TOP_SDC) $(TOP_SLICE_VIEWS),$(TOP_SYNTH_KEY) $(TOP_DONT_USE))
+TOP_FLOORPLAN_KEY := $(call digest,$(addprefix flow/top/,config.mk macros.tcl pins.tcl pdn.tcl) $(TOP_SCAN) $(TOP_SDC),$(TOP_SYNTH_KEY) $(TOP_DONT_USE) $(TOP_SLICE_STATE))
 TOP_PLACE_KEY := $(call digest,flow/top/config.mk flow/top/scan_tie.tcl flow/top/scan_stitch.tcl $(TOP_SCAN),$(TOP_FLOORPLAN_KEY) repair)
 TOP_CTS_KEY := $(call digest,$(addprefix flow/top/,clock_trunk.tcl cts.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call digest,flow/top/fastroute.tcl,$(TOP_CTS_KEY))
@@ -44,7 +53,7 @@ TOP_ECO_KEY := $(call digest,flow/top/eco.tcl,$(TOP_ROUTE_KEY))
 TOP_SLICE_GDS := $(SLICE_VIEWS)/vmap_slice.gds
 TOP_FILL_CELLS := $(foreach vt,R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
-TOP_FINAL_KEY := $(call digest,flow/top/final_report.tcl $(TOP_SLICE_GDS),$(TOP_ECO_KEY))
+TOP_FINAL_KEY := $(call digest,flow/top/final_report.tcl,$(TOP_ECO_KEY) $(TOP_SLICE_STATE))
 $(call expire,$(TOP)/synth.key,$(TOP_SYNTH_KEY))
 $(call expire,$(TOP)/floorplan.key,$(TOP_FLOORPLAN_KEY))
 $(call expire,$(TOP)/place.key,$(TOP_PLACE_KEY))
@@ -89,7 +98,7 @@ $(TOP_ABSTRACT)/vmap_slice.lef: rtl/slice/vmap_slice.sv rtl/common/vmap_pkg.sv f
 $(TOP_ABSTRACT)/vmap_slice_slow.lib $(TOP_ABSTRACT)/vmap_slice_fast.lib: $(TOP_ABSTRACT)/vmap_slice.lef ;
 
 # the stock flow takes the netlist as it stands and runs the floorplan with our hooks
-$(TOP)/floorplan.key: | $(TOP_SLICE_VIEWS) $(TOP)/synth.key
+$(TOP)/floorplan.key: | $(TOP_SLICE_BUILT) $(TOP)/synth.key
 	rm -rf $(TOP_WORK)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth do-floorplan
 	$(MAKE) --no-print-directory top-save STAGE=2_floorplan CONSTRAINTS=2_floorplan NAME=floorplan
@@ -149,7 +158,7 @@ $(TOP)/eco.key: | $(TOP)/route.key
 	echo $(TOP_ECO_KEY) > $@
 
 # final layout, and its GDS with the slices' own merged in by KLayout
-$(TOP)/final.key: | $(TOP)/eco.key
+$(TOP)/final.key: | $(TOP)/eco.key $(TOP_SLICE_BUILT)
 	@test -f $(TOP_SLICE_GDS) || { echo "no slice GDS at $(TOP_SLICE_GDS)"; exit 1; }
 	cp $(TOP)/eco.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP)/eco.sdc $(TOP_RESULTS)/5_route.sdc
