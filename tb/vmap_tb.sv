@@ -2490,6 +2490,77 @@ module vmap_tb;
     load_all(volumes);
   endtask
 
+  // A start below 0 raises reg_req while rst_n is low, otherwise at the (start + 1)th reg_clk edge after
+  // rst_n rises. The write goes to CMD_NODE_LO, which the core reset clears, and is read back afterwards.
+  task automatic accesses_around_release(int start, bit write_access);
+    realtime released;
+    realtime raised;
+    realtime acked;
+    real offset;
+    real waited;
+    bit [31:0] pattern;
+    bit [31:0] data;
+    bit [31:0] expected;
+    bit ok;
+    string what;
+    string seen;
+    pattern = 32'hc0de_0000 | 32'(start + 2);
+    expected = write_access ? pattern : ID_VALUE;
+    released = 0;
+    raised = 0;
+    acked = 0;
+    fork
+      quiet_core_reset();
+      begin
+        @(posedge rst_n);
+        released = $realtime;
+      end
+      begin
+        if (start < 0) begin
+          @(negedge rst_n);
+        end else begin
+          @(posedge rst_n);
+          repeat (start) begin
+            @(posedge reg_clk);
+          end
+          #(reg_period * 0.1);
+        end
+        fork
+          u_registers.access(write_access, write_access ? REG_CMD_NODE_LO : REG_ID, pattern, data, ok);
+          begin
+            @(posedge reg_req);
+            raised = $realtime;
+            @(posedge reg_ack);
+            acked = $realtime;
+          end
+        join
+      end
+    join
+
+    offset = (raised - released) / reg_period;
+    what = $sformatf("%s with reg_req rising %0.2f reg_clk cycles after rst_n", write_access ? "write" : "read",
+                     offset);
+    if (verbose) begin
+      $display("%0d %s", cycle, what);
+    end
+    waited = (acked - ((raised > released) ? raised : released)) / reg_period;
+    if (waited > 65.0) begin
+      fail($sformatf("%s: acknowledge %0.1f reg_clk cycles late", what, waited));
+    end
+    if (write_access) begin
+      read_register(REG_CMD_NODE_LO, data);
+    end
+    seen = write_access ? "written register reads" : "read gave";
+    if (raised < released && data != 0) begin
+      fail($sformatf("%s: %s %h, expected 0 from an access caught by the reset", what, seen, data));
+    end else if (offset > 4.0 && data != expected) begin
+      fail($sformatf("%s: %s %h, expected %h", what, seen, data, expected));
+    end else if (data != 0 && data != expected) begin
+      fail($sformatf("%s: %s %h, expected 0 or %h", what, seen, data, expected));
+    end
+    wait_request_ready(300, what);
+  endtask
+
   task automatic test_resets();
     int volumes [$];
     int ticket;
@@ -2634,6 +2705,13 @@ module vmap_tb;
       expect_register(REG_ID, ID_VALUE, "ID after a core reset across a register read");
     end
     expect_register(12'(2 * volumes[0] + 1), 0, "volume table cleared by the core reset");
+
+    // accesses whose request rises around the release of a core reset
+    for (int start = -1; start <= 8; start++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        accesses_around_release(start, kind == 0);
+      end
+    end
 
     // traffic once more
     load_all(volumes);
