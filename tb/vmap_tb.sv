@@ -2503,6 +2503,7 @@ module vmap_tb;
     bit [31:0] expected;
     bit ok;
     string what;
+    string operation;
     string seen;
     pattern = 32'hc0de_0000 | 32'(start + 2);
     expected = write_access ? pattern : ID_VALUE;
@@ -2538,8 +2539,8 @@ module vmap_tb;
     join
 
     offset = (raised - released) / reg_period;
-    what = $sformatf("%s with reg_req rising %0.2f reg_clk cycles after rst_n", write_access ? "write" : "read",
-                     offset);
+    operation = write_access ? "write" : "read";
+    what = $sformatf("%s with reg_req rising %0.2f reg_clk cycles after rst_n", operation, offset);
     if (verbose) begin
       $display("%0d %s", cycle, what);
     end
