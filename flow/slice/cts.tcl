@@ -43,7 +43,8 @@ set buffer_master [[ord::get_db] findMaster $::env(SLICE_MACRO_CLOCK_BUFFER)]
 set target [expr {[mean_clock_arrival clk slow] - $::env(SLICE_MACRO_CLOCK_LEAD)}]
 
 # The feed is the tree net whose driver's arrival, plus the delay through the new buffer and the wire to it,
-# comes nearest the aim. The delay is taken as SLICE_MACRO_CLOCK_BUFFER_DELAY and 0.2 ps a micron of wire at
+# comes nearest the aim, among drivers within SLICE_MACRO_FEED_DISTANCE of the pin. Farther feeds had
+# 160 um of wire and a slew of 130 ps at the buffer. The delay is taken as SLICE_MACRO_CLOCK_BUFFER_DELAY and 0.2 ps a micron of wire at
 # first, then as measured behind the last pick, with the wire's share moved to the new distance.
 proc pick_feed {net_name pin_x pin_y aim delay} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -56,6 +57,9 @@ proc pick_feed {net_name pin_x pin_y aim delay} {
             }
             lassign [$iterm getAvgXY] found x y
             set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            if {$distance > $::env(SLICE_MACRO_FEED_DISTANCE)} {
+                continue
+            }
             set arrival [slow_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
             set cost [expr {abs($arrival + $delay + 0.2 * $distance - $aim) + 0.05 * $distance}]
             if {$cost < $best_cost} {
@@ -63,6 +67,9 @@ proc pick_feed {net_name pin_x pin_y aim delay} {
                 set best_cost $cost
             }
         }
+    }
+    if {$best eq ""} {
+        error "cts.tcl: no tree driver within $::env(SLICE_MACRO_FEED_DISTANCE) um of the macro clock pin at $pin_x $pin_y"
     }
     return $best
 }
@@ -114,7 +121,23 @@ foreach {name net_name} $::slice_macro_clocks {
     }
     $buffer setLocation [expr {$strap_x - [$buffer_master getWidth] / 2}] [expr {$pin_y + 2 * $dbu}]
     $buffer setPlacementStatus PLACED
-    dict set buffers $name [list $buffer $net_name $pin_x $pin_y $::env(SLICE_MACRO_CLOCK_BUFFER_DELAY)]
+
+    # The pin faces the die's edge, a macro's height away from the registers, so a second buffer at the
+    # macro's far edge takes the feed from a tree driver there and drives the wire across the macro alone.
+    set macro_box [[$block findInst $name] getBBox]
+    set rise [odb::dbInst_create $block $buffer_master clkbuf_macro_rise_$count]
+    set rise_net [odb::dbNet_create $block clknet_macro_rise_$count]
+    $rise_net setSigType CLOCK
+    [$rise findITerm Y] connect $rise_net
+    [$buffer findITerm A] connect $rise_net
+    if {$pin_y < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
+        set rise_y [expr {[$macro_box yMax] + 2 * $dbu}]
+    } else {
+        set rise_y [expr {[$macro_box yMin] - 2 * $dbu - [$buffer_master getHeight]}]
+    }
+    $rise setLocation [expr {$strap_x - [$buffer_master getWidth] / 2}] $rise_y
+    $rise setPlacementStatus PLACED
+    dict set buffers $name [list $rise $net_name $strap_x $rise_y $::env(SLICE_MACRO_CLOCK_BUFFER_DELAY)]
     incr count
 }
 for {set pass 1} {$pass <= 4} {incr pass} {
@@ -143,6 +166,81 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {$worst < 10.0} {
         break
     }
+}
+
+# The undivided tree nets near the macros' far edges arrive before the registers behind the clock gates, so
+# a macro still clocked more than 10 ps before the aim gets delay buffers ahead of its own, one a round.
+set delay_master [[ord::get_db] findMaster $::env(SLICE_MACRO_DELAY_BUFFER)]
+for {set round 1} {$round <= 4} {incr round} {
+    set added 0
+    dict for {name entry} $buffers {
+        if {[slow_arrival [get_pins $name/clk]] >= $target - 10.0} {
+            continue
+        }
+        set macro_buffer [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+        set input [[$macro_buffer getInst] findITerm A]
+        set net [$input getNet]
+        set delay [odb::dbInst_create $block $delay_master clkbuf_macro_delay_$count]
+        set delayed [odb::dbNet_create $block clknet_macro_delay_$count]
+        $delayed setSigType CLOCK
+        $input disconnect
+        [$delay findITerm A] connect $net
+        [$delay findITerm Y] connect $delayed
+        $input connect $delayed
+        lassign [[$macro_buffer getInst] getLocation] buffer_x buffer_y
+        $delay setLocation $buffer_x [expr {$buffer_y + [$delay_master getHeight]}]
+        $delay setPlacementStatus PLACED
+        incr added
+        incr count
+    }
+    if {$added == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+dict for {name entry} $buffers {
+    puts [format "cts.tcl: %s clocked at %.1f ps at the slow corner, aim %.1f ps" $name [slow_arrival [get_pins $name/clk]] $target]
+}
+
+# Tree buffers whose loads see more than SLICE_CLOCK_SLEW_AIM at the placement estimate are made larger,
+# since the extracted wires read up to 17 ps slower than the estimate on the nets that fan out farthest.
+set sizes [list BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
+for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} {
+            continue
+        }
+        set worst 0.0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+                if {[llength $pin] == 1} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+        }
+        if {$worst > $::env(SLICE_CLOCK_SLEW_AIM)} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+            incr resized
+        }
+    }
+    puts "cts.tcl: round $round, $resized tree buffers made larger"
+    if {$resized == 0} {
+        break
+    }
+    detailed_placement
 }
 
 # scan chains in leaf order, with the chain report written again

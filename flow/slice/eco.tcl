@@ -20,7 +20,7 @@ proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
     }
     foreach bterm [$net getBTerms] {
         lappend pins [$bterm getName]
@@ -34,6 +34,39 @@ foreach net [$block getNets] {
         dict set before [$net getName] [net_signature $net]
     }
 }
+
+# clock buffers whose loads see more than ECO_CLOCK_SLEW on the extracted wires at the slow corner
+# are made larger, as the specification holds every pin of the tree to 60 ps there
+set sizes [list BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
+set resized 0
+foreach round {1 2} {
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$size < 0 || $size == [llength $sizes] - 1} {
+            continue
+        }
+        set worst 0.0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+                if {[llength $pin] == 1} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+        }
+        if {$worst > $::env(ECO_CLOCK_SLEW)} {
+            puts [format "eco.tcl: %s made larger, %.1f ps at its loads" [$inst getName] $worst]
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+            incr resized
+        }
+    }
+}
+puts "eco.tcl: $resized clock buffers made larger"
 
 # hold repair on extracted parasitics
 # The fillers go first so that new buffers can be legalized. Setup keeps its margin of 0, so hold takes no

@@ -23,7 +23,8 @@ SLICE_CTS_KEY := $(call digest,$(addprefix flow/slice/,clock.mk cts_prepare.tcl 
 SLICE_GRT_KEY := $(call digest,flow/slice/route.mk flow/slice/global_route.tcl flow/slice/global_route_repair.tcl,$(SLICE_CTS_KEY))
 SLICE_ROUTE_KEY := $(call digest,,$(SLICE_GRT_KEY))
 SLICE_ECO_HOLD_MARGIN ?= 3
-SLICE_ECO_KEY := $(call digest,flow/slice/eco.tcl,$(SLICE_ROUTE_KEY) $(SLICE_ECO_HOLD_MARGIN))
+SLICE_ECO_CLOCK_SLEW ?= 55
+SLICE_ECO_KEY := $(call digest,flow/slice/eco.tcl,$(SLICE_ROUTE_KEY) $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_CLOCK_SLEW))
 SLICE_FINAL_KEY := $(call digest,,$(SLICE_ECO_KEY))
 $(call expire,$(SLICE)/synth.key,$(SLICE_SYNTH_KEY))
 $(call expire,$(SLICE)/floorplan.key,$(SLICE_FLOORPLAN_KEY))
@@ -106,7 +107,8 @@ $(SLICE)/route.key: | $(SLICE)/grt.key
 	echo $(SLICE_ROUTE_KEY) > $@
 
 # The last hold misses are repaired on the routed slice with extracted parasitics, to SLICE_ECO_HOLD_MARGIN
-# in ps, and only the nets that the repair touched are routed again. The stock final stage then starts from
+# in ps, after the clock buffers that drive more than SLICE_ECO_CLOCK_SLEW in ps are made larger, and only
+# the nets that the repair touched are routed again. The stock final stage then starts from
 # the result.
 $(SLICE)/eco.key: | $(SLICE)/route.key
 	mkdir -p $(SLICE)/reports
@@ -114,7 +116,7 @@ $(SLICE)/eco.key: | $(SLICE)/route.key
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(LIB_DIR)/fakeram_256x128.lib' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(LIB_DIR)/fakeram_256x128.lib' \
 		DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(call slice_setting,FILL_CELLS)' \
-		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) REPORTS=$(SLICE)/reports \
+		ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) ECO_CLOCK_SLEW=$(SLICE_ECO_CLOCK_SLEW) REPORTS=$(SLICE)/reports \
 		$(PNR_RUN) flow/slice/eco.tcl > $(SLICE)/reports/eco_repair.log 2>&1 || { tail -20 $(SLICE)/reports/eco_repair.log; exit 1; }
 	grep -E "^eco.tcl|Number of violations" $(SLICE)/reports/eco_repair.log | tail -4
 	$(MAKE) --no-print-directory slice-save STAGE=5_route CONSTRAINTS=5_route NAME=eco
