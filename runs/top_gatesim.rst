@@ -90,6 +90,10 @@ seen at the next one. Netlists, cell models and simulator options were left as t
      - drives 1 ps after the edge
      - ones, seed1
      - fail, the same 21 errors; the other eleven runs pass from seed1
+   * - RTL, project's simulator
+     - as in the sign-off, and 1 ps after the edge
+     - seed 1
+     - pass in both, 16140 cycles
 
 With the race removed the two netlists and the RTL behave alike, so the failure does not come from the layout,
 the ECO or the scan stitch. It follows the register timing. The synthesized netlist passes in this simulator only
@@ -103,10 +107,11 @@ The failing lookups come in the traffic that follows the first invalidate (a par
 is out), before the invalidate under traffic is sent. The first one (tag 16, LBA 0x68, sent at cycle 1100) is
 answered at cycle 1115 from a leaf already held in the bank. The answer has the same PBA as the expected extent
 but 15 blocks in place of 9, followed by two more records, as if the bank answered from a different copy of the
-leaf. Whether this is a fault of the RTL or of the bench's model was not found. The project's simulator passes the
-same run on the RTL and on the final netlist, and the bench's random numbers come from its own generator, so the
-stimulus is the same there. The two simulators must therefore still order some other event of this run
-differently, and that event was not traced.
+leaf. The project's simulator passes the same run on the RTL with either driver, and the bench's random numbers
+come from its own generator, so the stimulus is the same there. The failure therefore needs a second difference
+of event order in the command's simulator, somewhere in the RTL or the bench, which the request timing exposes.
+It was not traced. The slices' clock gates, whose latch and AND are modelled as plain logic on ``clk``, are the
+first place to look, and a fault of the design was not found.
 
 Not run: the other eleven runs on either netlist with the driver moved off the edge, the TAP driver (whose
 writes are made the same way at the falling edge of ``tck``) moved off its edge, and gate-level runs with cell
