@@ -93,7 +93,7 @@ seen at the next one. Netlists, cell models and simulator options were left as t
    * - RTL, project's simulator
      - as in the sign-off, and 1 ps after the edge
      - seed 1
-     - pass in both, 16140 cycles
+     - pass in both, with a different stimulus (see below)
 
 With the race removed the two netlists and the RTL behave alike, so the failure does not come from the layout,
 the ECO or the scan stitch. It follows the register timing. The synthesized netlist passes in this simulator only
@@ -106,12 +106,51 @@ Open
 The failing lookups come in the traffic that follows the first invalidate (a parent invalidated while its fetch
 is out), before the invalidate under traffic is sent. The first one (tag 16, LBA 0x68, sent at cycle 1100) is
 answered at cycle 1115 from a leaf already held in the bank. The answer has the same PBA as the expected extent
-but 15 blocks in place of 9, followed by two more records, as if the bank answered from a different copy of the
-leaf. The project's simulator passes the same run on the RTL with either driver, and the bench's random numbers
-come from its own generator, so the stimulus is the same there. The failure therefore needs a second difference
-of event order in the command's simulator, somewhere in the RTL or the bench, which the request timing exposes.
-It was not traced. The slices' clock gates, whose latch and AND are modelled as plain logic on ``clk``, are the
-first place to look, and a fault of the design was not found.
+but 15 blocks in place of 9, followed by records past the end of the model's leaf, the last of them with a
+length near 65,535 blocks.
+
+The same answer comes from the RTL alone in this simulator. The command's RTL build, unchanged, fails
+``invalidate_fetch`` with other stimulus seeds of the bench, and the driver moved off the edge fails two of the
+same seeds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - RTL in the command's simulator
+     - ``+seed=2``
+     - ``+seed=3``
+     - ``+seed=4``
+     - ``+seed=6``
+     - ``+seed=7``
+   * - register driver as in the sign-off
+     - pass
+     - pass
+     - 11 errors
+     - 6 errors
+     - 13 errors
+   * - register driver 1 ps after the edge
+     - pass
+     - pass
+     - 9 errors
+     - pass
+     - 6 errors
+
+``+seed=5`` passes in both. Every error seen has the same form: the extent at the looked-up LBA runs on past the
+end that the model expects (16 blocks against 12 at ``+seed=4``), and a record of about 65,530 blocks follows.
+Excerpt of the unchanged RTL build at ``+seed=4``::
+
+    ERROR 763.623 ns cycle 1069:    lookup tag 34 vol 849 lba 00000066 blocks 17 pba 0000000000: seen MORE
+    count 2 [st 1 blk 16 pba 86a18bf44b] [st 1 blk 65532 pba 7e47b02146], expected MORE count 1
+    [st 1 blk 12 pba 86a18bf44b]
+
+The project's simulator passes ``invalidate_fetch`` on the RTL at the bench's default seed with either driver and
+at ``+seed=4`` and ``+seed=7``. It does not make the same stimulus from the same seed, though. At the default seed
+its second lookup already asks for LBA 0x8d where the command's simulator asks for 0x71 (cycle 477), and the node
+addresses differ from the first fetch, so its passes do not cover these cases. Whether the stale answer is a fault
+of the RTL, of the bench's model, or a further race in the command's simulator (the slices' clock gates are
+modelled there as a latch and an AND on ``clk``) was not found. Until it is, the failure cannot be put down to the
+simulator alone, although the difference between the two netlists can.
 
 Not run: the other eleven runs on either netlist with the driver moved off the edge, the TAP driver (whose
 writes are made the same way at the falling edge of ``tck``) moved off its edge, and gate-level runs with cell
