@@ -164,6 +164,57 @@ $(POWER)/bist_power.txt: $(POWER)/bist.saif $(CHECKS_SPEFS) scripts/checks/bist_
 		MODE=$(POWER_MODE) SDC='$(POWER_SDC)' SCOPE=vmap_tb/dut SAIF=$(POWER)/bist.saif MACRO_MW='$(MACRO_MW)' OUT=$@ \
 		$(PNR_RUN) scripts/checks/bist_power.tcl > $(POWER)/power.log 2>&1 || { tail -20 $(POWER)/power.log; rm -f $@; exit 1; }
 
+# Activity of other bench runs over a steady window, made and powered as the memory test's is: the workload's
+# all-hit window, and two runs that keep fills going at full rate (slice 0 alone, and every slice at once).
+TRAFFIC_RUNS := workload fills mixed
+traffic_test_workload := workload
+traffic_window_workload := +window=hits
+traffic_test_fills := slice_fill_rate
+traffic_window_fills := +window=fills +window_skip=1000 +window_cycles=4000
+traffic_test_mixed := cold_miss_burst
+traffic_window_mixed := +window=fills +window_skip=1000 +window_cycles=3000
+
+$(POWER)/%/window.txt: $(TOP_RTL) $(call bench_files,$(TOP_DESIGN)) scripts/checks/traffic_window.sv
+	@test -n '$(traffic_test_$*)' || { echo "no bench run for the traffic window $*"; exit 1; }
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) $(POWER_MODELS) models/AO22x1_ASAP7_75t_R.sv $(call bench_files,$(TOP_DESIGN)) \
+		scripts/checks/traffic_window.sv > $(@D)/rtl.f
+	$(call simulate,$(@D)/rtl.f,vmap_tb traffic_window,+test=$(traffic_test_$*) $(traffic_window_$*)) > $(@D)/rtl.log 2>&1 \
+		|| { tail -20 $(@D)/rtl.log; exit 1; }
+	grep -E '^FIGURE window_(from|to)_ns ' $(@D)/rtl.log | awk '{ print $$2, $$3 }' > $@.new
+	test $$(wc -l < $@.new) -eq 2 || { echo "the RTL run of $(traffic_test_$*) gave no window"; exit 1; }
+	mv $@.new $@
+
+$(POWER)/%/activity.saif: $(POWER)/%/window.txt $(POWER)/cells.v $(CHECKS_NETLISTS) scripts/checks/bist_stop.sv
+	printf '%s\n' $(POWER)/cells.v tb/scan/physical_cells.sv $(POWER_MODELS) $(CHECKS_NETLISTS) \
+		rtl/common/vmap_pkg.sv $(call bench_files,$(TOP_DESIGN)) scripts/checks/bist_stop.sv > $(@D)/gate.f
+	from_ps=$$(awk '$$1 == "window_from_ns" { printf "%.0f", $$2 * 1000 }' $(@D)/window.txt); \
+	to_ns=$$(awk '$$1 == "window_to_ns" { print $$2 }' $(@D)/window.txt); \
+	$(call simulate_activity,$(@D)/gate.f,vmap_tb bist_stop,+test=$(traffic_test_$*) +bist_to_ns=$$to_ns,$@,vmap_tb.dut,$$from_ps) \
+		> $(@D)/gate.log 2>&1 || { tail -20 $(@D)/gate.log; rm -f $@; exit 1; }
+	grep -q '^bist_stop: window ends' $(@D)/gate.log || { echo "the netlist run did not reach the window's end"; rm -f $@; exit 1; }
+
+$(POWER)/%/power.txt: $(POWER)/%/activity.saif $(CHECKS_SPEFS) scripts/checks/bist_power.tcl
+	LIBS='$(POWER_LIBS)' NETLISTS='$(CHECKS_NETLISTS)' TOP=vmap_top PARTITION=vmap_slice \
+		SPEF=$(CHECKS_PARASITICS)/vmap_top.spef PARTITION_SPEF=$(CHECKS_PARASITICS)/vmap_slice.spef \
+		MODE=$(POWER_MODE) SDC='$(POWER_SDC)' SCOPE=vmap_tb/dut SAIF=$< MACRO_MW='$(MACRO_MW)' OUT=$@ \
+		$(PNR_RUN) scripts/checks/bist_power.tcl > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; rm -f $@; exit 1; }
+
+.PRECIOUS: $(POWER)/%/window.txt $(POWER)/%/activity.saif
+
+# tile power and the hottest slice copy of each run, for the peak
+.PHONY: peak-power
+peak-power: $(POWER)/bist_power.txt $(foreach run,$(TRAFFIC_RUNS),$(POWER)/$(run)/power.txt)
+	@for result in $^; do \
+		awk -v run=$$(basename $$(dirname $$result)) -v file=$$(basename $$result) ' \
+			$$1 == "power_mw" { tile = $$2 } \
+			$$1 == "partition_mw" && $$3 > slice { slice = $$3 } \
+			$$1 == "complete" { done = 1 } \
+			END { if (!done) exit 1; printf "%-10s tile %8.1f mW  hottest slice %6.1f mW\n", \
+				(file == "bist_power.txt" ? "bist" : run), tile, slice }' $$result \
+		|| { echo "$$result: the power session did not finish"; exit 1; }; \
+	done
+
 .PHONY: bist-power-slice bist-power-top
 bist-power-slice bist-power-top: bist-power-%: $(POWER)/bist_power.txt
 	python3 scripts/checks/bist_power.py $(POWER)/bist_power.txt $(CHECKS_SIGNOFF)/vmap_$*/report.json --level $*
