@@ -36,7 +36,7 @@ own-checks-top:
 	mkdir -p $(CHECKS)/top
 	: > $(CHECKS)/top/steps.txt
 	MAKE="$(MAKE)" scripts/run_steps.sh $(CHECKS)/top top \
-		own-vt-top own-hold-top own-channels-top own-chains-top bist-power-top
+		own-vt-top own-hold-top own-channels-top own-chains-top bist-power-top own-ir-top
 
 # cell mix and area, per level
 .PHONY: own-vt-slice own-vt-top own-hold-slice own-hold-top own-utilization-slice own-channels-top \
@@ -219,6 +219,49 @@ peak-power: $(POWER)/bist_power.txt $(foreach run,$(TRAFFIC_RUNS),$(POWER)/$(run
 bist-power-slice bist-power-top: bist-power-%: $(POWER)/bist_power.txt
 	python3 scripts/checks/bist_power.py $(POWER)/bist_power.txt $(CHECKS_SIGNOFF)/vmap_$*/report.json --level $*
 
+# Static drop of the top at the workload's power, with each slice's power spread over its M6 supply pins
+# where the top's M7 vias land. The tile figure adds the slice's own drop, both at the margin over peak power.
+IR := $(CHECKS)/ir
+IR_DB ?= $(CHECKS_DB_top)
+IR_LIBS := $(POWER_LIBS) $(TOP_SLICE_DIR)/vmap_slice_typical.lib
+IR_SAIF := $(POWER)/workload/activity.saif
+IR_PEAK_RUNS := $(POWER)/bist_power.txt $(POWER)/fills/power.txt $(POWER)/mixed/power.txt
+IR_SUPPLY_V := 0.7
+# a bump lands on the 1.6 um M9 strap under it
+IR_BUMP_UM := 1.6
+# M8 and M9 from the extraction rules, ohms per um at minimum width as the platform gives M1 to M7
+IR_LAYER_RESISTANCE := M8 8.44656E-03 M9 8.89465E-03
+# the slice's power and its own drop (VDD, VSS), taken where no sign-off report of the slice is at hand
+IR_SLICE_MW := 66.081
+IR_SLICE_DROP := 0.564 0.407
+TILE_IR_MAX_PCT := 3
+PEAK_MARGIN := 1.25
+
+.PHONY: own-ir-top
+own-ir-top: $(CHECKS_DB_top) $(CHECKS_PARASITICS)/vmap_top.spef $(IR_SAIF) $(IR_PEAK_RUNS) \
+		scripts/checks/ir_drop.tcl scripts/checks/ir_drop.py
+	rm -rf $(IR)
+	python3 scripts/checks/ir_drop.py setup --toml signoff/vmap_top.toml --supply $(IR_SUPPLY_V) --bump $(IR_BUMP_UM) \
+		--slice-report $(CHECKS_SIGNOFF)/vmap_slice/report.json --slice-mw $(IR_SLICE_MW) --slice-drop $(IR_SLICE_DROP) \
+		--out $(IR)
+	milliwatts=$$(awk '$$1 == "partition_mw" { print $$2 }' $(IR)/slice.txt); \
+	LIBS='$(IR_LIBS)' DB=$(IR_DB) OUT=$(IR) MODE=$(POWER_MODE) SDC='$(POWER_SDC)' \
+		SPEF=$(CHECKS_PARASITICS)/vmap_top.spef SAIF=$(IR_SAIF) SCOPE=vmap_tb/dut ACTIVITY= \
+		LAYER_RESISTANCE='$(IR_LAYER_RESISTANCE)' MACRO_MW='$(MACRO_MW)' PARTITION=vmap_slice PARTITION_MW=$$milliwatts \
+		$(PNR_RUN) scripts/checks/ir_drop.tcl > $(IR)/ir_drop.log 2>&1 || { tail -20 $(IR)/ir_drop.log; exit 1; }
+	python3 scripts/checks/ir_drop.py judge $(IR) --limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) \
+		--margin $(PEAK_MARGIN) --peak $(IR_PEAK_RUNS) --pin-share
+
+# The top's grid with one M8 strap in five must fail the drop check. The cut grid keeps every cell and net, so
+# the parasitics and the activity of the real layout still apply.
+IR_THIN_DB := $(CHECKS)/cases/thin_m8.odb
+.PHONY: own-ir-top-bad
+own-ir-top-bad: $(CHECKS_DB_top) tests/cases/checks/thin_m8.tcl
+	mkdir -p $(CHECKS)/cases
+	DB=$(CHECKS_DB_top) OUT=$(IR_THIN_DB) $(PNR_RUN) tests/cases/checks/thin_m8.tcl > $(CHECKS)/cases/thin_m8.log 2>&1 \
+		|| { tail -20 $(CHECKS)/cases/thin_m8.log; exit 1; }
+	$(call expect_fail,is over 1.8% for the top) $(MAKE) --no-print-directory own-ir-top IR_DB=$(IR_THIN_DB) IR=$(CHECKS)/cases/ir_thin
+
 # Every check must fail on its bad input in tests/cases/checks, and for the reason given.
 CASES := tests/cases/checks
 CASE_LEFS := $(KIT_LEFS)
@@ -262,4 +305,13 @@ check-scripts:
 		$(CASES)/bad_bist_power.txt $(CASES)/signoff_slice_report.json --level slice
 	$(call expect_fail,has no figure power_mw) python3 scripts/checks/bist_power.py $(CASES)/bad_bist_power.txt \
 		$(CASES)/signoff_partial_report.json --level top
+	$(call expect_fail,VDD drop 2.40% is over 1.8% for the top) python3 scripts/checks/ir_drop.py judge $(CASES)/bad_ir_drop \
+		--limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN)
+	$(call expect_fail,VSS tile drop 3.03% at 1.25 times peak is over 3.0%) python3 scripts/checks/ir_drop.py judge \
+		$(CASES)/bad_ir_drop --limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN) \
+		--peak $(CASES)/peak_power.txt
+	$(call expect_fail,the drop session did not finish) python3 scripts/checks/ir_drop.py judge $(CASES)/cut_ir_drop \
+		--limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN)
+	$(call expect_fail,no layout file) env LIBS= DB=$(CHECKS)/cases/missing.odb OUT=$(CHECKS)/cases/ir \
+		$(PNR_RUN) scripts/checks/ir_drop.tcl
 	@echo "check-scripts: every check failed on its bad input"
