@@ -307,7 +307,7 @@ check-scripts:
 		$(CASES)/signoff_partial_report.json --level top
 	$(call expect_fail,VDD drop 2.40% is over 1.8% for the top) python3 scripts/checks/ir_drop.py judge $(CASES)/bad_ir_drop \
 		--limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN)
-	$(call expect_fail,VSS tile drop 3.03% at 1.25 times peak is over 3.0%) python3 scripts/checks/ir_drop.py judge \
+	$(call expect_fail,VSS tile drop 3.08% at 1.25 times peak is over 3.0%) python3 scripts/checks/ir_drop.py judge \
 		$(CASES)/bad_ir_drop --limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN) \
 		--peak $(CASES)/peak_power.txt
 	$(call expect_fail,the drop session did not finish) python3 scripts/checks/ir_drop.py judge $(CASES)/cut_ir_drop \

@@ -152,9 +152,10 @@ def pin_share(path, partitions):
 
 
 def read_peaks(paths):
-    """Largest tile power and largest slice copy power over the measured runs."""
+    """Largest tile power, slice copy power and power of the top's own cells over the measured runs."""
     tile = 0.0
     copy = 0.0
+    own = 0.0
     for path in paths:
         if not os.path.exists(path):
             raise ValueError("no power result %s" % path)
@@ -169,10 +170,13 @@ def read_peaks(paths):
                     copies.append(float(words[2]))
         if values.get("complete") != 1.0 or "power_mw" not in values or not copies:
             raise ValueError("%s: the power session did not finish" % path)
-        print("peak candidate %s: tile %.1f mW, largest slice copy %.1f mW" % (path, values["power_mw"], max(copies)))
+        rest = values["power_mw"] - sum(copies)
+        print("peak candidate %s: tile %.1f mW, largest slice copy %.1f mW, top's own cells %.1f mW" % (
+            path, values["power_mw"], max(copies), rest))
         tile = max(tile, values["power_mw"])
         copy = max(copy, max(copies))
-    return tile, copy
+        own = max(own, rest)
+    return tile, copy, own
 
 
 def judge(args):
@@ -201,14 +205,18 @@ def judge(args):
                 failures.append("activity on %.1f%% of pins, at least %.0f%%" % (share, args.annotated))
 
         # Drop is linear in the currents, so the peak figure scales the drop of the workload.
+        # Each of the tile, a slice copy and the top's own cells may peak in another run, so the largest of
+        # their ratios scales the top.
+        partitions = facts["partition"]
         tile_mw = facts["power_mw"]
         slice_mw = facts["partition_mw"]
-        peak_tile, peak_slice = read_peaks(args.peak) if args.peak else (0.0, 0.0)
-        ratio = max(1.0, peak_tile / tile_mw, peak_slice / slice_mw)
+        own_mw = tile_mw - slice_mw * len(partitions)
+        peak_tile, peak_slice, peak_own = read_peaks(args.peak) if args.peak else (0.0, 0.0, 0.0)
+        ratio = max(1.0, peak_tile / tile_mw, peak_slice / slice_mw, peak_own / own_mw)
         scale = args.margin * ratio
-        print("workload: tile %.1f mW, each slice %.1f mW, activity %s" % (tile_mw, slice_mw, facts.get("activity")))
+        print("workload: tile %.1f mW, each slice %.1f mW, top's own cells %.1f mW, activity %s" % (
+            tile_mw, slice_mw, own_mw, facts.get("activity")))
         print("peak: %.3f times the workload, checked at %.3f times" % (ratio, scale))
-        partitions = facts["partition"]
         for rail in RAILS:
             drop_pct = 100.0 * facts["rails"][rail]["worst_drop_v"] / supply
             worst, worst_slice = worst_pins(os.path.join(args.result, rail + ".voltage.csv"), rail, partitions)
