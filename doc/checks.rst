@@ -3,8 +3,8 @@ Own sign-off checks
 
 The sign-off command judges timing per level, the layout and the function, but several limits of the
 specification lie outside it: the clock budgets across the hierarchy, the cell mix, the slice utilization, the
-top's channels, the scan chains, the power of the memory test and flat timing of the top with its four slice
-copies. The scripts in ``scripts/checks`` measure these on the final layouts. Each one exits non-zero on a
+top's channels, the scan chains, the power of the memory test, flat timing of the top with its four slice
+copies and the static drop of the top with each slice's current drawn over its supply pins. The scripts in ``scripts/checks`` measure these on the final layouts. Each one exits non-zero on a
 miss, on a missing or unreadable input and on an unfinished tool session, and each was seen to fail on a bad
 input kept in ``tests/cases/checks``.
 
@@ -60,6 +60,12 @@ Checks
      - final netlists, parasitics, sign-off ``report.json``
      - ``bad_bist_power.txt`` against fixture reports of 300 mW (tile) and 85 mW (slice), and a report that
        has no ``power_mw``
+   * - Static drop of the top, per rail, and of the tile
+     - 1.8% for the top at the workload's power, 3% for the tile at 1.25 times peak
+     - final top database, its parasitics, workload activity, bumps of the top's sign-off configuration, the
+       slice's sign-off report, the peak power runs
+     - ``bad_ir_drop``: 2.40% on VDD, and with ``peak_power.txt`` 3.08% on VSS for the tile; ``cut_ir_drop``: an
+       unfinished session; a missing database
    * - Flat timing: WNS, TNS and worst hold
      - no negative slack
      - both final netlists and parasitics, four modes, SS and FF
@@ -133,6 +139,67 @@ slice copy with the slice's ``power_mw``. The check passes when the memory test 
 signed-off figure, which confirms that the workload bounds it. Without a report that holds ``power_mw`` the check
 fails, so the top's comparison needs a whole sign-off run of the top.
 
+Peak power
+----------
+
+The other bench runs are powered as the memory test is, each over a window taken from an RTL run with
+``scripts/checks/traffic_window.sv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Name
+     - Bench run
+     - Window
+   * - ``workload``
+     - ``workload``
+     - the all-hit throughput window, 10,000 cycles
+   * - ``fills``
+     - ``slice_fill_rate``
+     - 4,000 cycles from 1,000 cycles after the generator starts with misses, the bench's own window
+   * - ``mixed``
+     - ``cold_miss_burst``
+     - 3,000 cycles from 1,000 cycles after the generator starts the traffic in every slice
+
+Each netlist run stops at its window's end. ``make peak-power`` lists the tile and the hottest slice copy of
+these runs and of the memory test.
+
+Static drop
+-----------
+
+The top's drop is computed with the router's power-grid analysis on the final top database, for VDD and then VSS.
+The bumps are read at run time from the ``[power]`` sources of the top's sign-off configuration, and each is
+taken as a 1.6 um square on the M9 strap under it. The platform gives M8 and M9 no resistance, which stops the
+analysis, so they take the values of the kit's extraction rules at their 40 nm minimum width (8.45 and
+8.89 ohm/um), as the platform gives M1 to M7.
+
+The cells take the activity of the bench's ``workload`` run over its all-hit window (the 10,000 cycles of its
+throughput measurement) on the final netlists, made as for the memory test, with the parasitics, the ``func``
+SDC and the typical corner. Each SRAM is counted at 3 mW over its Liberty power. Each slice copy is counted at
+the ``power_mw`` of the slice's sign-off report (66.1 mW), or at ``IR_SLICE_MW`` where no report is at hand.
+
+The analysis spreads the power of a block instance evenly over the nodes of its supply pin shapes. The SPICE deck
+that ``write_pg_spice`` writes for the top holds, for each slice copy, 16,632 equal current sinks, one
+every 0.32 um along each of the 24 M6 pin shapes, and none at the instance's centre. From there the current
+reaches the top's M6 to M7 vias, which stand in pairs every 10.8 um along each pin, over at most 5.3 um of the
+pin. The voltage file gives one row per slice copy, placed at its centre. With only the slices drawing current,
+that row holds the worst drop of the analysis, so it is read as the worst over the slice's pin nodes.
+
+The top's figure is the worst drop of each rail against 1.8%, the top's share in its locked limits, at the
+workload's power. The tile figure adds the slice's own drop from its sign-off report (0.56% on VDD and 0.41% on
+VSS at 66.1 mW), and scales both to 1.25 times peak power, against 3%. The tile, a slice copy and the top's own
+cells (the tile less its slice copies) can each peak in another run, so the top is scaled by the largest of their
+ratios of peak to workload power over the memory test and the two fill runs (see Peak power), and never by less
+than 1. The slice's own drop is scaled by the slice's ratio. The drop of a resistive grid is linear in its
+currents, so the scaling is exact for currents that keep their distribution. The sum is an upper bound, because the top's worst point need not lie at
+a slice. The report also gives the worst drop at the slices' pins and the share of current times length that
+runs in the slices' M6.
+
+Besides the cases in ``check-scripts``, ``make own-ir-top-bad`` cuts the top's M8 to one strap in five (about
+the 50 um bump pitch) with ``tests/cases/checks/thin_m8.tcl`` and runs the check on that database with the real
+layout's parasitics and activity, which must fail on the top's limit.
+
 Make targets
 ------------
 
@@ -145,7 +212,11 @@ Make targets
    * - ``own-checks-slice``
      - SLVT share, hold buffers, utilization, chains and memory test power of the slice
    * - ``own-checks-top``
-     - SLVT share, hold buffers, channels, chains and memory test power of the top
+     - SLVT share, hold buffers, channels, chains, memory test power and static drop of the top
+   * - ``own-ir-top-bad``
+     - the drop check on the top with one M8 strap in five, which must fail
+   * - ``peak-power``
+     - tile and hottest slice power of the memory test, the workload and the two fill runs
    * - ``flat-timing``
      - extraction, the eight flat sessions, slack per mode and corner, insertion, skew and slew
    * - ``check-scripts``
