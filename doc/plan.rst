@@ -718,11 +718,60 @@ current from the bumps.
 
 Each SRAM is counted at 3 mW, its power at one access a cycle, whatever the
 workload's activity: 18 mW per slice and 90 mW for the 30 macros of the tile. Peak
-is the larger of all-macro BIST and full-rate walks with fills. Every macro is
-already at its one-access figure, so a workload with the macros at 3 mW bounds both.
-The slice's power run drives ``u_slice0`` at its full walk rate with fills. The
-top's run is the sustained workload, with each slice copy counted at its own run's
-power. The power of the BIST run is measured to confirm the bound.
+is the larger of all-macro BIST and full-rate walks with fills. The slice's power
+run drives ``u_slice0`` at its full walk rate with fills. The top's run is the
+sustained workload, with each slice copy counted at its own run's power.
+
+Peak power is measured on the final netlists over a steady window of four bench
+runs, with parasitics at the typical corner and the SRAMs at 3 mW over Liberty
+(``make peak-power``). The fill runs are ``slice_fill_rate``, which keeps
+``u_slice0`` at 0.200 walks and 0.063 fills a cycle, and the traffic of
+``cold_miss_burst`` that keeps every slice busy with fills, evictions and
+back-pressure on both output links. On the netlists of top-15a and slice-18 they
+give the figures below (the memory test and the workload agree with top-15's to
+0.1 mW).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 16 14
+
+   * - Run and window
+     - Cycles of ``clk``
+     - Tile (mW)
+     - Hottest slice (mW)
+     - Top's own cells (mW)
+   * - ``workload``, all-hit throughput
+     - 10,000
+     - 337.2
+     - 65.7
+     - 76.4
+   * - ``bist``, first memory test
+     - 2,573
+     - 326.2
+     - 64.1
+     - 69.9
+   * - ``slice_fill_rate``, full load
+     - 4,000
+     - 314.0
+     - 65.9
+     - 73.1
+   * - ``cold_miss_burst``, every slice
+     - 3,000
+     - 339.5
+     - 64.9
+     - 81.0
+
+The slice peaks at 65.9 mW with fills, under the 66.1 mW of its power run, so its
+share of 0.6% at the workload's power is at most 0.75% at 1.25 times peak. The tile
+peaks at 339.5 mW, under the 340.6 mW of the top's power run. The top's own cells
+draw 5.9% more in the every-slice fill traffic than in the workload, and they set
+the top's worst drop, at the east end of the spine: with the slices alone drawing
+current, that point reads 5% of its VDD drop and 13% of its VSS drop on top-15a.
+A top drop that follows the top's own cells reaches
+1.8% x 1.059 x 1.25 = 2.38% at 1.25 times peak, and 3.13% with the slice's share,
+0.13% over the limit. To cover 3%, the top must meet 1.70% at the workload's power,
+or 1.8% with its own cells at their peak. Only a top drop that follows the tile's
+power as a whole is covered by the shares as they stand (0.75% and 2.25%).
 
 Test
 ----
@@ -927,4 +976,6 @@ Both levels reach routed GDS with one bank. The slice passes the whole sign-off
 (see its record with the runs). The top's whole sign-off fails static drop, one
 gate-level run and a stale pending row, and leaves setup by 3.5 ps on its north
 inputs and the clock-pin slew limit open; the list of open items in the README gives
-each with its run.
+each with its run. The project's own drop check, with each
+slice's current over its supply pins, reads 2.67% on VDD and 4.20% on VSS on
+top-15, worst at the east end of the spine.
