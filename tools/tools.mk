@@ -31,5 +31,6 @@ EQUIV_VERSION = $(EQUIV_EXE) --version
 simulate = $(SIM_EXE) sim -f $(1) $(addprefix --top ,$(2)) $(3) --seed 1 --timescale 1ns/1ps --threads $(THREADS)
 
 # simulate_activity FILELIST,TOPS,PLUSARGS,SAIF,SCOPE,FROM (FROM in ps; the run ends at its own finish)
+# --threads alone was seen to leave 14 more threads running while activity is written
 simulate_activity = $(SIM_EXE) sim -f $(1) $(addprefix --top ,$(2)) $(3) --seed 1 --timescale 1ns/1ps -nospecify \
-	--threads $(THREADS) --activity $(4) --activity-scope $(5) --activity-from $(6)
+	--threads $(THREADS) --build-threads $(THREADS) --activity $(4) --activity-scope $(5) --activity-from $(6)
