@@ -92,4 +92,5 @@ SRAMs' place, and it misses at the slice pins on top-15 too. The shares of the l
 1.25 times peak where the top's drop follows its own cells (Lechwe-VMAP specification, section Power). Not checked: a
 layout built from the present grid script in this build (top-15 was read from the sign-off run's copy), the
 bumps as anything but 1.6 um squares on their M9 straps, and a transient drop. The simulator ran more threads than it
-was given while it wrote activity, so these runs were held to two cores from outside.
+was given while it wrote activity, so these runs were held to two cores from outside, and the activity runs now
+cap those threads as well.
