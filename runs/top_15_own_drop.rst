@@ -39,9 +39,9 @@ sign-off run). The peak ratios come from the runs below, on the netlists of top-
      - 2.27% / 3.00%
      - 4.24% / 6.07%
    * - top-15a (M8 1.6 um every 10 um), the layout of this build
-     - 2.71% / 3.57%
+     - 2.72% / 3.57%
      - 1.90% / 2.21%
-     - 4.30% / 5.24%
+     - 4.31% / 5.24%
    * - top-15a with one M8 strap in five (``make own-ir-top-bad``)
      - 8.19% / 9.59%
      - 6.11% / 7.40%

@@ -218,12 +218,15 @@ def judge(args):
             tile_mw, slice_mw, own_mw, facts.get("activity")))
         print("peak: %.3f times the workload, checked at %.3f times" % (ratio, scale))
         for rail in RAILS:
-            drop_pct = 100.0 * facts["rails"][rail]["worst_drop_v"] / supply
+            # The report rounds the worst drop to three digits, so the worst pin of the voltage file is read too.
             worst, worst_slice = worst_pins(os.path.join(args.result, rail + ".voltage.csv"), rail, partitions)
-            slice_pin_pct = 100.0 * abs((supply if rail == "VDD" else 0.0) - worst_slice[3]) / supply
+            level = supply if rail == "VDD" else 0.0
+            worst_v = max(facts["rails"][rail]["worst_drop_v"], abs(level - worst[3]))
+            drop_pct = max(100.0 * worst_v / supply, facts["rails"][rail].get("drop_pct", 0.0))
+            slice_pin_pct = 100.0 * abs(level - worst_slice[3]) / supply
             share = pin_share(os.path.join(args.result, rail + ".current.csv"), partitions) if args.pin_share else None
             print("%s: top %.3f%% (%.1f mV) at %s (%.3f, %.3f); at the slice pins %.3f%% (%s)%s" % (
-                rail, drop_pct, 1000.0 * facts["rails"][rail]["worst_drop_v"], worst[1], worst[2][0], worst[2][1],
+                rail, drop_pct, 1000.0 * worst_v, worst[1], worst[2][0], worst[2][1],
                 slice_pin_pct, worst_slice[1],
                 "" if share is None else "; %.1f%% of current times length on the slices' M6" % share))
             if drop_pct > top_limit:
