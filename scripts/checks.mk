@@ -229,7 +229,7 @@ IR_PEAK_RUNS := $(POWER)/bist_power.txt $(POWER)/fills/power.txt $(POWER)/mixed/
 IR_SUPPLY_V := 0.7
 # a bump lands on the 1.6 um M9 strap under it
 IR_BUMP_UM := 1.6
-# M8 and M9 from the extraction rules, ohms per um at minimum width as the platform gives M1 to M7
+# M8 and M9 from the extraction rules, in kilohms per um at minimum width as the platform gives M1 to M7
 IR_LAYER_RESISTANCE := M8 8.44656E-03 M9 8.89465E-03
 # the slice's power and its own drop (VDD, VSS), taken where no sign-off report of the slice is at hand
 IR_SLICE_MW := 66.081
