@@ -36,7 +36,7 @@ own-checks-top:
 	mkdir -p $(CHECKS)/top
 	: > $(CHECKS)/top/steps.txt
 	MAKE="$(MAKE)" scripts/run_steps.sh $(CHECKS)/top top \
-		own-vt-top own-hold-top own-channels-top own-chains-top bist-power-top
+		own-vt-top own-hold-top own-channels-top own-chains-top bist-power-top own-ir-top
 
 # cell mix and area, per level
 .PHONY: own-vt-slice own-vt-top own-hold-slice own-hold-top own-utilization-slice own-channels-top \
@@ -164,9 +164,103 @@ $(POWER)/bist_power.txt: $(POWER)/bist.saif $(CHECKS_SPEFS) scripts/checks/bist_
 		MODE=$(POWER_MODE) SDC='$(POWER_SDC)' SCOPE=vmap_tb/dut SAIF=$(POWER)/bist.saif MACRO_MW='$(MACRO_MW)' OUT=$@ \
 		$(PNR_RUN) scripts/checks/bist_power.tcl > $(POWER)/power.log 2>&1 || { tail -20 $(POWER)/power.log; rm -f $@; exit 1; }
 
+# Activity of other bench runs over a steady window, made and powered as the memory test's is: the workload's
+# all-hit window, and two runs that keep fills going at full rate (slice 0 alone, and every slice at once).
+TRAFFIC_RUNS := workload fills mixed
+traffic_test_workload := workload
+traffic_window_workload := +window=hits
+traffic_test_fills := slice_fill_rate
+traffic_window_fills := +window=fills +window_skip=1000 +window_cycles=4000
+traffic_test_mixed := cold_miss_burst
+traffic_window_mixed := +window=fills +window_skip=1000 +window_cycles=3000
+
+$(POWER)/%/window.txt: $(TOP_RTL) $(call bench_files,$(TOP_DESIGN)) scripts/checks/traffic_window.sv
+	@test -n '$(traffic_test_$*)' || { echo "no bench run for the traffic window $*"; exit 1; }
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) $(POWER_MODELS) models/AO22x1_ASAP7_75t_R.sv $(call bench_files,$(TOP_DESIGN)) \
+		scripts/checks/traffic_window.sv > $(@D)/rtl.f
+	$(call simulate,$(@D)/rtl.f,vmap_tb traffic_window,+test=$(traffic_test_$*) $(traffic_window_$*)) > $(@D)/rtl.log 2>&1 \
+		|| { tail -20 $(@D)/rtl.log; exit 1; }
+	grep -E '^FIGURE window_(from|to)_ns ' $(@D)/rtl.log | awk '{ print $$2, $$3 }' > $@.new
+	test $$(wc -l < $@.new) -eq 2 || { echo "the RTL run of $(traffic_test_$*) gave no window"; exit 1; }
+	mv $@.new $@
+
+$(POWER)/%/activity.saif: $(POWER)/%/window.txt $(POWER)/cells.v $(CHECKS_NETLISTS) scripts/checks/bist_stop.sv
+	printf '%s\n' $(POWER)/cells.v tb/scan/physical_cells.sv $(POWER_MODELS) $(CHECKS_NETLISTS) \
+		rtl/common/vmap_pkg.sv $(call bench_files,$(TOP_DESIGN)) scripts/checks/bist_stop.sv > $(@D)/gate.f
+	from_ps=$$(awk '$$1 == "window_from_ns" { printf "%.0f", $$2 * 1000 }' $(@D)/window.txt); \
+	to_ns=$$(awk '$$1 == "window_to_ns" { print $$2 }' $(@D)/window.txt); \
+	$(call simulate_activity,$(@D)/gate.f,vmap_tb bist_stop,+test=$(traffic_test_$*) +bist_to_ns=$$to_ns,$@,vmap_tb.dut,$$from_ps) \
+		> $(@D)/gate.log 2>&1 || { tail -20 $(@D)/gate.log; rm -f $@; exit 1; }
+	grep -q '^bist_stop: window ends' $(@D)/gate.log || { echo "the netlist run did not reach the window's end"; rm -f $@; exit 1; }
+
+$(POWER)/%/power.txt: $(POWER)/%/activity.saif $(CHECKS_SPEFS) scripts/checks/bist_power.tcl
+	LIBS='$(POWER_LIBS)' NETLISTS='$(CHECKS_NETLISTS)' TOP=vmap_top PARTITION=vmap_slice \
+		SPEF=$(CHECKS_PARASITICS)/vmap_top.spef PARTITION_SPEF=$(CHECKS_PARASITICS)/vmap_slice.spef \
+		MODE=$(POWER_MODE) SDC='$(POWER_SDC)' SCOPE=vmap_tb/dut SAIF=$< MACRO_MW='$(MACRO_MW)' OUT=$@ \
+		$(PNR_RUN) scripts/checks/bist_power.tcl > $(@D)/power.log 2>&1 || { tail -20 $(@D)/power.log; rm -f $@; exit 1; }
+
+.PRECIOUS: $(POWER)/%/window.txt $(POWER)/%/activity.saif
+
+# tile power and the hottest slice copy of each run, for the peak
+.PHONY: peak-power
+peak-power: $(POWER)/bist_power.txt $(foreach run,$(TRAFFIC_RUNS),$(POWER)/$(run)/power.txt)
+	@for result in $^; do \
+		awk -v run=$$(basename $$(dirname $$result)) -v file=$$(basename $$result) ' \
+			$$1 == "power_mw" { tile = $$2 } \
+			$$1 == "partition_mw" && $$3 > slice { slice = $$3 } \
+			$$1 == "complete" { done = 1 } \
+			END { if (!done) exit 1; printf "%-10s tile %8.1f mW  hottest slice %6.1f mW\n", \
+				(file == "bist_power.txt" ? "bist" : run), tile, slice }' $$result \
+		|| { echo "$$result: the power session did not finish"; exit 1; }; \
+	done
+
 .PHONY: bist-power-slice bist-power-top
 bist-power-slice bist-power-top: bist-power-%: $(POWER)/bist_power.txt
 	python3 scripts/checks/bist_power.py $(POWER)/bist_power.txt $(CHECKS_SIGNOFF)/vmap_$*/report.json --level $*
+
+# Static drop of the top at the workload's power, with each slice's power spread over its M6 supply pins
+# where the top's M7 vias land. The tile figure adds the slice's own drop, both at the margin over peak power.
+IR := $(CHECKS)/ir
+IR_DB ?= $(CHECKS_DB_top)
+IR_LIBS := $(POWER_LIBS) $(TOP_SLICE_DIR)/vmap_slice_typical.lib
+IR_SAIF := $(POWER)/workload/activity.saif
+IR_PEAK_RUNS := $(POWER)/bist_power.txt $(POWER)/fills/power.txt $(POWER)/mixed/power.txt
+IR_SUPPLY_V := 0.7
+# a bump lands on the 1.6 um M9 strap under it
+IR_BUMP_UM := 1.6
+# M8 and M9 from the extraction rules, in kilohms per um at minimum width as the platform gives M1 to M7
+IR_LAYER_RESISTANCE := M8 8.44656E-03 M9 8.89465E-03
+# the slice's power and its own drop (VDD, VSS), taken where no sign-off report of the slice is at hand
+IR_SLICE_MW := 66.081
+IR_SLICE_DROP := 0.564 0.407
+TILE_IR_MAX_PCT := 3
+PEAK_MARGIN := 1.25
+
+.PHONY: own-ir-top
+own-ir-top: $(CHECKS_DB_top) $(CHECKS_PARASITICS)/vmap_top.spef $(IR_SAIF) $(IR_PEAK_RUNS) \
+		scripts/checks/ir_drop.tcl scripts/checks/ir_drop.py
+	rm -rf $(IR)
+	python3 scripts/checks/ir_drop.py setup --toml signoff/vmap_top.toml --supply $(IR_SUPPLY_V) --bump $(IR_BUMP_UM) \
+		--slice-report $(CHECKS_SIGNOFF)/vmap_slice/report.json --slice-mw $(IR_SLICE_MW) --slice-drop $(IR_SLICE_DROP) \
+		--out $(IR)
+	milliwatts=$$(awk '$$1 == "partition_mw" { print $$2 }' $(IR)/slice.txt); \
+	LIBS='$(IR_LIBS)' DB=$(IR_DB) OUT=$(IR) MODE=$(POWER_MODE) SDC='$(POWER_SDC)' \
+		SPEF=$(CHECKS_PARASITICS)/vmap_top.spef SAIF=$(IR_SAIF) SCOPE=vmap_tb/dut ACTIVITY= \
+		LAYER_RESISTANCE='$(IR_LAYER_RESISTANCE)' MACRO_MW='$(MACRO_MW)' PARTITION=vmap_slice PARTITION_MW=$$milliwatts \
+		$(PNR_RUN) scripts/checks/ir_drop.tcl > $(IR)/ir_drop.log 2>&1 || { tail -20 $(IR)/ir_drop.log; exit 1; }
+	python3 scripts/checks/ir_drop.py judge $(IR) --limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) \
+		--margin $(PEAK_MARGIN) --peak $(IR_PEAK_RUNS) --pin-share
+
+# The top's grid with one M8 strap in five must fail the drop check. The cut grid keeps every cell and net, so
+# the parasitics and the activity of the real layout still apply.
+IR_THIN_DB := $(CHECKS)/cases/thin_m8.odb
+.PHONY: own-ir-top-bad
+own-ir-top-bad: $(CHECKS_DB_top) tests/cases/checks/thin_m8.tcl
+	mkdir -p $(CHECKS)/cases
+	DB=$(CHECKS_DB_top) OUT=$(IR_THIN_DB) $(PNR_RUN) tests/cases/checks/thin_m8.tcl > $(CHECKS)/cases/thin_m8.log 2>&1 \
+		|| { tail -20 $(CHECKS)/cases/thin_m8.log; exit 1; }
+	$(call expect_fail,is over 1.8% for the top) $(MAKE) --no-print-directory own-ir-top IR_DB=$(IR_THIN_DB) IR=$(CHECKS)/cases/ir_thin
 
 # Every check must fail on its bad input in tests/cases/checks, and for the reason given.
 CASES := tests/cases/checks
@@ -211,4 +305,13 @@ check-scripts:
 		$(CASES)/bad_bist_power.txt $(CASES)/signoff_slice_report.json --level slice
 	$(call expect_fail,has no figure power_mw) python3 scripts/checks/bist_power.py $(CASES)/bad_bist_power.txt \
 		$(CASES)/signoff_partial_report.json --level top
+	$(call expect_fail,VDD drop 2.40% is over 1.8% for the top) python3 scripts/checks/ir_drop.py judge $(CASES)/bad_ir_drop \
+		--limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN)
+	$(call expect_fail,VSS tile drop 3.08% at 1.25 times peak is over 3.0%) python3 scripts/checks/ir_drop.py judge \
+		$(CASES)/bad_ir_drop --limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN) \
+		--peak $(CASES)/peak_power.txt
+	$(call expect_fail,the drop session did not finish) python3 scripts/checks/ir_drop.py judge $(CASES)/cut_ir_drop \
+		--limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN)
+	$(call expect_fail,no layout file) env LIBS= DB=$(CHECKS)/cases/missing.odb OUT=$(CHECKS)/cases/ir \
+		$(PNR_RUN) scripts/checks/ir_drop.tcl
 	@echo "check-scripts: every check failed on its bad input"
