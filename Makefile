@@ -19,6 +19,7 @@ help:
 	@echo "checks: bench-slice bench-top early-slice early-top check-floorplan-slice check-floorplan-top"
 	@echo "        check-chains-slice check-chains-top final-check-slice final-check-top mutants-slice mutants-top"
 	@echo "        own-checks-slice own-checks-top flat-timing gates gates-bad"
+	@echo "views: views views-check views-cases"
 	@echo "all: ci signoff"
 
 # A stage reruns when the digest of its inputs and settings changes, whatever the files' dates.
@@ -62,6 +63,9 @@ include flow/slice/slice.mk
 
 # directed runs for the cases of the design review
 include tb/review/review.mk
+
+# hand-off views of both levels
+include flow/views.mk
 
 # the final database of each level: constraints that match, endpoints that are constrained, legal macros,
 # connected supplies, routed nets, no router DRC, and slack that is met or listed in signoff/pending
