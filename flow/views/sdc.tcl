@@ -2,8 +2,7 @@ foreach library $::env(LIBS) {
     read_liberty $library
 }
 read_db $::env(DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(SPEF)
 
 set ::SIGNOFF_MODE $::env(MODE)
 set ::env(SIGNOFF_MODE) $::env(MODE)

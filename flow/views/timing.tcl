@@ -3,10 +3,12 @@ foreach library $::env(LIBS) {
 }
 read_db $::env(DB)
 
-# extracted wires ahead of the constraints, whose port budgets follow the clock arrival
+# Extracted wires come ahead of the constraints, whose port budgets follow the clock arrival. The timer sees
+# them only once the SPEF is read back.
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(SPEF)
+read_spef $::env(SPEF)
 
 set ::SIGNOFF_MODE $::env(MODE)
 set ::env(SIGNOFF_MODE) $::env(MODE)
