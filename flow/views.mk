@@ -123,7 +123,14 @@ views-ports: $(VIEWS_TILE)/views.key
 
 views-check: views-ports views-signoff
 
-# the judges of the port comparison on their bad inputs, each failing for its reason
+# the chain tables of the test note, from the chain reports and the final DEFs of both levels
+CHAIN_TABLE_DOC := doc/test.rst
+.PHONY: chain-table
+chain-table:
+	python3 tb/scan/chain_table.py --slice $(SLICE)/scan_chains.rpt $(SLICE)/final.def \
+		--top $(TOP)/scan_chains.rpt $(TOP)/final.def --update $(CHAIN_TABLE_DOC)
+
+# the judges of the port comparison and the chain tables on their bad inputs, each failing for its reason
 VIEW_CASES := tests/cases/views
 views-cases:
 	$(call expect_fail,cpl_valid +30.5 ps) python3 flow/views/ports.py judge $(VIEW_CASES)/flat.txt \
@@ -134,6 +141,10 @@ views-cases:
 		$(VIEW_CASES)/model_no_path.txt --limit $(VIEWS_PORT_LIMIT)
 	$(call expect_fail,timed different ports: cpl_valid) python3 flow/views/ports.py judge $(VIEW_CASES)/flat.txt \
 		$(VIEW_CASES)/model_missing.txt --limit $(VIEWS_PORT_LIMIT)
+	$(call expect_fail,lockup latch scan_lockup_0_1 is not in the final DEF) python3 tb/scan/chain_table.py \
+		--slice $(CHAIN_CASES)/bad_chains.rpt $(CHAIN_CASES)/good_chains.def
+	$(call expect_fail,changes from clk to reg_clk at f11 without a lockup latch) python3 tb/scan/chain_table.py \
+		--slice $(CHAIN_CASES)/bad_chains.rpt $(CHAIN_CASES)/chain_latches.def
 	@echo "views-cases: every judge failed on its bad input"
 
 # bad input of the flat run: slice copies whose SPEF holds one net must stop it
