@@ -9,6 +9,8 @@ module gates_top_bench;
   localparam bit [31:0] IDCODE_VALUE = 32'h0a57_0001;
   localparam bit [11:0] REG_ID = 12'h800;
   localparam bit [11:0] REG_BIST_CTRL = 12'h810;
+  localparam bit [11:0] REG_BIST_FAIL = 12'h811;
+  localparam bit [11:0] REG_BIST_RESULT = 12'h840;
   localparam bit [31:0] ID_VALUE = 32'ha570_0041;
 
   logic clk = 1'b0;
@@ -242,6 +244,21 @@ module gates_top_bench;
     u_registers.access(0, REG_BIST_CTRL, '0, data, ok);
     if (!ok || data[2:1] != 2'b11) begin
       fail($sformatf("BIST control register reads %h", data));
+    end
+
+    // the same results through the register port, with each macro's first failing address
+    u_registers.access(0, REG_BIST_FAIL, '0, data, ok);
+    $display("BIST_FAIL reads %h", data);
+    if (!ok || data[MACROS-1:0] != captured[MACROS+2:3]) begin
+      fail("BIST_FAIL differs from the flags read through the TAP");
+    end
+    for (int macro = 0; macro < MACROS; macro++) begin
+      u_registers.access(0, REG_BIST_RESULT + 12'(macro), '0, data, ok);
+      $display("BIST_RESULT_%0d reads %h: %s, first failing address %0d", macro, data, data[31] ? "fail" : "pass",
+               data[7:0]);
+      if (!ok || data[31] !== captured[3 + macro] || (!data[31] && data[7:0] != 0)) begin
+        fail($sformatf("BIST_RESULT_%0d does not agree with the flags", macro));
+      end
     end
   endtask
 
