@@ -1,0 +1,379 @@
+Lechwe-VMAP integration notes
+=============================
+
+Lechwe-VMAP is placed as one hard tile, ``vmap_top``, with its four slices already merged into its layout. The
+chip sees a block of 460 x 326 um with signal pins on three edges, a single core clock entering at the
+southwest corner, and supply pins on the M8 and M9 straps of the tile's own mesh. This document gives what the
+team that places the tile needs: outline, pins, budgets, clocks, supplies, resets and the views. The behaviour
+at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
+test note.
+
+Measured figures come from the present build, run views-1 (its run record is Views run 1), whose views
+``make views`` wrote from the final layouts of that build. Its top has the 1.6 um M8 straps of trial top-15a
+rather than the 0.8 um straps of top-15 and of the present grid script, so the figures will be refreshed from the
+closing run.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die (LEF ``SIZE``)
+     - 460 x 326 um, origin at the southwest corner
+   * - core
+     - 457.8 x 323.8 um, inset 1.08 um on every side
+   * - class
+     - ``CLASS BLOCK``, holding four copies of ``vmap_slice`` with the northern two mirrored
+   * - routing inside the tile
+     - M1 to M7, blocked over the whole outline in the abstract
+   * - M8, M9
+     - the tile's supply mesh only, not blocked in the abstract beyond the straps themselves
+
+Pins
+----
+
+Every signal pin lies on the die edge, and the east edge has none. The table is the abstract of run views-1
+(``make views-ports`` writes the full list as ``pins.txt``). Positions along the north and south edges are x from
+the west edge, and along the west edge y from the south edge. Port meanings are in the interface specification,
+section Top-level ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Position (um)
+   * - west
+     - ``req_valid``, ``req_ready``, ``req_data``
+     - 130
+     - M4, M6
+     - y 131.3 to 162.5
+   * - west
+     - ``cpl_valid``, ``cpl_ready``, ``cpl_data``, ``cpl_tag``, ``cpl_status``, ``cpl_count``
+     - 271
+     - M4, M6
+     - y 163.6 to 189.8
+   * - north
+     - ``nf_id``, ``nf_addr``
+     - 70
+     - M7
+     - x 169.7 to 180.0
+   * - north
+     - ``nf_valid``, ``nf_ready``, and all ``fill_*``
+     - 269
+     - M7
+     - x 210.8 to 250.1
+   * - north
+     - ``wb_*``
+     - 325
+     - M7
+     - x 251.9 to 327.6
+   * - south
+     - ``scan_in``, ``scan_out``, ``clk``, ``scan_en``, ``rst_n``
+     - 35
+     - M7
+     - x 1.0 to 11.9
+   * - south
+     - ``reg_*``, with ``reg_clk`` at x 114.32
+     - 81
+     - M7
+     - x 104.2 to 116.0
+   * - south
+     - ``trst_n``, ``tms``, ``tdo``, ``tdi``, ``tck``
+     - 5
+     - M7
+     - x 135.4 to 136.0
+
+Port budgets
+------------
+
+Every port is registered inside the tile (the interface specification, section Clocks, lists the exceptions on
+the ready inputs). The tile's constraints give the outside world a share of the period on each link, and count
+it from the mean clock arrival at the tile's registers, not from the clock pin. An input budget is the time
+from the launching edge at that mean arrival to the pin, and an output budget the time from the pin to the
+capturing edge at that mean arrival. The minimum outside delay is 0 on every port, so the tile holds its hold
+checks with no outside delay at all, counted from the same mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside share, inputs and outputs
+     - At the functional period
+   * - ``req_*``, ``cpl_*``
+     - ``clk``
+     - 45%
+     - 321.3 ps of 714 ps
+   * - ``nf_*``, ``fill_*``, ``wb_*``
+     - ``clk``
+     - 55%
+     - 392.7 ps of 714 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 40%
+     - 2,000 ps of 5 ns
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 40%
+     - 8,000 ps of 20 ns
+   * - ``tdo``, launched on the falling edge of ``tck``
+     - ``tck``
+     - 20%
+     - 4,000 ps of 20 ns
+   * - ``scan_in``, ``scan_en``
+     - ``clk``
+     - 40%
+     - 2,000 ps of the 5 ns shift period
+   * - ``scan_out``, launched on the falling edge of ``clk``
+     - ``clk``
+     - 40%
+     - 2,000 ps of the 5 ns shift period
+
+Drivers are taken as a ``BUFx4_ASAP7_75t_R`` and every output load as 4 fF. ``rst_n`` and ``reg_rst_n`` are
+asynchronous outside the scan modes and bounded by one period of their own clock to the first synchronizer
+stage. ``trst_n`` is bounded by 5 ns and must be released while ``tck`` is held still.
+
+Clocks
+------
+
+``clk`` enters on the south edge at x 11.66 um, at the foot of the west channel. The tile builds its own tree
+from there: a trunk north through the west channel to the spine, then a balanced tree along the spine to the
+slices' clock pins and the spine's registers. ``reg_clk`` (x 114.32 um) and ``tck`` (x 135.95 um) have short
+trees of their own. The three clocks are asynchronous to each other except in shift, where ``clk`` and
+``reg_clk`` must come from one source.
+
+The timing model counts from the clock pin, so its arcs already hold the tile's insertion, and it is timed with
+a propagated clock (section Model against the flat timer). The port budgets,
+however, count from the mean arrival at the tile's registers. A neighbour meets them as written when the chip
+clocks its own port registers with the same insertion as the tile's, measured from the point where the chip's
+tree feeds the tile's ``clk`` pin. The insertion to match in run views-1 is the mean over the registers of each
+register's early and late arrival, derated as in the constraints of the timing models, with the SRAMs left out.
+At SS the range from the earliest early arrival to the latest late one is given as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS (0.63 V, 100 C)
+     - TT (0.70 V, 25 C)
+     - FF (0.77 V, 0 C)
+   * - ``clk``
+     - 11,765
+     - 470.0 ps (265.6 to 535.1)
+     - 354.5 ps
+     - 285.5 ps
+   * - ``reg_clk``
+     - 142
+     - 285.2 ps
+     - 210.3 ps
+     - 166.7 ps
+   * - ``tck``
+     - 105
+     - 247.5 ps
+     - 182.5 ps
+     - 145.0 ps
+
+The ``clk`` figures count the top's own registers. The slices' clock pins are reached at 306.3 to 306.7 ps
+(late, SS) and the slices' registers a mean of 191.7 ps after that, which the slices' models already hold. A
+chip tree that reaches the neighbours' registers sooner than these figures takes the difference out of the
+outside share of a tile input and adds it to that of a tile output.
+
+Power
+-----
+
+The tile's supply pins are the straps of its mesh, which run across the whole die. In run views-1 every strap
+is 1.6 um wide. The present grid script draws the M8 straps 0.8 um wide at the same pitch, so the widths must be
+read from the abstract of the final build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M9 (vertical), x of the strap
+     - M8 (horizontal), y of the strap
+   * - ``VDD``
+     - 35.9 + 50k um, k = 0 to 8
+     - 7.28 + 10k um, k = 0 to 31
+   * - ``VSS``
+     - 10.9 + 50k um, k = 0 to 8
+     - 2.28 + 10k um, k = 0 to 32
+
+The tile's drop was judged with bumps on a 50 um grid, VSS offset by 25 um from VDD, each taken as a feed point
+on the M9 strap under it. The positions are those of the sign-off configuration of ``vmap_top``, section
+``[power]``, which is the reference. The grid's offset may still change, and the chip's bumps must land on the
+straps at the positions given there. In the present file VDD is fed at x = 37.5 + 50i, y = 37.5 + 50j
+(i = 0 to 8, j = 0 to 5, 54 points) and VSS at x = 12.5 + 50i, y = 12.5 + 50j (i = 0 to 8, j = 0 to 6,
+63 points), in um.
+
+Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), shared as 0.6% inside a slice and
+1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip.
+Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
+the chip's supply tolerance. The top's drop is still open (6.33% on VDD and 6.01% on VSS against 1.8% in
+the whole sign-off of top-15). The tile draws 340.6 mW in the functional workload (the same run) and 326.2 mW in
+the memory test (the project's memory-test power check on that build).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Minimum low time
+     - Kind
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - synchronous, behind a two-flop synchronizer, with ``clk`` running while it is low
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 8 ``reg_clk`` cycles
+     - synchronous, behind a two-flop synchronizer, with ``reg_clk`` running while it is low
+   * - ``trst_n``
+     - ``tck``
+     - 2 ``tck`` cycles
+     - asynchronous, released while ``tck`` is held still
+
+At power-up all three must be asserted together for at least these times, with ``clk`` and ``reg_clk``
+running. They may be released in any order, and each can later be asserted alone. ``req_ready`` rises at most
+300 ``clk`` cycles after ``rst_n`` rises, once the volume table has been swept. The effect of each reset is given
+in the interface specification, section Resets.
+
+Registers and test access
+-------------------------
+
+The register port (``reg_*`` on ``reg_clk``) is a four-phase handshake. Its map, the commands and the memory
+self-test registers are in the interface specification, section Register port, with its subsections Volume
+table, Control and status and Commands.
+
+The TAP (``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``) follows IEEE 1149.1 with a 4-bit instruction register
+and the IDCODE 0x0A570001. It starts the memory self-test and selects scan mode. The scan ports are ``scan_en``,
+``scan_in[15:0]`` and ``scan_out[15:0]``. The chains, the shift procedure, the TAP's instructions and the
+memory self-test are described in the Lechwe-VMAP test note. Functional operation needs ``scan_en`` at 0 and
+the TAP in any instruction but SCAN_MODE. A memory test overwrites the SRAMs and holds ``req_ready`` low until
+the next core reset.
+
+Views
+-----
+
+``make views`` writes the views of both levels from the final databases into ``build/views/slice`` and
+``build/views/tile``. They are keyed on the content of the final files and of the scripts that write them, so
+they are written again only when one of those changes. Nothing of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of the tile (the slice's are named ``vmap_slice*``)
+     - Content
+   * - ``vmap_top.gds``
+     - the final GDS with the slices' GDS merged, as the flow writes it. The SRAM cells are empty, because the
+       kit's SRAMs come without layout.
+   * - ``vmap_top.lef``
+     - abstract: signal pins on their layers and edges, M1 to M7 blocked, ``VDD`` and ``VSS`` on the M8 and M9
+       straps. The slice's abstract blocks M1 to M6 and has its supply pins on its M6 straps, where the top's M7
+       grid lands.
+   * - ``vmap_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF in the ``func`` mode, each written in a session with that corner alone and
+       from the constraints without ``set_driving_cell``, so no arc holds the input driver's delay
+   * - ``vmap_top.v``
+     - the final netlist, which instantiates ``vmap_slice`` from the slice's ``vmap_slice.v``
+   * - ``vmap_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics extracted from the final database with the kit's rules. The kit has one rule set, so the
+       three files hold the same extraction.
+   * - ``vmap_top_func.sdc``, ``_shift``, ``_capture``, ``_bist``
+     - each mode's constraints as written by the timer after reading the source constraints with that mode set,
+       with the port budgets' reference pins resolved at SS
+
+Each written SDC is read back in a fresh session and must give the slack of the source constraints, or the
+target fails. The reference pins were chosen at SS, so at FF and TT the written files and the source can pick a
+different register near the mean. ``make views-check`` compares the tile's SS model with the flat timer and runs
+the sign-off command's view checks (below).
+
+Corners and derates
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - corners
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, the kit's RVT and SLVT NLDM libraries
+   * - setup and hold
+     - setup at SS and hold at FF, with models written at all three
+   * - on-chip variation
+     - 5% early and late on cells and nets, and 10% on the SRAMs, which have a typical view only
+   * - uncertainty
+     - 21 ps for setup and 8 ps for hold on every clock
+   * - clock slew
+     - 60 ps on every clock path
+   * - extraction
+     - the kit's rules (``rcx_patterns.rules``), one set for every corner
+
+Model against the flat timer
+----------------------------
+
+``make views-ports`` times a sample of the tile's ports twice at SS in the ``func`` mode: once through the model
+in a netlist that holds it as its one cell, and once through the final netlists of the top and its four slices
+with their SPEF and the constraints that the model was written from. Each port gets no outside delay, the 20 ps
+slew of the port driver and the 4 fF load, and the uncertainty is left out on both sides. The sample is four
+inputs and four outputs spread along each edge that has timed ports.
+
+Setup at the inputs agrees within 1.9 ps at all 12 sampled inputs. The clock-to-output arcs do not: the model
+reads every sampled output 32.4 to 40.4 ps earlier than the flat timer, which is the 5% late derate of the
+constraints on the whole launch path (the flat arrival divided by 1.05 equals the model's within 0.1 ps). The
+model's setup arcs hold that derate and its clock-to-output arcs do not. The chip must therefore time the tile
+with a late cell derate of 1.05 on its instance, for example
+``set_timing_derate -late -cell_delay 1.05 [get_cells u_vmap]``, which leaves the setup arcs as they are. With
+it every sampled port agrees within 1.9 ps, and ``make views-ports`` fails when any port is more than 14.3 ps
+(2% of the core period, the tolerance that sign-off gives a recorded slack) off.
+
+.. list-table:: Run views-1, SS, model slack minus flat slack in ps, with no outside delay
+   :header-rows: 1
+
+   * - Edge
+     - Inputs
+     - Outputs
+     - Inputs
+     - Outputs as written
+     - Outputs with the late derate
+   * - west
+     - ``req_data[3]``, ``[68]``, ``[77]``, ``cpl_ready``
+     - ``req_ready``, ``cpl_data[95]``, ``[209]``, ``cpl_count[2]``
+     - +0.1 to +1.9
+     - +34.6 to +37.8
+     - -0.4 to 0.0
+   * - north
+     - ``fill_id[0]``, ``fill_data[126]``, ``[161]``, ``wb_ready``
+     - ``nf_id[5]``, ``wb_addr[7]``, ``wb_data[211]``, ``wb_last``
+     - +1.2 to +1.9
+     - +32.4 to +35.7
+     - -0.2 to -0.1
+   * - south
+     - ``reg_write``, ``reg_wdata[10]``, ``[24]``, ``tdi``
+     - ``reg_rdata[9]``, ``[18]``, ``[28]``, ``tdo``
+     - +1.8 to +1.9
+     - +34.2 to +40.4
+     - -0.2 to +0.1
+
+What was not checked
+--------------------
+
+- Every figure that involves an SRAM is an estimate, because the three SRAMs have typical views only and are
+  timed at every corner with them and the doubled derate.
+- The timing models leave out the exceptions of the source constraints that name ``-through`` or ``-to``
+  points, so a path that those exceptions relax is timed at its full length in the model.
+- Only setup at SS was compared between the model and the flat timer. Hold and the TT and FF models were not
+  compared, nor the slice's models against the slice's netlist.
+- The tile's views are not judged by the sign-off command, which judges a block's views only where a level
+  above reads them. The slice's views are judged in that way (``make views-signoff``).
+- The open items of the top stand: static drop, setup of -3.5 ps at four ``fill_data`` endpoints, clock-pin
+  slew, and the chains' balance.
