@@ -19,7 +19,7 @@ help:
 	@echo "checks: bench-slice bench-top early-slice early-top check-floorplan-slice check-floorplan-top"
 	@echo "        check-chains-slice check-chains-top final-check-slice final-check-top mutants-slice mutants-top"
 	@echo "        own-checks-slice own-checks-top flat-timing gates gates-bad"
-	@echo "views: views views-check views-cases"
+	@echo "views: views views-ports views-ports-bad views-signoff views-check views-cases chain-table"
 	@echo "all: ci signoff"
 
 # A stage reruns when the digest of its inputs and settings changes, whatever the files' dates.
@@ -125,10 +125,11 @@ signoff-slice signoff-top:
 # Two lanes run side by side: the layout of both levels, in order, since the top reads the views that the slice's
 # steps have just written, and the function checks on the sources. Each lane keeps the threads of one run.
 CI_LAYOUT_STEPS := final-slice views-slice early-slice check-floorplan-slice check-chains-slice final-check-slice \
-	final-top early-top check-floorplan-top check-chains-top final-check-top \
+	final-top early-top check-floorplan-top check-chains-top final-check-top views views-ports views-ports-bad \
 	equiv-slice equiv-top flush-slice capture-slice flush-top bist-netlist reset-netlist \
 	flush-bad capture-bad bist-bad reset-bad bench-netlist-top bench-netlist-bad
 CI_FUNCTION_STEPS := bench-slice bench-top review-cases review-cases-bad final-check-cases check-chains-cases check-scripts \
+	views-cases \
 	equiv-bad-case \
 	coverage-slice coverage-top mutants-slice mutants-top
 

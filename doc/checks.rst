@@ -65,6 +65,11 @@ Checks
      - both final netlists and parasitics, four modes, SS and FF
      - ``flat_bad``: setup WNS -12.5 ps, a session without parasitics, one with 12 loaded drivers left
        unannotated, an unfinished session
+   * - The tile's timing models against flat timing at its ports
+     - 14.3 ps a port, setup at SS and hold at FF (2% of the core period)
+     - the tile's views, both final netlists and their SPEF
+     - ``model_off.txt`` (30.5 ps), an unfinished table, a port without a path, a missing port, and a slice SPEF
+       of one net in the flat run
 
 Flat timing
 -----------
@@ -88,6 +93,19 @@ at every pin that carries a clock: buffers, clock gates, multiplexers and clock 
 are recorded as the SDC is read, so the check uses the value that the SDC sets (60 ps on every clock in the top's
 SDC). The flat sessions read only the top's SDC, so a limit that the slice's SDC alone set would not be judged
 here. Where no SDC sets a limit, the check prints a note and judges no slew.
+
+Timing models
+-------------
+
+The hand-off views are checked where the project writes them (``flow/views``). A sample of the tile's timed ports,
+four inputs and four outputs spread along each edge that has them, is timed twice in the ``func`` mode, for
+setup at SS and for hold at FF: through the tile's model alone, with a propagated clock and the cell derates that
+the integration notes ask of the chip, and through the final netlists of the top and its slices with their SPEF
+and the constraints that the model was written from. Each port has no outside delay, a 20 ps slew and a 4 fF
+load, and the uncertainty is left out on both sides. The slack of each port may differ by at most 2% of the core
+period, the tolerance that sign-off gives a recorded slack. The gaps without the derates are listed beside. A
+loaded driver without parasitics in the flat run stops it, which shows that the hand-off netlists and SPEF
+agree.
 
 Cell mix, hold buffers and utilization
 --------------------------------------
@@ -150,6 +168,10 @@ Make targets
      - extraction, the eight flat sessions, slack per mode and corner, insertion, skew and slew
    * - ``check-scripts``
      - every check on its bad inputs, each of which must fail with its stated reason
+   * - ``views-ports``, ``views-ports-bad``
+     - the tile's model against flat timing at its ports, and the flat run on its bad input
+   * - ``views-cases``
+     - the judge of the port comparison and the chain-table generator on their bad inputs
 
 Inputs default to ``build/slice/final.{odb,def}``, ``build/top/final.{odb,def}`` and
 ``build/signoff/vmap_<level>/report.json``. They can be given on make's command line (``CHECKS_DB_slice``,

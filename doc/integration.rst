@@ -294,8 +294,14 @@ they are written again only when one of those changes. Nothing of them is commit
 
 Each written SDC is read back in a fresh session and must give the slack of the source constraints, or the
 target fails. The reference pins were chosen at SS, so at FF and TT the written files and the source can pick a
-different register near the mean. ``make views-check`` compares the tile's SS model with the flat timer and runs
-the sign-off command's view checks (below).
+different register near the mean.
+
+``make views-check`` compares the tile's SS and FF models with the flat timer (section Model against the flat
+timer) and runs the sign-off command's view checks. Those judge a block's views where the level above reads them,
+so they judge the slice's views through the top's configuration: in run views-1 its macros check (15 of 15 items,
+the slice's abstract, Liberty and RTL pins against the LEF that the top was made with) and its corners check
+(17 of 17) passed. The check that compares committed views with rebuilt ones does not apply, because no view is
+committed, and no check judges the tile's own views.
 
 Corners and derates
 -------------------
@@ -321,48 +327,63 @@ Corners and derates
 Model against the flat timer
 ----------------------------
 
-``make views-ports`` times a sample of the tile's ports twice at SS in the ``func`` mode: once through the model
-in a netlist that holds it as its one cell, and once through the final netlists of the top and its four slices
-with their SPEF and the constraints that the model was written from. Each port gets no outside delay, the 20 ps
-slew of the port driver and the 4 fF load, and the uncertainty is left out on both sides. The sample is four
-inputs and four outputs spread along each edge that has timed ports.
+``make views-ports`` times a sample of the tile's ports through the model, in a netlist that holds it as its one
+cell, and through the final netlists of the top and its four slices with their SPEF and the constraints that the
+model was written from, in the ``func`` mode: setup at SS and hold at FF. Each port gets no outside delay, the
+20 ps slew of the port driver and the 4 fF load, and the uncertainty is left out on both sides. The sample is
+four inputs and four outputs spread along each edge that has timed ports.
 
-Setup at the inputs agrees within 1.9 ps at all 12 sampled inputs. The clock-to-output arcs do not: the model
-reads every sampled output 32.4 to 40.4 ps earlier than the flat timer, which is the 5% late derate of the
-constraints on the whole launch path (the flat arrival divided by 1.05 equals the model's within 0.1 ps). The
-model's setup arcs hold that derate and its clock-to-output arcs do not. The chip must therefore time the tile
-with a late cell derate of 1.05 on its instance, for example
-``set_timing_derate -late -cell_delay 1.05 [get_cells u_vmap]``, which leaves the setup arcs as they are. With
-it every sampled port agrees within 1.9 ps, and ``make views-ports`` fails when any port is more than 14.3 ps
-(2% of the core period, the tolerance that sign-off gives a recorded slack) off.
+The model must be timed with a propagated clock. Its clock-tree arcs hold the tile's insertion, and with an ideal
+clock the timer takes them as a negative latency, which put the figures over 400 ps apart.
 
-.. list-table:: Run views-1, SS, model slack minus flat slack in ps, with no outside delay
+The input checks agree within 1.9 ps for setup and exactly for hold. The clock-to-output arcs do not: at SS the
+model reads every sampled output 32.4 to 40.4 ps earlier than the flat timer, and at FF 17.9 to 20.9 ps later.
+That is the 5% derate of the constraints on the whole launch path (the flat arrival divided by 1.05 equals the
+model's within 0.1 ps). The model's check arcs hold the derates, and its clock-to-output arcs do not. The chip
+must therefore time the tile with cell derates of 0.95 early and 1.05 late on its instance, which leave the check
+arcs as they are. A chip whose constraints derate every cell by 5%, as the tile's own do, meets this already. With
+those derates every sampled port agrees within 1.9 ps, and ``make views-ports`` fails when any port is more than
+14.3 ps (2% of the core period, the tolerance that sign-off gives a recorded slack) off.
+
+.. list-table:: Run views-1, model slack minus flat slack in ps, with no outside delay
    :header-rows: 1
 
    * - Edge
      - Inputs
      - Outputs
-     - Inputs
-     - Outputs as written
-     - Outputs with the late derate
+     - Setup at SS
+     - Outputs at SS as written
+     - Outputs at SS, derated
+     - Hold at FF
+     - Outputs at FF as written
+     - Outputs at FF, derated
    * - west
      - ``req_data[3]``, ``[68]``, ``[77]``, ``cpl_ready``
      - ``req_ready``, ``cpl_data[95]``, ``[209]``, ``cpl_count[2]``
      - +0.1 to +1.9
      - +34.6 to +37.8
      - -0.4 to 0.0
+     - 0.0
+     - +19.0 to +20.1
+     - -0.4 to -0.1
    * - north
      - ``fill_id[0]``, ``fill_data[126]``, ``[161]``, ``wb_ready``
      - ``nf_id[5]``, ``wb_addr[7]``, ``wb_data[211]``, ``wb_last``
      - +1.2 to +1.9
      - +32.4 to +35.7
      - -0.2 to -0.1
+     - 0.0
+     - +18.9 to +19.7
+     - -0.1 to 0.0
    * - south
      - ``reg_write``, ``reg_wdata[10]``, ``[24]``, ``tdi``
      - ``reg_rdata[9]``, ``[18]``, ``[28]``, ``tdo``
      - +1.8 to +1.9
      - +34.2 to +40.4
      - -0.2 to +0.1
+     - 0.0
+     - +17.9 to +20.9
+     - -0.3 to -0.1
 
 What was not checked
 --------------------
@@ -371,9 +392,8 @@ What was not checked
   timed at every corner with them and the doubled derate.
 - The timing models leave out the exceptions of the source constraints that name ``-through`` or ``-to``
   points, so a path that those exceptions relax is timed at its full length in the model.
-- Only setup at SS was compared between the model and the flat timer. Hold and the TT and FF models were not
-  compared, nor the slice's models against the slice's netlist.
-- The tile's views are not judged by the sign-off command, which judges a block's views only where a level
-  above reads them. The slice's views are judged in that way (``make views-signoff``).
+- The model was compared with the flat timer for setup at SS and hold at FF only. The TT model, hold at SS and
+  the slice's models against the slice's netlist were not compared.
+- The tile's views are not judged by the sign-off command, because no level above reads them.
 - The open items of the top stand: static drop, setup of -3.5 ps at four ``fill_data`` endpoints, clock-pin
   slew, and the chains' balance.

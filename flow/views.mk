@@ -90,18 +90,23 @@ views-signoff: $(VIEWS_TILE)/views.key
 	$(SIGNOFF) run signoff/vmap_top.toml --only macros,corners -D slice=$(VIEWS_SLICE) --out $(VIEWS)/signoff-top \
 		-j $(THREADS)
 
-# The tile's SS model against the flat timer on its netlists and SPEF, for a sample of the timed ports along
-# each edge, with the slew of the port driver and the load of the specification on both sides. The model is
-# judged with the late cell derate that the integration notes ask for, within 2% of the core period, the
-# tolerance that sign-off gives a recorded slack. The gaps without that derate are listed beside.
+# The tile's models against the flat timer on its netlists and SPEF, for a sample of the timed ports along each
+# edge, with the slew of the port driver and the load of the specification on both sides: setup at SS and hold
+# at FF. The models are judged with the cell derates that the integration notes ask for, within 2% of the core
+# period, the tolerance that sign-off gives a recorded slack. The gaps without those derates are listed beside.
 VIEWS_PORTS := $(VIEWS)/ports
+VIEWS_NETLISTS := $(VIEWS_SLICE)/vmap_slice.v $(VIEWS_TILE)/vmap_top.v
 VIEWS_PORT_SLEW := 20
 VIEWS_PORT_LOAD := 4.0
 VIEWS_PORT_LIMIT := 14.3
 VIEWS_MODEL_DERATE := 1.05
-VIEWS_FLAT_LIBS := $(call kit_libs,RVT SLVT,SS) $(LIB_DIR)/fakeram_256x128.lib $(TOP_SRAM_LIBS)
-port_check = SIDE=$(1) LIBS='$(2)' NETLISTS='$(3)' TOP=$(4) DERATE=$(5) SPEF=$(VIEWS_TILE)/vmap_top_slow.spef \
-	PARTITION=vmap_slice PARTITION_SPEF=$(VIEWS_SLICE)/vmap_slice_slow.spef MODE=$(VIEWS_MODEL_MODE) \
+VIEWS_HOLD_DERATE := 0.95
+views_flat_libs = $(call kit_libs,RVT SLVT,$(call kit_corner,$(1))) $(LIB_DIR)/fakeram_256x128.lib $(TOP_SRAM_LIBS)
+VIEWS_FLAT_LIBS := $(call views_flat_libs,slow)
+
+# port_check SIDE,LIBS,NETLISTS,TOP,DERATE,NAME,CORNER,DELAY
+port_check = SIDE=$(1) LIBS='$(2)' NETLISTS='$(3)' TOP=$(4) DERATE=$(5) DELAY=$(8) SPEF=$(VIEWS_TILE)/vmap_top_$(7).spef \
+	PARTITION=vmap_slice PARTITION_SPEF=$(VIEWS_SLICE)/vmap_slice_$(7).spef MODE=$(VIEWS_MODEL_MODE) \
 	SDC=$(VIEWS_TILE)/model.sdc CLOCKS=$(VIEWS_PORTS)/clocks.tcl SLEW=$(VIEWS_PORT_SLEW) LOAD=$(VIEWS_PORT_LOAD) \
 	SAMPLE=$(VIEWS_PORTS)/sample.txt OUT=$(VIEWS_PORTS)/$(6).txt \
 	$(PNR_RUN) flow/views/port_check.tcl > $(VIEWS_PORTS)/$(6).log 2>&1 || { tail -20 $(VIEWS_PORTS)/$(6).log; exit 1; }
@@ -114,12 +119,19 @@ views-ports: $(VIEWS_TILE)/views.key
 		> $(VIEWS_PORTS)/sample.txt
 	python3 flow/views/ports.py pins --lef $(VIEWS_TILE)/vmap_top.lef > $(VIEWS_PORTS)/pins.txt
 	python3 flow/views/ports.py wrapper $(VIEWS_TILE)/vmap_top.v --top vmap_top --name vmap_top_model > $(VIEWS_PORTS)/model.v
-	$(call port_check,flat,$(VIEWS_FLAT_LIBS),$(VIEWS_SLICE)/vmap_slice.v $(VIEWS_TILE)/vmap_top.v,vmap_top,,flat)
-	$(call port_check,model,$(VIEWS_TILE)/vmap_top_slow.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,,model_plain)
-	$(call port_check,model,$(VIEWS_TILE)/vmap_top_slow.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,$(VIEWS_MODEL_DERATE),model)
+	$(call port_check,flat,$(VIEWS_FLAT_LIBS),$(VIEWS_NETLISTS),vmap_top,,flat,slow,max)
+	$(call port_check,model,$(VIEWS_TILE)/vmap_top_slow.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,,model_plain,slow,max)
+	$(call port_check,model,$(VIEWS_TILE)/vmap_top_slow.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,$(VIEWS_MODEL_DERATE),model,slow,max)
+	$(call port_check,flat,$(call views_flat_libs,fast),$(VIEWS_NETLISTS),vmap_top,,flat_hold,fast,min)
+	$(call port_check,model,$(VIEWS_TILE)/vmap_top_fast.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,,model_hold_plain,fast,min)
+	$(call port_check,model,$(VIEWS_TILE)/vmap_top_fast.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,$(VIEWS_HOLD_DERATE),model_hold,fast,min)
 	python3 flow/views/ports.py judge $(VIEWS_PORTS)/flat.txt $(VIEWS_PORTS)/model_plain.txt | tee $(VIEWS_PORTS)/ports_plain.rpt
+	python3 flow/views/ports.py judge $(VIEWS_PORTS)/flat_hold.txt $(VIEWS_PORTS)/model_hold_plain.txt \
+		| tee $(VIEWS_PORTS)/ports_hold_plain.rpt
 	python3 flow/views/ports.py judge $(VIEWS_PORTS)/flat.txt $(VIEWS_PORTS)/model.txt --limit $(VIEWS_PORT_LIMIT) \
 		| tee $(VIEWS_PORTS)/ports.rpt
+	python3 flow/views/ports.py judge $(VIEWS_PORTS)/flat_hold.txt $(VIEWS_PORTS)/model_hold.txt --limit $(VIEWS_PORT_LIMIT) \
+		| tee $(VIEWS_PORTS)/ports_hold.rpt
 
 views-check: views-ports views-signoff
 
@@ -152,7 +164,7 @@ views-ports-bad: $(VIEWS_TILE)/views.key
 	rm -rf $(VIEWS)/ports-bad
 	mkdir -p $(VIEWS)/ports-bad
 	$(call expect_fail,loaded drivers have no parasitics) env SIDE=flat LIBS='$(VIEWS_FLAT_LIBS)' \
-		NETLISTS='$(VIEWS_SLICE)/vmap_slice.v $(VIEWS_TILE)/vmap_top.v' TOP=vmap_top SPEF=$(VIEWS_TILE)/vmap_top_slow.spef \
+		NETLISTS='$(VIEWS_NETLISTS)' TOP=vmap_top DELAY=max SPEF=$(VIEWS_TILE)/vmap_top_slow.spef \
 		PARTITION=vmap_slice PARTITION_SPEF=$(VIEW_CASES)/one_net_slice.spef MODE=$(VIEWS_MODEL_MODE) \
 		SDC=$(VIEWS_TILE)/model.sdc CLOCKS=$(VIEWS)/ports-bad/clocks.tcl SLEW=$(VIEWS_PORT_SLEW) LOAD=$(VIEWS_PORT_LOAD) \
 		SAMPLE=$(VIEWS_PORTS)/sample.txt OUT=$(VIEWS)/ports-bad/flat.txt $(PNR_RUN) flow/views/port_check.tcl

@@ -30,36 +30,47 @@ abstract and SDC files.
 Model against the flat timer
 ----------------------------
 
-``make views-ports`` timed 24 ports, four inputs and four outputs on each of the west, north and south edges, at
-SS through the tile's model and through the final netlists with their SPEF, with no outside delay, a 20 ps slew
-and a 4 fF load. The netlists and the SPEF agree (no loaded driver without parasitics).
+``make views-ports`` timed 24 ports, four inputs and four outputs on each of the west, north and south edges,
+through the tile's model and through the final netlists with their SPEF, for setup at SS and hold at FF, with no
+outside delay, a 20 ps slew and a 4 fF load. The netlists and the SPEF agree (no loaded driver without
+parasitics).
 
-With the model's clock taken as ideal the figures were 424 ps apart, because the model's clock-tree arcs were
-then applied as a negative latency. The chip times the tile with a propagated clock, and so does the check now.
-The outputs then read 32.4 to 40.4 ps early in the model, the 5% late derate of the launch path, which the
-model's clock-to-output arcs leave out while its setup arcs hold it. With a late cell derate of 1.05 on the
-model's instance every port agrees within 1.9 ps::
+With the model's clock taken as ideal the setup figures were up to 562 ps apart, because the model's clock-tree
+arcs were then applied as a negative latency. The chip times the tile with a propagated clock, and so does the
+check now. The outputs then read 32.4 to 40.4 ps early at SS and 17.9 to 20.9 ps late at FF in the model. That
+is the 5% derate of the launch path, which the model's clock-to-output arcs leave out while its check arcs hold
+it. With cell derates of 1.05 late and 0.95 early on the model's instance every port agrees within 1.9 ps::
 
     req_ready        output west   clk           -80.1      -80.2     -0.0  u_reset.u_core_sync.stage$_DFF_P_/QN
     req_data[77]     input  west   clk           936.2      938.1      1.9  u_request.in_request[77]$_DFF_P_/D
     reg_rdata[18]    output south  reg_clk      4152.8     4152.8      0.0  u_regport.reg_rdata[18]$_SDFFE_PP0P_/QN
     ports 24, largest gap 1.9 ps, limit 14.3 ps
 
-.. list-table::
+.. list-table:: Model slack minus flat slack (ps)
    :header-rows: 1
 
    * - Model run
-     - Inputs, model minus flat (ps)
-     - Outputs, model minus flat (ps)
+     - Setup inputs, SS
+     - Outputs, SS
+     - Hold inputs, FF
+     - Outputs, FF
    * - ideal clock
      - -425.6 to -5.1
      - +45.4 to +561.5
+     - not run
+     - not run
    * - propagated clock
      - +0.1 to +1.9
      - +32.4 to +40.4
-   * - propagated, late derate 1.05 on the instance
+     - 0.0
+     - +17.9 to +20.9
+   * - propagated, 5% derates on the instance
      - +0.1 to +1.9
      - -0.4 to +0.1
+     - 0.0
+     - -0.4 to 0.0
+
+The slices' clock pins were reached at 306.3 to 306.7 ps (late, SS) in the flat run.
 
 ``make views-cases`` fails the judge on a gap of 30.5 ps, an unfinished table, a port without a path and a
 missing port, and the chain-table generator on a missing latch and a clock change without one.
@@ -69,11 +80,12 @@ Sign-off view checks
 --------------------
 
 ``make views-signoff`` ran the sign-off command's macros and corners checks of the top on the slice's views in
-``build/views/slice`` (24 min)::
+``build/views/slice``, once on the first build of the views (24 min) and once on the second (20 min), with the
+same result::
 
-    PASS  macros       15 of 15 items passed, 654 s
+    PASS  macros       15 of 15 items passed, 726 s
             note: fakeram_256x128 is not placed at this level, so its views were not compared
-    PASS  corners      17 of 17 items passed, 1188 s
+    PASS  corners      17 of 17 items passed, 1215 s
             note: one set of RC rules serves the slow and the fast corner
 
 Its items ``lef/vmap_slice``, ``liberty/vmap_slice`` and ``model/vmap_slice`` found no difference from the LEF
@@ -83,8 +95,8 @@ tile's own views, because no level above reads them.
 Not checked
 -----------
 
-Hold, the TT and FF models and the slice's models were not compared with the flat timer. The SDC files are
-exact at SS, where their reference pins were chosen.
+The TT model, hold at SS and the slice's models were not compared with the flat timer. The SDC files are exact
+at SS, where their reference pins were chosen.
 
 Gate-level runs
 ---------------

@@ -1,4 +1,6 @@
 set side $::env(SIDE)
+set delay $::env(DELAY)
+set derate_edge [expr {$delay eq "max" ? "late" : "early"}]
 foreach library $::env(LIBS) {
     read_liberty $library
 }
@@ -56,16 +58,19 @@ if {$side eq "flat"} {
     set_clock_groups -asynchronous {*}$groups
     set_propagated_clock [all_clocks]
 
-    # The model's setup arcs hold the late derate, and its clock-to-output arcs do not. The chip must time the
-    # tile with a late cell derate on the instance, so the model run applies it when DERATE is given.
+    # The model's check arcs hold the constraints' derates, and its clock-to-output arcs do not. The chip must
+    # time the tile with cell derates on the instance, so the model run applies the one of its side when DERATE
+    # is given.
     if {[info exists ::env(DERATE)] && $::env(DERATE) ne ""} {
-        set_timing_derate -late -cell_delay $::env(DERATE) [get_cells u_model]
+        set_timing_derate -$derate_edge -cell_delay $::env(DERATE) [get_cells u_model]
     }
 }
 
 # The uncertainty is left out on both sides, since the model may or may not hold it. Every sampled port is
 # timed from or to its clock at the port with no budget outside, and the same slew and load on both sides.
+# DELAY max gives setup and clock-to-output, min gives hold and the earliest output.
 set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
 set_input_transition $::env(SLEW) [all_inputs]
 set_load $::env(LOAD) [all_outputs]
 set ports {}
@@ -82,11 +87,18 @@ foreach line [split [string trim [read $file]] \n] {
 close $file
 
 set out [open $::env(OUT) w]
+if {$side eq "flat"} {
+    foreach instance $partitions {
+        set pin [get_pins [get_full_name $instance]/clk]
+        puts $out [format "clock_pin %s late_ps %.1f early_ps %.1f" [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+}
 foreach {name direction edge clock} $ports {
     if {$direction eq "input"} {
-        set paths [find_timing_paths -from [get_ports $name] -to [get_clocks $clock] -path_delay max -group_path_count 1]
+        set paths [find_timing_paths -from [get_ports $name] -to [get_clocks $clock] -path_delay $delay -group_path_count 1]
     } else {
-        set paths [find_timing_paths -from [get_clocks $clock] -to [get_ports $name] -path_delay max -group_path_count 1]
+        set paths [find_timing_paths -from [get_clocks $clock] -to [get_ports $name] -path_delay $delay -group_path_count 1]
     }
     if {[llength $paths] == 0} {
         puts $out "port $name $direction $edge $clock none"
@@ -96,10 +108,10 @@ foreach {name direction edge clock} $ports {
     set register [get_full_name [get_property $path [expr {$direction eq "input" ? "endpoint" : "startpoint"}]]]
     puts $out [format "port %s %s %s %s %.2f %s" $name $direction $edge $clock [get_property $path slack] $register]
     if {$direction eq "input"} {
-        report_checks -from [get_ports $name] -to [get_clocks $clock] -path_delay max -format full_clock_expanded \
+        report_checks -from [get_ports $name] -to [get_clocks $clock] -path_delay $delay -format full_clock_expanded \
             -digits 1 >> $::env(OUT).paths
     } else {
-        report_checks -from [get_clocks $clock] -to [get_ports $name] -path_delay max -format full_clock_expanded \
+        report_checks -from [get_clocks $clock] -to [get_ports $name] -path_delay $delay -format full_clock_expanded \
             -digits 1 >> $::env(OUT).paths
     }
 }
