@@ -17,7 +17,7 @@ views_tile_libs = $(call kit_libs,RVT SLVT,$(call kit_corner,$(1))) $(TOP_SRAM_L
 # The views are keyed on the final files themselves rather than on the stage keys, so that they follow the
 # layout that is there without calling the layout stages. Reading those files takes a moment, so the keys
 # are only worked out when a views target is asked for.
-VIEWS_GOALS := views views-slice-files views-tile-files views-check views-ports views-ports-bad views-signoff views-cases
+VIEWS_GOALS := views views-slice-files views-tile-files views-check views-ports views-ports-bad views-signoff
 ifneq ($(filter $(VIEWS_GOALS),$(MAKECMDGOALS)),)
 VIEWS_SETTINGS := $(VIEWS_CORNERS) $(VIEWS_MODES) $(VIEWS_MODEL_MODE)
 VIEWS_SLICE_KEY := $(call digest,$(addprefix $(SLICE)/final.,odb gds v) $(SLICE_SDC) $(VIEWS_SCRIPTS),\
@@ -29,7 +29,8 @@ $(call expire,$(VIEWS_SLICE)/views.key,$(VIEWS_SLICE_KEY))
 $(call expire,$(VIEWS_TILE)/views.key,$(VIEWS_TILE_KEY))
 endif
 
-# timing_view DIR,CELL,DB,CORNER,LIBS: a Liberty model and the SPEF of one corner, in a session of its own
+# timing_view DIR,CELL,DB,CORNER,LIBS: a Liberty model and the SPEF of one corner, in a session of its own.
+# The model's constraints (model.sdc) lose set_driving_cell, which would add the input driver's delay to every arc.
 timing_view = LIBS='$(5)' DB=$(3) MODE=$(VIEWS_MODEL_MODE) SDC=$(1)/model.sdc PLATFORM_DIR=$(PLATFORM_DIR) CELL=$(2) \
 	CORNER=$(4) LIB=$(1)/$(2)_$(4).lib SPEF=$(1)/$(2)_$(4).spef ARRIVAL=$(1)/arrival_$(4).txt \
 	$(PNR_RUN) flow/views/timing.tcl > $(1)/logs/timing_$(4).log 2>&1 || { tail -20 $(1)/logs/timing_$(4).log; exit 1; }
@@ -99,7 +100,7 @@ VIEWS_NETLISTS := $(VIEWS_SLICE)/vmap_slice.v $(VIEWS_TILE)/vmap_top.v
 VIEWS_PORT_SLEW := 20
 VIEWS_PORT_LOAD := 4.0
 VIEWS_PORT_LIMIT := 14.3
-VIEWS_MODEL_DERATE := 1.05
+VIEWS_SETUP_DERATE := 1.05
 VIEWS_HOLD_DERATE := 0.95
 views_flat_libs = $(call kit_libs,RVT SLVT,$(call kit_corner,$(1))) $(LIB_DIR)/fakeram_256x128.lib $(TOP_SRAM_LIBS)
 VIEWS_FLAT_LIBS := $(call views_flat_libs,slow)
@@ -121,7 +122,7 @@ views-ports: $(VIEWS_TILE)/views.key
 	python3 flow/views/ports.py wrapper $(VIEWS_TILE)/vmap_top.v --top vmap_top --name vmap_top_model > $(VIEWS_PORTS)/model.v
 	$(call port_check,flat,$(VIEWS_FLAT_LIBS),$(VIEWS_NETLISTS),vmap_top,,flat,slow,max)
 	$(call port_check,model,$(VIEWS_TILE)/vmap_top_slow.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,,model_plain,slow,max)
-	$(call port_check,model,$(VIEWS_TILE)/vmap_top_slow.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,$(VIEWS_MODEL_DERATE),model,slow,max)
+	$(call port_check,model,$(VIEWS_TILE)/vmap_top_slow.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,$(VIEWS_SETUP_DERATE),model,slow,max)
 	$(call port_check,flat,$(call views_flat_libs,fast),$(VIEWS_NETLISTS),vmap_top,,flat_hold,fast,min)
 	$(call port_check,model,$(VIEWS_TILE)/vmap_top_fast.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,,model_hold_plain,fast,min)
 	$(call port_check,model,$(VIEWS_TILE)/vmap_top_fast.lib,$(VIEWS_PORTS)/model.v,vmap_top_model,$(VIEWS_HOLD_DERATE),model_hold,fast,min)
@@ -163,8 +164,10 @@ views-cases:
 views-ports-bad: $(VIEWS_TILE)/views.key
 	rm -rf $(VIEWS)/ports-bad
 	mkdir -p $(VIEWS)/ports-bad
+	python3 flow/views/ports.py sample --lef $(VIEWS_TILE)/vmap_top.lef --lib $(VIEWS_TILE)/vmap_top_slow.lib \
+		> $(VIEWS)/ports-bad/sample.txt
 	$(call expect_fail,loaded drivers have no parasitics) env SIDE=flat LIBS='$(VIEWS_FLAT_LIBS)' \
 		NETLISTS='$(VIEWS_NETLISTS)' TOP=vmap_top DELAY=max SPEF=$(VIEWS_TILE)/vmap_top_slow.spef \
 		PARTITION=vmap_slice PARTITION_SPEF=$(VIEW_CASES)/one_net_slice.spef MODE=$(VIEWS_MODEL_MODE) \
 		SDC=$(VIEWS_TILE)/model.sdc CLOCKS=$(VIEWS)/ports-bad/clocks.tcl SLEW=$(VIEWS_PORT_SLEW) LOAD=$(VIEWS_PORT_LOAD) \
-		SAMPLE=$(VIEWS_PORTS)/sample.txt OUT=$(VIEWS)/ports-bad/flat.txt $(PNR_RUN) flow/views/port_check.tcl
+		SAMPLE=$(VIEWS)/ports-bad/sample.txt OUT=$(VIEWS)/ports-bad/flat.txt $(PNR_RUN) flow/views/port_check.tcl
