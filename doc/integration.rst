@@ -264,8 +264,8 @@ the next core reset.
 Views
 -----
 
-``make views`` writes the views of both levels from the final databases into ``build/views/slice`` and
-``build/views/tile``. They are keyed on the content of the final files and of the scripts that write them, so
+``make views`` writes the views of both levels into ``build/views/slice`` and ``build/views/tile`` from the final
+databases, netlists and GDS that ``make final-slice`` and ``make final-top`` leave in the build. They are keyed on the content of the final files and of the scripts that write them, so
 they are written again only when one of those changes. Nothing of them is committed.
 
 .. list-table::
@@ -282,7 +282,9 @@ they are written again only when one of those changes. Nothing of them is commit
        grid lands.
    * - ``vmap_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - timing models at SS, TT and FF in the ``func`` mode, each written in a session with that corner alone and
-       from the constraints without ``set_driving_cell``, so no arc holds the input driver's delay
+       from the constraints without ``set_driving_cell``, so no arc holds the input driver's delay. They need a
+       propagated clock and the cell derates of section Model against the flat timer. The test modes have no
+       model and are timed with the netlist, the SPEF and their SDC.
    * - ``vmap_top.v``
      - the final netlist, which instantiates ``vmap_slice`` from the slice's ``vmap_slice.v``
    * - ``vmap_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
