@@ -77,6 +77,11 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[timing.port]]
+name = ["clk", "reg_clk", "tck"]
+driver = "BUFx24_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
@@ -178,21 +183,22 @@ reason = "the slice ties node address bits 63 to 40 to 0, so its timing view giv
 
 [power]
 mode = "func"
-# bumps, 50 um apart, VDD 25 um off VSS, each over its own M9 strap of the 460 x 326 um die
+# bumps, 50 um apart, VDD 25 um off VSS, each over its own M9 strap of the 460 x 326 um die. The columns
+# stand symmetric about the die's middle, so that both nets have a column within 30 um of either edge.
 sources.VDD = [
-    ["M9", 37.5, 37.5], ["M9", 87.5, 37.5], ["M9", 137.5, 37.5], ["M9", 187.5, 37.5], ["M9", 237.5, 37.5], ["M9", 287.5, 37.5], ["M9", 337.5, 37.5], ["M9", 387.5, 37.5], ["M9", 437.5, 37.5],
-    ["M9", 37.5, 87.5], ["M9", 87.5, 87.5], ["M9", 137.5, 87.5], ["M9", 187.5, 87.5], ["M9", 237.5, 87.5], ["M9", 287.5, 87.5], ["M9", 337.5, 87.5], ["M9", 387.5, 87.5], ["M9", 437.5, 87.5],
-    ["M9", 37.5, 137.5], ["M9", 87.5, 137.5], ["M9", 137.5, 137.5], ["M9", 187.5, 137.5], ["M9", 237.5, 137.5], ["M9", 287.5, 137.5], ["M9", 337.5, 137.5], ["M9", 387.5, 137.5], ["M9", 437.5, 137.5],
-    ["M9", 37.5, 187.5], ["M9", 87.5, 187.5], ["M9", 137.5, 187.5], ["M9", 187.5, 187.5], ["M9", 237.5, 187.5], ["M9", 287.5, 187.5], ["M9", 337.5, 187.5], ["M9", 387.5, 187.5], ["M9", 437.5, 187.5],
-    ["M9", 37.5, 237.5], ["M9", 87.5, 237.5], ["M9", 137.5, 237.5], ["M9", 187.5, 237.5], ["M9", 237.5, 237.5], ["M9", 287.5, 237.5], ["M9", 337.5, 237.5], ["M9", 387.5, 237.5], ["M9", 437.5, 237.5],
-    ["M9", 37.5, 287.5], ["M9", 87.5, 287.5], ["M9", 137.5, 287.5], ["M9", 187.5, 287.5], ["M9", 237.5, 287.5], ["M9", 287.5, 287.5], ["M9", 337.5, 287.5], ["M9", 387.5, 287.5], ["M9", 437.5, 287.5],
+    ["M9", 30, 37.5], ["M9", 80, 37.5], ["M9", 130, 37.5], ["M9", 180, 37.5], ["M9", 230, 37.5], ["M9", 280, 37.5], ["M9", 330, 37.5], ["M9", 380, 37.5], ["M9", 430, 37.5],
+    ["M9", 30, 87.5], ["M9", 80, 87.5], ["M9", 130, 87.5], ["M9", 180, 87.5], ["M9", 230, 87.5], ["M9", 280, 87.5], ["M9", 330, 87.5], ["M9", 380, 87.5], ["M9", 430, 87.5],
+    ["M9", 30, 137.5], ["M9", 80, 137.5], ["M9", 130, 137.5], ["M9", 180, 137.5], ["M9", 230, 137.5], ["M9", 280, 137.5], ["M9", 330, 137.5], ["M9", 380, 137.5], ["M9", 430, 137.5],
+    ["M9", 30, 187.5], ["M9", 80, 187.5], ["M9", 130, 187.5], ["M9", 180, 187.5], ["M9", 230, 187.5], ["M9", 280, 187.5], ["M9", 330, 187.5], ["M9", 380, 187.5], ["M9", 430, 187.5],
+    ["M9", 30, 237.5], ["M9", 80, 237.5], ["M9", 130, 237.5], ["M9", 180, 237.5], ["M9", 230, 237.5], ["M9", 280, 237.5], ["M9", 330, 237.5], ["M9", 380, 237.5], ["M9", 430, 237.5],
+    ["M9", 30, 287.5], ["M9", 80, 287.5], ["M9", 130, 287.5], ["M9", 180, 287.5], ["M9", 230, 287.5], ["M9", 280, 287.5], ["M9", 330, 287.5], ["M9", 380, 287.5], ["M9", 430, 287.5],
 ]
 sources.VSS = [
-    ["M9", 12.5, 12.5], ["M9", 62.5, 12.5], ["M9", 112.5, 12.5], ["M9", 162.5, 12.5], ["M9", 212.5, 12.5], ["M9", 262.5, 12.5], ["M9", 312.5, 12.5], ["M9", 362.5, 12.5], ["M9", 412.5, 12.5],
-    ["M9", 12.5, 62.5], ["M9", 62.5, 62.5], ["M9", 112.5, 62.5], ["M9", 162.5, 62.5], ["M9", 212.5, 62.5], ["M9", 262.5, 62.5], ["M9", 312.5, 62.5], ["M9", 362.5, 62.5], ["M9", 412.5, 62.5],
-    ["M9", 12.5, 112.5], ["M9", 62.5, 112.5], ["M9", 112.5, 112.5], ["M9", 162.5, 112.5], ["M9", 212.5, 112.5], ["M9", 262.5, 112.5], ["M9", 312.5, 112.5], ["M9", 362.5, 112.5], ["M9", 412.5, 112.5],
-    ["M9", 12.5, 162.5], ["M9", 62.5, 162.5], ["M9", 112.5, 162.5], ["M9", 162.5, 162.5], ["M9", 212.5, 162.5], ["M9", 262.5, 162.5], ["M9", 312.5, 162.5], ["M9", 362.5, 162.5], ["M9", 412.5, 162.5],
-    ["M9", 12.5, 212.5], ["M9", 62.5, 212.5], ["M9", 112.5, 212.5], ["M9", 162.5, 212.5], ["M9", 212.5, 212.5], ["M9", 262.5, 212.5], ["M9", 312.5, 212.5], ["M9", 362.5, 212.5], ["M9", 412.5, 212.5],
-    ["M9", 12.5, 262.5], ["M9", 62.5, 262.5], ["M9", 112.5, 262.5], ["M9", 162.5, 262.5], ["M9", 212.5, 262.5], ["M9", 262.5, 262.5], ["M9", 312.5, 262.5], ["M9", 362.5, 262.5], ["M9", 412.5, 262.5],
-    ["M9", 12.5, 312.5], ["M9", 62.5, 312.5], ["M9", 112.5, 312.5], ["M9", 162.5, 312.5], ["M9", 212.5, 312.5], ["M9", 262.5, 312.5], ["M9", 312.5, 312.5], ["M9", 362.5, 312.5], ["M9", 412.5, 312.5],
+    ["M9", 5, 12.5], ["M9", 55, 12.5], ["M9", 105, 12.5], ["M9", 155, 12.5], ["M9", 205, 12.5], ["M9", 255, 12.5], ["M9", 305, 12.5], ["M9", 355, 12.5], ["M9", 405, 12.5], ["M9", 455, 12.5],
+    ["M9", 5, 62.5], ["M9", 55, 62.5], ["M9", 105, 62.5], ["M9", 155, 62.5], ["M9", 205, 62.5], ["M9", 255, 62.5], ["M9", 305, 62.5], ["M9", 355, 62.5], ["M9", 405, 62.5], ["M9", 455, 62.5],
+    ["M9", 5, 112.5], ["M9", 55, 112.5], ["M9", 105, 112.5], ["M9", 155, 112.5], ["M9", 205, 112.5], ["M9", 255, 112.5], ["M9", 305, 112.5], ["M9", 355, 112.5], ["M9", 405, 112.5], ["M9", 455, 112.5],
+    ["M9", 5, 162.5], ["M9", 55, 162.5], ["M9", 105, 162.5], ["M9", 155, 162.5], ["M9", 205, 162.5], ["M9", 255, 162.5], ["M9", 305, 162.5], ["M9", 355, 162.5], ["M9", 405, 162.5], ["M9", 455, 162.5],
+    ["M9", 5, 212.5], ["M9", 55, 212.5], ["M9", 105, 212.5], ["M9", 155, 212.5], ["M9", 205, 212.5], ["M9", 255, 212.5], ["M9", 305, 212.5], ["M9", 355, 212.5], ["M9", 405, 212.5], ["M9", 455, 212.5],
+    ["M9", 5, 262.5], ["M9", 55, 262.5], ["M9", 105, 262.5], ["M9", 155, 262.5], ["M9", 205, 262.5], ["M9", 255, 262.5], ["M9", 305, 262.5], ["M9", 355, 262.5], ["M9", 405, 262.5], ["M9", 455, 262.5],
+    ["M9", 5, 312.5], ["M9", 55, 312.5], ["M9", 105, 312.5], ["M9", 155, 312.5], ["M9", 205, 312.5], ["M9", 255, 312.5], ["M9", 305, 312.5], ["M9", 355, 312.5], ["M9", 405, 312.5], ["M9", 455, 312.5],
 ]

@@ -80,9 +80,12 @@ if {$buffer eq "NULL"} {
 }
 create_ndr -name clock_trunk -width *2 -spacing *2
 
-proc trunk_stage {name x y input} {
+proc trunk_stage {name x y input {master ""}} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $::trunk_master ${name}_buffer]
+    if {$master eq ""} {
+        set master $::trunk_master
+    }
+    set inst [odb::dbInst_create $block $master ${name}_buffer]
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
@@ -111,14 +114,33 @@ foreach term $sinks {
     $term disconnect
 }
 
-set west_end [expr {[microns [[$block getCoreArea] xMin]] + 0.5}]
+# The port drives only a buffer at the spine's southwest corner, the first place above the pin where the
+# channels have rows. Fed straight from the port, the first trunk buffer at mid height was reached at
+# 130 ps of slew.
+proc port_place {port} {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set core [$block getCoreArea]
+set west_end [expr {[microns [$core xMin]] + 0.5}]
+set spine_south [expr {[microns $spine_bottom] + 0.5}]
+lassign [port_place $port] port_x port_y
+set entry [trunk_stage clk_trunk_entry [expr {max($port_x, $west_end)}] $spine_south $root]
+set corner [trunk_stage clk_trunk_corner $west_end $middle_y $entry]
 set after_completion [expr {[microns $completion_east] + 2.0}]
-set corner [trunk_stage clk_trunk_corner $west_end $middle_y $root]
 set west [trunk_stage clk_trunk_west $after_completion $middle_y $corner]
-set middle [trunk_stage clk_trunk_middle $die_middle $middle_y $west]
-set leaf_west [trunk_stage clk_leaf_west $west_leaf $middle_y $middle]
-set leaf_east [trunk_stage clk_leaf_east $east_leaf $middle_y $middle]
-set trunk_nets [list [$root getName] clk_trunk_corner clk_trunk_west clk_trunk_middle]
+
+# Each half has a buffer of its own at the middle, since one buffer driving both 112 um branches left
+# 75 ps of slew at the leaves. A larger stage halfway to the middle drives the pair, which reached 61 ps
+# over the 115 um from the west stage.
+set centre [trunk_stage clk_trunk_centre [expr {($after_completion + $die_middle) / 2}] $middle_y $west \
+    [$db findMaster $::env(TOP_TRUNK_SPLIT_BUFFER)]]
+set middle_west [trunk_stage clk_trunk_middle_west $die_middle $middle_y $centre]
+set middle_east [trunk_stage clk_trunk_middle_east [expr {$die_middle + 1.0}] $middle_y $centre]
+set leaf_west [trunk_stage clk_leaf_west $west_leaf $middle_y $middle_west]
+set leaf_east [trunk_stage clk_leaf_east $east_leaf $middle_y $middle_east]
+set trunk_nets [list [$root getName] clk_trunk_entry clk_trunk_corner clk_trunk_west \
+    clk_trunk_centre clk_trunk_middle_west clk_trunk_middle_east]
 
 # The registers of each half and its two slice clock pins hang on its leaf, below which the tree builder
 # balances the slices' own insertion delay, from their timing views, against the spine's registers.
@@ -138,14 +160,35 @@ set_dont_touch [get_cells $::trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 global_connect
 
-# trees below the two leaves, and the register port and TAP clocks from their ports
+# trees below the two leaves, and the register port and TAP clocks from a buffer at each port, so that
+# the wire from the pin to the tree's root is driven by a clock buffer and not by the pad's driver
 set tree_nets [list clk_leaf_west clk_leaf_east]
 foreach clock {reg_clk tck} {
-    lappend tree_nets [[[$block findBTerm $clock] getNet] getName]
+    set clock_port [$block findBTerm $clock]
+    set clock_net [$clock_port getNet]
+    set loads [$clock_net getITerms]
+    set held {}
+    foreach term $loads {
+        set inst [$term getInst]
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+        $term disconnect
+    }
+    lassign [port_place $clock_port] clock_x clock_y
+    set clock_root [trunk_stage ${clock}_entry $clock_x $spine_south $clock_net]
+    foreach term $loads {
+        $term connect $clock_root
+    }
+    foreach inst $held {
+        $inst setDoNotTouch 1
+    }
+    lappend tree_nets [$clock_root getName]
 }
 # Buffers alone, since the chain check follows a tree through buffers and plain inverters, and the builder
 # otherwise takes clock inverters (CKINVDC) for the reg_clk tree.
 set tree_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list $tree_buffers -sink_clustering_enable -repair_clock_nets]
-puts [format "clock_trunk.tcl: trunk at y %.2f, stages at x %.2f %.2f %.2f, leaves at %.2f and %.2f; %d sinks, %d SRAM clock pins held" \
-    $middle_y $west_end $after_completion $die_middle $west_leaf $east_leaf [llength $sinks] [llength $::sram_clock_pins]]
+puts [format "clock_trunk.tcl: entry at x %.2f, trunk at y %.2f, stages at x %.2f %.2f %.2f, leaves at %.2f and %.2f; %d sinks, %d SRAM clock pins held" \
+    $port_x $middle_y $west_end $after_completion $die_middle $west_leaf $east_leaf [llength $sinks] [llength $::sram_clock_pins]]

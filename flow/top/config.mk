@@ -75,6 +75,11 @@ export TNS_END_PERCENT = 100
 # leaves by the tree builder, and repair runs in our own hook once the constraints are read against the tree
 export TOP_SDC = $(SDC_FILE)
 export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_R
+export TOP_TRUNK_SPLIT_BUFFER = BUFx24_ASAP7_75t_R
+export TOP_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export TOP_LATE_INPUTS = fill_valid fill_data* fill_id* fill_beat* fill_last nf_ready wb_ready
+export TOP_LATE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export TOP_LATE_SLACK = 100
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl

@@ -5,15 +5,21 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bumps stand on a 50 um grid with VDD 25 um off VSS in both directions, so each M9 strap of a net runs
-# under a line of its bumps. pdngen lays VSS first, and counts offsets from the core's corner.
+# under a line of its bumps. pdngen lays VSS first, and counts offsets from the core's corner. The first
+# VSS column stands 5 um from the die's west edge, so that the columns are symmetric about its middle and
+# the east end of the spine has a VSS column 5 um from the edge, where one 47.5 um in had left the
+# volume table's last SRAM 37 um of M8 from its bumps.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double([$block getDbUnitsPerMicron])}]
 set bump_pitch 50.0
-set bump_offset 12.5
-set mesh_width 1.6
+set bump_offset 5.0
+set mesh_width 3.2
 set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
 set mesh_offset [expr {$bump_offset - $core_x - $mesh_width / 2}]
+
+# The M9 straps under the bumps are 3.2 um wide, since M9 is as resistive a square as M8 and the
+# east end's SRAMs draw their current 25 um along them to the nearest bump.
 
 # spine cells: rails on M1 and M2, straps on M5 and M6; M7 crosses the whole die and lands on the
 # slices' M6 pins; M9 carries the bump mesh. M8 runs every 10 um, because the thin M7 straps carry a

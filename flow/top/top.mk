@@ -30,8 +30,8 @@ ifeq ($(TOP_SLICE_DIR),$(SLICE_VIEWS))
 TOP_SLICE_BUILT := $(SLICE)/views.key
 TOP_SLICE_STATE := $(SLICE_VIEWS_KEY)
 else
-TOP_SLICE_BUILT := $(TOP_ABSTRACT)/vmap_slice.lef
-TOP_SLICE_STATE := $(call digest,$(TOP_SLICE_VIEWS),stand-in)
+TOP_SLICE_BUILT := $(if $(filter $(TOP_ABSTRACT),$(TOP_SLICE_DIR)),$(TOP_ABSTRACT)/vmap_slice.lef)
+TOP_SLICE_STATE := $(call digest,$(TOP_SLICE_VIEWS),$(TOP_SLICE_DIR))
 endif
 
 TOP_ORFS = $(call orfs,$(TOP_CONFIG),$(TOP_WORK)) \
