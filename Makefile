@@ -117,9 +117,12 @@ signoff:
 	: > $(BUILD)/signoff/steps.txt
 	MAKE="$(MAKE)" scripts/run_steps.sh $(BUILD)/signoff signoff $(SIGNOFF_STEPS)
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, after a change that moves the main figures.
+# SIGNOFF_JOBS sets the command's parallel checks apart from the layout's threads, which fix its results.
+SIGNOFF_JOBS ?= $(THREADS)
 signoff-slice signoff-top:
 	$(SIGNOFF) run signoff/vmap_$(lastword $(subst -, ,$@)).toml --out $(BUILD)/signoff/vmap_$(lastword $(subst -, ,$@)) \
-		-j $(THREADS)
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # continuous integration
 # Two lanes run side by side: the layout of both levels, in order, since the top reads the views that the slice's
