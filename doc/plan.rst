@@ -668,14 +668,27 @@ the spine's middle, 109 to 125 um to the middle of a half and 25 um to the pin,
 about 520 to 540 um for the four slices. With ordinary x4 repeaters on M7 this
 takes about 300 ps, over the budget below.
 
-As built, the trunk has BUFx16f stages at x 1.6, 114.5 and 230 um along the spine's
-mid-height (y 163 um) and a leaf for each half at x 117.7 and 344.8 um. Below each
-leaf the tree builder balances the spine registers against the two slice clock pins,
-using the slices' timing views. In run top-10 the slice clock pins are reached at
-about 351 ps at SS, 90 ps over the 260 ps budget, the spine registers at 529 to
-581 ps and the top SRAMs at 572 to 588 ps. The largest insertion at any sink stays
-under the 650 ps limit: the flat-timing check measured 586.9 ps on the top final
-of 17:18, an earlier run of the same flow, and was not repeated on top-10.
+As built (run top-17e), ``clk`` drives one buffer at the spine's southwest corner,
+the first place above the pin where the channels have rows, and the trunk then has
+BUFx16f stages at x 1.6 and 114.5 um along the spine's mid-height (y 163 um), a
+BUFx24 stage at 172 um, a BUFx16f for each half at the middle (230 um) and a leaf
+for each half at x 117.7 and 344.8 um. Below each leaf the tree builder balances the
+spine registers against the two slice clock pins, using the slices' timing views.
+Each top SRAM has a clock buffer of its own beside its pin, fed from the net that
+feeds the nearest leaf, and the registers behind the north inputs are clocked one
+buffer later than their leaf. The clock pins are to be driven by a clock driver of
+the chip's tree (BUFx24 in the constraints), because 130 um of wire lies under the
+southern slice between each clock pin and the tile's first buffer. On top-17e the
+slice clock pins are reached at 339 to 342 ps at SS, which replaces the 260 ps that
+the trunk was first given, the spine registers at 530 to 584 ps and the top SRAMs at
+546 to 554 ps. The flat-timing check measures the insertion at every sink.
+
+Inside a slice the macros are clocked 20 ps at SS ahead of the mean register
+arrival, through two buffers of their own and, where the feeding tree net is early,
+delay buffers. The lead gives the macros' read paths time and their inputs hold
+margin, which their 50 ps hold time needs, and at 20 ps the macros stay inside the
+60 ps that a slice's sinks may spread over. On slice-19 the registers spread over
+217.2 to 257.4 ps and the macros stand at 202.4 to 206.7 ps, 55.0 ps in all.
 
 .. list-table::
    :header-rows: 1
@@ -683,7 +696,7 @@ of 17:18, an earlier run of the same flow, and was not repeated on top-10.
    * - Budget
      - Value
    * - corner pin to slice clock pin
-     - 260 ps
+     - 340 ps as built (260 ps first planned)
    * - slice clock pin to its farthest sink of any kind (registers beside the
        read-data pins at the far edge)
      - 330 ps

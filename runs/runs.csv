@@ -35,3 +35,20 @@ top-15a,vmap_top,eco (routed; extracted),457.8 x 323.8,57453,8601,35.5,21.1,-12.
 top-15b,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,9.7,,7.3,,,top_15_power_grid.rst
 top-15c,vmap_top,eco (routed; extracted),457.8 x 323.8,60118,8800,36.4,25.4,-8.7,-281,7.1,91,0,top_15_power_grid.rst
 top-15,vmap_top,final (routed; extracted),457.8 x 323.8,58983,8678,35.8,23.5,5.0,0,7.4,63,0,top_15_power_grid.rst
+slice-19b,vmap_slice,final (routed; extracted),222.0 x 126.9,,,,,15.3,,6.7,,,slice_19_clock_tree.rst
+slice-19c,vmap_slice,final (routed; extracted),222.0 x 126.9,58062,,,26.9,1.2,,7.4,,,slice_19_clock_tree.rst
+slice-19d,vmap_slice,final (routed; extracted),222.0 x 126.9,59909,,,29.2,-11.9,,6.9,,,slice_19_clock_tree.rst
+slice-19e,vmap_slice,final (routed; extracted),222.0 x 126.9,57376,,,28.5,1.8,,7.1,,,slice_19_clock_tree.rst
+slice-19f,vmap_slice,final (routed; extracted),222.0 x 126.9,57124,,,28.0,5.7,,7.5,,,slice_19_clock_tree.rst
+slice-19g,vmap_slice,final (routed; extracted),222.0 x 126.9,56787,,,27.4,-0.7,,7.3,,,slice_19_clock_tree.rst
+slice-19h,vmap_slice,final (routed; extracted),222.0 x 126.9,,,,,2.7,,7.5,,,slice_19_clock_tree.rst
+slice-19,vmap_slice,final (routed; extracted),222.0 x 126.9,57210,8852,61.3,27.8,2.7,0,7.5,9,0,slice_19_clock_tree.rst
+top-16,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,3.8,,3.5,109,0,top_16_scan_chains.rst
+top-17a,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,-5.2,,3.9,71,,top_17_clock_and_grid.rst
+top-17b,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,12.3,,1.8,,,top_17_clock_and_grid.rst
+top-17c,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,7.1,,-2.4,104,,top_17_clock_and_grid.rst
+top-17d,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,-13.6,,-4.0,128,,top_17_clock_and_grid.rst
+top-17e,vmap_top,eco (routed; extracted),457.8 x 323.8,60157,8823,36.4,24.6,0.5,0,5.9,67,0,top_17_clock_and_grid.rst
+top-17f,vmap_top,grt,457.8 x 323.8,,,,,,,,366,,top_17_clock_and_grid.rst
+top-17g,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,-27.6,,0.9,118,,top_17_clock_and_grid.rst
+top-17h,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,-10.1,,7.2,108,,top_17_clock_and_grid.rst

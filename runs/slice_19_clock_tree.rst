@@ -108,7 +108,7 @@ script of the flat check's clock part on the slice alone (SS, extraction rules).
      - +7.5 ps
 
 Run 19 keeps the mean register arrival at 230.0 ps (232.1 on slice-18), so the top's trunk is unchanged by it.
-The registers spread over 40.2 ps and the macros stand at 202.4 to 207.1 ps. The cost is setup: the macros'
+The registers spread over 40.2 ps and the macros stand at 202.4 to 206.7 ps. The cost is setup: the macros'
 read paths have 10 ps less lead, and the two worst flow paths are now a macro read into ``s2_start_offset`` (+2.7 ps)
 and the input port register ``fill_data_q[204]`` (+9.1 ps).
 

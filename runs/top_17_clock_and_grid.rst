@@ -45,8 +45,8 @@ Fixes
 - The registers that take the north inputs get a buffer on their own branch of each leaf, moving them to
   about the mean arrival (675 registers behind 39 buffers), except those with more than 100 ps of setup slack
   at the tree's estimate, whose hold from the same inputs cannot take buffers (``wb_ready`` into ``wb_done``).
-- The bump columns stand symmetric about the die's middle (VSS from 5 um, VDD from 30 um), the M9 straps
-  under them are 3.2 um wide, and the volume table stands 12 um in from the east end of the core.
+- The bump columns stand symmetric about the die's middle (VSS from 5 um, VDD from 30 um), and the M9 straps
+  under them are 3.2 um wide.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +100,40 @@ Fixes
      -
      -
      -
+   * - 17g
+     - as 17e, the volume table 12 um further in from the east end
+     - -27.6 / +0.9 ps
+     - not run
+     - not run
+     - not run
+   * - 17h
+     - as 17e, without the later clock for the north-input registers
+     - -10.1 / +7.2 ps
+     - not run
+     - not run
+     - not run
+
+The layout of 17e is the one carried forward. Read by the command's slack check alone (``--only slack``), it
+misses setup by 10.5 ps at 34 endpoints, all from ``fill_data`` into the fill router's input registers, while the
+flow read +0.5 ps::
+
+   fail setup/func/SS: -0.010508 ns (at least 0), fill_data[206] to u_fill_router.in_data[206]$_DFF_P_/D;
+        34 of 26535 endpoints miss, by 0.1327 ns in all
+
+The register is now clocked through ``clkbuf_late_6``, but its path carries four hold buffers (140 ps at SS)
+that hold repair added for the same input's minimum delay, which counts from the mean arrival as well. Moving the
+capture later gains setup and costs hold by nearly the same amount on one path, so it does not close the input.
+What would close it is a shorter data path for the same window: a stronger first cell at the spine's edge, or a
+port stage nearer the north edge, which the floorplan has no rows for. That is left open.
+
+Open
+----
+
+- Setup on the north inputs, as above (``vmap_top:slack``, and ``flat-timing``).
+- One clock pin over 60 ps on 17e: the first trunk buffer's input (64.1 ps), at the end of the 130 um from the
+  ``clk`` pin. On 17c, with the same clock scripts, it read under 57.5 ps. Four times the width on the three
+  clock-port nets (17f) overflowed global routing.
+- Drop: three attempts on the top's own grid (M8 every 10 um on top-15, symmetric bump columns on 17a, 3.2 um M9
+  on 17c) leave 2.43% on VDD at the volume table's last SRAM without the slices' current, and moving the volume
+  table in from the edge (17g) cost 28 ps of setup.
+
