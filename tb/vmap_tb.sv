@@ -760,11 +760,14 @@ module vmap_tb;
   endfunction
 
   function automatic addr_t build_leaf(int volume, int slice, int bank, longint lower, int records, int max_blocks,
-                                      int gap_percent, output longint finish, input int slot = -1);
+                                      int gap_percent, output longint finish, input int slot = -1,
+                                      input longint upper = LBA_LIMIT);
     addr_t address;
     node_t node;
     longint cursor;
     int blocks;
+    int gap;
+    longint room;
     address = allocate(slice, bank, slot);
     node = empty_node(address);
     cursor = lower;
@@ -772,11 +775,20 @@ module vmap_tb;
       if (j > 0) begin
         node = set_key(node, j - 1, cursor[31:0]);
       end
+
+      // records are cut short at upper so that the leaf stays well-formed in a range that its parent sets,
+      // with at least one block left for each record after this one
+      room = upper - cursor - (records - 1 - j);
       blocks = random_range(1, max_blocks);
+      if (blocks > room) begin
+        blocks = int'(room);
+      end
       node = set_entry(node, j, extent(record_state(), blocks, random_word()));
       cursor += blocks;
       if (random_below(100) < gap_percent) begin
-        cursor += random_range(1, 6);
+        gap = random_range(1, 6);
+        room = upper - cursor - (records - 1 - j);
+        cursor += (gap > room) ? room : gap;
       end
     end
     finish = cursor;
@@ -1567,7 +1579,7 @@ module vmap_tb;
     // new leaves over the same ranges, for a new parent
     foreach (leaves[k]) begin
       longint finish;
-      fresh.push_back(build_leaf(volume, 2, 0, lowers[k], 4, 30, 0, finish));
+      fresh.push_back(build_leaf(volume, 2, 0, lowers[k], 4, 30, 0, finish, -1, leaf_upper[leaves[k]]));
     end
     volume_leaves[volume] = leaves;
 
