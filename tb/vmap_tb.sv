@@ -768,6 +768,7 @@ module vmap_tb;
     int blocks;
     int gap;
     longint room;
+    bit [3:0] state;
     address = allocate(slice, bank, slot);
     node = empty_node(address);
     cursor = lower;
@@ -783,7 +784,8 @@ module vmap_tb;
       if (blocks > room) begin
         blocks = int'(room);
       end
-      node = set_entry(node, j, extent(record_state(), blocks, random_word()));
+      state = record_state();
+      node = set_entry(node, j, extent(state, blocks, random_word()));
       cursor += blocks;
       if (random_below(100) < gap_percent) begin
         gap = random_range(1, 6);
@@ -1023,6 +1025,7 @@ module vmap_tb;
   task automatic test_workload();
     int volumes [$];
     int ticket;
+    int lba;
     longint worst;
     longint latency;
     watchdog_cycles = 40000;
@@ -1042,7 +1045,8 @@ module vmap_tb;
     foreach (volumes[i]) begin
       wait_quiet(1000, "before a lone lookup");
       wait_cycles(8);
-      ticket = send(lookup_word(volumes[i], random_below(int'(volume_total[volumes[i]])), random_range(1, 8)));
+      lba = random_below(int'(volume_total[volumes[i]]));
+      ticket = send(lookup_word(volumes[i], lba, random_range(1, 8)));
       wait_done(ticket, 400, "lone cached lookup");
       latency = latency_of(ticket);
       $display("lone cached depth-3 lookup in slice %0d: %0d cycles", i / 2, latency);
@@ -1188,8 +1192,10 @@ module vmap_tb;
     // 64 tags of cold misses into one bank, then a cold volume elsewhere
     for (int k = 0; k < volume_leaves[burst].size(); k++) begin
       addr_t leaf;
+      int offset;
       leaf = volume_leaves[burst][k];
-      void'(send(lookup_word(burst, leaf_lower[leaf] + random_below(20), random_range(1, 60))));
+      offset = random_below(20);
+      void'(send(lookup_word(burst, leaf_lower[leaf] + offset, random_range(1, 60))));
     end
     for (int k = 0; k < volume_leaves[other].size(); k++) begin
       void'(send(lookup_word(other, leaf_lower[volume_leaves[other][k]], 3)));
@@ -1201,8 +1207,10 @@ module vmap_tb;
     cpl_ready_percent = 25;
     for (int k = 0; k < volume_leaves[burst].size(); k++) begin
       addr_t leaf;
+      int offset;
       leaf = volume_leaves[burst][k];
-      void'(send(lookup_word(burst, leaf_lower[leaf] + random_below(30), random_range(1, 90))));
+      offset = random_below(30);
+      void'(send(lookup_word(burst, leaf_lower[leaf] + offset, random_range(1, 90))));
     end
     wait_quiet(20000, "burst with completion back-pressure");
     cpl_ready_percent = 100;
@@ -1275,8 +1283,9 @@ module vmap_tb;
     end
     for (int slice = 3; slice >= 0; slice--) begin
       repeat ((slice == 0) ? 16 : 8) begin
-        void'(send(lookup_word(volumes[slice], random_below(int'(volume_total[volumes[slice]]) + 8),
-                               random_range(1, 40))));
+        int lba;
+        lba = random_below(int'(volume_total[volumes[slice]]) + 8);
+        void'(send(lookup_word(volumes[slice], lba, random_range(1, 40))));
       end
     end
     for (int slice = 0; slice < 4; slice++) begin
@@ -1570,18 +1579,19 @@ module vmap_tb;
     watchdog_cycles = 50000;
     volume = volume_number(100);
     root = build_volume(volume, 2, 0, 2, 3, 4, 30, 0);
-    load_volume(volume);
     leaves = volume_leaves[volume];
     foreach (leaves[k]) begin
       lowers.push_back(leaf_lower[leaves[k]]);
     end
 
-    // new leaves over the same ranges, for a new parent
+    // new leaves over the same ranges, for a new parent, drawn before the register writes so that their
+    // contents do not depend on the register port's timing
     foreach (leaves[k]) begin
       longint finish;
       fresh.push_back(build_leaf(volume, 2, 0, lowers[k], 4, 30, 0, finish, -1, leaf_upper[leaves[k]]));
     end
     volume_leaves[volume] = leaves;
+    load_volume(volume);
 
     // invalidate the parent while its fetch is out; the old fill must be dropped
     u_memory.hold_list.push_back(root);
