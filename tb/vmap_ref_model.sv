@@ -333,6 +333,23 @@ package vmap_ref_pkg;
       return ST_OK;
     endfunction
 
+    // why a leaf breaks the firmware rules of section Leaf lookup, or an empty string
+    function string malformed(node_t node, longint unsigned lower, longint unsigned upper);
+      leaf_view records;
+      records = new();
+      records.load(node, lower, upper);
+      for (int j = 0; j < records.count; j++) begin
+        if (records.record[j][59:40] == 0) begin
+          return $sformatf("record %0d has no blocks", j);
+        end
+        if (records.finish(j) > records.start[j + 1]) begin
+          return $sformatf("record %0d runs from %0h to %0h, past %0h", j, records.start[j], records.finish(j),
+                           records.start[j + 1]);
+        end
+      end
+      return "";
+    endfunction
+
     function outcome_t lookup_leaf(node_t node, longint unsigned lower, longint unsigned upper, bit [31:0] lba,
                                    bit [15:0] blocks);
       outcome_t result;
@@ -590,6 +607,17 @@ package vmap_ref_pkg;
           return $sformatf("%s: seen %s, expected %s", describe_request(item.word), describe(seen), describe(first));
         end
         return "";
+      end
+
+      // the tile's answer from a leaf that is not well-formed is unspecified, so such a leaf is the bench's fault
+      if (logical.exists(leaf)) begin
+        string shape;
+        shape = malformed(logical[leaf], lower, upper);
+        if (shape != "") begin
+          inflight[tag].pop_front();
+          return $sformatf("%s: leaf %h is not well-formed in [%0h, %0h): %s", describe_request(item.word), leaf,
+                           lower, upper, shape);
+        end
       end
 
       // overwrites to the same leaf that are still in flight may land first in either order
