@@ -156,3 +156,119 @@ Not run: the other eleven runs on either netlist with the driver moved off the e
 writes are made the same way at the falling edge of ``tck``) moved off its edge, and gate-level runs with cell
 delays. No file of the design, the flow or the bench was changed. The traces, netlists and builds stay in the
 scratch folder.
+
+Leaves past their range
+-----------------------
+
+The stale answer of ``invalidate_fetch`` is a fault of the testbench. No RTL file was changed. The run builds
+new leaves for the parent that it invalidates with its fetch out. Each new leaf starts at the lower bound of the
+leaf it replaces, but its four records had random lengths with no upper bound, so in most seeds its last record,
+and in some its last key, lay past the start of the next leaf. Such a leaf is not well-formed (interface
+specification, section Leaf lookup), and the tile's answer from it is unspecified. The reference model cuts
+every piece at the leaf's bound U. The tile does the same where only the end of the last record passes U, so
+those seeds passed. Where a key lies past U, the tile takes the key as the start of the next record, so the
+record before it runs on to the key and the next record gets the length U - key modulo 2^16 (65,532 for a key 4
+blocks past U). No copy of the leaf is stale. The expected extent has the same PBA as the one seen because both
+come from the same new leaf.
+
+Trace of ``gen_bank[0].u_bank`` in ``u_slice2``, from a build of the RTL in the command's simulator with the
+command's options, at ``+seed=4``. The root's second fill gives leaf ``31062a8e7d`` the range [0x46, 0x72). The
+leaf arrives as it is in the memory model, with key 2 at 0x76. The lookup of tag 34 (LBA 0x66, 17 blocks) then
+reads an upper offset of 12 and a next start of 16 for the record it enters, so the trim stage gives 16 blocks
+and 0xfffc::
+
+    655.095 ns fill_node hdr 31041cc5 keys 46 72 ffffffff ... entries 8b88f1310523ba2f a703a031062a8e7d ba25a731073102db
+    680.799 ns fill_node hdr 31062a8e keys 56 59 76 ffffffff ... entries 10001060d0e5d57c 000003558e9dcc7f 10001d86a18bf43e 1000067e47b02146
+    757.911 ns s1_slot f3 s1_lba 66 s1_range_end 77 s1_upper_offset c
+    758.625 ns s2_index 2 s2_start_offset d s2_exists 1 s2_next_start 000c_000c_000c_0010
+    759.339 ns s3_record_blocks 0000_0000_fffc_0010 completion_push 1
+    ERROR 763.623 ns cycle 1069:    lookup tag 34 vol 849 lba 00000066 blocks 17 pba 0000000000: seen MORE
+    count 2 [st 1 blk 16 pba 86a18bf44b] [st 1 blk 65532 pba 7e47b02146], expected MORE count 1
+    [st 1 blk 12 pba 86a18bf44b]
+
+The project's simulator fails the same bench as well, at seeds that the earlier runs did not try (``+seed=2``
+with 15 errors, ``+seed=6`` with 12), with the same form of error. The two simulators build different trees from
+one seed because the project's simulator evaluates function arguments from left to right and the command's
+simulator from right to left, and ``build_leaf`` drew the state and the PBA of each record as two arguments of
+one call. The register port adds a second difference, since the two writes of the volume entry take 110
+``clk`` cycles in the command's simulator and 138 in the project's.
+
+Fix
+---
+
+Three commits change the testbench only:
+
+* ``16c1fde`` gives ``build_leaf`` an upper bound and cuts records short at it, and the new leaves of
+  ``invalidate_fetch`` are bounded by the leaves they replace. The number of random draws is unchanged.
+* ``6799df1`` takes every random draw in its own statement, in the order of the project's simulator, and draws
+  the new leaves of ``invalidate_fetch`` before the register writes. A seed now builds the same trees in both
+  simulators. The stimulus of every run changes in the command's simulator.
+* ``9e66bc3`` makes the reference model report a completion from a leaf that is not well-formed as a fault of
+  the bench, naming the record. Its bad input ``tests/cases/bench/leaf_past_range.patch`` fails
+  ``invalidate_fetch`` in both simulators with ``leaf 31062a91d2 is not well-formed in [46, 8d): record 3 runs
+  from 68 to 91, past 8d``.
+
+With the draws in a fixed order and the bound taken out again in a scratch copy, both simulators build the same
+new leaves at every seed from 1 to 7, and a lookup across each key past U gets the same answer in both, so no
+race of either simulator is involved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Seed
+     - Lookup
+     - Completion in both simulators
+   * - 2
+     - LBA 0x67, 21 blocks
+     - MORE count 2 [st 1 blk 18 pba b4ac27ebaa] [st 0 blk 65522 pba 0000000000]
+   * - 3
+     - LBA 0x3d, 12 blocks
+     - MORE count 2 [st 1 blk 9 pba f2df57f500] [st 1 blk 65531 pba 1107a66b51]
+   * - 6
+     - LBA 0x60, 27 blocks
+     - MORE count 2 [st 0 blk 24 pba 0000000000] [st 0 blk 65516 pba 0000000000]
+
+Results of ``invalidate_fetch`` on the RTL, with the register driver as in the sign-off. The command's simulator
+ran the bench as built with the command's options in the build folder, and the leaf check was run on the old
+bench by adding only commit ``9e66bc3`` to it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Bench
+     - Simulator
+     - Seeds that pass
+     - Failing seeds (errors)
+   * - before (``b2306d4``)
+     - command's
+     - 1, 2, 3, 5
+     - 4 (11), 6 (6), 7 (13)
+   * - before (``b2306d4``)
+     - project's
+     - 1, 3, 4, 5, 7
+     - 2 (15), 6 (12)
+   * - before, with the leaf check
+     - command's
+     - 3
+     - all others
+   * - before, with the leaf check
+     - project's
+     - 1, 5
+     - all others
+   * - after (``9e66bc3``)
+     - both
+     - 1 to 7, and 8 to 30
+     - none
+
+With ``9e66bc3`` all twelve runs pass at the default seed in both simulators, and the sign-off command's bench
+step passes at both levels (``make bench-top``, 17 of 17 items, and ``make bench-slice``, 15 of 15). Its
+figures move with the new stimulus: translations per cycle 0.9911 (was 0.9905), with one volume per slice
+0.9905 (0.9910), ``u_slice0`` at its full walk rate 0.193 (0.194), and the hit latency stays at 18 cycles.
+
+Not run: the gate-level benches with the new bench, the register driver moved off the ``reg_clk`` edge with it,
+and the sign-off command's mutant and coverage steps, whose figures in the testbench notes come from the old
+stimulus. The stimulus of the two simulators still parts during a run, where the memory model, the completion
+side and the traffic generator draw at the same ``clk`` edge, and through the register driver's timing. The
+scratch copies of the bench, their builds and the trace stay in the build folder.
