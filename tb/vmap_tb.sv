@@ -784,6 +784,8 @@ module vmap_tb;
       if (blocks > room) begin
         blocks = int'(room);
       end
+
+      // one draw to a statement, because the two simulators evaluate function arguments in opposite orders
       state = record_state();
       node = set_entry(node, j, extent(state, blocks, random_word()));
       cursor += blocks;
