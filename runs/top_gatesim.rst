@@ -262,13 +262,15 @@ bench by adding only commit ``9e66bc3`` to it:
      - 1 to 7, and 8 to 30
      - none
 
-With ``9e66bc3`` all twelve runs pass at the default seed in both simulators, and the sign-off command's bench
-step passes at both levels (``make bench-top``, 17 of 17 items, and ``make bench-slice``, 15 of 15). Its
+With ``9e66bc3`` all twelve runs pass at the default seed in both simulators, and at ``16254d2``, which only adds
+a comment, the sign-off command's bench step passes at both levels (``make bench-top``, 17 of 17 items, and ``make bench-slice``, 15 of 15). Its
 figures move with the new stimulus: translations per cycle 0.9911 (was 0.9905), with one volume per slice
 0.9905 (0.9910), ``u_slice0`` at its full walk rate 0.193 (0.194), and the hit latency stays at 18 cycles.
 
-Not run: the gate-level benches with the new bench, the register driver moved off the ``reg_clk`` edge with it,
-and the sign-off command's mutant and coverage steps, whose figures in the testbench notes come from the old
-stimulus. The stimulus of the two simulators still parts during a run, where the memory model, the completion
+With the register driver moved 1 ps off the ``reg_clk`` edge in a scratch copy of the new bench, all twelve runs
+and ``invalidate_fetch`` at seeds 1 to 7 pass in both simulators as well.
+
+Not run: the gate-level benches with the new bench, and the sign-off command's mutant and coverage steps, whose
+figures in the testbench notes come from the old stimulus. The stimulus of the two simulators still parts during a run, where the memory model, the completion
 side and the traffic generator draw at the same ``clk`` edge, and through the register driver's timing. The
 scratch copies of the bench, their builds and the trace stay in the build folder.
