@@ -196,7 +196,7 @@ one call. The register port adds a second difference, since the two writes of th
 Fix
 ---
 
-Three commits change the testbench only:
+Four commits change the testbench only:
 
 * ``16c1fde`` gives ``build_leaf`` an upper bound and cuts records short at it, and the new leaves of
   ``invalidate_fetch`` are bounded by the leaves they replace. The number of random draws is unchanged.
@@ -207,6 +207,7 @@ Three commits change the testbench only:
   the bench, naming the record. Its bad input ``tests/cases/bench/leaf_past_range.patch`` fails
   ``invalidate_fetch`` in both simulators with ``leaf 31062a91d2 is not well-formed in [46, 8d): record 3 runs
   from 68 to 91, past 8d``.
+* ``16254d2`` adds only a comment on the order of the draws in ``build_leaf``.
 
 With the draws in a fixed order and the bound taken out again in a scratch copy, both simulators build the same
 new leaves at every seed from 1 to 7, and a lookup across each key past U gets the same answer in both, so no
