@@ -78,7 +78,7 @@ output_pct = [0, 40]
 
 [[timing.port]]
 name = ["clk", "reg_clk", "tck"]
-driver = "BUFx24_ASAP7_75t_R"
+driver = "BUFx8_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]

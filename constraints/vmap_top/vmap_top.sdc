@@ -92,10 +92,9 @@ switch -- $mode {
 
 # drivers and loads
 # The clock pins stand under the southern slices, 130 um from the first place where the tile can put a cell,
-# so each must be driven by a clock driver of the chip's tree (BUFx24 or stronger) for the tile's first
-# clock buffers to see a slew within 60 ps. The integration notes state it.
+# so each is driven by the largest driver that the port budgets allow (BUFx8). The integration notes state it.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_driving_cell -lib_cell BUFx24_ASAP7_75t_R -pin Y [get_ports {clk reg_clk tck}]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk reg_clk tck}]
 set_load 4.0 [all_outputs]
 
 # request and completion links
