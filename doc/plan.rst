@@ -676,8 +676,8 @@ for each half at x 117.7 and 344.8 um. Below each leaf the tree builder balances
 spine registers against the two slice clock pins, using the slices' timing views.
 Each top SRAM has a clock buffer of its own beside its pin, fed from the net that
 feeds the nearest leaf, and the registers behind the north inputs are clocked one
-buffer later than their leaf. The clock pins are to be driven by a clock driver of
-the chip's tree (BUFx24 in the constraints), because 130 um of wire lies under the
+buffer later than their leaf. The clock pins are driven by a BUFx8 in the constraints,
+the largest driver that the port budgets take, because 130 um of wire lies under the
 southern slice between each clock pin and the tile's first buffer. On top-17e the
 slice clock pins are reached at 339 to 342 ps at SS, which replaces the 260 ps that
 the trunk was first given, the spine registers at 530 to 584 ps and the top SRAMs at

@@ -1,16 +1,71 @@
 Whole sign-off of the slice
 ===========================
 
-The last whole run was made at commit 22cd2fa on a fresh build from the committed sources, at four threads. It
-took 55 minutes and ended in SIGNOFF PASS with 28 checks passed, the lock check among them, and six not
-applicable (frozen, antenna, rebuilt, levels, goals, faults). The figures equal those below: setup +17.9 ps, hold
-+7.4 ps, power 66.1 mW, 45,319 synthesized cells, and the 18 recorded figures matched. The slice's flow has
-changed since only in an error message of the scan stitcher (commit 3ccf63d)::
+The closing run is ``make signoff`` from a clean checkout of commit f46dfef, which built the slice from
+synthesis to GDS (run slice-19, ``slice_19_clock_tree.rst``) and ran every check of ``vmap_slice`` at four layout
+threads and six parallel checks, with ``--record``. It took 42 minutes and ended in SIGNOFF FAIL, with 27 checks
+passed and one failed, the static drop on VDD::
 
-    PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS vmap_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    FAIL  ir           1 of 2 items passed, 1374 s
+            fail drop/VDD: 0.64943 % (at most 0.6), 4.55 mV at gen_bank[0].u_bank.s2_entry[15]$_DFF_P_ (70.497, 83.43)
+    PASS  slack        72 of 72 items passed, 1233 s
+    PASS  clocks       20 of 20 items passed, 2505 s
+    PASS  gatesim      24 of 24 items passed, 1587 s
+    PASS  mutants      2 of 2 items passed, 1731 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vmap_slice (not signed off): 27 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The first whole run is described below.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-18 (22cd2fa)
+     - slice-19 (closing run)
+   * - setup, every mode, SS
+     - +17.9 ps
+     - +3.4 ps
+   * - hold, every mode, FF / SS
+     - +7.4 / +21.7 ps
+     - +7.4 / +21.8 ps
+   * - port skew, SS
+     - 18.2 ps
+     - 16.1 ps
+   * - clock slew at the register pins, TT
+     - 35.3 ps
+     - 38.6 ps
+   * - power (workload, TT)
+     - 66.1 mW
+     - 66.5 mW
+   * - static drop VDD / VSS
+     - 0.57% / 0.41%
+     - 0.649% / 0.539%
+   * - coverage, lines / branches
+     - 99.4 / 99.1%
+     - 99.4 / 99.1%
+   * - mutants, all / control
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+   * - cells placed, utilization
+     - 56,990, 61.0%
+     - 57,210, 61.8%
+
+The drop is the cost of the clock tree of run 19. The worst point lies beside the far-edge clock buffers of
+macros 2 and 3 (``clkbuf_macro_rise_2`` and ``_3`` at 66.4, 87.2 um) and the leaf buffer ``clkbuf_leaf_42_clk``, in
+the rows at the macros' top edge, whose rails take their supply only from the strap crossings in the gap,
+since the straps over a macro and its keep-out have no vias to the rails. The remedy is to stand those buffers
+a few rows in from the macros' edge, as the macros' own clock buffers already stand on a strap, and it was not
+built: a slice change reopens the slice and the top, and the whole runs of both take longer than was left.
+``signoff/pending`` lists the miss (``vmap_slice:ir``).
+
+The run's bench is that of commit f46dfef. The bench was corrected afterwards (bounded leaves in
+``invalidate_fetch``, ``top_gatesim.rst``), which changes only the stimulus, so the slice's bench, coverage,
+mutant and gate-level figures above come from the earlier bench.
+
+Earlier runs
+------------
+
+The whole run at commit 22cd2fa on slice-18 ended in SIGNOFF PASS with 28 checks passed (setup +17.9 ps, hold
++7.4 ps, power 66.1 mW, drop 0.57% / 0.41%). The first whole run is described below.
 
 The sign-off command ran on every check of ``vmap_slice`` at commit efa7377, with the
 final layout of run slice-18 (``build/slice/final.def`` and ``final.gds``) and the

@@ -38,9 +38,11 @@ Fixes
 
 - Each top SRAM has a clock buffer of its own beside its pin, fed from the net that feeds the nearest leaf.
 - ``clk`` enters the tile through a buffer at the spine's southwest corner, the first place above the pin
-  with rows, and ``reg_clk`` and ``tck`` through one each above theirs. The three clock pins are to be driven by
-  a clock driver of the chip's tree (``BUFx24`` in the constraints, stated in the integration notes): with the
-  ``BUFx4`` of the data pins, 130 um of wire under the southern slice gave 82 ps at those buffers.
+  with rows, and ``reg_clk`` and ``tck`` through one each above theirs. The three clock pins are driven by a
+  ``BUFx8`` in the constraints: with the ``BUFx4`` of the data pins, 130 um of wire under the southern slice
+  gave 82 ps at those buffers. Trials 17b to 17h had ``BUFx24`` there, which the command's sdc check refuses
+  as a port driver (``BUFx24_ASAP7_75t_R is no mid-size cell (drive 8 at most)``, seen in CI), so the closing
+  build has ``BUFx8`` (run 17i).
 - The trunk's middle has a buffer for each half, driven by a larger stage halfway from the west stage.
 - The registers that take the north inputs get a buffer on their own branch of each leaf, moving them to
   about the mean arrival (675 registers behind 39 buffers), except those with more than 100 ps of setup slack
