@@ -1,6 +1,35 @@
 Flat timing across the levels
 =============================
 
+The closing build (slice-19 and top-17i, commit 7190e46) was read by ``make flat-timing``: the final netlist of
+the top with four copies of the slice's final netlist, each level's SPEF extracted from its final database, and
+the top's constraints of each mode, one mode and corner in each run of the timer. Insertion and skew are late,
+derated arrivals at SS.
+
+::
+
+    mode     corner setup WNS ps   setup TNS ps  hold WNS ps    hold TNS ps   across setup    across hold
+    func     slow         -24.1         -134.7         12.5            0.0            2.9           68.2
+    func     fast         110.2            0.0          7.4            0.0          193.8           49.6
+    shift    slow        1904.7            0.0         12.5            0.0         2127.7           68.2
+    shift    fast        2038.9            0.0          7.4            0.0         2336.8           49.6
+
+    mode     insertion   sinks  in slice registers    slices     spine
+    func         613.4   59787      55.0      40.2      56.8      35.7
+    FAIL  func at slow: slew 83.5 ps at clk_trunk_entry_buffer/A, limit 60.0
+    FAIL  func at slow: slew 61.0 ps at clk_trunk_west_buffer/A, limit 60.0
+    FAIL  func at slow: slew 77.0 ps at reg_clk_entry_buffer/A, limit 60.0
+    FAIL  func at slow: slew 67.6 ps at tck_entry_buffer/A, limit 60.0
+
+Capture and bist read as func. Against top-15 the clock targets now hold but for four pins: insertion 613.4 ps
+(limit 650), skew within a slice 55.0 ps over every sink (75.6 ps, limit 60), across slices 56.8 ps (78.0, limit
+120), spine to slice port registers 35.7 ps (52.8). The slew misses, 228 pins up to 149.2 ps on top-15, are now
+the first buffer after each clock pin and the trunk's west stage, at the end of the 130 um of wire under the
+southern slice that the pins' ``BUFx8`` driver cannot make fast enough (``top_17_clock_and_grid.rst``). Setup
+misses by 24.1 ps at SS on ``fill_data`` into the fill router's input registers, as in the top's own timing.
+
+The record of top-15 follows.
+
 The project's flat-timing check (``make flat-timing``) read the final netlist of run
 top-15 with four copies of the final netlist of the slice in the same build (the
 layout of run slice-18), each level's SPEF extracted from its final database, and the

@@ -52,3 +52,4 @@ top-17e,vmap_top,eco (routed; extracted),457.8 x 323.8,60157,8823,36.4,24.6,0.5,
 top-17f,vmap_top,grt,457.8 x 323.8,,,,,,,,366,,top_17_clock_and_grid.rst
 top-17g,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,-27.6,,0.9,118,,top_17_clock_and_grid.rst
 top-17h,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,-10.1,,7.2,108,,top_17_clock_and_grid.rst
+top-17i,vmap_top,eco (routed; extracted),457.8 x 323.8,58209,8780,36.3,24.1,-18.3,,4.7,159,0,top_17_clock_and_grid.rst

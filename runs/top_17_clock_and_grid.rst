@@ -115,7 +115,17 @@ Fixes
      - not run
      - not run
 
-The layout of 17e is the one carried forward. Read by the command's slack check alone (``--only slack``), it
+   * - 17i
+     - as 17e, the clock pins driven by ``BUFx8``
+     - -18.3 / +4.7 ps
+     - see the flat-timing record
+     - see the whole run
+     - not run
+
+17i is the closing build. The weaker port driver reaches the slice clock pins at 366.6 ps at SS against 340.5 ps
+on 17e, and the flow's setup fell from +0.5 to -18.3 ps.
+
+The layout of 17e was first carried forward. Read by the command's slack check alone (``--only slack``), it
 misses setup by 10.5 ps at 34 endpoints, all from ``fill_data`` into the fill router's input registers, while the
 flow read +0.5 ps::
 
