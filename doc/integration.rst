@@ -8,10 +8,10 @@ team that places the tile needs: outline, pins, budgets, clocks, supplies, reset
 at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
 test note.
 
-Measured figures come from the present build, run views-1 (its run record is Views run 1), whose views
-``make views`` wrote from the final layouts of that build. Its top has the 1.6 um M8 straps of trial top-15a
-rather than the 0.8 um straps of top-15 and of the present grid script, so the figures will be refreshed from the
-closing run.
+Measured figures come from slice-19 and top-17e (closing build), the layouts that ``make signoff`` built from
+commit f46dfef. Its views were written by ``make views`` and compared by ``make views-ports`` (run record Views
+run 2). Figures of the whole sign-off of that build are given in the run records Whole sign-off of the slice and
+Whole sign-off of the top, and are not repeated here.
 
 Outline
 -------
@@ -35,10 +35,10 @@ Outline
 Pins
 ----
 
-Every signal pin lies on the die edge, and the east edge has none. The table is the abstract of run views-1
-(``make views-ports`` writes the full list as ``pins.txt``). Positions along the north and south edges are x from
-the west edge, and along the west edge y from the south edge. Port meanings are in the interface specification,
-section Top-level ports.
+Every signal pin lies on the die edge, and the east edge has none. The table is read from the abstract of the
+closing build (``make views-ports`` writes the full list as ``pins.txt``). Positions along the north and south
+edges are x from the west edge, and along the west edge y from the south edge. Port meanings are in the
+interface specification, section Top-level ports.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +57,7 @@ section Top-level ports.
      - ``cpl_valid``, ``cpl_ready``, ``cpl_data``, ``cpl_tag``, ``cpl_status``, ``cpl_count``
      - 271
      - M4, M6
-     - y 163.6 to 189.8
+     - y 163.6 to 189.9
    * - north
      - ``nf_id``, ``nf_addr``
      - 70
@@ -67,12 +67,12 @@ section Top-level ports.
      - ``nf_valid``, ``nf_ready``, and all ``fill_*``
      - 269
      - M7
-     - x 210.8 to 250.1
+     - x 210.7 to 250.0
    * - north
      - ``wb_*``
      - 325
      - M7
-     - x 251.9 to 327.6
+     - x 250.1 to 327.6
    * - south
      - ``scan_in``, ``scan_out``, ``clk``, ``scan_en``, ``rst_n``
      - 35
@@ -97,7 +97,20 @@ the ready inputs). The tile's constraints give the outside world a share of the 
 it from the mean clock arrival at the tile's registers, not from the clock pin. An input budget is the time
 from the launching edge at that mean arrival to the pin, and an output budget the time from the pin to the
 capturing edge at that mean arrival. The minimum outside delay is 0 on every port, so the tile holds its hold
-checks with no outside delay at all, counted from the same mean arrival.
+checks with no outside delay at all, counted from the same mean arrival. The written SDC files resolve each mean
+to the clock pin of a register that arrives near it at SS (section Clocks gives the arrivals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin in the written SDC
+   * - ``clk``
+     - ``u_wb_west.g_skid.u_stage.spare_data[201]$_DFFE_PP_/CLK``
+   * - ``reg_clk``
+     - ``u_regport.reg_rdata[21]$_SDFFE_PP0P_/CLK``
+   * - ``tck``
+     - ``u_tap.ir_shift[0]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +148,8 @@ checks with no outside delay at all, counted from the same mean arrival.
      - 40%
      - 2,000 ps of the 5 ns shift period
 
-Drivers are taken as a ``BUFx4_ASAP7_75t_R`` and every output load as 4 fF. ``rst_n`` and ``reg_rst_n`` are
+Data inputs are driven by a ``BUFx4_ASAP7_75t_R`` in the constraints, the three clock pins by a
+``BUFx24_ASAP7_75t_R`` (section Clocks), and every output load is 4 fF. ``rst_n`` and ``reg_rst_n`` are
 asynchronous outside the scan modes and bounded by one period of their own clock to the first synchronizer
 stage. ``trst_n`` is bounded by 5 ns and must be released while ``tck`` is held still.
 
@@ -143,18 +157,26 @@ Clocks
 ------
 
 ``clk`` enters on the south edge at x 11.66 um, at the foot of the west channel. The tile builds its own tree
-from there: a trunk north through the west channel to the spine, then a balanced tree along the spine to the
-slices' clock pins and the spine's registers. ``reg_clk`` (x 114.32 um) and ``tck`` (x 135.95 um) have short
-trees of their own. The three clocks are asynchronous to each other except in shift, where ``clk`` and
-``reg_clk`` must come from one source.
+from there: a buffer at the spine's southwest corner, a trunk along the spine split at its middle, then leaves
+to the slices' clock pins, the spine's registers and a buffer beside each top SRAM. ``reg_clk`` (x 114.32 um)
+and ``tck`` (x 135.95 um) enter through a buffer each above their pins and have short trees of their own. The
+three clocks are asynchronous to each other except in shift, where ``clk`` and ``reg_clk`` must come from one
+source.
+
+The chip must drive each of ``clk``, ``reg_clk`` and ``tck`` with a clock driver of its tree at least as strong
+as a ``BUFx24_ASAP7_75t_R``, which is the driving cell of these pins in the constraints. The pins stand under the
+southern slices, where the tile has no rows, and 130 um of wire runs from each pin to the tile's first buffer.
+Driven by the ``BUFx4`` of the data pins, that wire gave 82 ps of slew at those buffers against the 60 ps limit
+(Top run 17).
 
 The timing model counts from the clock pin, so its arcs already hold the tile's insertion, and it is timed with
 a propagated clock (section Model against the flat timer). The port budgets,
 however, count from the mean arrival at the tile's registers. A neighbour meets them as written when the chip
 clocks its own port registers with the same insertion as the tile's, measured from the point where the chip's
-tree feeds the tile's ``clk`` pin. The insertion to match in run views-1 is the mean over the registers of each
-register's early and late arrival, derated as in the constraints of the timing models, with the SRAMs left out.
-At SS the range from the earliest early arrival to the latest late one is given as well.
+tree feeds the tile's ``clk`` pin. The insertion to match on the closing build is the mean over the registers
+of each register's early and late arrival, derated as in the constraints of the timing models, with the SRAMs
+left out (``make views`` writes it as ``arrival_slow.txt``, ``_typical`` and ``_fast``). At SS the range from the
+earliest early arrival to the latest late one is given as well.
 
 .. list-table::
    :header-rows: 1
@@ -166,58 +188,60 @@ At SS the range from the earliest early arrival to the latest late one is given 
      - FF (0.77 V, 0 C)
    * - ``clk``
      - 11,765
-     - 470.0 ps (265.6 to 535.1)
-     - 354.5 ps
-     - 285.5 ps
+     - 501.0 ps (287.0 to 572.9)
+     - 377.2 ps
+     - 303.8 ps
    * - ``reg_clk``
      - 142
-     - 285.2 ps
-     - 210.3 ps
-     - 166.7 ps
+     - 236.3 ps (216.9 to 256.0)
+     - 178.0 ps
+     - 143.7 ps
    * - ``tck``
      - 105
-     - 247.5 ps
-     - 182.5 ps
-     - 145.0 ps
+     - 215.6 ps (199.5 to 232.1)
+     - 167.4 ps
+     - 137.5 ps
 
-The ``clk`` figures count the top's own registers. The slices' clock pins are reached at 306.3 to 306.7 ps
-(late, SS) and the slices' registers a mean of 191.7 ps after that, which the slices' models already hold. A
-chip tree that reaches the neighbours' registers sooner than these figures takes the difference out of the
-outside share of a tile input and adds it to that of a tile output.
+The ``clk`` figures count the top's own registers. The slices' clock pins are reached at 330.4 to 333.7 ps
+(late, SS, in the flat run of ``make views-ports``), and the slices' registers a mean of 192.8 ps after that,
+which the slices' models already hold. A chip tree that reaches the neighbours' registers sooner than these
+figures takes the difference out of the outside share of a tile input and adds it to that of a tile output.
 
 Power
 -----
 
-The tile's supply pins are the straps of its mesh, which run across the whole die. In run views-1 every strap
-is 1.6 um wide. The present grid script draws the M8 straps 0.8 um wide at the same pitch, so the widths must be
-read from the abstract of the final build.
+The tile's supply pins are the straps of its mesh, which run across the whole die. The table is read from the
+abstract of the closing build. Each M9 strap is 3.2 um wide and spans the die's height, and each M8 strap is
+0.8 um wide and spans its width.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
-     - M9 (vertical), x of the strap
-     - M8 (horizontal), y of the strap
+     - M9 (vertical), x of the strap's centre
+     - M8 (horizontal), y of the strap's centre
    * - ``VDD``
-     - 35.9 + 50k um, k = 0 to 8
-     - 7.28 + 10k um, k = 0 to 31
+     - 28.4 + 50k um, k = 0 to 8
+     - 8.08 + 10k um, k = 0 to 31
    * - ``VSS``
-     - 10.9 + 50k um, k = 0 to 8
-     - 2.28 + 10k um, k = 0 to 32
+     - 3.4 + 50k um, k = 0 to 9
+     - 3.08 + 10k um, k = 0 to 32
 
 The tile's drop was judged with bumps on a 50 um grid, VSS offset by 25 um from VDD, each taken as a feed point
 on the M9 strap under it. The positions are those of the sign-off configuration of ``vmap_top``, section
-``[power]``, which is the reference. The grid's offset may still change, and the chip's bumps must land on the
-straps at the positions given there. In the present file VDD is fed at x = 37.5 + 50i, y = 37.5 + 50j
-(i = 0 to 8, j = 0 to 5, 54 points) and VSS at x = 12.5 + 50i, y = 12.5 + 50j (i = 0 to 8, j = 0 to 6,
-63 points), in um.
+``[power]``, which is the reference, and the chip's bumps must land on the straps at the positions given there.
+VDD is fed at x = 30 + 50i, y = 37.5 + 50j (i = 0 to 8, j = 0 to 5, 54 points) and VSS at x = 5 + 50i,
+y = 12.5 + 50j (i = 0 to 9, j = 0 to 6, 70 points), in um. The columns stand symmetric about the die's middle.
+Note that each of these x positions is the east edge of its strap (the first VDD strap spans x 26.8 to 30.0 um),
+not its centre.
 
 Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), shared as 0.6% inside a slice and
 1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip.
 Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
-the chip's supply tolerance. The top's drop is still open (6.33% on VDD and 6.01% on VSS against 1.8% in
-the whole sign-off of top-15). The tile draws 340.6 mW in the functional workload (the same run) and 326.2 mW in
-the memory test (the project's memory-test power check on that build).
+the chip's supply tolerance. The top's drop is still open. The project's own drop check on top-17e, which draws
+each slice copy's current over its supply pins, reads 2.53% on VDD and 2.03% on VSS in the top against its 1.8%,
+and 4.06% and 3.20% for the tile at 1.25 times peak power against 3%. The sign-off command's drop and the tile's
+power in the functional workload and in the memory test are those of the run record Whole sign-off of the top.
 
 Resets
 ------
@@ -300,10 +324,12 @@ different register near the mean.
 
 ``make views-check`` compares the tile's SS and FF models with the flat timer (section Model against the flat
 timer) and runs the sign-off command's view checks. Those judge a block's views where the level above reads them,
-so they judge the slice's views through the top's configuration: in run views-1 its macros check (15 of 15 items,
-the slice's abstract, Liberty and RTL pins against the LEF that the top was made with) and its corners check
-(17 of 17) passed. The check that compares committed views with rebuilt ones does not apply, because no view is
-committed, and no check judges the tile's own views.
+so they judge the slice's views through the top's configuration (its macros check compares the slice's
+abstract, Liberty and RTL pins with the LEF that the top was made with, and its corners check the corners). On
+the closing build they were not run on their own. Their verdict is that of the whole sign-off of the top, in its
+run record. The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
+those that the top was built on. The check that compares committed views with rebuilt ones does not apply,
+because no view is committed, and no check judges the tile's own views.
 
 Corners and derates
 -------------------
@@ -338,16 +364,16 @@ four inputs and four outputs spread along each edge that has timed ports.
 The model must be timed with a propagated clock. Its clock-tree arcs hold the tile's insertion, and with an ideal
 clock the timer takes them as a negative latency, which put the figures over 400 ps apart.
 
-The input checks agree within 1.9 ps for setup and exactly for hold. The clock-to-output arcs do not: at SS the
-model reads every sampled output 32.4 to 40.4 ps earlier than the flat timer, and at FF 17.9 to 20.9 ps later.
-That is the 5% derate of the constraints on the whole launch path (the flat arrival divided by 1.05 equals the
-model's within 0.1 ps). The model's check arcs hold the derates, and its clock-to-output arcs do not. The chip
+On the closing build the input checks agree within 2.0 ps for setup and exactly for hold. The clock-to-output
+arcs do not. At SS the model reads every sampled output 32.2 to 40.1 ps earlier than the flat timer, and at FF
+16.7 to 21.0 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
+hold the derates, and its clock-to-output arcs do not. The chip
 must therefore time the tile with cell derates of 0.95 early and 1.05 late on its instance, which leave the check
 arcs as they are. A chip whose constraints derate every cell by 5%, as the tile's own do, meets this already. With
-those derates every sampled port agrees within 1.9 ps, and ``make views-ports`` fails when any port is more than
+those derates every sampled port agrees within 2.0 ps for setup and 0.6 ps for hold, and ``make views-ports`` fails when any port is more than
 14.3 ps (2% of the core period, the tolerance that sign-off gives a recorded slack) off.
 
-.. list-table:: Run views-1, model slack minus flat slack in ps, with no outside delay
+.. list-table:: Closing build, model slack minus flat slack in ps, with no outside delay
    :header-rows: 1
 
    * - Edge
@@ -360,32 +386,32 @@ those derates every sampled port agrees within 1.9 ps, and ``make views-ports`` 
      - Outputs at FF as written
      - Outputs at FF, derated
    * - west
-     - ``req_data[3]``, ``[68]``, ``[77]``, ``cpl_ready``
-     - ``req_ready``, ``cpl_data[95]``, ``[209]``, ``cpl_count[2]``
-     - +0.1 to +1.9
-     - +34.6 to +37.8
-     - -0.4 to 0.0
+     - ``req_data[20]``, ``[44]``, ``[101]``, ``cpl_ready``
+     - ``req_ready``, ``cpl_data[95]``, ``[238]``, ``cpl_status[1]``
+     - +0.9 to +1.4
+     - +35.1 to +40.1
+     - -0.3 to +0.1
      - 0.0
-     - +19.0 to +20.1
-     - -0.4 to -0.1
+     - +18.6 to +20.4
+     - -0.6 to -0.3
    * - north
-     - ``fill_id[0]``, ``fill_data[126]``, ``[161]``, ``wb_ready``
+     - ``fill_last``, ``fill_data[138]``, ``[148]``, ``wb_ready``
      - ``nf_id[5]``, ``wb_addr[7]``, ``wb_data[211]``, ``wb_last``
-     - +1.2 to +1.9
-     - +32.4 to +35.7
-     - -0.2 to -0.1
+     - +0.9 to +2.0
+     - +34.7 to +37.4
+     - 0.0 to +0.1
      - 0.0
-     - +18.9 to +19.7
-     - -0.1 to 0.0
+     - +19.9 to +21.0
+     - -0.3
    * - south
      - ``reg_write``, ``reg_wdata[10]``, ``[24]``, ``tdi``
      - ``reg_rdata[9]``, ``[18]``, ``[28]``, ``tdo``
-     - +1.8 to +1.9
-     - +34.2 to +40.4
-     - -0.2 to +0.1
-     - 0.0
-     - +17.9 to +20.9
+     - +1.1 to +2.0
+     - +32.2 to +37.4
      - -0.3 to -0.1
+     - 0.0
+     - +16.7 to +19.0
+     - -0.3 to -0.2
 
 What was not checked
 --------------------
@@ -397,5 +423,6 @@ What was not checked
 - The model was compared with the flat timer for setup at SS and hold at FF only. The TT model, hold at SS and
   the slice's models against the slice's netlist were not compared.
 - The tile's views are not judged by the sign-off command, because no level above reads them.
-- The open items of the top stand: static drop, setup of -3.5 ps at four ``fill_data`` endpoints, clock-pin
-  slew, and the chains' balance.
+- The open items of top-17e stand: static drop (section Power), setup on the north inputs and one clock pin
+  over the 60 ps slew limit (Top run 17). Their sign-off figures are those of the run record Whole sign-off of
+  the top.
