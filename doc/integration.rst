@@ -367,11 +367,11 @@ clock the timer takes them as a negative latency, which put the figures over 400
 On the closing build the input checks agree within 2.0 ps for setup and exactly for hold. The clock-to-output
 arcs do not. At SS the model reads every sampled output 32.2 to 40.1 ps earlier than the flat timer, and at FF
 16.7 to 21.0 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
-hold the derates, and its clock-to-output arcs do not. The chip
-must therefore time the tile with cell derates of 0.95 early and 1.05 late on its instance, which leave the check
-arcs as they are. A chip whose constraints derate every cell by 5%, as the tile's own do, meets this already. With
-those derates every sampled port agrees within 2.0 ps for setup and 0.6 ps for hold, and ``make views-ports`` fails when any port is more than
-14.3 ps (2% of the core period, the tolerance that sign-off gives a recorded slack) off.
+hold the derates, and its clock-to-output arcs do not. The chip must therefore time the tile with cell derates of
+0.95 early and 1.05 late on its instance, which leave the check arcs as they are. A chip whose constraints derate
+every cell by 5%, as the tile's own do, meets this already. With those derates every sampled port agrees within
+2.0 ps for setup and 0.6 ps for hold, and ``make views-ports`` fails when any port is more than 14.3 ps (2% of
+the core period, the tolerance that sign-off gives a recorded slack) off.
 
 .. list-table:: Closing build, model slack minus flat slack in ps, with no outside delay
    :header-rows: 1
