@@ -104,13 +104,14 @@ Timing models
 -------------
 
 The hand-off views are checked where the project writes them (``flow/views``). A sample of the tile's timed ports,
-four inputs and four outputs spread along each edge that has them, is timed twice in the ``func`` mode, for
-setup at SS and for hold at FF: through the tile's model alone, with a propagated clock and the cell derates that
-the integration notes ask of the chip, and through the final netlists of the top and its slices with their SPEF
-and the constraints that the model was written from. Each port has no outside delay, a 20 ps slew and a 4 fF
-load, and the uncertainty is left out on both sides. The slack of each port may differ by at most 2% of the core
-period, the tolerance that sign-off gives a recorded slack. The gaps without the derates are listed beside. A
-loaded driver without parasitics in the flat run stops it, which shows that the hand-off netlists and SPEF
+four inputs and four outputs spread along each edge that has them, is timed twice in the ``func`` mode, for setup
+at SS and for hold at FF: through the tile's model alone, with a propagated clock and the cell derates that the
+integration notes ask of the chip, and through the final netlists of the top and its slices with their SPEF and the
+constraints that the model was written from. Each port has no outside delay, a 20 ps slew and a 4 fF load, and the
+uncertainty is left out on both sides. The slack of each port may differ by at most 2% of the core period, the
+tolerance that sign-off gives a recorded slack. The gaps without the derates are listed beside and not judged. The
+figures of the closing build are in the integration notes, section Model against the flat timer, and in Views run
+2. A loaded driver without parasitics in the flat run stops it, which shows that the hand-off netlists and SPEF
 agree.
 
 Cell mix, hold buffers and utilization
@@ -193,26 +194,27 @@ analysis, so they take the values of the kit's extraction rules at their 40 nm m
 8.89 ohm/um), as the platform gives M1 to M7.
 
 The cells take the activity of the bench's ``workload`` run over its all-hit window (the 10,000 cycles of its
-throughput measurement) on the final netlists, made as for the memory test, with the parasitics, the ``func``
-SDC and the typical corner. Each SRAM is counted at 3 mW over its Liberty power. Each slice copy is counted at
-the ``power_mw`` of the slice's sign-off report (66.1 mW), or at ``IR_SLICE_MW`` where no report is at hand.
+throughput measurement) on the final netlists, made as for the memory test, with the parasitics, the ``func`` SDC
+and the typical corner. Each SRAM is counted at 3 mW over its Liberty power. Each slice copy is counted at the
+``power_mw`` of the slice's sign-off report (its figure for the closing build is in the run record Whole sign-off
+of the slice), or at ``IR_SLICE_MW`` where no report is at hand.
 
 The analysis spreads the power of a block instance evenly over the nodes of its supply pin shapes. The SPICE deck
-that ``write_pg_spice`` writes for the top holds, for each slice copy, 16,632 equal current sinks, one
+that ``write_pg_spice`` writes for the top holds, for each slice copy, 16,632 equal current sinks on top-15, one
 every 0.32 um along each of the 24 M6 pin shapes, and none at the instance's centre. From there the current
 reaches the top's M6 to M7 vias, which stand in pairs every 10.8 um along each pin, over at most 5.3 um of the
 pin. The voltage file gives one row per slice copy, placed at its centre. With only the slices drawing current,
 that row holds the worst drop of the analysis, so it is read as the worst over the slice's pin nodes.
 
 The top's figure is the worst drop of each rail against 1.8%, the top's share in its locked limits, at the
-workload's power. The tile figure adds the slice's own drop from its sign-off report (0.56% on VDD and 0.41% on
-VSS at 66.1 mW), and scales both to 1.25 times peak power, against 3%. The tile, a slice copy and the top's own
-cells (the tile less its slice copies) can each peak in another run, so the top is scaled by the largest of their
-ratios of peak to workload power over the memory test and the two fill runs (see Peak power), and never by less
-than 1. The slice's own drop is scaled by the slice's ratio. The drop of a resistive grid is linear in its
-currents, so the scaling is exact for currents that keep their distribution. The sum is an upper bound, because the top's worst point need not lie at
-a slice. The report also gives the worst drop at the slices' pins and the share of current times length that
-runs in the slices' M6.
+workload's power. The tile figure adds the slice's own drop from its sign-off report (run record Whole sign-off of
+the slice), and scales both to 1.25 times peak power, against 3%. The tile, a slice copy and the top's own cells
+(the tile less its slice copies) can each peak in another run, so the top is scaled by the largest of their ratios
+of peak to workload power over the memory test and the two fill runs (see Peak power), and never by less than 1.
+The slice's own drop is scaled by the slice's ratio. The drop of a resistive grid is linear in its currents, so the
+scaling is exact for currents that keep their distribution. The sum is an upper bound, because the top's worst
+point need not lie at a slice. The report also gives the worst drop at the slices' pins and the share of current
+times length that runs in the slices' M6.
 
 Besides the cases in ``check-scripts``, ``make own-ir-top-bad`` cuts the top's M8 to one strap in five (about
 the 50 um bump pitch) with ``tests/cases/checks/thin_m8.tcl`` and runs the check on that database with the real
