@@ -1,0 +1,132 @@
+Views run 2: hand-off views of the closing build
+================================================
+
+Run views-2 holds the hand-off views of slice-19 and top-17e (closing build). ``make signoff`` built both layouts
+from a clean checkout of commit f46dfef, and ``make views views-ports chain-table`` then wrote the views of both
+levels, compared the tile's model with the flat timer and generated the chain tables of the test note. The
+figures below are read from the files of that build. The gate-level targets of the test note were run on its
+final netlists at two threads. Unlike views-1, whose top had the 1.6 um M8 straps of trial top-15a, this build
+has the layouts that the run table records as slice-19 and top-17e.
+
+Views
+-----
+
+``make views`` wrote the GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each of the
+four modes, for the slice and the tile. The slice's abstract and its three Liberty files are equal, line for
+line below their first line, to those that the top was built on. The tile's abstract has 401 signal pins on the
+west edge (M4, M6), 664 on the north and 121 on the south (M7), none on the east, and ``VDD`` and ``VSS`` on 9
+and 10 M9 straps 3.2 um wide and on 32 and 33 M8 straps 0.8 um wide. The three SPEF files of the tile come from
+the same rules, have 4.21 million lines each and differ on 134 lines between SS and FF.
+
+Each written SDC, read back in a fresh session at SS, gave the slack of the source constraints in every mode of
+both levels::
+
+    vmap_top func source:    slack func setup -0.520 hold 10.267 setup_tns -0.520 hold_tns 0.000
+    vmap_top func written:   slack func setup -0.520 hold 10.267 setup_tns -0.520 hold_tns 0.000
+    vmap_top shift source:   slack shift setup 1928.181 hold 10.267 setup_tns 0.000 hold_tns 0.000
+    vmap_top shift written:  slack shift setup 1928.181 hold 10.267 setup_tns 0.000 hold_tns 0.000
+    vmap_slice func source:  slack func setup 2.666 hold 21.863 setup_tns 0.000 hold_tns 0.000
+    vmap_slice func written: slack func setup 2.666 hold 21.863 setup_tns 0.000 hold_tns 0.000
+
+The capture and bist modes agree in the same way. The session reads the top's func setup at -0.5 ps, where the
+flow read +0.5 ps on the same layout. Both are figures of the views' own sessions and not of sign-off.
+
+The written SDC drives ``clk``, ``reg_clk`` and ``tck`` with ``BUFx24_ASAP7_75t_R`` and the other inputs with
+``BUFx4_ASAP7_75t_R``, and resolves the budgets' mean arrivals to these reference pins:
+
+============  ===========================================================
+Clock         Reference pin
+============  ===========================================================
+``clk``       ``u_wb_west.g_skid.u_stage.spare_data[201]$_DFFE_PP_/CLK``
+``reg_clk``   ``u_regport.reg_rdata[21]$_SDFFE_PP0P_/CLK``
+``tck``       ``u_tap.ir_shift[0]$_DFFE_PP_/CLK``
+============  ===========================================================
+
+The arrival files give the insertion to match, the mean of early and late over the registers without the SRAMs:
+
+===========  =========  =========================  ========  ========
+Clock        Registers  SS                         TT        FF
+===========  =========  =========================  ========  ========
+``clk``      11,765     501.0 ps (287.0 to 572.9)  377.2 ps  303.8 ps
+``reg_clk``  142        236.3 ps (216.9 to 256.0)  178.0 ps  143.7 ps
+``tck``      105        215.6 ps (199.5 to 232.1)  167.4 ps  137.5 ps
+slice        11,990     192.8 ps (166.9 to 236.0)  149.3 ps  126.5 ps
+===========  =========  =========================  ========  ========
+
+Against views-1 the tile's ``clk`` mean is 31.0 ps later at SS (470.0 ps), and ``reg_clk`` and ``tck`` are 48.9 and
+31.9 ps earlier.
+
+Model against the flat timer
+----------------------------
+
+``make views-ports`` timed 24 ports, four inputs and four outputs on each of the west, north and south edges,
+for setup at SS and hold at FF, with no outside delay, a 20 ps slew and a 4 fF load. With cell derates of 1.05
+late and 0.95 early on the model's instance every port agrees within 2.0 ps for setup and 0.6 ps for hold::
+
+    fill_last        input  north  clk          1008.0     1010.0      2.0  u_fill_router.in_last$_DFF_P_/D
+    tdi              input  south  tck         19642.2    19644.1      2.0  u_tap.dr_shift[31]$_DFFE_PP_/D
+    ports 24, largest gap 2.0 ps, limit 14.3 ps
+    cpl_data[95]     output west   clk           365.2      364.7     -0.6  u_cpl_buffer.u_out.out_data[95]$_DFFE_PP_/QN
+    ports 24, largest gap 0.6 ps, limit 14.3 ps
+
+.. list-table:: Model slack minus flat slack (ps)
+   :header-rows: 1
+
+   * - Run
+     - Setup inputs, SS
+     - Outputs, SS
+     - Hold inputs, FF
+     - Outputs, FF
+   * - views-1, 5% derates on the instance
+     - +0.1 to +1.9
+     - -0.4 to +0.1
+     - 0.0
+     - -0.4 to 0.0
+   * - views-2, without the derates
+     - +0.9 to +2.0
+     - +32.2 to +40.1
+     - 0.0
+     - +16.7 to +21.0
+   * - views-2, 5% derates on the instance
+     - +0.9 to +2.0
+     - -0.3 to +0.1
+     - 0.0
+     - -0.6 to -0.2
+
+The slices' clock pins were reached at 330.4 to 333.7 ps (late, SS) in the flat run. The flow's ECO report of
+top-17e gives 339.1 to 341.7 ps for the same pins, and 530.4 to 583.6 ps over its 11,781 spine sinks where the
+arrival file reaches down to 287.0 ps early. The two count differently, and the difference was not examined.
+
+Gate-level runs
+---------------
+
+The targets ran in order on ``final.v`` of both levels, with the build's chain reports, the slice's synthesis
+stages and its synthesized netlist as reference:
+
+=====================  ======  ========  ==============================================================
+Target                 Result  Time (s)  Figures
+=====================  ======  ========  ==============================================================
+``flush-slice``        pass    6         4 chains of 2,997 and 2,998 flops, 256 or 257 bits compared
+``capture-slice``      pass    10        11,990 flops, no load, capture or unload error (seed 1)
+``equiv-slice``        pass    13        equivalent with ``scan_en`` = 0
+``equiv-top``          pass    11        equivalent with ``scan_en`` = 0 and the slices' ``scan_in`` at 0
+``bist-netlist``       pass    78        done and pass after 3 polls, all 30 BIST_RESULT_m 0x00000000
+``bist-bad``           caught  72        macros 24 to 27 fail (0x80000000 each), BIST_FAIL 0x0F000000
+``flush-top``          pass    301       16 chains of 3,741 and 3,742 flops, none wrong or unknown
+``reset-netlist``      pass    24        no control output unknown after the three resets
+``flush-bad``          caught  6         chain 1 does not shift (132 of 256 bits wrong)
+``capture-bad``        caught  16        29 capture and 29 unload errors
+``reset-bad``          caught  44        ``req_ready`` unknown without reset
+=====================  ======  ========  ==============================================================
+
+The top's chains are 0.0% apart (3,741 to 3,742 shift cycles), where views-1 had 23.2%, and the flush took
+exactly the lengths of the chain report.
+
+Not checked
+-----------
+
+The sign-off command's view checks (macros and corners) were not run on their own on these views, and no figure
+of the whole sign-off of this build is given here. The TT model, hold at SS and the slice's models were not
+compared with the flat timer. The SDC files are exact at SS, where their reference pins were chosen.
+``make views-cases`` and ``make views-ports-bad`` were not run again on this build. The synthesized netlists'
+proofs (``equiv-synth-slice``, ``equiv-synth-top``) were not run on it.
