@@ -5,8 +5,8 @@ Run views-2 holds the hand-off views of slice-19 and top-17e (closing build). ``
 from a clean checkout of commit f46dfef, and ``make views views-ports chain-table`` then wrote the views of both
 levels, compared the tile's model with the flat timer and generated the chain tables of the test note. The
 figures below are read from the files of that build. The gate-level targets of the test note were run on its
-final netlists at two threads. Unlike views-1, whose top had the 1.6 um M8 straps of trial top-15a, this build
-has the layouts that the run table records as slice-19 and top-17e.
+final netlists at two threads. Unlike those of views-1, whose top had the 1.6 um M8 straps of trial top-15a,
+these views come from the layouts that are carried forward.
 
 Views
 -----
@@ -29,7 +29,7 @@ both levels::
     vmap_slice func written: slack func setup 2.666 hold 21.863 setup_tns 0.000 hold_tns 0.000
 
 The capture and bist modes agree in the same way. The session reads the top's func setup at -0.5 ps, where the
-flow read +0.5 ps on the same layout. Both are figures of the views' own sessions and not of sign-off.
+flow's ECO stage read +0.5 ps on the same layout. Neither is a sign-off figure.
 
 The written SDC drives ``clk``, ``reg_clk`` and ``tck`` with ``BUFx24_ASAP7_75t_R`` and the other inputs with
 ``BUFx4_ASAP7_75t_R``, and resolves the budgets' mean arrivals to these reference pins:
