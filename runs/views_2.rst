@@ -100,8 +100,8 @@ arrival file reaches down to 287.0 ps early. The two count differently, and the 
 Gate-level runs
 ---------------
 
-The targets ran in order on ``final.v`` of both levels, with the build's chain reports, the slice's synthesis
-stages and its synthesized netlist as reference:
+The targets ran in order on ``final.v`` of both levels, with the build's chain reports, the synthesis stages
+and the synthesized netlists of both levels:
 
 =====================  ======  ========  ==============================================================
 Target                 Result  Time (s)  Figures
@@ -117,6 +117,11 @@ Target                 Result  Time (s)  Figures
 ``flush-bad``          caught  6         chain 1 does not shift (132 of 256 bits wrong)
 ``capture-bad``        caught  16        29 capture and 29 unload errors
 ``reset-bad``          caught  44        ``req_ready`` unknown without reset
+``equiv-bad``          caught  364       both edited netlists differ, the unchanged case is equivalent
+``bench-netlist-top``  pass    183       all twelve bench runs print ``BENCH PASS``
+``bench-netlist-bad``  caught  4         ``workload`` fails with ``cpl_valid`` cut off
+``equiv-synth-slice``  pass    18        equivalent with ``scan_en`` = 0
+``equiv-synth-top``    pass    13        equivalent with ``scan_en`` = 0
 =====================  ======  ========  ==============================================================
 
 The top's chains are 0.0% apart (3,741 to 3,742 shift cycles), where views-1 had 23.2%, and the flush took
@@ -128,5 +133,4 @@ Not checked
 The sign-off command's view checks (macros and corners) were not run on their own on these views, and no figure
 of the whole sign-off of this build is given here. The TT model, hold at SS and the slice's models were not
 compared with the flat timer. The SDC files are exact at SS, where their reference pins were chosen.
-``make views-cases`` and ``make views-ports-bad`` were not run again on this build. The synthesized netlists'
-proofs (``equiv-synth-slice``, ``equiv-synth-top``) were not run on it.
+``make views-cases`` and ``make views-ports-bad`` were not run again on this build.
