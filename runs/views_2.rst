@@ -18,8 +18,8 @@ west edge (M4, M6), 664 on the north and 121 on the south (M7), none on the east
 and 10 M9 straps 3.2 um wide and on 32 and 33 M8 straps 0.8 um wide. The three SPEF files of the tile come from
 the same rules, have 4.21 million lines each and differ on 134 lines between SS and FF.
 
-Each written SDC, read back in a fresh session at SS, gave the slack of the source constraints in every mode of
-both levels::
+Each written SDC, read back by a fresh run of the timer at SS, gave the slack of the source constraints in every
+mode of both levels::
 
     vmap_top func source:    slack func setup -0.520 hold 10.267 setup_tns -0.520 hold_tns 0.000
     vmap_top func written:   slack func setup -0.520 hold 10.267 setup_tns -0.520 hold_tns 0.000
@@ -28,7 +28,7 @@ both levels::
     vmap_slice func source:  slack func setup 2.666 hold 21.863 setup_tns 0.000 hold_tns 0.000
     vmap_slice func written: slack func setup 2.666 hold 21.863 setup_tns 0.000 hold_tns 0.000
 
-The capture and bist modes agree in the same way. The session reads the top's func setup at -0.5 ps, where the
+The capture and bist modes agree in the same way. The timer reads the top's func setup at -0.5 ps, where the
 flow's ECO stage read +0.5 ps on the same layout. Neither is a sign-off figure.
 
 The written SDC drives ``clk``, ``reg_clk`` and ``tck`` with ``BUFx24_ASAP7_75t_R`` and the other inputs with
