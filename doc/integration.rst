@@ -8,10 +8,12 @@ team that places the tile needs: outline, pins, budgets, clocks, supplies, reset
 at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
 test note.
 
-Measured figures come from slice-19 and top-17e (closing build), the layouts that ``make signoff`` built from
-commit f46dfef. Its views were written by ``make views`` and compared by ``make views-ports`` (run record Views
-run 2). Figures of the whole sign-off of that build are given in the run records Whole sign-off of the slice and
-Whole sign-off of the top, and are not repeated here.
+Measured figures come from the closing build, slice-19 and top-17i. ``make signoff`` built both layouts from
+commit f46dfef and then built the top again from commit 7190e46, whose constraints drive the clock pins with a
+smaller cell (section Clocks). The views of top-17i were written by ``make views`` and compared by ``make
+views-ports`` (run record Views run 2). The whole sign-off of the slice is given in the run record Whole sign-off
+of the slice. The sign-off command has not yet been run in whole on top-17i, and the run record Whole sign-off of
+the top holds its run on top-15.
 
 Outline
 -------
@@ -106,11 +108,11 @@ to the clock pin of a register that arrives near it at SS (section Clocks gives 
    * - Clock
      - Reference pin in the written SDC
    * - ``clk``
-     - ``u_wb_west.g_skid.u_stage.spare_data[201]$_DFFE_PP_/CLK``
+     - ``u_cpl_east.spare_data[199]$_DFFE_PP_/CLK``
    * - ``reg_clk``
-     - ``u_regport.reg_rdata[21]$_SDFFE_PP0P_/CLK``
+     - ``u_regport.reg_rdata[12]$_SDFFE_PP0P_/CLK``
    * - ``tck``
-     - ``u_tap.ir_shift[0]$_DFFE_PP_/CLK``
+     - ``u_tap.dr_shift[12]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +151,7 @@ to the clock pin of a register that arrives near it at SS (section Clocks gives 
      - 2,000 ps of the 5 ns shift period
 
 Data inputs are driven by a ``BUFx4_ASAP7_75t_R`` in the constraints, the three clock pins by a
-``BUFx24_ASAP7_75t_R`` (section Clocks), and every output load is 4 fF. ``rst_n`` and ``reg_rst_n`` are
+``BUFx8_ASAP7_75t_R`` (section Clocks), and every output load is 4 fF. ``rst_n`` and ``reg_rst_n`` are
 asynchronous outside the scan modes and bounded by one period of their own clock to the first synchronizer
 stage. ``trst_n`` is bounded by 5 ns and must be released while ``tck`` is held still.
 
@@ -163,10 +165,13 @@ and ``tck`` (x 135.95 um) enter through a buffer each above their pins and have 
 three clocks are asynchronous to each other except in shift, where ``clk`` and ``reg_clk`` must come from one
 source.
 
-The chip must drive each of ``clk``, ``reg_clk`` and ``tck`` with a clock driver of its tree at least as strong
-as a ``BUFx24_ASAP7_75t_R``, which is the driving cell of these pins in the constraints. The pins stand under the
-southern slices, where the tile has no rows, and 130 um of wire runs from each pin to the tile's first buffer.
-Driven by the ``BUFx4`` of the data pins, that wire gave 82 ps of slew at those buffers against the 60 ps limit
+The constraints drive ``clk``, ``reg_clk`` and ``tck`` with a ``BUFx8_ASAP7_75t_R``, the largest driver that
+the sign-off command's port budgets take. The pins stand under the southern slices, where the tile has no rows,
+and 130 um of wire runs from each pin to the tile's first buffer. With the ``BUFx8`` the first buffer after each
+clock pin sees 83.5 ps (``clk``), 77.0 ps (``reg_clk``) and 67.6 ps (``tck``) of slew at SS in flat timing,
+against the 60 ps limit, and the trunk's west stage 61.0 ps (run record Flat timing across the levels). The chip
+should therefore drive these pins harder than a ``BUFx8``. The tile's clock slew is open and stands on the
+sign-off pending list under flat-timing. A trial with the ``BUFx4`` of the data pins gave 82 ps at those buffers
 (Top run 17).
 
 The timing model counts from the clock pin, so its arcs already hold the tile's insertion, and it is timed with
@@ -188,21 +193,21 @@ earliest early arrival to the latest late one is given as well.
      - FF (0.77 V, 0 C)
    * - ``clk``
      - 11,765
-     - 501.0 ps (287.0 to 572.9)
-     - 377.2 ps
-     - 303.8 ps
+     - 509.1 ps (295.2 to 585.3)
+     - 383.8 ps
+     - 309.4 ps
    * - ``reg_clk``
      - 142
-     - 236.3 ps (216.9 to 256.0)
-     - 178.0 ps
-     - 143.7 ps
+     - 245.2 ps (225.3 to 267.5)
+     - 186.6 ps
+     - 151.4 ps
    * - ``tck``
      - 105
-     - 215.6 ps (199.5 to 232.1)
-     - 167.4 ps
-     - 137.5 ps
+     - 213.2 ps (197.2 to 229.6)
+     - 164.7 ps
+     - 134.9 ps
 
-The ``clk`` figures count the top's own registers. The slices' clock pins are reached at 330.4 to 333.7 ps
+The ``clk`` figures count the top's own registers. The slices' clock pins are reached at 339.7 to 342.2 ps
 (late, SS, in the flat run of ``make views-ports``), and the slices' registers a mean of 192.8 ps after that,
 which the slices' models already hold. A chip tree that reaches the neighbours' registers sooner than these
 figures takes the difference out of the outside share of a tile input and adds it to that of a tile output.
@@ -240,8 +245,9 @@ Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), s
 Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
 the chip's supply tolerance. The top's drop is still open. The project's own drop check on top-17e, which draws
 each slice copy's current over its supply pins, reads 2.53% on VDD and 2.03% on VSS in the top against its 1.8%,
-and 4.06% and 3.20% for the tile at 1.25 times peak power against 3%. The sign-off command's drop and the tile's
-power in the functional workload and in the memory test are those of the run record Whole sign-off of the top.
+and 4.06% and 3.20% for the tile at 1.25 times peak power against 3%. It has not been run again on top-17i. The
+sign-off command's drop and the tile's power in the functional workload and in the memory test have not been run
+on top-17i either. The run record Whole sign-off of the top gives them for top-15.
 
 Resets
 ------
@@ -324,12 +330,12 @@ different register near the mean.
 
 ``make views-check`` compares the tile's SS and FF models with the flat timer (section Model against the flat
 timer) and runs the sign-off command's view checks. Those judge a block's views where the level above reads them,
-so they judge the slice's views through the top's configuration (its macros check compares the slice's
-abstract, Liberty and RTL pins with the LEF that the top was made with, and its corners check the corners). On
-the closing build they were not run on their own. Their verdict is that of the whole sign-off of the top, in its
-run record. The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
-those that the top was built on. The check that compares committed views with rebuilt ones does not apply,
-because no view is committed, and no check judges the tile's own views.
+so they judge the slice's views through the top's configuration (its macros check compares the slice's abstract,
+Liberty and RTL pins with the LEF that the top was made with, and its corners check the corners). On the closing
+build they were not run on their own, and the whole sign-off of the top, whose verdict they share, has not been
+run on top-17i. The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
+those that the top was built on. The check that compares committed views with rebuilt ones does not apply, because
+no view is committed, and no check judges the tile's own views.
 
 Corners and derates
 -------------------
@@ -364,13 +370,13 @@ four inputs and four outputs spread along each edge that has timed ports.
 The model must be timed with a propagated clock. Its clock-tree arcs hold the tile's insertion, and with an ideal
 clock the timer takes them as a negative latency, which put the figures over 400 ps apart.
 
-On the closing build the input checks agree within 2.0 ps for setup and exactly for hold. The clock-to-output
-arcs do not. At SS the model reads every sampled output 32.2 to 40.1 ps earlier than the flat timer, and at FF
-16.7 to 21.0 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
+On the closing build the input checks agree within 1.9 ps for setup and exactly for hold. The clock-to-output
+arcs do not. At SS the model reads every sampled output 31.7 to 40.8 ps earlier than the flat timer, and at FF
+16.4 to 21.0 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
 hold the derates, and its clock-to-output arcs do not. The chip must therefore time the tile with cell derates of
 0.95 early and 1.05 late on its instance, which leave the check arcs as they are. A chip whose constraints derate
 every cell by 5%, as the tile's own do, meets this already. With those derates every sampled port agrees within
-2.0 ps for setup and 0.6 ps for hold, and ``make views-ports`` fails when any port is more than 14.3 ps (2% of
+1.9 ps for setup and 0.6 ps for hold, and ``make views-ports`` fails when any port is more than 14.3 ps (2% of
 the core period, the tolerance that sign-off gives a recorded slack) off.
 
 .. list-table:: Closing build, model slack minus flat slack in ps, with no outside delay
@@ -388,29 +394,29 @@ the core period, the tolerance that sign-off gives a recorded slack) off.
    * - west
      - ``req_data[20]``, ``[44]``, ``[101]``, ``cpl_ready``
      - ``req_ready``, ``cpl_data[95]``, ``[238]``, ``cpl_status[1]``
-     - +0.9 to +1.4
-     - +35.1 to +40.1
-     - -0.3 to +0.1
+     - +1.0 to +1.9
+     - +37.4 to +40.8
+     - -0.2 to +0.3
      - 0.0
-     - +18.6 to +20.4
+     - +20.0 to +21.0
      - -0.6 to -0.3
    * - north
      - ``fill_last``, ``fill_data[138]``, ``[148]``, ``wb_ready``
      - ``nf_id[5]``, ``wb_addr[7]``, ``wb_data[211]``, ``wb_last``
-     - +0.9 to +2.0
-     - +34.7 to +37.4
-     - 0.0 to +0.1
+     - +1.2 to +1.9
+     - +36.2 to +37.4
+     - -0.1 to 0.0
      - 0.0
-     - +19.9 to +21.0
-     - -0.3
+     - +20.1 to +20.8
+     - -0.4 to -0.3
    * - south
      - ``reg_write``, ``reg_wdata[10]``, ``[24]``, ``tdi``
      - ``reg_rdata[9]``, ``[18]``, ``[28]``, ``tdo``
-     - +1.1 to +2.0
-     - +32.2 to +37.4
-     - -0.3 to -0.1
+     - +1.5 to +1.9
+     - +31.7 to +35.4
+     - -0.2 to +0.1
      - 0.0
-     - +16.7 to +19.0
+     - +16.4 to +18.4
      - -0.3 to -0.2
 
 What was not checked
@@ -423,6 +429,6 @@ What was not checked
 - The model was compared with the flat timer for setup at SS and hold at FF only. The TT model, hold at SS and
   the slice's models against the slice's netlist were not compared.
 - The tile's views are not judged by the sign-off command, because no level above reads them.
-- The open items of top-17e stand: static drop (section Power), setup on the north inputs and one clock pin
-  over the 60 ps slew limit (Top run 17). Their sign-off figures are those of the run record Whole sign-off of
-  the top.
+- The open items of top-17i stand: static drop (section Power), setup on the north inputs (-24.1 ps at SS in
+  flat timing) and the clock slew of section Clocks, where four pins of the tree exceed 60 ps at SS. The
+  sign-off command's own figures for them wait for its whole run on top-17i.
