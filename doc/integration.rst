@@ -12,8 +12,8 @@ Measured figures come from the closing build, slice-19 and top-17i. ``make signo
 commit f46dfef and then built the top again from commit 7190e46, whose constraints drive the clock pins with a
 smaller cell (section Clocks). The views of top-17i were written by ``make views`` and compared by ``make
 views-ports`` (run record Views run 2). The whole sign-off of the slice is given in the run record Whole sign-off
-of the slice. The sign-off command has not yet been run in whole on top-17i, and the run record Whole sign-off of
-the top holds its run on top-15.
+of the slice. The top's whole sign-off on top-17i ended in SIGNOFF OPEN (run record Whole sign-off
+of the top).
 
 Outline
 -------
@@ -245,9 +245,10 @@ Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), s
 Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
 the chip's supply tolerance. The top's drop is still open. The project's own drop check on top-17e, which draws
 each slice copy's current over its supply pins, reads 2.53% on VDD and 2.03% on VSS in the top against its 1.8%,
-and 4.06% and 3.20% for the tile at 1.25 times peak power against 3%. It has not been run again on top-17i. The
-sign-off command's drop and the tile's power in the functional workload and in the memory test have not been run
-on top-17i either. The run record Whole sign-off of the top gives them for top-15.
+and 4.06% and 3.20% for the tile at 1.25 times peak power against 3%. On top-17i it reads 2.54% and 2.03% in the
+top and 4.19% and 3.37% for the tile. The sign-off command reads 5.44% and 5.18% on top-17i with each slice's
+current at one point, and the tile draws 342.9 mW in the functional workload (run record Whole sign-off of the
+top).
 
 Resets
 ------
@@ -431,4 +432,4 @@ What was not checked
 - The tile's views are not judged by the sign-off command, because no level above reads them.
 - The open items of top-17i stand: static drop (section Power), setup on the north inputs (-24.1 ps at SS in
   flat timing) and the clock slew of section Clocks, where four pins of the tree exceed 60 ps at SS. The
-  sign-off command's own figures for them wait for its whole run on top-17i.
+  sign-off command reads setup -36.0 ps on top-17i (run record Whole sign-off of the top).

@@ -1,6 +1,80 @@
 Whole sign-off of the top
 =========================
 
+The closing run is the ``make signoff`` of ``signoff_slice.rst``. It built the top from synthesis on the slice's
+views (run top-17e, commit f46dfef), was stopped during the top's sign-off when CI of the same commit showed the
+command refusing the clock pins' ``BUFx24`` driver, and went on from the top's layout at commit 7190e46, which
+drives those pins with a ``BUFx8`` and carries the bench's bounded leaves (``top_gatesim.rst``). That second part
+rebuilt the top (run top-17i) and ran the top's whole sign-off at four layout threads and six parallel checks,
+with ``--record``, then the own checks, flat timing and the gate-level step. The slice's run was not repeated,
+because nothing of the slice changed, so the top's level check reads the slice's run, which failed on its drop.
+The top's run took 74 minutes and ended in SIGNOFF OPEN: 26 checks passed and three are open on the pending
+list::
+
+    OPEN  slack        81 of 84 items passed
+            fail setup/func/SS: -0.036042 ns (at least 0), fill_data[101] to u_fill_router.in_data[101]$_DFF_P_/D;
+            31 of 26535 endpoints miss, by 0.3301 ns in all
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 5.4406 % (at most 1.8), 38.1 mV at u_slice3 (345.261, 260.733)
+            fail drop/VSS: 5.1767 % (at most 1.8), 36.2 mV at u_slice1 (118.077, 261.117)
+    PASS  gatesim      24 of 24 items passed
+    PASS  clocks       44 of 44 items passed
+    PASS  sdc          40 of 40 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN vmap_top (not signed off): 26 passed; open: ir, slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-15 (12b8a0d)
+     - top-17i (closing run)
+   * - setup, func, capture and bist, SS
+     - -3.5 ps at 4 endpoints
+     - -36.0 ps at 31 endpoints
+   * - hold, every mode, FF / SS
+     - +7.4 / +17.8 ps
+     - +6.4 / +11.3 ps
+   * - clock slew at the clock pins, TT
+     - 98.7 ps at 141 pins
+     - 37.0 ps
+   * - port skew, SS (limit 35.7 ps)
+     - 25.0 ps
+     - 34.1 ps
+   * - static drop VDD / VSS (slices at one node each)
+     - 6.33% / 6.01%
+     - 5.44% / 5.18%
+   * - power (workload, TT)
+     - 340.6 mW
+     - 342.9 mW
+   * - gate-level runs of the final netlist
+     - invalidate_fetch failed
+     - 24 of 24
+   * - coverage, lines / branches
+     - 99.2 / 99.1%
+     - 99.2 / 99.1%
+   * - mutants, all / control
+     - 28 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - placed cells, cell area
+     - 58,983, 8,678 um2
+     - 58,209, 8,780 um2
+
+The gate-level runs pass because the bench no longer builds leaves past their range (``top_gatesim.rst``). The
+clock pins' slew passes at every register, and the four pins after the clock ports that miss 60 ps are listed
+under flat timing (``flat_timing.rst``). The setup miss grew with the weaker clock driver, which delays the whole
+tree against the input budget's reference by the port wire's slower edge, and the repair did not recover it
+(``top_17_clock_and_grid.rst``). The drop is read with each slice's current at one node near its centre. The
+project's own drop check, with that current over the slice pins, reads the top's own grid at 2.54% / 2.03% and
+the tile at 4.19% / 3.37% at 1.25 times peak (``top_15_own_drop.rst``).
+
+The CI of commit f46dfef failed the top's early sign-off on the driver::
+
+    fail driver/func: clk, reg_clk, tck: BUFx24_ASAP7_75t_R is no mid-size cell (drive 8 at most)
+
+The run of top-15 follows.
+
 The sign-off command ran on every check of ``vmap_top`` at commit 12b8a0d, on the final layout of run top-15 and
 the slice views and whole slice run of the same build (``runs/signoff_slice.rst``), at four threads. It took 105
 minutes and ended in SIGNOFF FAIL: 24 checks passed, three failed (gatesim, ir, levels) and three are open on

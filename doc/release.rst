@@ -1,0 +1,58 @@
+Release 1.0
+===========
+
+Release 1.0 is not signed off. It has open items at both levels, listed in ``signoff/pending`` and below, and
+is handed over from the best routed databases, those of the closing build.
+
+Release 1.0 is the commit of main that adds this note. Its layouts are those of the closing build, made by ``make signoff`` from
+a clean checkout of commit f46dfef and, for the top, rebuilt at commit 7190e46, whose only change to the layout's
+inputs is the driver of the three clock pins in the constraints. Later commits change the testbench, the
+documents, the records and the pending list, and no input of either layout.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Failed
+     - Record
+   * - ``vmap_slice`` (slice-19)
+     - SIGNOFF FAIL, 27 checks passed
+     - ir: 0.649% on VDD against 0.6%
+     - ``runs/signoff_slice.rst``
+   * - ``vmap_top`` (top-17i)
+     - SIGNOFF OPEN, 26 checks passed
+     - open: slack (-36.0 ps at SS on ``fill_data``), ir (5.44% / 5.18%), levels (the slice's verdict)
+     - ``runs/signoff_top.rst``
+
+``signoff run --release`` was not run. At the top it cannot pass while rows are open, since the release bars
+leave nothing open, and a whole run of each level takes 40 to 100 minutes, which did not fit after the closing
+build.
+
+Known misses
+------------
+
+- Static drop of the slice (0.649%) and of the top (the command's figure above, and 2.54% / 2.03% for the top's
+  own grid in the own check, tile 4.19% / 3.37% at 1.25 times peak against 3%).
+- Setup on the north inputs at the top: -36.0 ps at SS in the sign-off, -24.1 ps in flat timing, on ``fill_data``.
+- Clock slew at the four clock-tree pins after the clock ports (up to 83.5 ps at SS), which the chip can relieve
+  by driving the clock pins harder than the ``BUFx8`` that the constraints assume.
+- The tile's timing model leaves the 5% derates out of its clock-to-output arcs, so the chip must time the tile
+  with cell derates of 0.95 and 1.05 on its instance (``doc/integration.rst``).
+
+Hand-off
+--------
+
+``make views`` writes the GDS, LEF abstracts, Liberty models at SS, TT and FF, netlists, SPEF and the SDC of each
+mode of both levels into ``build/views`` from the final databases. The test note is ``doc/test.rst`` and the
+integration notes are ``doc/integration.rst``.
+
+Rebuilding
+----------
+
+With ``build`` a link to an empty folder outside the checkout, ``make signoff THREADS=4`` rebuilds both levels
+from synthesis and runs the whole sign-off and the project's own checks. The layout is reproduced exactly only
+at four threads. ``make views`` then writes the hand-off views.
