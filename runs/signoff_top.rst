@@ -61,6 +61,26 @@ list::
      - 58,983, 8,678 um2
      - 58,209, 8,780 um2
 
+The steps of the closing ``make signoff``, as its step list gives them (a step listed in ``signoff/pending``
+reads LISTED, and the whole target passes)::
+
+    signoff final-slice pass 467 s
+    signoff views-slice pass 20 s
+    signoff final-top pass 427 s
+    signoff signoff-slice FAIL 2516 s
+    --- after the bench fix and the clock-pin driver (commit 7190e46), the remaining steps
+    signoff final-top pass 342 s
+    signoff signoff-top pass 4439 s
+    signoff own-checks-slice pass 23 s
+    signoff own-checks-top LISTED 573 s
+    signoff flat-timing LISTED 175 s
+    signoff gates pass 860 s
+
+The slice's step failed because its pending list then had no row for its drop, which it now has. Of the own
+checks of the top, only the drop check fails (listed); the slice's all pass. The gate-level step (netlist
+equivalence of both levels with ``scan_en`` at 0, chain flush, BIST through the TAP, the reset check and the
+load-capture-unload run) passed.
+
 The gate-level runs pass because the bench no longer builds leaves past their range (``top_gatesim.rst``). The
 clock pins' slew passes at every register, and the four pins after the clock ports that miss 60 ps are listed
 under flat timing (``flat_timing.rst``). The setup miss grew with the weaker clock driver, which delays the whole
