@@ -28,9 +28,10 @@ Verdicts
      - open: slack (-36.0 ps at SS on ``fill_data``), ir (5.44% / 5.18%), levels (the slice's verdict)
      - ``runs/signoff_top.rst``
 
-``signoff run --release`` was not run. At the top it cannot pass while rows are open, since the release bars
-leave nothing open, and a whole run of each level takes 40 to 100 minutes, which did not fit after the closing
-build.
+``signoff run --release`` of the slice, on the closing build, ended in SIGNOFF FAIL with 28 checks passed (the
+record among them, against the figures of the closing run) and the drop failed, as in the closing run. At the top
+it was not run: it cannot pass while rows are open, since the release bars leave nothing open, and its 74 minutes
+did not fit after the closing build.
 
 Known misses
 ------------
