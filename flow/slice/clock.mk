@@ -15,6 +15,7 @@ export SLICE_MACRO_FEED_DISTANCE = 40
 export SLICE_MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export SLICE_MACRO_CLOCK_BUFFER_DELAY = 60
 export SLICE_MACRO_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export SLICE_MACRO_DELAY_CHOICES = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export SLICE_CLOCK_SLEW_AIM = 45
 
 # repair after the tree runs in our own hook once the constraints are read against it

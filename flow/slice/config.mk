@@ -46,6 +46,7 @@ export MACRO_PLACE_HALO = 1.0 2.0
 
 # power grid
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(SLICE_FLOW_DIR)/pdn_gaps.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

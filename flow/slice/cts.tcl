@@ -171,6 +171,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 # The undivided tree nets near the macros' far edges arrive before the registers behind the clock gates, so
 # a macro still clocked more than 10 ps before the aim gets delay buffers ahead of its own, one a round.
 set delay_master [[ord::get_db] findMaster $::env(SLICE_MACRO_DELAY_BUFFER)]
+set delays {}
 for {set round 1} {$round <= 4} {incr round} {
     set added 0
     dict for {name entry} $buffers {
@@ -190,12 +191,39 @@ for {set round 1} {$round <= 4} {incr round} {
         lassign [[$macro_buffer getInst] getLocation] buffer_x buffer_y
         $delay setLocation $buffer_x [expr {$buffer_y + [$delay_master getHeight]}]
         $delay setPlacementStatus PLACED
+        dict set delays $name $delay
         incr added
         incr count
     }
     if {$added == 0} {
         break
     }
+    detailed_placement
+    estimate_parasitics -placement
+    # A macro that the delay buffer leaves more than 10 ps late takes the faster twin among
+    # SLICE_MACRO_DELAY_CHOICES that brings it nearest the aim: the default buffer adds about 33 ps, twice
+    # the shortfall that calls for it, and one build had two macros 17 ps late after it.
+    dict for {name delay} $delays {
+        set late [expr {[slow_arrival [get_pins $name/clk]] - $target}]
+        if {$late <= 10.0} {
+            continue
+        }
+        set best_master [$delay getMaster]
+        set best_gap [expr {abs($late)}]
+        foreach choice $::env(SLICE_MACRO_DELAY_CHOICES) {
+            $delay swapMaster [[ord::get_db] findMaster $choice]
+            estimate_parasitics -placement
+            set gap [expr {abs([slow_arrival [get_pins $name/clk]] - $target)}]
+            if {$gap < $best_gap} {
+                set best_master [$delay getMaster]
+                set best_gap $gap
+            }
+        }
+        $delay swapMaster $best_master
+        puts [format "cts.tcl: %s takes %s as its delay buffer, %.1f ps from the aim" [$delay getName] \
+            [$best_master getName] $best_gap]
+    }
+    set delays {}
     detailed_placement
     estimate_parasitics -placement
 }

@@ -15,7 +15,7 @@ SLICE_LEFS := $(KIT_LEFS) $(LEF_DIR)/fakeram_256x128.lef
 SLICE_BANKS := $(shell sed -n 's/.*localparam int BANKS = \([0-9]*\);.*/\1/p' rtl/common/vmap_pkg.sv)
 
 SLICE_SYNTH_KEY := $(call digest,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLICE_RTL) $(SLICE_SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT))
-SLICE_FLOORPLAN_KEY := $(call digest,$(addprefix flow/slice/,config.mk macros.tcl pins.tcl pdn.tcl) \
+SLICE_FLOORPLAN_KEY := $(call digest,$(addprefix flow/slice/,config.mk macros.tcl pins.tcl pdn.tcl pdn_gaps.tcl pdn_check.tcl) \
 	$(addprefix flow/scan/,scan_swap.tcl scan_procs.tcl) $(SLICE_SDC),$(SLICE_SYNTH_KEY) $(DONT_USE))
 SLICE_PLACE_KEY := $(call digest,$(addprefix flow/scan/,scan_stitch.tcl scan_order.tcl scan_reorder.tcl) \
 	flow/slice/place_scan.tcl,$(SLICE_FLOORPLAN_KEY) repair)
