@@ -88,7 +88,7 @@ $(GATES_CELLS):
 	mkdir -p $(@D)
 	TMPDIR=/tmp yosys -q -p "$(foreach lib,$(GATES_CELL_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib); ) \
 		write_verilog -noattr $@" > $(@D)/yosys.log 2>&1 || { tail -20 $(@D)/yosys.log; exit 1; }
-GATES_MODELS := $(GATES_CELLS) models/ICGx1_ASAP7_75t_R.sv tb/scan/physical_cells.sv
+GATES_MODELS := $(GATES_CELLS) models/ICGx1_ASAP7_75t_R.sv models/ICGx2_ASAP7_75t_R.sv tb/scan/physical_cells.sv
 
 # shift through every chain
 .PHONY: flush-slice flush-top flush-bad
