@@ -62,6 +62,7 @@ export SCAN_REPORT ?= $(PROJECT_ROOT)/build/top/scan_chains.rpt
 
 # power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_check.tcl
 
 # routing layers
 export MIN_ROUTING_LAYER = M2

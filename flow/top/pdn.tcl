@@ -5,10 +5,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # bumps stand on a 50 um grid with VDD 25 um off VSS in both directions, so each M9 strap of a net runs
-# under a line of its bumps. pdngen lays VSS first, and counts offsets from the core's corner. The first
-# VSS column stands 5 um from the die's west edge, so that the columns are symmetric about its middle and
-# the east end of the spine has a VSS column 5 um from the edge, where one 47.5 um in had left the
-# volume table's last SRAM 37 um of M8 from its bumps.
+# under a line of its bumps. pdngen lays VSS first, and its offset places the first strap's centre that far
+# from the core's corner (an offset less half the strap's width had left each strap's centre 1.6 um west of
+# its bumps, so that the bumps stood on the straps' east edges). The first VSS column stands 5 um from the
+# die's west edge, so that the columns are symmetric about its middle and the east end of the spine has a
+# VSS column 5 um from the edge, where one 47.5 um in had left the volume table's last SRAM 37 um of M8
+# from its bumps. The post-grid check (pdn_check.tcl) fails the stage unless every bump column of the
+# sign-off configuration stands on the middle of a strap of its net.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double([$block getDbUnitsPerMicron])}]
@@ -16,7 +19,9 @@ set bump_pitch 50.0
 set bump_offset 5.0
 set mesh_width 3.2
 set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
-set mesh_offset [expr {$bump_offset - $core_x - $mesh_width / 2}]
+set mesh_offset [expr {$bump_offset - $core_x}]
+set ::top_bump_columns [list VSS $bump_offset VDD [expr {$bump_offset + $bump_pitch / 2}]]
+set ::top_bump_pitch $bump_pitch
 
 # The M9 straps under the bumps are 3.2 um wide, since M9 is as resistive a square as M8 and the
 # east end's SRAMs draw their current 25 um along them to the nearest bump.
