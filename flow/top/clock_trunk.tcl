@@ -185,6 +185,11 @@ foreach clock {reg_clk tck} {
         $inst setDoNotTouch 1
     }
     lappend tree_nets [$clock_root getName]
+    # the 130 um from the pin to its entry buffer take the trunk's double width and spacing, as the core
+    # clock's does: on single width the entry buffers of reg_clk and tck saw 77.0 and 67.6 ps at the slow
+    # corner in flat timing, against 60 ps
+    assign_ndr -ndr clock_trunk -net [$clock_net getName]
+    set_dont_touch [get_nets [$clock_net getName]]
 }
 # Buffers alone, since the chain check follows a tree through buffers and plain inverters, and the builder
 # otherwise takes clock inverters (CKINVDC) for the reg_clk tree.

@@ -11,14 +11,16 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
-# timing reads the extraction back from SPEF, as every tool takes it
+# timing reads the extraction back from SPEF, as every tool takes it. The routed layout's parasitics come from
+# OpenROAD's extraction (extract.tcl), which is how the sign-off timing gets its own; the router's extraction
+# gave the long north input wires 38% less capacitance.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 proc extract {rules spef} {
     extract_parasitics -ext_model_file $rules
     write_spef $spef
     read_spef $spef
 }
-extract $rules $::env(OUT).spef
+read_spef $::env(ROUTED_SPEF)
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
@@ -78,6 +80,38 @@ proc swap_near_misses {block} {
     puts "eco: $swapped registers near a miss take SLVT"
 }
 swap_near_misses $block
+
+# Hold buffers that the earlier stages put on paths from the input ports, on the router's smaller figures for
+# the long input wires, come off where such a path is within the setup margin of a miss. Hold repair below
+# then puts back what these parasitics ask for, at both corners.
+proc input_hold_buffers {block margin} {
+    set names {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 5000 -slack_max $margin] {
+        if {![get_property [get_property $path startpoint] is_port]} {
+            continue
+        }
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
+            set slash [string last / $name]
+            if {$slash < 0} {
+                continue
+            }
+            set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL" || ![string match hold* [$inst getName]]
+                || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            dict set names [$inst getName] 1
+        }
+    }
+    return [dict keys $names]
+}
+set padding [input_hold_buffers $block $setup_margin]
+puts "eco: [llength $padding] hold buffers come off the input paths within $setup_margin ps of a setup miss"
+if {[llength $padding] > 0} {
+    remove_buffers $padding
+    puts [format "eco: without them, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+}
 
 # repair on extracted parasitics, then legalize
 remove_fillers

@@ -44,12 +44,12 @@ TOP_LEFS = $(KIT_LEFS) $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.
 
 TOP_SYNTH_KEY := $(call digest,$(TOP_SYNTH_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_SYNTH_RTL) $(TOP_SYNTH_LIBS) $(TOP_DONT_USE))
 TOP_SCAN := $(wildcard flow/scan/*.tcl)
-TOP_FLOORPLAN_KEY := $(call digest,$(addprefix flow/top/,config.mk macros.tcl pins.tcl pdn.tcl) $(TOP_SCAN) $(TOP_SDC),$(TOP_SYNTH_KEY) $(TOP_DONT_USE) $(TOP_SLICE_STATE))
+TOP_FLOORPLAN_KEY := $(call digest,$(addprefix flow/top/,config.mk macros.tcl pins.tcl pdn.tcl pdn_check.tcl) $(TOP_SCAN) $(TOP_SDC),$(TOP_SYNTH_KEY) $(TOP_DONT_USE) $(TOP_SLICE_STATE))
 TOP_PLACE_KEY := $(call digest,flow/top/config.mk flow/top/scan_tie.tcl flow/top/scan_stitch.tcl $(TOP_SCAN),$(TOP_FLOORPLAN_KEY) repair)
 TOP_CTS_KEY := $(call digest,$(addprefix flow/top/,clock_trunk.tcl cts.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call digest,flow/top/fastroute.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call digest,,$(TOP_GRT_KEY))
-TOP_ECO_KEY := $(call digest,flow/top/eco.tcl,$(TOP_ROUTE_KEY))
+TOP_ECO_KEY := $(call digest,flow/top/eco.tcl flow/top/top.mk scripts/extract_spef.tcl,$(TOP_ROUTE_KEY))
 TOP_SLICE_GDS := $(SLICE_VIEWS)/vmap_slice.gds
 TOP_FILL_CELLS := $(foreach vt,R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
@@ -144,14 +144,24 @@ $(TOP)/route.key: | $(TOP)/grt.key
 	$(MAKE) --no-print-directory top-report NAME=route TREE=1 ROUTED=1
 	echo $(TOP_ROUTE_KEY) > $@
 
-# the last setup and hold misses of the routed layout, repaired and routed again by script
-$(TOP)/eco.key: | $(TOP)/route.key
-	DB=$(TOP)/route.odb SDC=$(PROJECT)/$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(TOP)/eco.odb \
+# the last setup and hold misses of the routed layout, repaired and routed again by script, in two rounds
+# Each round times the layout on OpenROAD's extraction of its DEF, which is how the sign-off timing gets its
+# parasitics, and its own edits only on estimates; the second round starts from the first's routed result, on
+# whose extraction the first read setup +0.5 ps where the sign-off timing read -12.6 ps (run top-18a).
+top_eco_round = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(TOP)/$(1).spef \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl > $(TOP)/$(1).spef.log 2>&1 \
+		|| { tail -20 $(TOP)/$(1).spef.log; exit 1; }; \
+	DB=$(TOP)/$(1).odb SDC=$(PROJECT)/$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(TOP)/$(2).odb \
+		ROUTED_SPEF=$(TOP)/$(1).spef \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
 		DONT_USE='$(TOP_DONT_USE)' HOLD_SLACK_MARGIN=5 FILL_CELLS='$(TOP_FILL_CELLS)' \
-		$(PNR_RUN) flow/top/eco.tcl > $(TOP)/eco.log 2>&1 || { tail -20 $(TOP)/eco.log; exit 1; }
-	grep -q "nothing to repair" $(TOP)/eco.log || { $(call router_clean,$(TOP)/eco.log); }
+		$(PNR_RUN) flow/top/eco.tcl > $(TOP)/$(2).log 2>&1 || { tail -20 $(TOP)/$(2).log; exit 1; }; \
+	grep -q "nothing to repair" $(TOP)/$(2).log || { $(call router_clean,$(TOP)/$(2).log); }
+$(TOP)/eco.key: | $(TOP)/route.key
+	$(call top_eco_round,route,eco1)
+	$(MAKE) --no-print-directory top-save-db NAME=eco1
+	$(call top_eco_round,eco1,eco)
 	cp $(TOP)/route.sdc $(TOP)/eco.sdc
 	$(MAKE) --no-print-directory top-save-db NAME=eco
 	$(MAKE) --no-print-directory top-report NAME=eco TREE=1 ROUTED=1
