@@ -71,14 +71,19 @@ own-chains-top:
 # the later sessions read a copy that the layout runs cannot change underneath them.
 CHECKS_PARASITICS := $(CHECKS)/parasitics
 PARASITICS_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-extract = mkdir -p $(CHECKS_PARASITICS) && DB=$(1) RULES=$(PARASITICS_RULES) SPEF=$(2).spef NETLIST=$(2).v \
-	$(PNR_RUN) scripts/checks/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+# The parasitics come from OpenROAD's extraction of the final DEF, as the sign-off timing's do, and the
+# netlist from the database (scripts/extract_spef.tcl says why).
+extract = mkdir -p $(CHECKS_PARASITICS) && DB=$(1) NETLIST=$(2).v \
+	$(PNR_RUN) scripts/checks/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; } ; \
+	LEFS='$(3)' DEF=$(4) RULES=$(PARASITICS_RULES) SPEF=$(2).spef \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl >> $(2).log 2>&1 \
+	|| { tail -20 $(2).log; exit 1; }
 
-$(CHECKS_PARASITICS)/vmap_slice.spef: $(CHECKS_DB_slice) scripts/checks/extract.tcl
-	$(call extract,$(CHECKS_DB_slice),$(CHECKS_PARASITICS)/vmap_slice)
+$(CHECKS_PARASITICS)/vmap_slice.spef: $(CHECKS_DB_slice) $(CHECKS_DEF_slice) scripts/checks/extract.tcl scripts/extract_spef.tcl
+	$(call extract,$(CHECKS_DB_slice),$(CHECKS_PARASITICS)/vmap_slice,$(SLICE_LEFS),$(CHECKS_DEF_slice))
 
-$(CHECKS_PARASITICS)/vmap_top.spef: $(CHECKS_DB_top) scripts/checks/extract.tcl
-	$(call extract,$(CHECKS_DB_top),$(CHECKS_PARASITICS)/vmap_top)
+$(CHECKS_PARASITICS)/vmap_top.spef: $(CHECKS_DB_top) $(CHECKS_DEF_top) scripts/checks/extract.tcl scripts/extract_spef.tcl
+	$(call extract,$(CHECKS_DB_top),$(CHECKS_PARASITICS)/vmap_top,$(TOP_LEFS),$(CHECKS_DEF_top))
 
 $(CHECKS_PARASITICS)/vmap_%.v: $(CHECKS_PARASITICS)/vmap_%.spef ;
 
@@ -123,7 +128,8 @@ flat-timing: $(CHECKS_NETLISTS) $(CHECKS_SPEFS)
 # The memory test window comes from an RTL run, its activity from the final netlists over that window, and its
 # power from the corner of the sign-off power figure.
 POWER := $(CHECKS)/power
-POWER_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv
+POWER_MODELS := models/fakeram_256x128.sv models/fakeram_256x64.sv models/fakeram7_64x256.sv models/ICGx1_ASAP7_75t_R.sv \
+	models/ICGx2_ASAP7_75t_R.sv
 POWER_LIBS := $(call kit_libs,RVT SLVT,TT) $(CHECKS_SRAM_LIBS)
 POWER_MODE := func
 comma := ,

@@ -1,4 +1,3 @@
+# the netlist of a final database, beside the parasitics that scripts/extract_spef.tcl writes from its DEF
 read_db $::env(DB)
-extract_parasitics -ext_model_file $::env(RULES)
-write_spef $::env(SPEF)
 write_verilog $::env(NETLIST)

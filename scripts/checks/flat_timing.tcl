@@ -52,7 +52,16 @@ foreach line [split $annotation "\n"] {
     }
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 0} {
-        incr unannotated
+        # an input port counts where its net reaches a pin; unused input bits have no wire
+        set port [get_ports -quiet $name]
+        if {[llength $port] == 0} {
+            incr unannotated
+            continue
+        }
+        set net [get_nets -quiet -of_objects $port]
+        if {[llength $net] > 0 && [llength [get_pins -quiet -of_objects $net]] > 0} {
+            incr unannotated
+        }
         continue
     }
     set net [get_nets -quiet -of_objects $pin]
