@@ -226,19 +226,20 @@ abstract of the closing build. Each M9 strap is 3.2 um wide and spans the die's 
      - M9 (vertical), x of the strap's centre
      - M8 (horizontal), y of the strap's centre
    * - ``VDD``
-     - 28.4 + 50k um, k = 0 to 8
+     - 30 + 50k um, k = 0 to 8
      - 8.08 + 10k um, k = 0 to 31
    * - ``VSS``
-     - 3.4 + 50k um, k = 0 to 9
+     - 5 + 50k um, k = 0 to 9
      - 3.08 + 10k um, k = 0 to 32
 
-The tile's drop was judged with bumps on a 50 um grid, VSS offset by 25 um from VDD, each taken as a feed point
-on the M9 strap under it. The positions are those of the sign-off configuration of ``vmap_top``, section
+The tile's drop was judged with bumps on a 50 um grid, VSS offset by 25 um from VDD, each on the centre line of
+the M9 strap of its net under it. The positions are those of the sign-off configuration of ``vmap_top``, section
 ``[power]``, which is the reference, and the chip's bumps must land on the straps at the positions given there.
-VDD is fed at x = 30 + 50i, y = 37.5 + 50j (i = 0 to 8, j = 0 to 5, 54 points) and VSS at x = 5 + 50i,
-y = 12.5 + 50j (i = 0 to 9, j = 0 to 6, 70 points), in um. The columns stand symmetric about the die's middle.
-Note that each of these x positions is the east edge of its strap (the first VDD strap spans x 26.8 to 30.0 um),
-not its centre.
+VDD bumps stand at x = 30 + 50i, y = 37.5 + 50j (i = 0 to 8, j = 0 to 5, 54 bumps) and VSS bumps at x = 5 + 50i,
+y = 12.5 + 50j (i = 0 to 9, j = 0 to 6, 70 bumps), in um; the columns stand symmetric about the die's middle, and
+a check after the grid fails the layout unless each column stands on a strap's centre. Each bump's pad is taken
+to contact its strap along 16 um of the strap's length, fed as five points 4 um apart at y - 8 to y + 8 um; a
+chip whose bump pads contact less than that must judge the drop again.
 
 Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), shared as 0.6% inside a slice and
 1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip.

@@ -53,3 +53,9 @@ top-17f,vmap_top,grt,457.8 x 323.8,,,,,,,,366,,top_17_clock_and_grid.rst
 top-17g,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,-27.6,,0.9,118,,top_17_clock_and_grid.rst
 top-17h,vmap_top,eco (routed; extracted),457.8 x 323.8,,,,,-10.1,,7.2,108,,top_17_clock_and_grid.rst
 top-17i,vmap_top,eco (routed; extracted),457.8 x 323.8,58209,8780,36.3,24.1,-18.3,,4.7,159,0,top_17_clock_and_grid.rst
+slice-20a,vmap_slice,final (strap pair centred in each macro gap),222.0 x 126.9,,,,,-16.4,-16.4,7.6,,0,slice_20_gap_supply.rst
+slice-20b,vmap_slice,floorplan (macro grid halo 0.5 um; failed the gap check),222.0 x 126.9,,,,,,,,,,slice_20_gap_supply.rst
+slice-20c,vmap_slice,route (gap rails extended; second VSS vias),222.0 x 126.9,,,,,11.2,0,2.8,,620,slice_20_gap_supply.rst
+slice-20,vmap_slice,final (routed; extracted),222.0 x 126.9,56598,8825,61.2,29.4,5.7,0,7.3,,0,slice_20_gap_supply.rst
+top-18a,vmap_top,eco (routed; extracted; one ECO round),457.8 x 323.8,58468,,,24.0,0.5,,-4.6,67,0,top_18_north_inputs.rst
+top-18b,vmap_top,eco (routed; extracted; two ECO rounds),457.8 x 323.8,58489,,,24.0,10.9,0,3.8,67,0,top_18_north_inputs.rst
