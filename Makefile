@@ -70,8 +70,13 @@ include flow/views.mk
 # the final database of each level: constraints that match, endpoints that are constrained, legal macros,
 # connected supplies, routed nets, no router DRC, and slack that is met or listed in signoff/pending
 .PHONY: final-check-slice final-check-top
+final_check_spef = LEFS='$(1)' DEF=$(2) RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(3) \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl > $(3).log 2>&1 \
+	|| { tail -20 $(3).log; exit 1; }
 final-check-slice: $(SLICE)/final.key
-	DB=$(SLICE)/final.odb SDC=$(SLICE)/final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	mkdir -p $(SLICE)/reports
+	$(call final_check_spef,$(SLICE_LEFS),$(SLICE)/final.def,$(SLICE)/reports/final_check.spef)
+	DB=$(SLICE)/final.odb SDC=$(SLICE)/final.sdc PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(SLICE)/reports/final_check.spef \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(LIB_DIR)/fakeram_256x128.lib' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(LIB_DIR)/fakeram_256x128.lib' \
 		$(PNR_RUN) scripts/check_final.tcl > $(SLICE)/reports/final_check.log 2>&1 || true
@@ -82,7 +87,9 @@ final-check-slice: $(SLICE)/final.key
 TOP_UNCONSTRAINED := rst_n reg_rst_n trst_n 'req_data[[]10[6-9]]' 'req_data[[]11[0-9]]' 'req_data[[]12[0-7]]' \
 	'u_reset.u_core_sync.meta*/D' 'u_reset.u_register_sync.meta*/D'
 final-check-top: $(TOP)/final.key
-	DB=$(TOP)/final.odb SDC=$(TOP)/final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	mkdir -p $(TOP)/reports
+	$(call final_check_spef,$(TOP_LEFS),$(TOP)/final.def,$(TOP)/reports/final_check.spef)
+	DB=$(TOP)/final.odb SDC=$(TOP)/final.sdc PLATFORM_DIR=$(PLATFORM_DIR) SPEF=$(TOP)/reports/final_check.spef \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
 		$(PNR_RUN) scripts/check_final.tcl > $(TOP)/reports/final_check.log 2>&1 || true

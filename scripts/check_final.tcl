@@ -112,9 +112,11 @@ if {$drc eq ""} {
     puts "router drc $drc"
 }
 
-# slack on extracted wires
+# slack on extracted wires, read from OpenROAD's extraction of the final DEF (scripts/extract_spef.tcl), as the
+# sign-off timing's parasitics are made; the router's own extraction read the top's hold at -0.4 ps where the
+# sign-off timing read +4.6 ps
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+read_spef $::env(SPEF)
 puts [format "setup wns %.1f ps" [worst_slack -max -corner slow]]
 puts [format "setup tns %.1f ps" [total_negative_slack -max -corner slow]]
 puts [format "hold wns %.1f ps" [worst_slack -min -corner fast]]
