@@ -8,12 +8,11 @@ team that places the tile needs: outline, pins, budgets, clocks, supplies, reset
 at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
 test note.
 
-Measured figures come from the closing build, slice-19 and top-17i. ``make signoff`` built both layouts from
-commit f46dfef and then built the top again from commit 7190e46, whose constraints drive the clock pins with a
-smaller cell (section Clocks). The views of top-17i were written by ``make views`` and compared by ``make
-views-ports`` (run record Views run 2). The whole sign-off of the slice is given in the run record Whole sign-off
-of the slice. The top's whole sign-off on top-17i ended in SIGNOFF OPEN (run record Whole sign-off
-of the top).
+Measured figures come from the closing build, slice-20 and top-18b, which ``make signoff`` built from commit
+ad22858. The views were written by ``make views`` from that build and compared by ``make views-ports`` (run record
+Views run 3). The slice's whole sign-off ended in SIGNOFF PASS (run record Whole sign-off of the slice); the top's
+ended in SIGNOFF FAIL on the static drop alone, which the command reads at each slice copy's one current node,
+and that item is open (section Power, run record Whole sign-off of the top).
 
 Outline
 -------
@@ -167,12 +166,11 @@ source.
 
 The constraints drive ``clk``, ``reg_clk`` and ``tck`` with a ``BUFx8_ASAP7_75t_R``, the largest driver that
 the sign-off command's port budgets take. The pins stand under the southern slices, where the tile has no rows,
-and 130 um of wire runs from each pin to the tile's first buffer. With the ``BUFx8`` the first buffer after each
-clock pin sees 83.5 ps (``clk``), 77.0 ps (``reg_clk``) and 67.6 ps (``tck``) of slew at SS in flat timing,
-against the 60 ps limit, and the trunk's west stage 61.0 ps (run record Flat timing across the levels). The chip
-should therefore drive these pins harder than a ``BUFx8``. The tile's clock slew is open and stands on the
-sign-off pending list under flat-timing. A trial with the ``BUFx4`` of the data pins gave 82 ps at those buffers
-(Top run 17).
+and 130 um of wire, on double width and spacing, runs from each pin to the tile's first buffer. With the ``BUFx8``
+the first buffer after each clock pin sees 59.9 ps (``clk``), 71.1 ps (``reg_clk``) and 52.5 ps (``tck``) of slew
+at SS in flat timing, against the 60 ps limit (run record Top run 18). The ``reg_clk`` wire couples to the signal
+wires beside it. The chip should therefore drive ``reg_clk`` harder than a ``BUFx8``; that pin's slew is open and
+stands on the sign-off pending list under flat-timing.
 
 The timing model counts from the clock pin, so its arcs already hold the tile's insertion, and it is timed with
 a propagated clock (section Model against the flat timer). The port budgets,
@@ -193,23 +191,23 @@ earliest early arrival to the latest late one is given as well.
      - FF (0.77 V, 0 C)
    * - ``clk``
      - 11,765
-     - 509.1 ps (295.2 to 585.3)
-     - 383.8 ps
-     - 309.4 ps
+     - 491.6 ps (286.6 to 564.3)
+     - 370.3 ps
+     - 299.0 ps
    * - ``reg_clk``
      - 142
-     - 245.2 ps (225.3 to 267.5)
-     - 186.6 ps
-     - 151.4 ps
+     - 240.0 ps (220.6 to 261.9)
+     - 181.1 ps
+     - 146.3 ps
    * - ``tck``
      - 105
-     - 213.2 ps (197.2 to 229.6)
-     - 164.7 ps
-     - 134.9 ps
+     - 211.2 ps (194.5 to 227.9)
+     - 161.4 ps
+     - 131.4 ps
 
-The ``clk`` figures count the top's own registers. The slices' clock pins are reached at 339.7 to 342.2 ps
-(late, SS, in the flat run of ``make views-ports``), and the slices' registers a mean of 192.8 ps after that,
-which the slices' models already hold. A chip tree that reaches the neighbours' registers sooner than these
+The ``clk`` figures count the top's own registers. The slices' registers are reached a mean of 186.7 ps at SS
+after the slices' clock pins, which the slices' models already hold; in flat timing the latest sink of the tile is
+reached at 578.1 ps at SS (run record Top run 18). A chip tree that reaches the neighbours' registers sooner than these
 figures takes the difference out of the outside share of a tile input and adds it to that of a tile output.
 
 Power
@@ -244,12 +242,11 @@ chip whose bump pads contact less than that must judge the drop again.
 Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), shared as 0.6% inside a slice and
 1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip.
 Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
-the chip's supply tolerance. The top's drop is still open. The project's own drop check on top-17e, which draws
-each slice copy's current over its supply pins, reads 2.53% on VDD and 2.03% on VSS in the top against its 1.8%,
-and 4.06% and 3.20% for the tile at 1.25 times peak power against 3%. On top-17i it reads 2.54% and 2.03% in the
-top and 4.19% and 3.37% for the tile. The sign-off command reads 5.44% and 5.18% on top-17i with each slice's
-current at one point, and the tile draws 342.9 mW in the functional workload (run record Whole sign-off of the
-top).
+the chip's supply tolerance. The top's drop is open. The sign-off command counts each slice copy's 66.1 mW at one
+node at the copy's centre and reads 4.55% on VDD and 4.49% on VSS there on top-18b; the top's own nodes, its cells
+and SRAMs, read at most 1.72% and 1.45% in the same run, within the top's 1.8%. The project's own drop check,
+which draws each slice copy's current over its supply pins, reads the top at 1.84% on VDD against 1.8% and 1.54% on VSS, worst at the volume table's last SRAM at the east end, 19.5 um from the last VDD bump column, and the tile (top plus slice) at 1.25 times peak at 2.94% and 2.57% against 3% (run record Whole sign-off of the
+top). The tile draws 341.2 mW in the functional workload.
 
 Resets
 ------
@@ -334,8 +331,8 @@ different register near the mean.
 timer) and runs the sign-off command's view checks. Those judge a block's views where the level above reads them,
 so they judge the slice's views through the top's configuration (its macros check compares the slice's abstract,
 Liberty and RTL pins with the LEF that the top was made with, and its corners check the corners). On the closing
-build they were not run on their own, and the whole sign-off of the top, whose verdict they share, has not been
-run on top-17i. The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
+build they were run on their own (``make views-signoff``: macros 15 of 15, corners 17 of 17 passed, run record
+Views run 3). The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
 those that the top was built on. The check that compares committed views with rebuilt ones does not apply, because
 no view is committed, and no check judges the tile's own views.
 
@@ -431,6 +428,6 @@ What was not checked
 - The model was compared with the flat timer for setup at SS and hold at FF only. The TT model, hold at SS and
   the slice's models against the slice's netlist were not compared.
 - The tile's views are not judged by the sign-off command, because no level above reads them.
-- The open items of top-17i stand: static drop (section Power), setup on the north inputs (-24.1 ps at SS in
-  flat timing) and the clock slew of section Clocks, where four pins of the tree exceed 60 ps at SS. The
-  sign-off command reads setup -36.0 ps on top-17i (run record Whole sign-off of the top).
+- The open items of top-18b: the static drop as the sign-off command counts it at the slices' current nodes, and
+  the own drop check's 1.84% on VDD at the volume table's last SRAM (section Power), and the slew at the
+  ``reg_clk`` entry buffer (section Clocks).

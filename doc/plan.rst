@@ -723,6 +723,13 @@ feed points on the M9 straps under each bump. The 460 x 326 um outline has about
 supply pins on M6. The top has M7 straps that land on the slices' M6 pins and an M8
 and M9 mesh.
 
+As built, each M9 strap stands centred on its bump column, and each bump's pad is
+taken to contact its strap along 16 um, fed as five points 4 um apart (the
+integration notes state it). In the slice, the rows in the gap of each facing macro
+pair take their supply only from the M5 straps that cross the gap, so every rail of
+a gap reaches under both of the gap's straps and each has its via stacks: no row
+point lies more than 2.7 um from a strap of either net (run record Slice run 20).
+
 Static drop is limited to 3% per rail at 1.25 times peak power, which is 2.4% at
 peak. The drops of the two levels add, so the limit is shared as 0.6% inside a slice
 and 1.8% in the top. The slice takes the smaller share because its grid spans only
@@ -785,6 +792,14 @@ A top drop that follows the top's own cells reaches
 0.13% over the limit. To cover 3%, the top must meet 1.70% at the workload's power,
 or 1.8% with its own cells at their peak. Only a top drop that follows the tile's
 power as a whole is covered by the shares as they stand (0.75% and 2.25%).
+
+On the closing build (slice-20 and top-18b) the slice reads 0.40% on VDD and 0.42%
+on VSS in its own run, so its share at 1.25 times its peak is at most 0.52%. The
+top's own nodes read at most 1.72% and 1.45% in the sign-off command's whole run of
+the top, with each slice copy's current at one node; following the top's own cells
+at their peak (1.062 times the workload on top-18b), that is 2.28% at 1.25 times
+peak, and 2.80% with the slice's share, within 3%. The project's own drop check,
+which draws each slice copy's current over its pins, reads the top at 1.84% on VDD, over its 1.8% by 0.04%, and 1.54% on VSS, and the tile at 1.25 times peak at 2.94% and 2.57%, within 3% (the own check's list of open items names the top's figure).
 
 Test
 ----

@@ -1,6 +1,41 @@
 Flat timing across the levels
 =============================
 
+Closing build (slice-20 and top-18b)
+------------------------------------
+
+The ``flat-timing`` step of the closing ``make signoff`` (commit ad22858) read the final netlist of the top with
+four copies of the slice's final netlist, each level's parasitics now from OpenROAD's extraction of its final DEF
+(``scripts/extract_spef.tcl``), as the sign-off timing's are made, and the top's constraints of each mode, one mode
+and corner in each run of the timer. The slack part passed and the clock part failed at one pin, which
+``signoff/pending`` lists (``flat-timing``)::
+
+    mode     corner setup WNS ps   setup TNS ps  hold WNS ps    hold TNS ps   across setup    across hold
+    func     slow          13.0            0.0         19.1            0.0           22.3           82.1
+    func     fast         113.7            0.0          7.0            0.0          206.9           57.0
+    shift    slow        1941.7            0.0         19.1            0.0         2107.8           82.1
+    shift    fast        2042.4            0.0          7.0            0.0         2349.9           57.0
+    capture  slow          13.0            0.0         19.1            0.0           22.3           82.1
+    capture  fast         113.7            0.0          7.0            0.0          206.9           57.0
+    bist     slow          13.0            0.0         19.1            0.0           22.3           82.1
+    bist     fast         113.7            0.0          7.0            0.0          206.9           57.0
+    flat_slack: PASS
+    mode     insertion   sinks  in slice registers    slices     spine
+    func         578.1   59787      50.5      36.6      52.9      41.4
+    func at slow: clock clk, 64447 pins, worst slew 59.9 ps at clk_trunk_entry_buffer/A, limit 60.0 ps
+    func at slow: clock reg_clk, 206 pins, worst slew 71.1 ps at reg_clk_entry_buffer/A, limit 60.0 ps
+    func at slow: clock tck, 170 pins, worst slew 52.5 ps at tck_entry_buffer/A, limit 60.0 ps
+    FAIL  func at slow: slew 71.1 ps at reg_clk_entry_buffer/A, limit 60.0
+    flat_clocks: FAIL
+
+Setup +13.0 ps at SS and hold +7.0 ps at FF in every functional mode (-24.1 ps and +7.4 ps on the last closing
+build), insertion 578.1 ps (limit 650), skew within a slice over every sink 50.5 ps (60), across slices 52.9 ps
+(120), spine to the slices' ports 41.4 ps. The clock slew at every tree pin is within 60 ps at both corners but at
+the ``reg_clk`` entry buffer, 71.1 ps at SS (57.4 ps at FF); shift, capture and bist read the same.
+
+Closing build of the last release (slice-19 and top-17i)
+--------------------------------------------------------
+
 The closing build (slice-19 and top-17i, commit 7190e46) was read by ``make flat-timing``: the final netlist of
 the top with four copies of the slice's final netlist, each level's SPEF extracted from its final database, and
 the top's constraints of each mode, one mode and corner in each run of the timer. Insertion and skew are late,

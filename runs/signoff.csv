@@ -1,34 +1,34 @@
 name,figure,value
 vmap_slice,bench_hit_latency_cycles,18
-vmap_slice,bench_one_volume_translations_per_cycle,0.991
-vmap_slice,bench_slice0_translations_per_cycle,0.194
-vmap_slice,bench_translations_per_cycle,0.9905
-vmap_slice,cell_area_um2,8852.41
+vmap_slice,bench_one_volume_translations_per_cycle,0.9905
+vmap_slice,bench_slice0_translations_per_cycle,0.193
+vmap_slice,bench_translations_per_cycle,0.9911
+vmap_slice,cell_area_um2,8824.52
 vmap_slice,core_area_um2,28171
 vmap_slice,die_area_um2,28929.3
 vmap_slice,excepted_endpoints,12
 vmap_slice,exceptions,7
-vmap_slice,hold_slack_ns,0.007419
+vmap_slice,hold_slack_ns,0.00716
 vmap_slice,period_ns,0.714
-vmap_slice,power_mw,66.4522
-vmap_slice,setup_slack_ns,0.003428
+vmap_slice,power_mw,66.1096
+vmap_slice,setup_slack_ns,0.014045
 vmap_slice,synth_cells,45319
 vmap_slice,timed_endpoints,101996
-vmap_slice,wire_length_um,671155
+vmap_slice,wire_length_um,669550
 vmap_top,bench_hit_latency_cycles,18
 vmap_top,bench_one_volume_translations_per_cycle,0.9905
 vmap_top,bench_slice0_translations_per_cycle,0.193
 vmap_top,bench_translations_per_cycle,0.9911
-vmap_top,cell_area_um2,8779.87
+vmap_top,cell_area_um2,8822.84
 vmap_top,core_area_um2,29913.4
 vmap_top,die_area_um2,149960
 vmap_top,excepted_endpoints,1108
 vmap_top,exceptions,24
-vmap_top,hold_slack_ns,0.006432
+vmap_top,hold_slack_ns,0.004648
 vmap_top,max_delays_ns,5.714
 vmap_top,period_ns,0.714
-vmap_top,power_mw,342.872
-vmap_top,setup_slack_ns,-0.036042
+vmap_top,power_mw,341.232
+vmap_top,setup_slack_ns,0.015357
 vmap_top,synth_cells,39758
 vmap_top,timed_endpoints,109026
-vmap_top,wire_length_um,914250
+vmap_top,wire_length_um,912429

@@ -1,6 +1,70 @@
 Whole sign-off of the slice
 ===========================
 
+Closing run (slice-20)
+----------------------
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in a clean checkout of commit ad22858 built the slice from
+synthesis to GDS (run slice-20, ``slice_20_gap_supply.rst``; its final netlist and stage keys are equal to those of
+the working build) and ran every check of ``vmap_slice`` at four layout threads and six parallel checks, with
+``--record``. A first invocation in the same checkout had passed ``--record --release`` together, which the command
+refuses (``SIGNOFF ERROR: CI and releases compare figures with the record``); the layout steps of the second found
+their keys current. The slice's run took 40 minutes and ended in SIGNOFF PASS::
+
+    PASS  ir           2 of 2 items passed, 1211 s
+            note: static, with ideal supplies: VDD over its 24 pin shapes on M6; VSS over its 24 pin shapes on M6
+    PASS  slack        72 of 72 items passed, 1125 s
+    PASS  clocks       20 of 20 items passed, 2385 s
+    PASS  gatesim      24 of 24 items passed, 1347 s
+    PASS  mutants      2 of 2 items passed, 1555 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vmap_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - slice-19 (last closing run)
+     - slice-20 (this run)
+   * - verdict
+     - SIGNOFF FAIL (ir)
+     - SIGNOFF PASS, 28 checks
+   * - setup, every mode, SS / TT / FF
+     - +3.4 / +98.0 / +135.7 ps
+     - +14.0 / +107.1 / +135.8 ps
+   * - hold, every mode, FF / TT / SS
+     - +7.4 / - / +21.8 ps
+     - +7.2 / +12.8 / +20.6 ps
+   * - static drop VDD / VSS
+     - 0.649% / 0.539%
+     - 0.401% / 0.415% (worst at ``clkbuf_leaf_64_clk`` and ``clkbuf_leaf_21_clk``)
+   * - clock-pin slew (TT), register skew, port skew
+     - 38.6 ps, -, 16.1 ps
+     - 37.7 ps, 38.2 ps, 23.6 ps
+   * - power (workload, TT)
+     - 66.5 mW
+     - 66.1 mW
+   * - coverage, lines / branches
+     - 99.4 / 99.1%
+     - 99.4 / 99.1%
+   * - mutants, all / control
+     - 29 of 30, 17 of 20
+     - 29 of 30 (96.7%), 17 of 20 (85%)
+   * - cells placed, utilization
+     - 57,210, 61.8%
+     - 56,598, 61.7%
+   * - die
+     - 28,929 um2
+     - 28,929 um2 (224.15 x 129.06 um, goal at most 29,000)
+
+The surviving mutants are those listed in ``tb/README.rst`` with their reasons (``vmap_march.sv:75`` and ``:86``,
+``vmap_bank_command.sv:78``, ``vmap_slice_writeback.sv:54``).
+
+Closing run of slice-19
+-----------------------
+
 The closing run is ``make signoff`` from a clean checkout of commit f46dfef, which built the slice from
 synthesis to GDS (run slice-19, ``slice_19_clock_tree.rst``) and ran every check of ``vmap_slice`` at four layout
 threads and six parallel checks, with ``--record``. It took 42 minutes and ended in SIGNOFF FAIL, with 27 checks
