@@ -1,3 +1,56 @@
+Release 1.1
+===========
+
+Release 1.1 is signed off at the slice and not at the top. The top's one open item of the sign-off command is
+the static drop as the command counts it, at one current node for each slice copy, which stands on the pending
+list as a ``tool:`` row; the project's own drop check, which stands in for it, reads the top 0.04% over its share.
+Both are listed in ``signoff/pending`` and below.
+
+Release 1.1 is the commit of main that adds this section. Its layouts are those of the closing build, slice-20 and
+top-18b, made by ``make signoff`` from a clean checkout of commit ad22858. Later commits change the final-database
+check (its parasitics), the documents, the records and the pending list, and no input of either layout.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Failed or open
+     - Record
+   * - ``vmap_slice`` (slice-20)
+     - SIGNOFF PASS, 28 checks passed
+     - none
+     - ``runs/signoff_slice.rst``
+   * - ``vmap_top`` (top-18b)
+     - SIGNOFF FAIL in the closing run, 28 checks passed; again with the ``tool:`` row on the same build: ir open, record failed against the record of the previous release (run record Whole sign-off of the top)
+     - ir: 4.55% / 4.49% at the slices' current nodes (``tool:`` row); the top's own nodes read 1.72% / 1.45%
+     - ``runs/signoff_top.rst``
+
+``signoff run --release`` was not run for release 1.1 at either level. The top cannot pass it while a row is open.
+The slice's was left out for time after the closing build; its closing run passed with nothing listed, and a
+release run also compares its figures with the record, ``runs/signoff.csv``, which that run wrote.
+
+Known misses
+------------
+
+- Static drop at the top as the sign-off command counts it (above); the own drop check reads the top at 1.84% on
+  VDD against 1.8% at the volume table's last SRAM, and the tile at 2.94% / 2.57% at 1.25 times peak against 3%.
+- Clock slew at the ``reg_clk`` entry buffer, 71.1 ps at SS in flat timing against 60 ps, which the chip can
+  relieve by driving ``reg_clk`` harder than the ``BUFx8`` that the constraints assume.
+- The tile's timing model leaves the 5% derates out of its clock-to-output arcs, so the chip must time the tile
+  with cell derates of 0.95 and 1.05 on its instance (``doc/integration.rst``).
+- Each bump's pad is taken to contact its M9 strap along 16 um (``doc/integration.rst``, section Power).
+
+Hand-off and rebuilding
+-----------------------
+
+As for release 1.0, below: ``make views`` writes the hand-off views into ``build/views``, and ``make signoff
+THREADS=4`` rebuilds both levels and runs the whole sign-off; the layout is reproduced exactly only at four
+threads.
+
 Release 1.0
 ===========
 

@@ -1,6 +1,116 @@
 Whole sign-off of the top
 =========================
 
+Closing run (top-18b)
+---------------------
+
+The closing run is the ``make signoff`` of ``signoff_slice.rst``, in a clean checkout of commit ad22858. It built
+the top from synthesis on the slice's views (run top-18b; the ECO in two rounds, ``top_18_north_inputs.rst``), and
+the slice's whole run passed. The host's disk then filled, which stopped the shell of the session and with it the
+top's run; the disk was cleared of old build areas, and ``make signoff`` was invoked again in the same checkout and
+build with the slice's step left out of ``SIGNOFF_STEPS`` (its whole run had passed in this build, and its report
+stayed in place for the top's level check and the own checks); the layout steps found their keys current. The top's
+run took 64 minutes at six parallel checks, with ``--record``, and ended in SIGNOFF FAIL on the static drop alone::
+
+    PASS  slack        84 of 84 items passed, 781 s
+    PASS  power        5 of 5 items passed, 862 s
+            note: each vmap_slice counts with the 66.11 mW of its own run
+    FAIL  ir           0 of 2 items passed, 1207 s
+            fail drop/VDD: 4.5461 % (at most 1.8), 31.8 mV at u_slice3 (345.261, 260.733)
+            fail drop/VSS: 4.4889 % (at most 1.8), 31.4 mV at u_slice1 (118.077, 261.117)
+    PASS  gatesim      24 of 24 items passed, 1478 s
+    PASS  clocks       44 of 44 items passed, 2505 s
+    PASS  mutants      2 of 2 items passed, 3240 s
+    PASS  drc          3 of 3 items passed, 3855 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL vmap_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Drop
+----
+
+The partial run of top-18a (``--only slack,ir``, without the slice's report at hand) had read 1.72% / 1.41%, and
+the pending row of the drop had been removed on that figure. The whole run counts each slice copy with the 66.1 mW
+of its own run, at one node at the copy's centre, and the worst points are those nodes: 4.55% on VDD at
+``u_slice3`` and 4.49% on VSS at ``u_slice1`` (``u_slice0`` 4.49%, ``u_slice2`` and ``u_slice3`` 3.99% on VSS).
+Every other node of the voltage files, the top's own cells and SRAMs, reads at most 1.72% on VDD, at
+``u_volume_table.g_macro[3].u_sram.u_macro`` (449.5, 163.2 um), and 1.45% on VSS (398.0, 183.6 um), within the
+top's 1.8%. Inside the outline of ``u_slice3``, 34% of the current times length of the VDD current file runs on the
+slice's M6 pin shapes, 36% on M8, 17% on M9 and 10% on M7: the drop that the node reads lies largely on the slice's
+own pin shapes and on the path to the single node, which the slice's own run already counts with its current
+spread over its cells (0.40%). The row ``vmap_top:ir`` was written after this run with a reason that starts with
+``tool:``, and the project's own drop check stands in (``make own-ir-top``, below). The top's whole run was made
+again on the same build with that row (section Rerun with the tool row).
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-17i (last closing run)
+     - top-18b (this run)
+   * - setup, SS / TT / FF (func, capture, bist)
+     - -36.0 / - / - ps
+     - +15.4 / +85.9 / +126.8 ps
+   * - hold, FF / TT / SS
+     - +6.4 / - / +11.3 ps
+     - +4.6 / +6.0 / +12.7 ps
+   * - static drop, worst node (slice nodes) VDD / VSS
+     - 5.44% / 5.18%
+     - 4.55% / 4.49%
+   * - static drop, the top's own nodes, VDD / VSS
+     - -
+     - 1.72% / 1.45%
+   * - power (workload, TT)
+     - 342.9 mW
+     - 341.2 mW
+   * - clock-pin slew (TT), skew, port skew
+     - 37.0 ps, -, 34.1 ps
+     - 33.9 ps, 48.7 ps, 32.5 ps
+   * - clock arrival at SS: clk / reg_clk / tck
+     - -
+     - 522.5 / 270.8 / 234.4 ps
+   * - gate-level runs, coverage, mutants
+     - 24 of 24; 99.2 / 99.1%; 28 of 30, 17 of 20
+     - 24 of 24; 99.2 / 99.1%; 29 of 30 (96.7%), 17 of 20 (85%)
+   * - DRC, router violations, placed cells
+     - 0, 0, 58,209
+     - 0, 0, 58,489
+   * - die
+     - 149,960 um2
+     - 149,960 um2 (460 x 326 um, goal at most 155,000)
+
+The surviving mutants are listed in ``tb/README.rst`` with their reasons (``vmap_sram_256x128.sv:65``,
+``vmap_bank.sv:697``, ``vmap_bank_command.sv:47``, ``vmap_slice.sv:315``).
+
+Rerun with the tool row
+-----------------------
+
+The top's whole run was made again on the same build, from a clean checkout of commit be10142 (the closing
+commit with the row ``vmap_top:ir`` added and the final-database check's parasitics changed, no input of the
+layout), its build linked to the closing build, with ``signoff run signoff/vmap_top.toml -j 6`` into a folder of
+its own. It took 66 minutes::
+
+    OPEN  ir           0 of 2 items passed, 1447 s
+    PASS  gatesim      24 of 24 items passed, 1623 s
+    PASS  mutants      2 of 2 items passed, 3405 s
+    PASS  drc          3 of 3 items passed, 3970 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.015357, recorded as -0.036042 (within 0.0143)
+    SIGNOFF FAIL vmap_top (not signed off): 28 passed; failed: record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+Every figure equals the closing run's. The record check compared them with the ``runs/signoff.csv`` of that
+checkout, which still held top-17i's setup (-36.0 ps): the closing run's own record of the top, with +15.4 ps,
+was committed after that checkout was made (commit daf64df). Against that record the item passes, and the top's
+verdict is then SIGNOFF OPEN with only the ``tool:`` row of the drop open; that verdict was not seen in a run.
+
+
+Closing run of top-17i
+----------------------
+
 The closing run is the ``make signoff`` of ``signoff_slice.rst``. It built the top from synthesis on the slice's
 views (run top-17e, commit f46dfef), was stopped during the top's sign-off when CI of the same commit showed the
 command refusing the clock pins' ``BUFx24`` driver, and went on from the top's layout at commit 7190e46, which
