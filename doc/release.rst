@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is signed off at the slice and not at the top. The top's one open item of the sign-off command is
+Release 1.1 is signed off at the slice, also under the release bars, and not at the top. The top's one open item of the sign-off command is
 the static drop as the command counts it, at one current node for each slice copy, which stands on the pending
 list as a ``tool:`` row; the project's own drop check, which stands in for it, reads the top 0.04% over its share.
 Both are listed in ``signoff/pending`` and below.
@@ -29,9 +29,10 @@ Verdicts
      - ir: 4.55% / 4.49% at the slices' current nodes (``tool:`` row); the top's own nodes read 1.72% / 1.45%
      - ``runs/signoff_top.rst``
 
-``signoff run --release`` was not run for release 1.1 at either level. The top cannot pass it while a row is open.
-The slice's was left out for time after the closing build; its closing run passed with nothing listed, and a
-release run also compares its figures with the record, ``runs/signoff.csv``, which that run wrote.
+``signoff run --release`` of the slice, on the closing build from a clean checkout of commit fce7c30 (its build
+linked to the closing build), ended in SIGNOFF PASS with 29 checks passed, the record among them (18 of 18 figures
+within their tolerance of ``runs/signoff.csv``). At the top it was not run: it cannot pass while a row is open,
+and its 66 minutes did not fit after the closing build.
 
 Known misses
 ------------
