@@ -62,6 +62,19 @@ their keys current. The slice's run took 40 minutes and ended in SIGNOFF PASS::
 The surviving mutants are those listed in ``tb/README.rst`` with their reasons (``vmap_march.sv:75`` and ``:86``,
 ``vmap_bank_command.sv:78``, ``vmap_slice_writeback.sv:54``).
 
+Release run (slice-20)
+----------------------
+
+``signoff run signoff/vmap_slice.toml --release -j 6`` in a clean checkout of commit fce7c30, its build linked to
+the closing build, compared every figure with the record that the closing run wrote::
+
+    PASS  ir           2 of 2 items passed, 1504 s
+    PASS  mutants      2 of 2 items passed, 1595 s
+    PASS  sdc          38 of 38 items passed, 2329 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vmap_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Closing run of slice-19
 -----------------------
 
