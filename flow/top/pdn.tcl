@@ -24,7 +24,8 @@ set ::top_bump_columns [list VSS $bump_offset VDD [expr {$bump_offset + $bump_pi
 set ::top_bump_pitch $bump_pitch
 
 # The M9 straps under the bumps are 3.2 um wide, since M9 is as resistive a square as M8 and the
-# east end's SRAMs draw their current 25 um along them to the nearest bump.
+# east end's SRAMs draw their current 25 um along them to the nearest bump. One more VDD strap, over the
+# east end's last SRAM, is drawn on the routed layout (east_strap.tcl).
 
 # spine cells: rails on M1 and M2, straps on M5 and M6; M7 crosses the whole die and lands on the
 # slices' M6 pins; M9 carries the bump mesh. M8 runs every 10 um, because the thin M7 straps carry a

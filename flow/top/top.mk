@@ -53,7 +53,7 @@ TOP_ECO_KEY := $(call digest,flow/top/eco.tcl flow/top/top.mk scripts/extract_sp
 TOP_SLICE_GDS := $(SLICE_VIEWS)/vmap_slice.gds
 TOP_FILL_CELLS := $(foreach vt,R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
-TOP_FINAL_KEY := $(call digest,flow/top/final_report.tcl,$(TOP_ECO_KEY) $(TOP_SLICE_STATE))
+TOP_FINAL_KEY := $(call digest,flow/top/final_report.tcl flow/top/east_strap.tcl,$(TOP_ECO_KEY) $(TOP_SLICE_STATE))
 $(call expire,$(TOP)/synth.key,$(TOP_SYNTH_KEY))
 $(call expire,$(TOP)/floorplan.key,$(TOP_FLOORPLAN_KEY))
 $(call expire,$(TOP)/place.key,$(TOP_PLACE_KEY))
@@ -167,10 +167,13 @@ $(TOP)/eco.key: | $(TOP)/route.key
 	$(MAKE) --no-print-directory top-report NAME=eco TREE=1 ROUTED=1
 	echo $(TOP_ECO_KEY) > $@
 
-# final layout, and its GDS with the slices' own merged in by KLayout
+# final layout, with the east end's VDD strap on M9 (east_strap.tcl says why it is drawn here), and its GDS
+# with the slices' own merged in by KLayout
 $(TOP)/final.key: | $(TOP)/eco.key $(TOP_SLICE_BUILT)
 	@test -f $(TOP_SLICE_GDS) || { echo "no slice GDS at $(TOP_SLICE_GDS)"; exit 1; }
-	cp $(TOP)/eco.odb $(TOP_RESULTS)/5_route.odb
+	DB=$(TOP)/eco.odb OUT=$(TOP_RESULTS)/5_route.odb $(PNR_RUN) flow/top/east_strap.tcl > $(TOP)/east_strap.log 2>&1 \
+		|| { tail -20 $(TOP)/east_strap.log; exit 1; }
+	grep "^east_strap.tcl:" $(TOP)/east_strap.log
 	cp $(TOP)/eco.sdc $(TOP_RESULTS)/5_route.sdc
 	$(TOP_ORFS) do-finish do-gds ADDITIONAL_GDS=$(PROJECT)/$(TOP_SLICE_GDS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP)/final.odb
