@@ -59,3 +59,8 @@ slice-20c,vmap_slice,route (gap rails extended; second VSS vias),222.0 x 126.9,,
 slice-20,vmap_slice,final (routed; extracted),222.0 x 126.9,56598,8825,61.2,29.4,5.7,0,7.3,,0,slice_20_gap_supply.rst
 top-18a,vmap_top,eco (routed; extracted; one ECO round),457.8 x 323.8,58468,,,24.0,0.5,,-4.6,67,0,top_18_north_inputs.rst
 top-18b,vmap_top,eco (routed; extracted; two ECO rounds),457.8 x 323.8,58489,,,24.0,10.9,0,3.8,67,0,top_18_north_inputs.rst
+top-19,vmap_top,eco (strap in the grid; routed; extracted; two ECO rounds),457.8 x 323.8,59449,,,23.3,-30.1,-4530.0,6.7,297,0,top_19_east_end.rst
+top-20,vmap_top,eco (clock pins 1.5 um clear; strap in the grid),457.8 x 323.8,58434,,,20.5,3.9,0,3.8,114,0,top_19_east_end.rst
+top-21a,vmap_top,final (strap on the routed layout of top-18b),457.8 x 323.8,58489,,,24.0,10.9,0,3.8,67,0,top_19_east_end.rst
+top-21b,vmap_top,final (top-21a; clock pin wires at the rule's width),457.8 x 323.8,58489,,,24.0,10.9,0,3.8,67,0,top_19_east_end.rst
+top-22,vmap_top,eco (clock pins 1.5 um clear; entry buffers fixed; strap on the routed layout),457.8 x 323.8,58203,,,20.7,7.3,0,3.4,177,0,top_19_east_end.rst
