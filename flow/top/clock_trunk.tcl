@@ -152,7 +152,8 @@ foreach inst $held {
     $inst setDoNotTouch 1
 }
 
-# the trunk nets have double width and spacing, and nothing later resizes them
+# the trunk nets take the rule clock_trunk, and nothing later resizes them. The router keeps the rule's double
+# spacing but draws the wires at the default width (every segment TAPER in the DEF; runs/top_19_east_end.rst).
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
@@ -185,9 +186,9 @@ foreach clock {reg_clk tck} {
         $inst setDoNotTouch 1
     }
     lappend tree_nets [$clock_root getName]
-    # the 130 um from the pin to its entry buffer take the trunk's double width and spacing, as the core
-    # clock's does: on single width the entry buffers of reg_clk and tck saw 77.0 and 67.6 ps at the slow
-    # corner in flat timing, against 60 ps
+    # the 130 um from the pin to its entry buffer take the trunk's rule, as the core clock's does, of which
+    # the router draws the double spacing: without it the entry buffers of reg_clk and tck saw 77.0 and
+    # 67.6 ps at the slow corner in flat timing, against 60 ps, and with it 71.1 and 52.5 ps
     assign_ndr -ndr clock_trunk -net [$clock_net getName]
     set_dont_touch [get_nets [$clock_net getName]]
 }
