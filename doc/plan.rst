@@ -725,7 +725,12 @@ and M9 mesh.
 
 As built, each M9 strap stands centred on its bump column, and each bump's pad is
 taken to contact its strap along 16 um, fed as five points 4 um apart (the
-integration notes state it). In the slice, the rows in the gap of each facing macro
+integration notes state it). One more VDD strap on M9, fed by no bump, runs the
+die's height over the volume table's last SRAM at the east end (x 449.5 um), which
+stands east of VDD's last bump column, and ties the VDD M8 straps there, so that the
+SRAM's current spreads over all of them on its way west to the column. It is drawn
+on the routed layout, since drawn with the grid it moved the placement (run record
+Top runs 19 to 22). In the slice, the rows in the gap of each facing macro
 pair take their supply only from the M5 straps that cross the gap, so every rail of
 a gap reaches under both of the gap's straps and each has its via stacks: no row
 point lies more than 2.7 um from a strap of either net (run record Slice run 20).
@@ -793,13 +798,14 @@ A top drop that follows the top's own cells reaches
 or 1.8% with its own cells at their peak. Only a top drop that follows the tile's
 power as a whole is covered by the shares as they stand (0.75% and 2.25%).
 
-On the closing build (slice-20 and top-18b) the slice reads 0.40% on VDD and 0.42%
+On the closing build (slice-20 and top-21a) the slice reads 0.40% on VDD and 0.42%
 on VSS in its own run, so its share at 1.25 times its peak is at most 0.52%. The
-top's own nodes read at most 1.72% and 1.45% in the sign-off command's whole run of
+top's own nodes read at most 1.48% and 1.45% in the sign-off command's whole run of
 the top, with each slice copy's current at one node; following the top's own cells
-at their peak (1.062 times the workload on top-18b), that is 2.28% at 1.25 times
-peak, and 2.80% with the slice's share, within 3%. The project's own drop check,
-which draws each slice copy's current over its pins, reads the top at 1.84% on VDD, over its 1.8% by 0.04%, and 1.54% on VSS, and the tile at 1.25 times peak at 2.94% and 2.57%, within 3% (the own check's list of open items names the top's figure).
+at their peak (1.062 times the workload), that is 1.96% at 1.25 times peak, and
+2.48% with the slice's share, within 3%. The project's own drop check, which draws
+each slice copy's current over its pins, reads the top at 1.62% on VDD and 1.54% on
+VSS, within its 1.8%, and the tile at 1.25 times peak at 2.65% and 2.57%, within 3%.
 
 Test
 ----

@@ -1,8 +1,30 @@
 Whole sign-off of the slice
 ===========================
 
-Closing run (slice-20)
-----------------------
+Closing run of commit 1fa6d3a
+-----------------------------
+
+``make signoff SIGNOFF_JOBS=6`` in a clean checkout of commit 1fa6d3a built the slice from synthesis to GDS, as
+slice-20 (no input of the slice changed since commit ad22858), and ran every check of ``vmap_slice`` at four layout
+threads and six parallel checks. The run took 36 minutes and ended in SIGNOFF PASS, the record among the checks::
+
+    PASS  ir           2 of 2 items passed, 1204 s
+    PASS  slack        72 of 72 items passed, 941 s
+    PASS  drc          3 of 3 items passed, 1325 s
+    PASS  gatesim      24 of 24 items passed, 1336 s
+    PASS  mutants      2 of 2 items passed, 1460 s
+    PASS  clocks       20 of 20 items passed, 2149 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vmap_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals slice-20's below: setup +14.0 ps at SS, +107.1 at TT, +135.8 ps at FF (shift +1740.8 ps);
+hold +7.2 ps at FF, +12.8 at TT, +20.6 ps at SS; drop 0.415% (VSS, the larger); power 66.1 mW; clock slew 37.7 ps
+(TT), skew 38.2 ps, port skew 23.6 ps; coverage 99.4% of lines and 99.1% of branches; mutants 29 of 30 and 17 of
+20 control mutants caught. The same ``make signoff`` passed ``own-checks-slice``.
+
+Closing run of the last release (slice-20)
+------------------------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` in a clean checkout of commit ad22858 built the slice from
 synthesis to GDS (run slice-20, ``slice_20_gap_supply.rst``; its final netlist and stage keys are equal to those of

@@ -1,8 +1,49 @@
 Whole sign-off of the top
 =========================
 
-Closing run (top-18b)
+Closing run (top-21a)
 ---------------------
+
+``make signoff SIGNOFF_JOBS=6`` in a clean checkout of commit 1fa6d3a built both levels from synthesis: the slice
+as slice-20 (every figure of its whole run equal to slice-20's, ``signoff_slice.rst``) and the top as top-21a, the
+layout of top-18b with one more VDD strap on M9 at the east end drawn on the routed layout
+(``top_19_east_end.rst``). Every step ran in that one invocation. The top's run took 60 minutes at six parallel
+checks and ended in SIGNOFF OPEN, with the static drop as the only item that did not pass, on its ``tool:`` row::
+
+    PASS  slack        84 of 84 items passed, 822 s
+    PASS  power        5 of 5 items passed, 824 s
+    PASS  lvs          7 of 7 items passed, 860 s
+    PASS  routing      6 of 6 items passed, 1092 s
+    OPEN  ir           0 of 2 items passed, 1132 s
+            fail drop/VDD: 4.5461 % (at most 1.8), 31.8 mV at u_slice3 (345.261, 260.733) [open: tool: ...]
+            fail drop/VSS: 4.4889 % (at most 1.8), 31.4 mV at u_slice1 (118.077, 261.117) [open: tool: ...]
+    PASS  gatesim      24 of 24 items passed, 1310 s
+    PASS  clocks       44 of 44 items passed, 2386 s
+    PASS  mutants      2 of 2 items passed, 3135 s
+    PASS  drc          3 of 3 items passed, 3618 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN vmap_top (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The layout's figures of the run equal those of top-18b (the strap changes no route): setup +15.4 ps at SS, +85.9 at TT,
++126.8 ps at FF in func, capture and bist, +1944.1 ps in shift; hold +4.6 ps at FF, +6.0 at TT, +12.7 ps at SS;
+power 341.2 mW; clock slew 33.9 ps (TT), skew 48.7 ps, port skew 32.5 ps, insertion 522.5 ps at SS; router and
+deck DRC 0; record 19 of 19 within tolerance; coverage 99.2% of lines and 99.1% of branches; mutants 28 of 30
+and 17 of 20 control mutants caught (29 of 30 on top-18b; both survivors, ``vmap_top_regfile.sv:186`` and
+``vmap_sram_256x128.sv:65``, stand in the survivor table of ``tb/README.rst`` with the reason no input reaches them). In the voltage files of the drop check, the slice copies' one-point
+nodes read as before (4.55% on VDD at ``u_slice3``, 4.49% on VSS at ``u_slice1``), and the top's own nodes now
+read at most 1.479% on VDD, at ``u_volume_table.g_macro[1].u_sram.u_macro`` (408.1, 163.2 um), from 1.72% on
+top-18b, and 1.446% on VSS (398.0, 183.6 um).
+
+The other steps of the same ``make signoff``: ``own-checks-top`` passed, with the drop check at 1.620% on VDD and
+1.543% on VSS for the top and 2.652% / 2.568% for the tile at 1.25 times peak (limits 1.8% and 3%), SLVT 23.99%,
+hold buffers 2.24% of cell area, ten channels of at most 12 um, 16 chains of 3,741 to 3,742 flops, and the memory
+test's power 324.3 mW, 5.0% under the workload's; ``flat-timing`` ended as listed (the ``reg_clk`` entry buffer at
+71.1 ps, ``flat_timing.rst``); ``gates`` passed (``doc/test.rst``).
+
+Closing run of the last release (top-18b)
+-----------------------------------------
 
 The closing run is the ``make signoff`` of ``signoff_slice.rst``, in a clean checkout of commit ad22858. It built
 the top from synthesis on the slice's views (run top-18b; the ECO in two rounds, ``top_18_north_inputs.rst``), and
