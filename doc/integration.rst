@@ -8,11 +8,11 @@ team that places the tile needs: outline, pins, budgets, clocks, supplies, reset
 at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
 test note.
 
-Measured figures come from the closing build, slice-20 and top-18b, which ``make signoff`` built from commit
-ad22858. The views were written by ``make views`` from that build and compared by ``make views-ports`` (run record
-Views run 3). The slice's whole sign-off ended in SIGNOFF PASS (run record Whole sign-off of the slice); the top's
-ended in SIGNOFF FAIL on the static drop alone, which the command reads at each slice copy's one current node,
-and that item is open (section Power, run record Whole sign-off of the top).
+Measured figures come from the closing build, slice-20 and top-21a, which ``make signoff`` built from commit
+1fa6d3a. The views were written by ``make views`` from that build and compared by ``make views-ports`` (run record
+Views run 4). The slice's whole sign-off ended in SIGNOFF PASS (run record Whole sign-off of the slice); the top's
+ended in SIGNOFF OPEN, with the static drop, which the command reads at each slice copy's one current node, as its
+only open item, on a ``tool:`` row (section Power, run record Whole sign-off of the top).
 
 Outline
 -------
@@ -166,7 +166,8 @@ source.
 
 The constraints drive ``clk``, ``reg_clk`` and ``tck`` with a ``BUFx8_ASAP7_75t_R``, the largest driver that
 the sign-off command's port budgets take. The pins stand under the southern slices, where the tile has no rows,
-and 130 um of wire, on double width and spacing, runs from each pin to the tile's first buffer. With the ``BUFx8``
+and 130 um of M7 runs from each pin to the tile's first buffer, at the default width and with double spacing
+to its neighbours (the rule ``clock_trunk``, of which the router draws the spacing and not the width). With the ``BUFx8``
 the first buffer after each clock pin sees 59.9 ps (``clk``), 71.1 ps (``reg_clk``) and 52.5 ps (``tck``) of slew
 at SS in flat timing, against the 60 ps limit (run record Top run 18). The ``reg_clk`` wire couples to the signal
 wires beside it. The chip should therefore drive ``reg_clk`` harder than a ``BUFx8``; that pin's slew is open and
@@ -224,7 +225,7 @@ abstract of the closing build. Each M9 strap is 3.2 um wide and spans the die's 
      - M9 (vertical), x of the strap's centre
      - M8 (horizontal), y of the strap's centre
    * - ``VDD``
-     - 30 + 50k um, k = 0 to 8
+     - 30 + 50k um, k = 0 to 8, and 449.532 um (over the volume table's last SRAM, with no bump)
      - 8.08 + 10k um, k = 0 to 31
    * - ``VSS``
      - 5 + 50k um, k = 0 to 9
@@ -242,11 +243,12 @@ chip whose bump pads contact less than that must judge the drop again.
 Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), shared as 0.6% inside a slice and
 1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip.
 Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
-the chip's supply tolerance. The top's drop is open. The sign-off command counts each slice copy's 66.1 mW at one
-node at the copy's centre and reads 4.55% on VDD and 4.49% on VSS there on top-18b; the top's own nodes, its cells
-and SRAMs, read at most 1.72% and 1.45% in the same run, within the top's 1.8%. The project's own drop check,
-which draws each slice copy's current over its supply pins, reads the top at 1.84% on VDD against 1.8% and 1.54% on VSS, worst at the volume table's last SRAM at the east end, 19.5 um from the last VDD bump column, and the tile (top plus slice) at 1.25 times peak at 2.94% and 2.57% against 3% (run record Whole sign-off of the
-top). The tile draws 341.2 mW in the functional workload.
+the chip's supply tolerance. The top's drop is open in the sign-off command alone. The command counts each slice
+copy's 66.1 mW at one node at the copy's centre and reads 4.55% on VDD and 4.49% on VSS there on top-21a; the top's
+own nodes, its cells and SRAMs, read at most 1.48% and 1.45% in the same run, within the top's 1.8%. The project's
+own drop check, which draws each slice copy's current over its supply pins, reads the top at 1.62% on VDD and
+1.54% on VSS against 1.8%, worst at a clock buffer of the volume table's SRAMs, and the tile (top plus slice) at
+1.25 times peak at 2.65% and 2.57% against 3% (run record Whole sign-off of the top). The tile draws 341.2 mW in the functional workload.
 
 Resets
 ------
@@ -332,7 +334,7 @@ timer) and runs the sign-off command's view checks. Those judge a block's views 
 so they judge the slice's views through the top's configuration (its macros check compares the slice's abstract,
 Liberty and RTL pins with the LEF that the top was made with, and its corners check the corners). On the closing
 build they were run on their own (``make views-signoff``: macros 15 of 15, corners 17 of 17 passed, run record
-Views run 3). The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
+Views run 4). The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
 those that the top was built on. The check that compares committed views with rebuilt ones does not apply, because
 no view is committed, and no check judges the tile's own views.
 
@@ -428,6 +430,5 @@ What was not checked
 - The model was compared with the flat timer for setup at SS and hold at FF only. The TT model, hold at SS and
   the slice's models against the slice's netlist were not compared.
 - The tile's views are not judged by the sign-off command, because no level above reads them.
-- The open items of top-18b: the static drop as the sign-off command counts it at the slices' current nodes, and
-  the own drop check's 1.84% on VDD at the volume table's last SRAM (section Power), and the slew at the
-  ``reg_clk`` entry buffer (section Clocks).
+- The open items of top-21a: the static drop as the sign-off command counts it at the slices' current nodes
+  (section Power), and the slew at the ``reg_clk`` entry buffer (section Clocks).

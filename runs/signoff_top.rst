@@ -42,6 +42,21 @@ hold buffers 2.24% of cell area, ten channels of at most 12 um, 16 chains of 3,7
 test's power 324.3 mW, 5.0% under the workload's; ``flat-timing`` ended as listed (the ``reg_clk`` entry buffer at
 71.1 ps, ``flat_timing.rst``); ``gates`` passed (``doc/test.rst``).
 
+Release run (top-21a)
+---------------------
+
+``signoff run signoff/vmap_top.toml --release -j 6`` on the same build, into a folder of its own, after the
+closing run: 66 minutes, every figure as in the closing run, the record 19 of 19 within tolerance, and the drop
+failed, since the release bars allow no open row::
+
+    FAIL  ir           0 of 2 items passed, 1299 s
+            fail drop/VDD: 4.5461 % (at most 1.8), 31.8 mV at u_slice3 (345.261, 260.733) [open: tool: ...]
+            fail drop/VSS: 4.4889 % (at most 1.8), 31.4 mV at u_slice1 (118.077, 261.117) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 3552 s
+    PASS  drc          3 of 3 items passed, 3939 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL vmap_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
 Closing run of the last release (top-18b)
 -----------------------------------------
 
