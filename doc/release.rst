@@ -1,3 +1,68 @@
+Release 1.2
+===========
+
+Release 1.2 is signed off at the slice and not at the top. The top's whole run ends in SIGNOFF OPEN: its one item
+that does not pass is the static drop as the sign-off command counts it, at one current node for each slice
+copy, which stands on the pending list as a ``tool:`` row; the project's own drop check, which stands in for it,
+passes. Flat timing finds the ``reg_clk`` entry buffer's slew over its limit, a listed miss. Both are in
+``signoff/pending`` and below.
+
+Release 1.2 is the commit of main that adds this section. Its layouts are those of the closing build, slice-20
+and top-21a, made by ``make signoff`` from a clean checkout of commit 1fa6d3a. Later commits change documents,
+records, comments and this note, and no input of either layout.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Release run
+     - Failed or open
+     - Record
+   * - ``vmap_slice`` (slice-20)
+     - SIGNOFF PASS, 29 checks passed, the record among them
+     - SIGNOFF PASS, 29 checks passed, the record among them (18 of 18)
+     - none
+     - ``runs/signoff_slice.rst``
+   * - ``vmap_top`` (top-21a)
+     - SIGNOFF OPEN, 29 checks passed, the record among them; open: ir
+     - SIGNOFF FAIL, 29 checks passed, the record among them (19 of 19); failed: ir, since the release bars allow no open row
+     - ir: 4.55% / 4.49% at the slices' current nodes (``tool:`` row); the top's own nodes read 1.48% / 1.45%
+     - ``runs/signoff_top.rst``
+
+Each release run (``signoff run --release``) ran on the closing build in a folder of its own, after its level's
+whole run: the slice's in 36 minutes, the top's in 66 minutes (run records Whole sign-off of the slice and of the
+top). The local run of ``.ci/run`` on commit 9a75c53, which has the layout inputs of 1fa6d3a, passed all 40
+steps.
+
+Known misses
+------------
+
+- Static drop at the top as the sign-off command counts it (above). The own drop check reads the top at 1.62% on
+  VDD and 1.54% on VSS against 1.8%, and the tile at 2.65% / 2.57% at 1.25 times peak against 3%.
+- Clock slew at the ``reg_clk`` entry buffer, 71.1 ps at SS in flat timing against 60 ps, which the chip can
+  relieve by driving ``reg_clk`` harder than the ``BUFx8`` that the constraints assume.
+- The tile's timing model leaves the 5% derates out of its clock-to-output arcs, so the chip must time the tile
+  with cell derates of 0.95 and 1.05 on its instance (``doc/integration.rst``).
+- Each bump's pad is taken to contact its M9 strap along 16 um (``doc/integration.rst``, section Power).
+
+Changes from release 1.1
+------------------------
+
+- One more VDD strap on M9 over the volume table's last SRAM at the east end, drawn on the routed layout
+  (``flow/top/east_strap.tcl``): the own drop check at the top from 1.84% to 1.62% on VDD, and the sign-off
+  command's reading at the top's own nodes from 1.72% to 1.48%. Every other figure of the layout is unchanged.
+- The tile's abstract has that strap as a tenth VDD pin on M9 (``doc/integration.rst``, section Power).
+
+Hand-off and rebuilding
+-----------------------
+
+``make views`` writes the hand-off views into ``build/views``, and ``make signoff THREADS=4`` rebuilds both levels
+and runs the whole sign-off; the layout is reproduced exactly only at four threads.
+
 Release 1.1
 ===========
 

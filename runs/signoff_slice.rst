@@ -23,6 +23,18 @@ hold +7.2 ps at FF, +12.8 at TT, +20.6 ps at SS; drop 0.415% (VSS, the larger); 
 (TT), skew 38.2 ps, port skew 23.6 ps; coverage 99.4% of lines and 99.1% of branches; mutants 29 of 30 and 17 of
 20 control mutants caught. The same ``make signoff`` passed ``own-checks-slice``.
 
+Release run of commit 1fa6d3a
+-----------------------------
+
+``signoff run signoff/vmap_slice.toml --release -j 6`` on the same build, into a folder of its own, after the
+top's release run: 36 minutes, every figure as in the closing run::
+
+    PASS  ir           2 of 2 items passed, 1114 s
+    PASS  gatesim      24 of 24 items passed, 1149 s
+    PASS  drc          3 of 3 items passed, 1200 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vmap_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Closing run of the last release (slice-20)
 ------------------------------------------
 
