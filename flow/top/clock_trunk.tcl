@@ -114,9 +114,8 @@ foreach term $sinks {
     $term disconnect
 }
 
-# The port drives only a buffer at the spine's southwest corner, the first place above the pin where the
-# channels have rows. Fed straight from the port, the first trunk buffer at mid height was reached at
-# 130 ps of slew.
+# Each clock pin's wire takes a repeater in the west channel's band of rows, halfway to the spine, and then
+# a buffer at the spine's southwest corner. The band's blockage, which kept the placer out, goes first.
 proc port_place {port} {
     set box [[lindex [$port getBPins] 0] getBBox]
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -124,8 +123,43 @@ proc port_place {port} {
 set core [$block getCoreArea]
 set west_end [expr {[microns [$core xMin]] + 0.5}]
 set spine_south [expr {[microns $spine_bottom] + 0.5}]
+set channel_east [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMin}]]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage getInstance] eq "NULL" && ![$blockage isSoft] && [$box xMax] <= $channel_east && [$box yMax] < $spine_bottom} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+set ::band_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $channel_east && [$box yMax] < $spine_bottom} {
+        lappend ::band_rows [list [$box yMin] [$box xMax] [$row getOrient]]
+    }
+}
+set ::band_rows [lsort -integer -index 0 $::band_rows]
+if {[llength $::band_rows] < 3} {
+    error "clock_trunk.tcl: [llength $::band_rows] rows in the west channel's repeater band, three needed"
+}
+
+# Each repeater is fixed at the east end of its row, next to the pins, since repair later fills the rest of
+# the band with buffers of the nets that cross it, and pushed a placed repeater out to the spine.
+proc repeater {name index input} {
+    set block [ord::get_db_block]
+    lassign [lindex $::band_rows $index] y east orient
+    set endcap [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+    set x [expr {$east - $endcap - [$::trunk_master getWidth]}]
+    set net [trunk_stage $name [microns $x] [microns $y] $input]
+    set inst [$block findInst ${name}_buffer]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    return $net
+}
+
 lassign [port_place $port] port_x port_y
-set entry [trunk_stage clk_trunk_entry [expr {max($port_x, $west_end)}] $spine_south $root]
+set repeated [repeater clk_repeater 0 $root]
+set entry [trunk_stage clk_trunk_entry [expr {max($port_x, $west_end)}] $spine_south $repeated]
 set corner [trunk_stage clk_trunk_corner $west_end $middle_y $entry]
 set after_completion [expr {[microns $completion_east] + 2.0}]
 set west [trunk_stage clk_trunk_west $after_completion $middle_y $corner]
@@ -137,10 +171,15 @@ set centre [trunk_stage clk_trunk_centre [expr {($after_completion + $die_middle
     [$db findMaster $::env(TOP_TRUNK_SPLIT_BUFFER)]]
 set middle_west [trunk_stage clk_trunk_middle_west $die_middle $middle_y $centre]
 set middle_east [trunk_stage clk_trunk_middle_east [expr {$die_middle + 1.0}] $middle_y $centre]
-set leaf_west [trunk_stage clk_leaf_west $west_leaf $middle_y $middle_west]
-set leaf_east [trunk_stage clk_leaf_east $east_leaf $middle_y $middle_east]
-set trunk_nets [list [$root getName] clk_trunk_entry clk_trunk_corner clk_trunk_west \
-    clk_trunk_centre clk_trunk_middle_west clk_trunk_middle_east]
+
+# The 113 um from the middle to each leaf take a repeater halfway, since driven whole they reached the leaf
+# buffers at 53.6 to 63.4 ps of slew at the slow corner in flat timing.
+set half_west [trunk_stage clk_trunk_half_west [expr {($die_middle + $west_leaf) / 2}] $middle_y $middle_west]
+set half_east [trunk_stage clk_trunk_half_east [expr {($die_middle + 1.0 + $east_leaf) / 2}] $middle_y $middle_east]
+set leaf_west [trunk_stage clk_leaf_west $west_leaf $middle_y $half_west]
+set leaf_east [trunk_stage clk_leaf_east $east_leaf $middle_y $half_east]
+set trunk_nets [list [$root getName] clk_repeater clk_trunk_entry clk_trunk_corner clk_trunk_west \
+    clk_trunk_centre clk_trunk_middle_west clk_trunk_middle_east clk_trunk_half_west clk_trunk_half_east]
 
 # The registers of each half and its two slice clock pins hang on its leaf, below which the tree builder
 # balances the slices' own insertion delay, from their timing views, against the spine's registers.
@@ -164,7 +203,9 @@ global_connect
 # trees below the two leaves, and the register port and TAP clocks from a buffer at each port, so that
 # the wire from the pin to the tree's root is driven by a clock buffer and not by the pad's driver
 set tree_nets [list clk_leaf_west clk_leaf_east]
+set index 0
 foreach clock {reg_clk tck} {
+    incr index
     set clock_port [$block findBTerm $clock]
     set clock_net [$clock_port getNet]
     set loads [$clock_net getITerms]
@@ -178,7 +219,9 @@ foreach clock {reg_clk tck} {
         $term disconnect
     }
     lassign [port_place $clock_port] clock_x clock_y
-    set clock_root [trunk_stage ${clock}_entry $clock_x $spine_south $clock_net]
+    set repeated [repeater ${clock}_repeater $index $clock_net]
+    set_dont_touch [get_cells ${clock}_repeater_buffer]
+    set clock_root [trunk_stage ${clock}_entry [expr {max($clock_x, $west_end) + 1.5 * $index}] $spine_south $repeated]
     foreach term $loads {
         $term connect $clock_root
     }
@@ -186,11 +229,11 @@ foreach clock {reg_clk tck} {
         $inst setDoNotTouch 1
     }
     lappend tree_nets [$clock_root getName]
-    # the 130 um from the pin to its entry buffer take the trunk's rule, as the core clock's does, of which
-    # the router draws the double spacing: without it the entry buffers of reg_clk and tck saw 77.0 and
-    # 67.6 ps at the slow corner in flat timing, against 60 ps, and with it 71.1 and 52.5 ps
-    assign_ndr -ndr clock_trunk -net [$clock_net getName]
-    set_dont_touch [get_nets [$clock_net getName]]
+    # the wires from the pin to the entry buffer take the trunk's rule, as the core clock's do
+    foreach name [list [$clock_net getName] ${clock}_repeater] {
+        assign_ndr -ndr clock_trunk -net $name
+        set_dont_touch [get_nets $name]
+    }
 }
 # Buffers alone, since the chain check follows a tree through buffers and plain inverters, and the builder
 # otherwise takes clock inverters (CKINVDC) for the reg_clk tree.

@@ -47,6 +47,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export TOP_COMPLETION_GAP ?= 40.0
 export TOP_VOLUME_GAP ?= 6.0
 export TOP_VOLUME_MARGIN ?= 1.0
+export TOP_REPEATER_BAND ?= 1.2
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export MACRO_PLACE_HALO = 1.0 1.0

@@ -103,15 +103,47 @@ foreach inst [concat $slices $srams] {
         [microns [$box xMin]] [microns [$box yMin]]]
 }
 
-# the channels carry wires only, so rows are kept in the spine alone.
+# The channels carry wires only, so rows are kept in the spine, and in a band halfway up the west channel
+# beside the southern slice for the clock repeaters. A hard blockage keeps the placer out of the band until
+# clock_trunk.tcl places them.
 set bottom [expr {round($spine_bottom * $dbu)}]
 set top [expr {round($spine_top * $dbu)}]
+set band_middle [expr {$edge + $slice_height / 2}]
+set band_bottom [expr {round(($band_middle - $::env(TOP_REPEATER_BAND) / 2) * $dbu)}]
+set band_top [expr {round(($band_middle + $::env(TOP_REPEATER_BAND) / 2) * $dbu)}]
+set band_east [expr {round($west * $dbu)}]
+set band {}
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $bottom || [$box yMax] > $top} {
-        odb::dbRow_destroy $row
-        incr removed
+    if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+        continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    odb::dbRow_destroy $row
+    incr removed
+    if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+        set sites [expr {($band_east - $origin_x) / $spacing}]
+        set kept [odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $sites $spacing]
+        lappend band [$kept getBBox]
     }
 }
-puts "macros.tcl: $removed rows outside the spine removed, [llength [$block getRows]] kept"
+if {[llength $band] < 3} {
+    error "macros.tcl: [llength $band] rows in the west channel's repeater band, three needed"
+}
+
+# The blockage leaves out the endcaps at both ends of the rows as the halo will cut them, since the placement
+# check fails a fixed cell under a hard blockage.
+set endcap [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth]
+set row_east [expr {$band_east - round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+set band_x1 [expr {[tcl::mathfunc::min {*}[lmap box $band {$box xMin}]] + $endcap}]
+set band_x2 [expr {$origin_x + ($row_east - $origin_x) / $spacing * $spacing - $endcap}]
+set band_y1 [tcl::mathfunc::min {*}[lmap box $band {$box yMin}]]
+set band_y2 [tcl::mathfunc::max {*}[lmap box $band {$box yMax}]]
+odb::dbBlockage_create $block $band_x1 $band_y1 $band_x2 $band_y2
+puts [format "macros.tcl: %d rows outside the spine removed, %d of them kept west of the slices at %.3f to %.3f um" \
+    $removed [llength $band] [microns $band_y1] [microns $band_y2]]

@@ -50,10 +50,14 @@ pins_on top [expr {$middle + 50.0}] [expr {$middle + 150.0}] {wb_*} $handshakes
 pins_on top [expr {$middle - 20.0}] [expr {$middle - 14.0}] {nf_valid nf_ready}
 pins_on top [expr {$middle + 20.0}] [expr {$middle + 26.0}] {wb_valid wb_ready}
 
-# clock, core reset and scan at the foot of the west channel, whose wires run north in it and over the
-# slice edge beside it
-pins_on bottom 0.5 [expr {$west + 6.0}] {clk rst_n scan_*}
+# The three clock pins stand at the foot of the west channel, east of its M7 strap, so that their wires run
+# north in the channel past the repeaters halfway up it (clock_trunk.tcl). Driven straight over the 130 um
+# to the spine, the entry buffers of clk and reg_clk saw 59.9 and 71.1 ps of slew at the slow corner.
+pins_on bottom [expr {$west - 2.4}] [expr {$west - 0.4}] {clk reg_clk tck}
+
+# core reset and scan beside them, whose wires run north over the slice edge
+pins_on bottom $west [expr {$west + 6.0}] {rst_n scan_*}
 
 # register port and TAP under the southwestern slice
-pins_on bottom [expr {$west + 10.0}] [expr {$west + 110.0}] {reg_*}
-pins_on bottom [expr {$west + 110.0}] [expr {$west + 130.0}] {tck tms tdi tdo trst_n}
+pins_on bottom [expr {$west + 10.0}] [expr {$west + 110.0}] {reg_*} {reg_clk}
+pins_on bottom [expr {$west + 110.0}] [expr {$west + 130.0}] {tms tdi tdo trst_n}
