@@ -64,3 +64,8 @@ top-20,vmap_top,eco (clock pins 1.5 um clear; strap in the grid),457.8 x 323.8,5
 top-21a,vmap_top,final (strap on the routed layout of top-18b),457.8 x 323.8,58489,,,24.0,10.9,0,3.8,67,0,top_19_east_end.rst
 top-21b,vmap_top,final (top-21a; clock pin wires at the rule's width),457.8 x 323.8,58489,,,24.0,10.9,0,3.8,67,0,top_19_east_end.rst
 top-22,vmap_top,eco (clock pins 1.5 um clear; entry buffers fixed; strap on the routed layout),457.8 x 323.8,58203,,,20.7,7.3,0,3.4,177,0,top_19_east_end.rst
+top-23,vmap_top,final (clock pins in the west channel; repeaters placed),457.8 x 323.8,58318,,,20.6,9.3,0,5.3,185,0,top_23_clock_repeaters.rst
+top-23b,vmap_top,grt (repeaters fixed; band blocked again; leaf repeaters),457.8 x 323.8,,,,,,,,466,,top_23_clock_repeaters.rst
+top-23c,vmap_top,final (repeaters fixed; band open; leaf repeaters),457.8 x 323.8,58686,,,22.9,6.5,0,3.7,227,0,top_23_clock_repeaters.rst
+top-23d,vmap_top,final (top-23c; stitch passes at the 30 um aim),457.8 x 323.8,58019,,,20.9,-16.2,-1141.6,7.4,159,0,top_23_clock_repeaters.rst
+top-23e,vmap_top,final (top-23c; stitch passes at the 40 um limit),457.8 x 323.8,58885,,,20.2,5.1,0,0.9,257,0,top_23_clock_repeaters.rst
