@@ -520,8 +520,9 @@ south edge.
      - south margin, slice, spine, slice, north margin
      - 1.19 + 129.06 + 65.5 + 129.06 + 1.19 = 326 um
 
-Every channel is at most 12 um wide. The west channel carries the clock trunk, the
-scan port buffers and the register port wires.
+Every channel is at most 12 um wide. The west channel carries the clock pins' wires,
+with a band of three rows halfway up it for their repeaters, the scan port buffers and
+the register port wires.
 
 Slice
 ~~~~~
@@ -668,20 +669,22 @@ the spine's middle, 109 to 125 um to the middle of a half and 25 um to the pin,
 about 520 to 540 um for the four slices. With ordinary x4 repeaters on M7 this
 takes about 300 ps, over the budget below.
 
-As built (run top-17e), ``clk`` drives one buffer at the spine's southwest corner,
-the first place above the pin where the channels have rows, and the trunk then has
-BUFx16f stages at x 1.6 and 114.5 um along the spine's mid-height (y 163 um), a
-BUFx24 stage at 172 um, a BUFx16f for each half at the middle (230 um) and a leaf
-for each half at x 117.7 and 344.8 um. Below each leaf the tree builder balances the
-spine registers against the two slice clock pins, using the slices' timing views.
-Each top SRAM has a clock buffer of its own beside its pin, fed from the net that
-feeds the nearest leaf, and the registers behind the north inputs are clocked one
-buffer later than their leaf. The clock pins are driven by a BUFx8 in the constraints,
-the largest driver that the port budgets take, because 130 um of wire lies under the
-southern slice between each clock pin and the tile's first buffer. On top-17e the
-slice clock pins are reached at 339 to 342 ps at SS, which replaces the 260 ps that
-the trunk was first given, the spine registers at 530 to 584 ps and the top SRAMs at
-546 to 554 ps. The flat-timing check measures the insertion at every sink.
+As built (run top-23e), the three clock pins stand at the foot of the west channel.
+Each pin's wire runs 65 um north in the channel to a BUFx16f repeater, fixed in a band
+of three rows that the floorplan keeps halfway up the channel, and 65 um on to an entry
+buffer at the spine's southwest corner. Driven over the whole 130 um by the BUFx8 of the
+constraints, the largest driver that the port budgets take, the first buffer saw up to
+71 ps of slew at SS. The ``clk`` trunk then has BUFx16f stages at x 1.6 and 114.5 um
+along the spine's mid-height (y 163 um), a BUFx24 stage at 172 um, a BUFx16f for each
+half at the middle (230 um), a BUFx16f halfway to each leaf and a leaf for each half at
+x 117.7 and 344.8 um. Below each leaf the tree builder balances the spine registers
+against the two slice clock pins, using the slices' timing views. Each top SRAM has a
+clock buffer of its own beside its pin, fed from the net that feeds the nearest leaf, and
+the registers behind the north inputs are clocked one buffer later than their leaf. On
+top-23e the slice clock pins are reached at 388 to 389 ps at SS, which replaces the
+260 ps that the trunk was first given, the spine registers at 561 to 628 ps and the top
+SRAMs at 571 to 589 ps. The flat-timing check measures the insertion at every sink
+(621.0 ps on top-23e).
 
 Inside a slice the macros are clocked 20 ps at SS ahead of the mean register
 arrival, through two buffers of their own and, where the feeding tree net is early,
@@ -696,12 +699,12 @@ margin, which their 50 ps hold time needs, and at 20 ps the macros stay inside t
    * - Budget
      - Value
    * - corner pin to slice clock pin
-     - 340 ps as built (260 ps first planned)
+     - 388 ps as built (260 ps first planned)
    * - slice clock pin to its farthest sink of any kind (registers beside the
        read-data pins at the far edge)
      - 330 ps
    * - insertion at any sink
-     - 590 ps planned, 650 ps limit, 60 ps margin
+     - 621 ps as built (590 ps planned), 650 ps limit
    * - skew within a slice
      - 60 ps
    * - skew across slices, and between spine registers and slice port registers
