@@ -86,6 +86,15 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# registers clocked late for the north inputs
+[[timing.offset]]
+name = ["u_fill_router.in_data*", "u_fill_router.in_beat*", "u_fill_router.in_id*", "u_fill_router.in_last*",
+  "u_fill_router.in_valid*", "u_fetch_final.g_port.u_stage.out_*", "u_fetch_final.g_port.u_stage.entry_valid*",
+  "u_fetch_final.g_port.u_stage.read_select*", "u_fetch_final.g_port.u_stage.write_select*",
+  "u_wb_final.g_port.u_stage.out_*", "u_wb_final.g_port.u_stage.entry_valid*", "u_wb_final.g_port.u_stage.read_select*",
+  "u_wb_final.g_port.u_stage.write_select*", "wb_done*"]
+reason = "the 675 registers that the north inputs reach (fill_*, nf_ready, wb_ready) take their clock one buffer after their leaf (flow/top/cts.tcl), so that the wires from the north pins across the northern slice fit the input budgets (runs/top_17_clock_and_grid.rst, runs/top_18_north_inputs.rst)"
+
 # top SRAMs, with the project's behavioural models
 [[macro]]
 name = "fakeram_256x64"
