@@ -8,11 +8,12 @@ team that places the tile needs: outline, pins, budgets, clocks, supplies, reset
 at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
 test note.
 
-Measured figures come from the closing build, slice-20 and top-21a, which ``make signoff`` built from commit
-1fa6d3a. The views were written by ``make views`` from that build and compared by ``make views-ports`` (run record
-Views run 4). The slice's whole sign-off ended in SIGNOFF PASS (run record Whole sign-off of the slice); the top's
-ended in SIGNOFF OPEN, with the static drop, which the command reads at each slice copy's one current node, as its
-only open item, on a ``tool:`` row (section Power, run record Whole sign-off of the top).
+Measured figures come from the closing build, slice-20 and top-23e, which ``make signoff`` built from commit
+deb47b4. The views were written by ``make views`` from that build and compared by ``make views-ports`` (run record
+Views run 5). The slice's whole sign-off ended in SIGNOFF PASS (run record Whole sign-off of the slice). The top's
+whole run, repeated on the same build with the late-clocked north-input registers listed as offset registers
+(commit 786626b), ended in SIGNOFF OPEN, with the static drop, which the command reads at each slice copy's one
+current node, as its only open item, on a ``tool:`` row (section Power, run record Whole sign-off of the top).
 
 Outline
 -------
@@ -58,7 +59,7 @@ interface specification, section Top-level ports.
      - ``cpl_valid``, ``cpl_ready``, ``cpl_data``, ``cpl_tag``, ``cpl_status``, ``cpl_count``
      - 271
      - M4, M6
-     - y 163.6 to 189.9
+     - y 163.6 to 190.7
    * - north
      - ``nf_id``, ``nf_addr``
      - 70
@@ -68,27 +69,32 @@ interface specification, section Top-level ports.
      - ``nf_valid``, ``nf_ready``, and all ``fill_*``
      - 269
      - M7
-     - x 210.7 to 250.0
+     - x 211.3 to 250.6
    * - north
      - ``wb_*``
      - 325
      - M7
-     - x 250.1 to 327.6
+     - x 252.3 to 327.6
    * - south
-     - ``scan_in``, ``scan_out``, ``clk``, ``scan_en``, ``rst_n``
-     - 35
+     - ``clk``, ``reg_clk``, ``tck``
+     - 3
      - M7
-     - x 1.0 to 11.9
+     - x 5.26, 5.39 and 5.52
    * - south
-     - ``reg_*``, with ``reg_clk`` at x 114.32
-     - 81
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``rst_n``
+     - 34
      - M7
-     - x 104.2 to 116.0
+     - x 6.0 to 11.9
    * - south
-     - ``trst_n``, ``tms``, ``tdo``, ``tdi``, ``tck``
-     - 5
+     - ``reg_*`` but ``reg_clk``
+     - 80
      - M7
-     - x 135.4 to 136.0
+     - x 104.3 to 116.0
+   * - south
+     - ``trst_n``, ``tms``, ``tdo``, ``tdi``
+     - 4
+     - M7
+     - x 135.6 to 136.0
 
 Port budgets
 ------------
@@ -107,11 +113,11 @@ to the clock pin of a register that arrives near it at SS (section Clocks gives 
    * - Clock
      - Reference pin in the written SDC
    * - ``clk``
-     - ``u_cpl_east.spare_data[199]$_DFFE_PP_/CLK``
+     - ``u_wb_east.g_skid.u_stage.spare_data[260]$_DFFE_PP_/CLK``
    * - ``reg_clk``
-     - ``u_regport.reg_rdata[12]$_SDFFE_PP0P_/CLK``
+     - ``u_regport.req_q$_SDFF_PP0_/CLK``
    * - ``tck``
-     - ``u_tap.dr_shift[12]$_DFFE_PP_/CLK``
+     - ``u_tap.u_status_sync.meta[18]$_SDFF_PP0_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -157,21 +163,19 @@ stage. ``trst_n`` is bounded by 5 ns and must be released while ``tck`` is held 
 Clocks
 ------
 
-``clk`` enters on the south edge at x 11.66 um, at the foot of the west channel. The tile builds its own tree
-from there: a buffer at the spine's southwest corner, a trunk along the spine split at its middle, then leaves
-to the slices' clock pins, the spine's registers and a buffer beside each top SRAM. ``reg_clk`` (x 114.32 um)
-and ``tck`` (x 135.95 um) enter through a buffer each above their pins and have short trees of their own. The
-three clocks are asynchronous to each other except in shift, where ``clk`` and ``reg_clk`` must come from one
-source.
+The three clock pins stand together on the south edge at the foot of the west channel (section Pins). Each
+pin's wire runs 65 um north in the channel to a repeater, fixed in a band of three rows that the tile keeps
+halfway up the channel, and 65 um on to an entry buffer at the spine's southwest corner. From the ``clk`` entry
+the tile builds its own tree: a trunk along the spine split at its middle, a repeater halfway along each half,
+then leaves to the slices' clock pins, the spine's registers and a buffer beside each top SRAM. ``reg_clk`` and
+``tck`` have short trees of their own from their entry buffers. The three clocks are asynchronous to each other
+except in shift, where ``clk`` and ``reg_clk`` must come from one source.
 
 The constraints drive ``clk``, ``reg_clk`` and ``tck`` with a ``BUFx8_ASAP7_75t_R``, the largest driver that
-the sign-off command's port budgets take. The pins stand under the southern slices, where the tile has no rows,
-and 130 um of M7 runs from each pin to the tile's first buffer, at the default width and with double spacing
-to its neighbours (the rule ``clock_trunk``, of which the router draws the spacing and not the width). With the ``BUFx8``
-the first buffer after each clock pin sees 59.9 ps (``clk``), 71.1 ps (``reg_clk``) and 52.5 ps (``tck``) of slew
-at SS in flat timing, against the 60 ps limit (run record Top run 18). The ``reg_clk`` wire couples to the signal
-wires beside it. The chip should therefore drive ``reg_clk`` harder than a ``BUFx8``; that pin's slew is open and
-stands on the sign-off pending list under flat-timing.
+the sign-off command's port budgets take. With it the repeaters see 37.7 ps (``clk``), 36.4 ps (``reg_clk``) and
+39.8 ps (``tck``) of slew at SS in flat timing, and no pin of any tree more than 56.1 ps, against the 60 ps
+limit (run record Top run 23). A chip that drives the clock pins more weakly than a ``BUFx8`` should repeat that
+check.
 
 The timing model counts from the clock pin, so its arcs already hold the tile's insertion, and it is timed with
 a propagated clock (section Model against the flat timer). The port budgets,
@@ -192,23 +196,23 @@ earliest early arrival to the latest late one is given as well.
      - FF (0.77 V, 0 C)
    * - ``clk``
      - 11,765
-     - 491.6 ps (286.6 to 564.3)
-     - 370.3 ps
-     - 299.0 ps
+     - 531.8 ps (321.1 to 608.1)
+     - 395.1 ps
+     - 316.1 ps
    * - ``reg_clk``
      - 142
-     - 240.0 ps (220.6 to 261.9)
-     - 181.1 ps
-     - 146.3 ps
+     - 311.6 ps (288.3 to 335.4)
+     - 234.1 ps
+     - 188.8 ps
    * - ``tck``
      - 105
-     - 211.2 ps (194.5 to 227.9)
-     - 161.4 ps
-     - 131.4 ps
+     - 284.5 ps (263.4 to 306.1)
+     - 217.8 ps
+     - 177.9 ps
 
 The ``clk`` figures count the top's own registers. The slices' registers are reached a mean of 186.7 ps at SS
 after the slices' clock pins, which the slices' models already hold; in flat timing the latest sink of the tile is
-reached at 578.1 ps at SS (run record Top run 18). A chip tree that reaches the neighbours' registers sooner than these
+reached at 621.0 ps at SS (run record Top run 23). A chip tree that reaches the neighbours' registers sooner than these
 figures takes the difference out of the outside share of a tile input and adds it to that of a tile output.
 
 Power
@@ -244,11 +248,11 @@ Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), s
 1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip.
 Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
 the chip's supply tolerance. The top's drop is open in the sign-off command alone. The command counts each slice
-copy's 66.1 mW at one node at the copy's centre and reads 4.55% on VDD and 4.49% on VSS there on top-21a; the top's
-own nodes, its cells and SRAMs, read at most 1.48% and 1.45% in the same run, within the top's 1.8%. The project's
-own drop check, which draws each slice copy's current over its supply pins, reads the top at 1.62% on VDD and
-1.54% on VSS against 1.8%, worst at a clock buffer of the volume table's SRAMs, and the tile (top plus slice) at
-1.25 times peak at 2.65% and 2.57% against 3% (run record Whole sign-off of the top). The tile draws 341.2 mW in the functional workload.
+copy's 66.1 mW at one node at the copy's centre and reads 4.55% on VDD and 4.49% on VSS there on top-23e; the top's
+own nodes, its cells and SRAMs, read at most 1.48% and 1.42% in the same run, within the top's 1.8%. The project's
+own drop check, which draws each slice copy's current over its supply pins, reads the top at 1.59% on VDD and
+1.57% on VSS against 1.8%, worst at a clock buffer of the volume table's SRAMs, and the tile (top plus slice) at
+1.25 times peak at 2.60% and 2.60% against 3% (run record Whole sign-off of the top). The tile draws 341.2 mW in the functional workload.
 
 Resets
 ------
@@ -371,13 +375,13 @@ four inputs and four outputs spread along each edge that has timed ports.
 The model must be timed with a propagated clock. Its clock-tree arcs hold the tile's insertion, and with an ideal
 clock the timer takes them as a negative latency, which put the figures over 400 ps apart.
 
-On the closing build the input checks agree within 1.9 ps for setup and exactly for hold. The clock-to-output
-arcs do not. At SS the model reads every sampled output 31.7 to 40.8 ps earlier than the flat timer, and at FF
-16.4 to 21.0 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
+On the closing build the input checks agree within 2.0 ps for setup and exactly for hold. The clock-to-output
+arcs do not. At SS the model reads every sampled output 36.4 to 41.6 ps earlier than the flat timer, and at FF
+19.9 to 21.5 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
 hold the derates, and its clock-to-output arcs do not. The chip must therefore time the tile with cell derates of
 0.95 early and 1.05 late on its instance, which leave the check arcs as they are. A chip whose constraints derate
 every cell by 5%, as the tile's own do, meets this already. With those derates every sampled port agrees within
-1.9 ps for setup and 0.6 ps for hold, and ``make views-ports`` fails when any port is more than 14.3 ps (2% of
+2.0 ps for setup and 0.4 ps for hold, and ``make views-ports`` fails when any port is more than 14.3 ps (2% of
 the core period, the tolerance that sign-off gives a recorded slack) off.
 
 .. list-table:: Closing build, model slack minus flat slack in ps, with no outside delay
@@ -393,32 +397,32 @@ the core period, the tolerance that sign-off gives a recorded slack) off.
      - Outputs at FF as written
      - Outputs at FF, derated
    * - west
-     - ``req_data[20]``, ``[44]``, ``[101]``, ``cpl_ready``
-     - ``req_ready``, ``cpl_data[95]``, ``[238]``, ``cpl_status[1]``
-     - +1.0 to +1.9
-     - +37.4 to +40.8
-     - -0.2 to +0.3
+     - ``req_data[32]``, ``[40]``, ``[69]``, ``cpl_ready``
+     - ``req_ready``, ``cpl_data[124]``, ``[255]``, ``cpl_count[1]``
+     - +0.1 to +1.9
+     - +38.5 to +41.6
+     - -0.2 to +0.1
      - 0.0
-     - +20.0 to +21.0
-     - -0.6 to -0.3
-   * - north
-     - ``fill_last``, ``fill_data[138]``, ``[148]``, ``wb_ready``
-     - ``nf_id[5]``, ``wb_addr[7]``, ``wb_data[211]``, ``wb_last``
-     - +1.2 to +1.9
-     - +36.2 to +37.4
-     - -0.1 to 0.0
-     - 0.0
-     - +20.1 to +20.8
+     - +20.7 to +21.5
      - -0.4 to -0.3
+   * - north
+     - ``fill_last``, ``fill_data[18]``, ``[122]``, ``wb_ready``
+     - ``nf_id[5]``, ``wb_addr[8]``, ``wb_data[211]``, ``wb_last``
+     - +1.5 to +1.9
+     - +36.4 to +38.0
+     - -0.3 to +0.1
+     - 0.0
+     - +20.8 to +21.3
+     - -0.1 to 0.0
    * - south
      - ``reg_write``, ``reg_wdata[10]``, ``[24]``, ``tdi``
      - ``reg_rdata[9]``, ``[18]``, ``[28]``, ``tdo``
-     - +1.5 to +1.9
-     - +31.7 to +35.4
-     - -0.2 to +0.1
+     - +1.8 to +2.0
+     - +36.7 to +39.7
+     - -0.1 to +0.1
      - 0.0
-     - +16.4 to +18.4
-     - -0.3 to -0.2
+     - +19.9 to +21.0
+     - -0.2 to -0.1
 
 What was not checked
 --------------------
@@ -430,5 +434,5 @@ What was not checked
 - The model was compared with the flat timer for setup at SS and hold at FF only. The TT model, hold at SS and
   the slice's models against the slice's netlist were not compared.
 - The tile's views are not judged by the sign-off command, because no level above reads them.
-- The open items of top-21a: the static drop as the sign-off command counts it at the slices' current nodes
-  (section Power), and the slew at the ``reg_clk`` entry buffer (section Clocks).
+- The open item of top-23e: the static drop as the sign-off command counts it at the slices' current nodes
+  (section Power).

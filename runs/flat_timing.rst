@@ -1,6 +1,28 @@
 Flat timing across the levels
 =============================
 
+Closing build (slice-20 and top-23e)
+------------------------------------
+
+The ``flat-timing`` step of the closing ``make signoff`` (commit deb47b4), run as before, passed both parts, with
+the clock pins' repeaters and the trunk's leaf repeaters of ``top_23_clock_repeaters.rst``::
+
+    mode     corner setup WNS ps   setup TNS ps  hold WNS ps    hold TNS ps   across setup    across hold
+    func     slow           9.4            0.0         11.2            0.0           18.9           74.5
+    func     fast         109.9            0.0          7.3            0.0          215.7           54.0
+    shift    slow        1703.2            0.0         11.2            0.0         1773.7           74.5
+    shift    fast        2038.6            0.0          7.3            0.0         2358.7           54.0
+    flat_slack: PASS
+    mode     insertion   sinks  in slice registers    slices     spine
+    func         621.0   59787      50.5      36.6      50.8      45.5
+    func at slow: clock clk, 64809 pins, worst slew 55.8 ps at u_slice0/clkbuf_2_2__f__012771_/A, limit 60.0 ps
+    func at slow: clock reg_clk, 203 pins, worst slew 56.1 ps at clkbuf_1_0_0_reg_clk_entry/A, limit 60.0 ps
+    func at slow: clock tck, 166 pins, worst slew 52.7 ps at clkbuf_0_tck_entry/A, limit 60.0 ps
+    flat_clocks: PASS
+
+The capture and bist modes read as func. The insertion grew by 42.9 ps with the two added stages and stays 29 ps
+under the 650 ps limit.
+
 Closing build (slice-20 and top-18b)
 ------------------------------------
 

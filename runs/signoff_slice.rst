@@ -1,6 +1,31 @@
 Whole sign-off of the slice
 ===========================
 
+Closing run of commit deb47b4
+-----------------------------
+
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in a clean checkout of commit deb47b4 built the slice from
+synthesis to GDS, as slice-20 (its final netlist and DEF equal those of the run of 1fa6d3a; no input of the slice
+changed), and ran every check of ``vmap_slice`` at four layout threads and six parallel checks. The run took 36
+minutes and ended in SIGNOFF PASS. With ``--record`` the record check writes the figures instead of comparing them;
+they equal the committed ones, so ``runs/signoff.csv`` kept its slice rows::
+
+    PASS  slack        72 of 72 items passed, 936 s
+    PASS  ir           2 of 2 items passed, 1256 s
+    PASS  gatesim      24 of 24 items passed, 1297 s
+    PASS  drc          3 of 3 items passed, 1374 s
+    PASS  mutants      2 of 2 items passed, 1487 s
+    PASS  clocks       20 of 20 items passed, 2134 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vmap_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals slice-20's: setup +14.0 ps at SS, +107.1 at TT, +135.8 ps at FF (shift +1740.8 ps); hold +7.2 ps
+at FF, +12.8 at TT, +20.6 ps at SS; drop 0.415% (VSS, the larger); power 66.1 mW; clock slew 37.7 ps (TT), skew
+38.2 ps, port skew 23.6 ps; coverage 99.4% of lines and 99.1% of branches; mutants 29 of 30 and 17 of 20 control
+mutants caught. The same ``make signoff`` passed ``own-checks-slice``. No release run was made on this commit; the
+release run of 1fa6d3a below judged the same layout.
+
 Closing run of commit 1fa6d3a
 -----------------------------
 
