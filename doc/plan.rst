@@ -801,14 +801,14 @@ A top drop that follows the top's own cells reaches
 or 1.8% with its own cells at their peak. Only a top drop that follows the tile's
 power as a whole is covered by the shares as they stand (0.75% and 2.25%).
 
-On the closing build (slice-20 and top-21a) the slice reads 0.40% on VDD and 0.42%
+On the closing build (slice-20 and top-23e) the slice reads 0.40% on VDD and 0.42%
 on VSS in its own run, so its share at 1.25 times its peak is at most 0.52%. The
-top's own nodes read at most 1.48% and 1.45% in the sign-off command's whole run of
+top's own nodes read at most 1.48% and 1.42% in the sign-off command's whole run of
 the top, with each slice copy's current at one node; following the top's own cells
-at their peak (1.062 times the workload), that is 1.96% at 1.25 times peak, and
+at their peak (1.059 times the workload), that is 1.96% at 1.25 times peak, and
 2.48% with the slice's share, within 3%. The project's own drop check, which draws
-each slice copy's current over its pins, reads the top at 1.62% on VDD and 1.54% on
-VSS, within its 1.8%, and the tile at 1.25 times peak at 2.65% and 2.57%, within 3%.
+each slice copy's current over its pins, reads the top at 1.59% on VDD and 1.57% on
+VSS, within its 1.8%, and the tile at 1.25 times peak at 2.60% and 2.60%, within 3%.
 
 Test
 ----
