@@ -338,7 +338,7 @@ timer) and runs the sign-off command's view checks. Those judge a block's views 
 so they judge the slice's views through the top's configuration (its macros check compares the slice's abstract,
 Liberty and RTL pins with the LEF that the top was made with, and its corners check the corners). On the closing
 build they were run on their own (``make views-signoff``: macros 15 of 15, corners 17 of 17 passed, run record
-Views run 4). The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
+Views run 5). The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
 those that the top was built on. The check that compares committed views with rebuilt ones does not apply, because
 no view is committed, and no check judges the tile's own views.
 
