@@ -1,6 +1,69 @@
 Whole sign-off of the top
 =========================
 
+Closing run (top-23e)
+---------------------
+
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in a clean checkout of commit deb47b4 built both levels from
+synthesis: the slice as slice-20 (``signoff_slice.rst``) and the top as top-23e, with the clock pins' repeaters and
+the stitch's hop repair of ``top_23_clock_repeaters.rst``. Every step ran in that one invocation. The top's run
+took 60 minutes at six parallel checks and ended in SIGNOFF FAIL on one register's port skew::
+
+    OPEN  ir           0 of 2 items passed, 1347 s
+            fail drop/VDD: 4.5473 % (at most 1.8), 31.8 mV at u_slice3 (345.261, 260.733) [open: tool: ...]
+            fail drop/VSS: 4.4887 % (at most 1.8), 31.4 mV at u_slice1 (118.077, 261.117) [open: tool: ...]
+    FAIL  clocks       41 of 44 items passed, 2106 s
+            fail port_skew/func/SS/clk: 0.035757 ns (at most 0.0357), u_fill_router.in_data[87]$_DFF_P_/CLK at 0.5963, mean 0.5606; 1 of 1065 port registers over
+            fail port_skew/capture/SS/clk: (the same)
+            fail port_skew/bist/SS/clk: (the same)
+    SIGNOFF FAIL vmap_top (not signed off): 27 passed; failed: clocks; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The register is one of the 675 that the north inputs reach, which ``flow/top/cts.tcl`` clocks one buffer after
+their leaf so that the north pins' wires fit the input budgets (``top_18_north_inputs.rst``); this one has a late
+buffer of its own (``clkbuf_late_34``, BUFx12f). The sign-off command takes such registers as offset registers when
+the configuration lists them (``[[timing.offset]]``, registers clocked apart for pin timing), and the
+configuration had not listed them. Commit 786626b lists the 675 by name, with the reason. The clock check alone on
+the same layout (``signoff run --only clocks`` in the working area of top-23e) then passed 44 of 44, with the note
+that 675 listed registers are not held to the mean arrival.
+
+The other steps of the same ``make signoff`` passed: ``own-checks-top`` with the drop check at 1.586% on VDD and
+1.571% on VSS for the top and 2.599% / 2.598% for the tile at 1.25 times peak (limits 1.8% and 3%), SLVT 20.15%,
+hold buffers 2.19% of cell area, ten channels of at most 12 um, 16 chains of 3,740 to 3,743 flops with the longest
+hop 37.3 um, and the memory test's power 4.9% under the workload's; ``flat-timing`` (``flat_timing.rst``); and
+``gates`` in 518 s (``doc/test.rst``).
+
+Repeated run (top-23e, commit 786626b)
+--------------------------------------
+
+``make signoff-top SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in the same checkout, brought to commit 786626b, whose
+only change to an input of the build or of the sign-off since deb47b4 is the list of offset registers, on the same
+build::
+
+    PASS  slack        84 of 84 items passed, 777 s
+    OPEN  ir           0 of 2 items passed, 1046 s
+            fail drop/VDD: 4.5473 % (at most 1.8), 31.8 mV at u_slice3 (345.261, 260.733) [open: tool: ...]
+            fail drop/VSS: 4.4887 % (at most 1.8), 31.4 mV at u_slice1 (118.077, 261.117) [open: tool: ...]
+    PASS  gatesim      24 of 24 items passed, 1331 s
+    PASS  clocks       44 of 44 items passed, 2412 s
+            note: 675 listed registers are not held to the mean arrival
+    PASS  mutants      2 of 2 items passed, 3191 s
+    PASS  drc          3 of 3 items passed, 3706 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN vmap_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every layout figure equals the first run's: setup +11.3 ps at SS, +83.1 at TT, +122.0 ps at FF in func, capture and
+bist, +1696.0 ps in shift; hold +6.0 ps at FF, +6.7 at TT, +12.6 ps at SS; power 341.2 mW; clock slew 33.7 ps (TT),
+skew 61.0 ps over the top's own registers, insertion 560.6 ps at SS (mean arrival); router and deck DRC 0;
+coverage 99.2% of lines and 99.1% of branches. Port skew over the registers still held to the mean is 16.6 ps. The
+mutant draw differs from the first run's, since the configuration changed: 29 of 30 caught (28 of 30 in the
+first run), 17 of 20 control mutants in both; every survivor of both draws stands in the survivor table of
+``tb/README.rst``. With ``--record`` the record check wrote the figures to ``runs/signoff.csv`` instead of
+comparing them; the committed file holds them. The command's core area of the top, 59,703 um2, counts the rows'
+bounding box, which now reaches down to the repeater band in the west channel (29,913 um2 before); its die area
+and its goals are unchanged. No release run was made on this build.
+
 Closing run (top-21a)
 ---------------------
 
