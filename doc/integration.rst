@@ -8,12 +8,13 @@ team that places the tile needs: outline, pins, budgets, clocks, supplies, reset
 at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
 test note.
 
-Measured figures come from the closing build, slice-20 and top-23e, which ``make signoff`` built from commit
-deb47b4. The views were written by ``make views`` from that build and compared by ``make views-ports`` (run record
-Views run 5). The slice's whole sign-off ended in SIGNOFF PASS (run record Whole sign-off of the slice). The top's
-whole run, repeated on the same build with the late-clocked north-input registers listed as offset registers
-(commit 786626b), ended in SIGNOFF OPEN, with the static drop, which the command reads at each slice copy's one
-current node, as its only open item, on a ``tool:`` row (section Power, run record Whole sign-off of the top).
+Measured figures come from the closing build, slice-20 and top-23e, which ``make signoff`` built from a clean
+checkout of commit deb47b4 and again, with the same final netlists and DEF, from a clean checkout of commit
+acdf139. The views were written by ``make views`` from that build and compared by ``make views-ports`` (run record
+Views run 5; the same comparison on the build of acdf139 gave the same gaps). In the run of acdf139 the slice's
+whole sign-off ended in SIGNOFF PASS (run record Whole sign-off of the slice) and the top's in SIGNOFF OPEN, with
+the static drop, which the command reads at each slice copy's one current node, as its only open item, on a
+``tool:`` row (section Power, run record Whole sign-off of the top).
 
 Outline
 -------

@@ -4,8 +4,9 @@ Flat timing across the levels
 Closing build (slice-20 and top-23e)
 ------------------------------------
 
-The ``flat-timing`` step of the closing ``make signoff`` (commit deb47b4), run as before, passed both parts, with
-the clock pins' repeaters and the trunk's leaf repeaters of ``top_23_clock_repeaters.rst``::
+The ``flat-timing`` step of the closing ``make signoff`` of commit deb47b4, run as before, passed both parts, with
+the clock pins' repeaters and the trunk's leaf repeaters of ``top_23_clock_repeaters.rst``. The same step of the
+closing ``make signoff`` of commit acdf139, on the same layouts, passed in 135 s with every figure below unchanged::
 
     mode     corner setup WNS ps   setup TNS ps  hold WNS ps    hold TNS ps   across setup    across hold
     func     slow           9.4            0.0         11.2            0.0           18.9           74.5

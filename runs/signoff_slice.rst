@@ -1,6 +1,49 @@
 Whole sign-off of the slice
 ===========================
 
+Closing run of commit acdf139
+-----------------------------
+
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in a clean checkout of commit acdf139 built the slice from
+synthesis to GDS, as slice-20 (no input of the slice changed since commit ad22858), and ran every check of
+``vmap_slice`` at four layout threads and six parallel checks. The run took 39 minutes and ended in SIGNOFF PASS.
+With ``--record`` the record check writes the figures instead of comparing them; they equal the committed ones,
+and ``runs/signoff.csv`` is unchanged::
+
+    PASS  ir           2 of 2 items passed, 1068 s
+    PASS  slack        72 of 72 items passed, 1092 s
+    PASS  gatesim      24 of 24 items passed, 1328 s
+    PASS  drc          3 of 3 items passed, 1338 s
+    PASS  mutants      2 of 2 items passed, 1462 s
+    PASS  clocks       20 of 20 items passed, 2317 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vmap_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals slice-20's: setup +14.0 ps at SS, +107.1 at TT, +135.8 ps at FF in func, capture and bist
+(shift +1740.8 ps at SS); hold +7.2 ps at FF, +12.8 at TT, +20.6 ps at SS in every mode; drop 0.401% on VDD and
+0.415% on VSS; power 66.1 mW; clock slew 37.7 ps (TT), skew 38.2 ps, port skew 23.6 ps; coverage 99.4% of lines
+and 99.1% of branches; mutants 29 of 30 and 17 of 20 control mutants caught, the survivors those of the table in
+``tb/README.rst``. The same ``make signoff`` passed ``own-checks-slice``.
+
+Release run of commit acdf139
+-----------------------------
+
+``signoff run signoff/vmap_slice.toml --release -j 6`` on the same build, into a folder of its own, after the
+top's whole run: 34 minutes, every figure as in the closing run, the record compared against ``runs/signoff.csv``::
+
+    PASS  slack        72 of 72 items passed, 766 s
+    PASS  ir           2 of 2 items passed, 1194 s
+    PASS  drc          3 of 3 items passed, 1352 s
+    PASS  gatesim      24 of 24 items passed, 1355 s
+    PASS  mutants      2 of 2 items passed, 1497 s
+    PASS  clocks       20 of 20 items passed, 2026 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS vmap_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant draw is that of the closing run, with the same four survivors.
+
 Closing run of commit deb47b4
 -----------------------------
 

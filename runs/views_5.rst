@@ -35,3 +35,23 @@ Sign-off view checks
             note: fakeram_256x128 is not placed at this level, so its views were not compared
     PASS  corners      17 of 17 items passed, 926 s
             note: one set of RC rules serves the slow and the fast corner
+
+Views of the closing build of acdf139
+-------------------------------------
+
+In the clean checkout of commit acdf139, after its ``make signoff`` (whose final netlists and DEF equal those
+above), ``make views views-ports`` wrote every view again in 1 minute 49 seconds and compared the tile's model
+with the flat timer: with the instance derates the largest gap is again 2.0 ps for setup and 0.4 ps for hold
+against 14.3 ps (41.6 ps and 21.5 ps without them, not judged). ``make views-signoff`` then passed, in 8 minutes
+34 seconds beside the top's release run::
+
+    PASS  macros       15 of 15 items passed, 364 s
+            note: fakeram_256x128 is not placed at this level, so its views were not compared
+    PASS  corners      17 of 17 items passed, 509 s
+            note: one set of RC rules serves the slow and the fast corner
+
+Each timing model is written by a session of its own with one corner's libraries loaded, so that the fast model
+cannot take the slow corner's clock-to-output. The models of this build show it: the first clock-to-output value
+of the 733 outputs of the slice reads 305.1 to 364.7 ps at SS, 221.8 to 275.0 ps at TT and 176.1 to 232.9 ps at
+FF, and of the tile's 703 outputs 636.0 to 892.0 ps, 471.5 to 623.1 ps and 377.1 to 470.6 ps (read from the
+Liberty files in ``build/views`` by a short script that was not committed).
