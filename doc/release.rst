@@ -1,3 +1,74 @@
+Release 1.3
+===========
+
+Release 1.3 is signed off at the slice and not at the top. The top's whole run ends in SIGNOFF OPEN: its one item
+that does not pass is the static drop as the sign-off command counts it, at one current node for each slice
+copy, which stands on the pending list as a ``tool:`` row; the project's own drop check, which stands in for it,
+passes. It is listed in ``signoff/pending`` and below.
+
+Release 1.3 is the commit of main that adds this section. Its layouts are those of the closing build, slice-20 and
+top-23e, made by one ``make signoff`` from a clean checkout of commit acdf139, in which every step ran. Later
+commits change documents and records, and no input of either layout or of either sign-off configuration.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Release run
+     - Failed or open
+     - Record
+   * - ``vmap_slice`` (slice-20)
+     - SIGNOFF PASS, 28 checks passed (record written, ``--record``)
+     - SIGNOFF PASS, 29 checks passed, the record among them (18 of 18)
+     - none
+     - ``runs/signoff_slice.rst``
+   * - ``vmap_top`` (top-23e)
+     - SIGNOFF OPEN, 28 checks passed (record written); open: ir
+     - SIGNOFF FAIL, 29 checks passed, the record among them (19 of 19); failed: ir, since the release bars allow no open row
+     - ir: 4.55% / 4.49% at the slices' current nodes (``tool:`` row); the top's own nodes read 1.48% / 1.42%
+     - ``runs/signoff_top.rst``
+
+Each release run (``signoff run --release``) ran on the closing build in a folder of its own, after both whole runs,
+one at a time: the slice's in 34 minutes, the top's in 60 minutes. In the same ``make signoff`` the project's own
+checks, flat timing and the gate-level benches passed (``runs/signoff_top.rst``, ``runs/flat_timing.rst``,
+``doc/test.rst``), and ``make views views-ports views-signoff`` on that build wrote every hand-off view and passed
+its comparisons and view checks (run record Views run 5). The continuous-integration run of ``.ci/run`` on commit
+acdf139 passed.
+
+Known misses
+------------
+
+- Static drop at the top as the sign-off command counts it (above). The own drop check reads the top at 1.59% on
+  VDD and 1.57% on VSS against 1.8%, and the tile at 2.60% / 2.60% at 1.25 times peak against 3%.
+- The tile's timing model leaves the 5% derates out of its clock-to-output arcs, so the chip must time the tile
+  with cell derates of 0.95 and 1.05 on its instance (``doc/integration.rst``).
+- Each bump's pad is taken to contact its M9 strap along 16 um (``doc/integration.rst``, section Power).
+- The SRAM views are typical-only, so every figure that involves them is an estimate.
+
+Changes from release 1.2
+------------------------
+
+- The clock pins stand at the foot of the west channel, each with a repeater placed in a band of rows halfway up
+  the channel, and the leaf segments have half-way repeaters (``runs/top_23_clock_repeaters.rst``): the clock slew
+  at every tree pin in flat timing is now within 60 ps at SS (56.1 ps on the ``reg_clk`` tree, 71.1 ps at its
+  entry buffer in release 1.2), and the slow corner's clock insertion is 621.0 ps against 650 ps.
+- The scan stitch at the top repairs hops over 40 um by reordering and by borrowing a flop of the same clock from
+  another chain: 16 chains of 3,740 to 3,743 flops, longest hop 37.3 um.
+- The top's sign-off configuration lists the 675 registers that the north inputs reach, clocked one buffer after
+  their leaf for the north pins' input budgets, as offset registers, so that its clock check does not hold them to
+  the mean arrival.
+- The tile's abstract and timing views are those of top-23e (``runs/views_5.rst``).
+
+Hand-off and rebuilding
+-----------------------
+
+``make views`` writes the hand-off views into ``build/views``, and ``make signoff THREADS=4`` rebuilds both levels
+and runs the whole sign-off; the layout is reproduced exactly only at four threads.
+
 Release 1.2
 ===========
 

@@ -1,6 +1,70 @@
 Whole sign-off of the top
 =========================
 
+Closing run of commit acdf139 (top-23e)
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` in a clean checkout of commit acdf139 built both levels from
+synthesis in one invocation: the slice as slice-20 (``signoff_slice.rst``) and the top as top-23e, whose final DEF
+is byte for byte that of the closing build of deb47b4 below (no input of the layout changed since). The top's run
+took 59 minutes at six parallel checks and ended in SIGNOFF OPEN, with the static drop on its ``tool:`` row as the
+only item that did not pass::
+
+    PASS  power        5 of 5 items passed, 817 s
+    PASS  slack        84 of 84 items passed, 934 s
+    OPEN  ir           0 of 2 items passed, 954 s
+            fail drop/VDD: 4.5473 % (at most 1.8), 31.8 mV at u_slice3 (345.261, 260.733) [open: tool: ...]
+            fail drop/VSS: 4.4887 % (at most 1.8), 31.4 mV at u_slice1 (118.077, 261.117) [open: tool: ...]
+    PASS  gatesim      24 of 24 items passed, 1131 s
+    PASS  clocks       44 of 44 items passed, 2500 s
+            note: 675 listed registers are not held to the mean arrival
+    PASS  mutants      2 of 2 items passed, 3049 s
+    PASS  drc          3 of 3 items passed, 3514 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN vmap_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals that of the repeated run of top-23e below: setup +11.3 ps at SS, +83.1 at TT, +122.0 ps at FF
+in func, capture and bist, +1696.0 ps at SS in shift; hold +6.0 ps at FF, +6.7 at TT, +12.6 ps at SS in every mode;
+clock slew 33.7 ps (TT, 12,042 pins), skew 61.0 ps over the top's own registers, port skew 16.6 ps (shift, SS;
+13.1 ps in func), insertion 560.6 ps at SS (mean arrival); router and deck DRC 0; coverage 99.2% of lines and 99.1%
+of branches; mutants 29 of 30 and 17 of 20 control mutants caught, the survivors those of the repeated run, all in
+the table of ``tb/README.rst``. Power reads 341.16 mW (341.23 before), within the record's rounding, so
+``runs/signoff.csv`` is unchanged. The static drop at the slices' current nodes reads as in every run since
+top-18b; a separate ``signoff run --only power,ir`` on the build of deb47b4, made again before this run, read the
+same 4.5473% and 4.4887%. The other steps of the same ``make signoff`` are listed in ``signoff_slice.rst`` and
+below.
+
+The other steps of that ``make signoff`` passed, each with the figures of the closing build of deb47b4:
+``own-checks-top`` in 1,067 s, with the drop check at 1.586% on VDD and 1.571% on VSS for the top and 2.599% /
+2.598% for the tile at 1.25 times peak (limits 1.8% and 3%), SLVT 20.15%, hold buffers 2.19% of cell area,
+channels of at most 12 um, 16 chains of 3,740 to 3,743 flops with 27 lockup latches and the longest hop 37.3 um,
+and the memory test's power 4.9% under the workload's; ``flat-timing`` in 135 s (``flat_timing.rst``); and
+``gates`` in 556 s, with chain flush and load-capture-unload on the routed netlists and the twelve benches on the
+top's final netlist (``doc/test.rst``). The whole invocation took 2 hours 22 minutes.
+
+Release run of commit acdf139
+-----------------------------
+
+``signoff run signoff/vmap_top.toml --release -j 6`` on the same build, into a folder of its own, after the slice's
+release run: 60 minutes, every figure as in the closing run and the record compared against ``runs/signoff.csv``.
+The release bars leave no row open, so the static drop on its ``tool:`` row fails there::
+
+    PASS  slack        84 of 84 items passed, 769 s
+    PASS  power        5 of 5 items passed, 910 s
+    FAIL  ir           0 of 2 items passed, 1139 s
+            fail drop/VDD: 4.5473 % (at most 1.8), 31.8 mV at u_slice3 (345.261, 260.733) [open: tool: ...]
+            fail drop/VSS: 4.4887 % (at most 1.8), 31.4 mV at u_slice1 (118.077, 261.117) [open: tool: ...]
+    PASS  gatesim      24 of 24 items passed, 1325 s
+    PASS  clocks       44 of 44 items passed, 2405 s
+    PASS  mutants      2 of 2 items passed, 3070 s
+    PASS  drc          3 of 3 items passed, 3582 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL vmap_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The mutant draw and its four survivors are those of the closing run.
+
 Closing run (top-23e)
 ---------------------
 
