@@ -266,7 +266,9 @@ transfer takes place at a rising edge of ``clk`` at which valid and ready are bo
 high. The sender never waits for ready before raising valid, and it holds valid
 and the payload unchanged until the transfer. The receiver may hold ready low for
 any number of cycles. The only exception is a core reset, which can withdraw
-``cpl_valid``, ``nf_valid`` and ``wb_valid`` without a transfer. Payload outputs
+``cpl_valid``, ``nf_valid`` and ``wb_valid`` without a transfer, and the requester
+and the memory side withdraw ``req_valid`` and ``fill_valid`` before they assert
+``rst_n``. Payload outputs
 are unspecified while their valid is low.
 
 Request word
@@ -333,7 +335,7 @@ the node's 768 bits.
    * - [64i+319:64i+256], i = 0 to 3
      - beat 1, [64i+63:64i]
      - child pointer or extent record i
-   * - [64i+575:64i+512], i = 4 to 7
+   * - [64i+319:64i+256], i = 4 to 7
      - beat 2, [64(i-4)+63:64(i-4)]
      - child pointer or extent record i
 
@@ -410,7 +412,7 @@ Volume lookup
 ~~~~~~~~~~~~~
 
 The request's volume selects a volume entry. An entry with valid 0 completes with
-NO_VOLUME. An entry with depth 0 or bank 1, or a request with op 2 or 3, completes
+NO_VOLUME, whatever its depth and bank and the request's op. An entry with depth 0 or bank 1, or a request with op 2 or 3, completes
 with ERROR. Otherwise the walk starts at the root with the bounds L = 0 and U = 2^32
 and visits one node at each of the depth levels. Level 1 is the root, and level
 depth is the leaf.
@@ -452,8 +454,9 @@ returned as one extent:
 The first piece returned always contains a, so ``cpl_count`` is at least 1. The
 status is OK when the returned extents reach E and MORE otherwise, which happens
 when four extents end before E or when E is beyond U. After MORE the requester can
-continue from the first LBA not returned, a + the sum of the returned blocks. The
-pba sum is modulo 2^40.
+continue from the first LBA not returned, a + the sum of the returned blocks. A
+lookup whose range passes 2^32 ends with MORE at 2^32, the end of the volume's
+address space, and is not continued. The pba sum is modulo 2^40.
 
 The completion of a lookup reflects the leaf as a whole at one instant (section
 Ordering and collisions). For a leaf that is not well-formed, or a tree whose keys
@@ -561,9 +564,11 @@ fetches arrive in any order.
 
 The top discards every beat whose ``fill_id`` has a bank field other than 0. Each
 slice checks the bursts routed to it. A beat of index 0 starts a new burst, except
-that one with ``fill_last`` high is discarded as a burst of its own. A beat that
-does not continue the burst in progress (wrong index, other id, ``fill_last`` not
-equal to index 2) is discarded together with the burst in progress. A beat of index
+that one with ``fill_last`` high is discarded as a burst of its own. A beat of
+index 0 during a burst ends the burst in progress, which is discarded and counted,
+and starts the new burst. A beat of index 1 or 2 that does not continue the burst
+in progress (wrong index, other id, ``fill_last`` not equal to index 2) is discarded
+together with the burst in progress. A beat of index
 1 or 2 that arrives with no burst in progress is discarded and not counted, for
 example after a core reset.
 
@@ -602,7 +607,7 @@ either.
        the earlier completion of that tag has transferred. Later requests wait
        behind it in order, and ``req_ready`` falls once the queue is full. The
        completions leave in request order. The duplicate-tag counter counts each
-       request held this way.
+       request held this way, as the DUP_TAG row in section Control and status states.
    * - Two walks on one node in one bank
      - One miss entry and one fetch serve both. Their completions leave in any order.
    * - Two walks on different nodes with the same slot in one bank
@@ -647,10 +652,10 @@ either.
      - The command waits until the overwrite has finished with the leaf.
    * - A volume-table write against a request to that volume
      - A request that transfers after ``reg_ack`` of the high-word write has risen
-       uses the new entry. A request that transferred before ``reg_req`` of that
-       write rose uses the old entry. Between the two the order is free. A request
-       never sees a mix of two entries, because the entry is written whole with the
-       high word.
+       uses the new entry. An earlier request uses the old or the new entry, because
+       the entry is read when the request leaves the request queue. A request never
+       sees a mix of two entries, because the entry is written whole with the high
+       word.
    * - Two fills for different fetches
      - Any order, matched by ``fill_id``.
    * - Writebacks of different slices
@@ -735,7 +740,10 @@ Control and status
    * - 0x80D
      - DUP_TAG
      - R
-     - [15:0] requests held for a tag in flight
+     - [15:0] requests held for a tag in flight. A request is counted once, when it
+       is next to leave the request queue while an earlier request of its tag is
+       still in flight. A request whose predecessor completes while it waits behind
+       other requests is not counted.
    * - 0x810
      - BIST_CTRL
      - R/W
@@ -762,8 +770,8 @@ Commands
 
 Firmware writes the node address into CMD_NODE_LO and CMD_NODE_HI, then writes CMD
 with go = 1. The write clears done, and done returns to 1 when the command has
-finished, including the transfer of the last beat of each of its writebacks. A node
-command also waits for a writeback of its node that is already in the bank's
+finished, including the transfer of the last beat of each of its writebacks. A command
+acts on the node address held when go is written. A node command also waits for a writeback of its node that is already in the bank's
 writeback buffer (evicted by a fill), and a bank command waits for every writeback in
 that buffer. A write with go = 1 while done is 0 is ignored. A write with go = 0
 changes only the stored fields.
