@@ -100,13 +100,14 @@ interface specification, section Top-level ports.
 Port budgets
 ------------
 
-Every port is registered inside the tile (the interface specification, section Clocks, lists the exceptions on
-the ready inputs). The tile's constraints give the outside world a share of the period on each link, and count
-it from the mean clock arrival at the tile's registers, not from the clock pin. An input budget is the time
-from the launching edge at that mean arrival to the pin, and an output budget the time from the pin to the
-capturing edge at that mean arrival. The minimum outside delay is 0 on every port, so the tile holds its hold
-checks with no outside delay at all, counted from the same mean arrival. The written SDC files resolve each mean
-to the clock pin of a register that arrives near it at SS (section Clocks gives the arrivals):
+Every port is registered inside the tile (the interface specification, section Clocks, lists the exceptions on the
+ready inputs). The handshake outputs and ``reg_rdata`` pass one AND gate after their register, which closes them in
+reset, and their output budgets include it. The tile's constraints give the outside world a share of the period on
+each link, and count it from the mean clock arrival at the tile's registers, not from the clock pin. An input
+budget is the time from the launching edge at that mean arrival to the pin, and an output budget the time from the
+pin to the capturing edge at that mean arrival. The minimum outside delay is 0 on every port, so the tile holds its
+hold checks with no outside delay at all, counted from the same mean arrival. The written SDC files resolve each
+mean to the clock pin of a register that arrives near it at SS (section Clocks gives the arrivals):
 
 .. list-table::
    :header-rows: 1

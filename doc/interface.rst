@@ -36,13 +36,13 @@ Clocks
 
 The three clocks are asynchronous to each other. Every ``clk`` and ``reg_clk`` port
 is driven or sampled by a register at the boundary, with no logic between the
-register and the pin, except the handshake outputs, which are gated by a register of
-their own domain as described in section Resets. The ready inputs of the output
-links (``cpl_ready``, ``nf_ready``, ``wb_ready``) are the other exception. Because
-the port register holds the offered word until the edge at which it is taken, each
-of them selects, at the port register, between the held word and the next word,
-which the link's output stage prepares without the ready. Apart from that select,
-they reach only a few one-bit control registers.
+register and the pin, except the handshake outputs and ``reg_rdata``, which are
+gated by a register of their own domain as described in section Resets. The ready
+inputs of the output links (``cpl_ready``, ``nf_ready``, ``wb_ready``) are the other
+exception. Because the port register holds the offered word until the edge at which
+it is taken, each of them selects, at the port register, between the held word and
+the next word, which the link's output stage prepares without the ready. Apart from
+that select, they reach only a few one-bit control registers.
 
 Top-level ports
 ---------------
@@ -480,7 +480,10 @@ The records after j move up by the number of records added. Key t-1 becomes the
 start of record t for every record t >= 1 of the new list. Keys beyond the last
 record are written as 0xFFFFFFFF and record slots beyond it as zero. The header is
 unchanged. When the new list would have more than eight records, the leaf is left
-unchanged and the overwrite completes with LEAF_FULL.
+unchanged and the overwrite completes with LEAF_FULL. No key can hold a record start
+of 0xFFFFFFFF, so an overwrite whose new record or tail would start at 0xFFFFFFFF
+(a > s_j with a = 0xFFFFFFFF, or E < s_j + blocks_j with E = 0xFFFFFFFF) leaves the
+leaf unchanged and completes with SPAN.
 
 An overwrite that succeeds completes with OK, count 1 and the new extent
 {1, E - a, new_pba}. The leaf is marked dirty in the cache and reaches memory by a
@@ -520,7 +523,8 @@ Status codes
    * - 4
      - SPAN
      - 0
-     - the overwrite range is not inside one record; leaf unchanged
+     - the overwrite range is not inside one record, or a new record or tail would
+       start at 0xFFFFFFFF; leaf unchanged
    * - 5
      - ERROR
      - 0
@@ -979,6 +983,8 @@ handshake output (``req_ready``, ``cpl_valid``, ``nf_valid``, ``fill_ready``,
 ``wb_valid``, ``reg_ack``) is gated by registers of its own domain, so it changes
 only at a rising edge of its own clock, in every mode. The gate closes in the cycle
 in which the logic enters reset and opens one cycle after the logic leaves it.
+``reg_rdata`` passes the same gate as ``reg_ack``, so it is 0 whenever ``reg_ack``
+is low.
 
 With ``test_mode`` 0 (func and bist) the reset passes the synchronizer, so the core
 enters reset at the second rising edge of ``clk`` at which ``rst_n`` is sampled low.

@@ -331,10 +331,12 @@ and keys. In the next S3 it writes the new leaf into all six macros at once. Tha
 write sets the dirty bit and clears the latch, the OK completion is formed, and the
 ring slot is given up at the following S2.
 
-A range outside one record returns SPAN, and a result with more than eight records
-returns LEAF_FULL. Before either is sent the leaf is written back if dirty and its
-slot invalidated, and the completion waits in the context for the writeback's
-``wb_done``. The latch is cleared when the slot is invalidated, which is also when
+A range outside one record, or a new record or tail that would start at 0xFFFFFFFF,
+returns SPAN, and a result with more than eight records returns LEAF_FULL. Before
+either is sent the leaf is written back if dirty and its slot invalidated, and the
+completion waits in the context for the ``wb_done`` of that writeback and of every
+writeback already open in the bank's buffer, such as a command's writeback of the
+same leaf. The latch is cleared when the slot is invalidated, which is also when
 the dirty leaf enters the writeback buffer. Walks parked on the latch then miss, and
 their fetch waits for the same ``wb_done``.
 
@@ -366,13 +368,14 @@ sampled low, and the slices two cycles later. The synchronizer's first stage fee
 only its second stage. The gate registers below take the second stage, and in test
 mode the first, through a kit AO22 selected by ``test_mode``.
 
-Each handshake output is the output of a register of its own domain, ANDed with a
-gate register of the same domain. The gate register follows the reset that the logic
-sees and that reset delayed by one cycle, so it closes in the cycle in which the
-logic enters reset and opens one cycle after the logic leaves it. Because the gate
-term is a register, the output changes only at an edge of its own clock in test
-mode too, where the synchronizers pass ``rst_n`` and ``reg_rst_n`` straight through.
-No reset reaches a port except through a register.
+Each handshake output, and ``reg_rdata`` with ``reg_ack``, is the output of a
+register of its own domain, ANDed with a gate register of the same domain. The gate
+register follows the reset that the logic sees and that reset delayed by one cycle,
+so it closes in the cycle in which the logic enters reset and opens one cycle after
+the logic leaves it. Because the gate term is a register, the output changes only at
+an edge of its own clock in test mode too, where the synchronizers pass ``rst_n``
+and ``reg_rst_n`` straight through. No reset reaches a port except through a
+register.
 
 The minimum lengths in the interface specification cover the following. For
 ``rst_n``, the synchronizer and the slice pipeline delay the start and the end of

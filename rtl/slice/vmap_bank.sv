@@ -250,6 +250,8 @@ module vmap_bank
   logic done_pop;
   logic [2:0] open_after;
   logic [2:0] open_after_copy;
+  logic [2:0] open_kept;
+  logic [2:0] depart_count;
   logic wb_busy;
 
   // commands
@@ -614,6 +616,7 @@ module vmap_bank
         continue_act = 1'b1;
         act_action = A_DROP;
         next_depart = 1'b1;
+        next_depart_wait = 1'b1;
       end else if (wb_available) begin
         continue_act = 1'b1;
         act_action = A_COPY;
@@ -751,6 +754,10 @@ module vmap_bank
 
   assign wb_copy = (s3_kind == K_ACT) & (ovw_action == A_COPY);
 
+  // A failed overwrite completes after the last beat of every writeback open in the buffer when it departs: its
+  // own copy of a dirty leaf, and any writeback of a clean leaf that a command or an eviction loaded before it.
+  assign depart_count = wb_copy ? open_after_copy : open_kept;
+
   // slot state
 
   always_comb begin
@@ -883,7 +890,7 @@ module vmap_bank
     .depart_id(s3_depart_ctx),
     .depart_state(depart_state),
     .depart_status(s3_depart_status),
-    .depart_count(open_after_copy),
+    .depart_count(depart_count),
     .replay_any(replay_any),
     .replay_id(replay_id),
     .replay_slot(replay_slot),
@@ -978,6 +985,7 @@ module vmap_bank
     .done_pop(done_pop),
     .open_after(open_after),
     .open_after_copy(open_after_copy),
+    .open_kept(open_kept),
     .busy(wb_busy)
   );
 

@@ -52,6 +52,8 @@ module vmap_bank_overwrite
   logic [20:0] available;
   logic [21:0] room;
   logic contained;
+  logic lba_key_end;
+  logic range_key_end;
   logic [19:0] head_blocks;
   logic [19:0] tail_blocks;
   logic [39:0] tail_pba;
@@ -114,6 +116,8 @@ module vmap_bank_overwrite
 
   always_ff @(posedge clk) begin
     contained <= ~offset[20] & ~available[20] & (available != '0) & ~room[21] & (next == split_width);
+    lba_key_end <= (split_lba == 32'hffff_ffff) & (offset[19:0] != '0);
+    range_key_end <= split_end == 32'hffff_ffff;
     head_blocks <= offset[19:0];
     tail_blocks <= room[19:0];
     tail_pba <= pba + {20'b0, offset[19:0]} + {24'b0, split_width};
@@ -132,7 +136,9 @@ module vmap_bank_overwrite
   always_ff @(posedge clk) begin
     record_pick <= split_record_pick;
     key_pick <= split_key_pick;
-    status <= ~contained ? ST_SPAN : (full ? ST_LEAF_FULL : ST_OK);
+    // A new record or tail that would start at 0xFFFFFFFF needs a key that reads as unused, so it gives SPAN.
+    status <= (~contained | lba_key_end | (range_key_end & (tail_blocks != '0))) ? ST_SPAN
+            : (full ? ST_LEAF_FULL : ST_OK);
   end
 
   assign extent = {4'd1, 4'b0, split_width, split_new_pba};

@@ -34,6 +34,7 @@ module vmap_bank_writeback
   output logic done_pop,
   output logic [2:0] open_after,
   output logic [2:0] open_after_copy,
+  output logic [2:0] open_kept,
   output logic busy
 );
 
@@ -52,6 +53,7 @@ module vmap_bank_writeback
   assign done_pop = wb_done & (open_count != '0);
   assign open_after = open_count + 3'(load) - 3'(done_pop);
   assign open_after_copy = open_count + 3'd1 - 3'(done_pop);
+  assign open_kept = open_count - 3'(done_pop);
   assign available = ~wb_valid & ~reserved & (open_count < 3'(DEPTH));
 
   // buffer

@@ -155,6 +155,7 @@ module vmap_top
 
   // register port
   logic ack_flop;
+  logic [31:0] rdata_flop;
   logic register_request;
   logic hold_write;
   logic [11:0] hold_addr;
@@ -219,6 +220,8 @@ module vmap_top
   assign fill_ready = fill_open & core_open[3];
   assign wb_valid = wb_out_valid & core_open[4];
   assign reg_ack = ack_flop & register_open;
+  // read data is gated with the acknowledge, so it is 0 whenever reg_ack is low
+  assign reg_rdata = rdata_flop & {32{register_open}};
 
   // The layout stitches the scan chains, so the ports are tied off here.
   assign scan_out = '0;
@@ -544,7 +547,7 @@ module vmap_top
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
     .ack_flop(ack_flop),
-    .reg_rdata(reg_rdata),
+    .reg_rdata(rdata_flop),
     .core_reset_n(rst_n),
     .table_ready(table_ready),
     .request(register_request),
