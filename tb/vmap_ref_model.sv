@@ -420,6 +420,11 @@ package vmap_ref_pkg;
       if (lba < records.start[i] || finish > records.finish(i) || finish > upper) begin
         return ST_SPAN;
       end
+
+      // no key can hold a record start of 0xFFFFFFFF
+      if (lba > records.start[i] && lba == KEY_UNUSED || finish < records.finish(i) && finish == KEY_UNUSED) begin
+        return ST_SPAN;
+      end
       record = records.record[i];
       for (int j = 0; j < i; j++) begin
         start_list.push_back(records.start[j]);

@@ -86,6 +86,39 @@ module vmap_reg_driver (
     busy = 0;
   endtask
 
+  // a read whose request stays high after the acknowledge until reg_rst_n cuts it off
+  task automatic read_until_reset(input bit [11:0] address, output bit [31:0] read_data);
+    int count;
+    read_data = '0;
+    busy = 1;
+    @(posedge reg_clk);
+    while (!reg_rst_n) begin
+      @(posedge reg_clk);
+    end
+    reg_write <= 0;
+    reg_addr <= address;
+    reg_wdata <= '0;
+    reg_req <= 1;
+    count = 0;
+    do begin
+      @(posedge reg_clk);
+      count++;
+      if (count > timeout_cycles) begin
+        report($sformatf("no acknowledge for read of %h", address));
+        reg_req <= 0;
+        busy = 0;
+        return;
+      end
+    end while (!reg_ack);
+    read_data = reg_rdata;
+    while (reg_rst_n) begin
+      @(posedge reg_clk);
+    end
+    reg_req <= 0;
+    aborted++;
+    busy = 0;
+  endtask
+
   task automatic write(input bit [11:0] address, input bit [31:0] data);
     bit [31:0] ignored;
     bit ok;

@@ -547,8 +547,8 @@ module vmap_tb;
         fail($sformatf("reg_ack rose at reg_clk edge %0d after rst_n fell, before the volume sweep ended",
                        fall_edges_before));
       end
-      if (reg_ack === 1'b0 && reg_rdata !== 32'b0 && reg_low_edges == 0) begin
-        fail($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+      if (reg_ack === 1'b0 && reg_rdata !== 32'b0) begin
+        fail($sformatf("reg_rdata %h while reg_ack is low (reg_rst_n %b)", reg_rdata, reg_rst_n));
       end
     end
 
@@ -2140,6 +2140,13 @@ module vmap_tb;
     int count;
     leaf_view records;
     watchdog_cycles = 60000;
+
+    // +part=span_behind_command runs the last part alone
+    if (part == "span_behind_command") begin
+      span_behind_command(CMD_WRITEBACK_NODE, 0);
+      span_behind_command(CMD_WRITEBACK_BANK, 3);
+      return;
+    end
     volume = volume_number(140);
     volume_list.push_back(volume);
     void'(build_volume(volume, 1, 0, 2, 3, 6, 40, 0));
@@ -2451,6 +2458,87 @@ module vmap_tb;
     expect_register(REG_CMD_NODE_HI, {24'b0, leaf[39:32]}, "node address high");
     expect_register(REG_CMD_NODE_LO, leaf[31:0], "node address low");
     expect_register(REG_STATUS, 32'h1f, "status at the end");
+    span_behind_command(CMD_WRITEBACK_NODE, 0);
+    span_behind_command(CMD_WRITEBACK_BANK, 3);
+  endtask
+
+  // A command has copied a dirty leaf into the writeback buffer and its first beat waits at the port. A SPAN
+  // on that leaf finds it clean, but its completion must still wait for the last beat of that writeback.
+  task automatic span_behind_command(bit [1:0] code, int slice);
+    int volume;
+    int volume_list [$];
+    addr_t leaf;
+    int ticket;
+    int tag;
+    int count;
+    bit [31:0] data;
+    string what;
+    what = (code == CMD_WRITEBACK_NODE) ? "WRITEBACK_NODE" : "WRITEBACK_BANK";
+    volume = volume_number(148 + slice);
+    volume_list.push_back(volume);
+    void'(build_volume(volume, slice, 0, 2, 3, 4, 30, 0));
+    load_volume(volume);
+    warm(volume_list);
+
+    // the last leaf has a gap from the volume's end up to 2^32
+    leaf = volume_leaves[volume][2];
+    ticket = send(replace_record(volume, leaf, 1));
+    wait_done(ticket, 2000, "overwrite before the command");
+
+    // the command's writeback waits at the port
+    u_memory.wb_stall = 1;
+    u_registers.write(REG_CMD_NODE_LO, leaf[31:0]);
+    u_registers.write(REG_CMD_NODE_HI, {24'b0, leaf[39:32]});
+    u_registers.write(REG_CMD, {1'b1, 14'b0, 1'b0, 7'b0, 1'b0, 2'b0, 2'(slice), 2'b0, code});
+    count = 0;
+    while (!(wb_valid === 1'b1 && wb_addr[39:0] == leaf && wb_beat == 0)) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        fail($sformatf("%s: no writeback of leaf %h offered", what, leaf));
+        break;
+      end
+    end
+
+    // SPAN in the gap while the first beat is refused
+    ticket = send(overwrite_word(volume, volume_total[volume], 1, 40'h5_5555_5555));
+    while (!seq_transfer.exists(ticket)) begin
+      @(posedge clk);
+    end
+    tag = seq_tag[ticket];
+    repeat (300) begin
+      @(posedge clk);
+      if (cpl_valid === 1'b1 && cpl_tag == tag) begin
+        fail($sformatf("SPAN completion offered while the writeback of its leaf by %s was held at the port", what));
+        break;
+      end
+    end
+    read_register(REG_CMD, data);
+    if (data[16]) begin
+      fail($sformatf("%s done while its writeback was held at the port", what));
+    end
+
+    // the writeback goes first, then the completion
+    count = fetches_of(leaf);
+    u_memory.wb_stall = 0;
+    wait_done(ticket, 2000, "SPAN behind a command's writeback");
+    if (seq_status.exists(ticket) && seq_status[ticket] != ST_SPAN) begin
+      fail($sformatf("overwrite into the gap completed with %s", status_name(seq_status[ticket])));
+    end
+    if (model.memory[leaf] != model.logical[leaf]) begin
+      fail($sformatf("SPAN completed before leaf %h with its last overwrite reached memory", leaf));
+    end
+    do begin
+      read_register(REG_CMD, data);
+    end while (!data[16]);
+
+    // SPAN invalidated the slot
+    ticket = send(lookup_word(volume, leaf_lower[leaf], 5));
+    wait_done(ticket, 2000, "lookup after SPAN");
+    if (fetches_of(leaf) != count + 1) begin
+      fail($sformatf("leaf not fetched again after SPAN behind %s", what));
+    end
+    wait_quiet(2000, "after SPAN behind a command");
   endtask
 
   task automatic check_after_core_reset(string what);
@@ -2594,6 +2682,12 @@ module vmap_tb;
     bit ok;
     int ack_cycles;
     watchdog_cycles = 120000;
+
+    // +part=rdata_in_reset runs the last part alone
+    if (part == "rdata_in_reset") begin
+      rdata_in_register_reset();
+      return;
+    end
     for (int slice = 0; slice < 4; slice++) begin
       int volume;
       volume = volume_number(160 + slice);
@@ -2745,6 +2839,38 @@ module vmap_tb;
     generator_mode = 0;
     wait_quiet(5000, "end");
     expect_register(REG_STATUS, 32'h1f, "status at the end");
+    rdata_in_register_reset();
+  endtask
+
+  // A register port reset that falls while a read is acknowledged and reg_req is still high. The reg_clk
+  // monitor requires reg_rdata to be 0 at every edge at which reg_ack is 0, in reset too.
+  task automatic rdata_in_register_reset();
+    bit [31:0] data;
+    for (int offset = 0; offset <= 5; offset++) begin
+      fork
+        begin
+          u_registers.read_until_reset(REG_ID, data);
+          if (data != ID_VALUE) begin
+            fail($sformatf("ID read held into a register port reset gave %h", data));
+          end
+        end
+        begin
+          @(posedge reg_ack);
+          repeat (offset) begin
+            @(posedge reg_clk);
+          end
+          #(reg_period * 0.3);
+          reg_rst_n = 0;
+          repeat (REG_RST_CYCLES) begin
+            @(posedge reg_clk);
+          end
+          #(reg_period * 0.4);
+          reg_rst_n = 1;
+        end
+      join
+      expect_register(REG_ID, ID_VALUE, $sformatf("ID after a register port reset %0d cycles into its acknowledge",
+                                                  offset));
+    end
   endtask
 
   task automatic test_register_port();
@@ -2759,6 +2885,12 @@ module vmap_tb;
     bit [63:0] entry;
     int tag;
     watchdog_cycles = 60000;
+
+    // +part=key_end runs the last part alone
+    if (part == "key_end") begin
+      overwrites_at_key_end();
+      return;
+    end
     check_after_core_reset("after power-up");
     expect_register(REG_FILL_DROP_TOP, 0, "top fill drops after power-up");
     for (int slice = 0; slice < 4; slice++) begin
@@ -2952,6 +3084,61 @@ module vmap_tb;
     generator_mode = 0;
     wait_quiet(3000, "end");
     expect_register(REG_STATUS, 32'h1f, "status at the end");
+    overwrites_at_key_end();
+  endtask
+
+  // a depth-1 volume whose second record runs from 0xFFFFFF00 to 2^32
+  function automatic void key_end_volume(int volume, int slice);
+    addr_t leaf;
+    node_t node;
+    leaf = allocate(slice, 0);
+    node = empty_node(leaf);
+    node = set_entry(node, 0, extent(4'd1, 100, 40'h1));
+    node = set_key(node, 0, 32'hffff_ff00);
+    node = set_entry(node, 1, extent(4'd1, 256, 40'h5000));
+    model.put_node(leaf, node, volume);
+    volume_leaves[volume].delete();
+    volume_leaves[volume].push_back(leaf);
+    leaf_volume[leaf] = volume;
+    leaf_lower[leaf] = 0;
+    leaf_upper[leaf] = LBA_LIMIT;
+    volume_total[volume] = LBA_LIMIT;
+    configure(volume, make_entry(1, slice, 0, 1, leaf));
+  endfunction
+
+  // one request at a time, so that each sees the leaf that the one before left
+  task automatic send_alone(bit [127:0] word, string what);
+    void'(send(word));
+    wait_quiet(2000, what);
+  endtask
+
+  // No key can hold a record start of 0xFFFFFFFF, so a tail or new record starting there is SPAN and the leaf
+  // keeps its old mapping.
+  task automatic overwrites_at_key_end();
+    int volume_tail;
+    int volume_head;
+    volume_tail = volume_number(183);
+    volume_head = volume_number(184);
+    key_end_volume(volume_tail, 2);
+    key_end_volume(volume_head, 2);
+    load_volume(volume_tail);
+    load_volume(volume_head);
+
+    // a tail at 0xFFFFFFFF
+    send_alone(lookup_word(volume_tail, 32'hffff_ffff, 1), "lookup of the last block");
+    send_alone(overwrite_word(volume_tail, 32'hffff_ff00, 255, 40'h999), "overwrite leaving a one-block tail");
+    send_alone(lookup_word(volume_tail, 32'hffff_ffff, 1), "lookup after the refused tail");
+
+    // a new record at 0xFFFFFFFF, then a tail there behind a new record
+    send_alone(overwrite_word(volume_head, 32'hffff_ffff, 1, 40'h777), "overwrite of the last block");
+    send_alone(lookup_word(volume_head, 32'hffff_ffff, 1), "lookup after the refused new record");
+    send_alone(overwrite_word(volume_head, 32'hffff_fffe, 1, 40'h666), "overwrite leaving head and tail");
+
+    // ranges that end at 2^32 need no key there
+    send_alone(overwrite_word(volume_head, 32'hffff_ff80, 128, 40'h888), "overwrite up to 2^32");
+    send_alone(lookup_word(volume_head, 32'hffff_ff7f, 3), "lookup across the new record");
+    send_alone(overwrite_word(volume_tail, 32'hffff_ff00, 256, 40'h555), "overwrite of the whole record");
+    send_alone(lookup_word(volume_tail, 32'hffff_fffe, 2), "lookup of the replaced record");
   endtask
 
   function automatic int special_volume(int index);
