@@ -135,7 +135,7 @@ signoff-slice signoff-top:
 # Two lanes run side by side: the layout of both levels, in order, since the top reads the views that the slice's
 # steps have just written, and the function checks on the sources. Each lane keeps the threads of one run.
 CI_LAYOUT_STEPS := final-slice views-slice early-slice check-floorplan-slice check-chains-slice final-check-slice \
-	final-top early-top check-floorplan-top check-chains-top final-check-top views views-ports views-ports-bad \
+	final-top early-top check-floorplan-top check-chains-top final-check-top own-exceptions-top views views-ports views-ports-bad \
 	equiv-slice equiv-top flush-slice capture-slice flush-top bist-netlist reset-netlist \
 	flush-bad capture-bad bist-bad reset-bad bench-netlist-top bench-netlist-bad
 CI_FUNCTION_STEPS := bench-slice bench-top review-cases review-cases-bad final-check-cases check-chains-cases check-scripts \

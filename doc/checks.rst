@@ -65,7 +65,15 @@ Checks
      - final top database, its parasitics, workload activity, bumps of the top's sign-off configuration, the
        slice's sign-off report, the peak power runs
      - ``bad_ir_drop``: 2.40% on VDD, and with ``peak_power.txt`` 3.08% on VSS for the tile; ``cut_ir_drop``: an
-       unfinished session; a missing database
+       unfinished session; a missing database; a missing sign-off report of the slice
+   * - Offset registers of the top's sign-off configuration
+     - exactly the registers that the clock script clocks behind a late buffer
+     - final top netlist, ``[[timing.offset]]``
+     - ``bad_exceptions.toml`` with ``exceptions.v``: ``wb_done``, which stays on its leaf, listed
+   * - Waived crossing from the slices' node address
+     - exactly the bits that the slice drives from a tie cell
+     - final slice netlist, ``[[crossing]]`` entries that name ``nf_addr``
+     - ``bad_exceptions.toml``: bit 39 waived; ``wide_crossing.toml``: the whole bus waived
    * - Flat timing: WNS, TNS and worst hold
      - no negative slack
      - both final netlists and parasitics, four modes, SS and FF
@@ -197,7 +205,7 @@ The cells take the activity of the bench's ``workload`` run over its all-hit win
 throughput measurement) on the final netlists, made as for the memory test, with the parasitics, the ``func`` SDC
 and the typical corner. Each SRAM is counted at 3 mW over its Liberty power. Each slice copy is counted at the
 ``power_mw`` of the slice's sign-off report (its figure for the closing build is in the run record Whole sign-off
-of the slice), or at ``IR_SLICE_MW`` where no report is at hand.
+of the slice), and the check fails when that report is missing.
 
 The analysis spreads the power of a block instance evenly over the nodes of its supply pin shapes. The SPICE deck
 that ``write_pg_spice`` writes for the top holds, for each slice copy, 16,632 equal current sinks on top-15, one
@@ -220,6 +228,17 @@ Besides the cases in ``check-scripts``, ``make own-ir-top-bad`` cuts the top's M
 the 50 um bump pitch) with ``tests/cases/checks/thin_m8.tcl`` and runs the check on that database with the real
 layout's parasitics and activity, which must fail on the top's limit.
 
+Sign-off exceptions
+-------------------
+
+The top's configuration lists offset registers, which the clock check takes as clocked apart for pin timing,
+and a waived crossing from the slices' node address. Both are written for the layout, so the check compares them
+with the final netlists. The offset registers must be exactly the registers whose clock pin is on a net of a
+``clkbuf_late_*`` buffer, which the top's clock script inserts, and a bus is named whole only when every bit
+moved. ``scripts/checks/exceptions.py offset --write`` prints that list from the netlist. The waived crossing
+must name exactly the bits of ``nf_addr`` that the slice drives from a tie cell, through buffers at most, and
+the whole bus is never waived.
+
 Make targets
 ------------
 
@@ -232,7 +251,11 @@ Make targets
    * - ``own-checks-slice``
      - SLVT share, hold buffers, utilization, chains and memory test power of the slice
    * - ``own-checks-top``
-     - SLVT share, hold buffers, channels, chains, memory test power and static drop of the top
+     - SLVT share, hold buffers, channels, chains, memory test power and static drop of the top, and
+       ``own-exceptions-top``
+   * - ``own-exceptions-top``
+     - the offset registers and the waived node-address crossing of the top's configuration against the final
+       netlists (also a step of ``make ci``)
    * - ``own-ir-top-bad``
      - the drop check on the top with one M8 strap in five, which must fail
    * - ``peak-power``

@@ -36,7 +36,7 @@ own-checks-top:
 	mkdir -p $(CHECKS)/top
 	: > $(CHECKS)/top/steps.txt
 	MAKE="$(MAKE)" scripts/run_steps.sh $(CHECKS)/top top \
-		own-vt-top own-hold-top own-channels-top own-chains-top bist-power-top own-ir-top
+		own-vt-top own-hold-top own-channels-top own-chains-top bist-power-top own-ir-top own-exceptions-top
 
 # cell mix and area, per level
 .PHONY: own-vt-slice own-vt-top own-hold-slice own-hold-top own-utilization-slice own-channels-top \
@@ -237,9 +237,6 @@ IR_SUPPLY_V := 0.7
 IR_BUMP_UM := 1.6
 # M8 and M9 from the extraction rules, in kilohms per um at minimum width as the platform gives M1 to M7
 IR_LAYER_RESISTANCE := M8 8.44656E-03 M9 8.89465E-03
-# the slice's power and its own drop (VDD, VSS), taken where no sign-off report of the slice is at hand
-IR_SLICE_MW := 66.081
-IR_SLICE_DROP := 0.564 0.407
 TILE_IR_MAX_PCT := 3
 PEAK_MARGIN := 1.25
 
@@ -248,7 +245,7 @@ own-ir-top: $(CHECKS_DB_top) $(CHECKS_PARASITICS)/vmap_top.spef $(IR_SAIF) $(IR_
 		scripts/checks/ir_drop.tcl scripts/checks/ir_drop.py
 	rm -rf $(IR)
 	python3 scripts/checks/ir_drop.py setup --toml signoff/vmap_top.toml --supply $(IR_SUPPLY_V) --bump $(IR_BUMP_UM) \
-		--slice-report $(CHECKS_SIGNOFF)/vmap_slice/report.json --slice-mw $(IR_SLICE_MW) --slice-drop $(IR_SLICE_DROP) \
+		--slice-report $(CHECKS_SIGNOFF)/vmap_slice/report.json \
 		--out $(IR)
 	milliwatts=$$(awk '$$1 == "partition_mw" { print $$2 }' $(IR)/slice.txt); \
 	LIBS='$(IR_LIBS)' DB=$(IR_DB) OUT=$(IR) MODE=$(POWER_MODE) SDC='$(POWER_SDC)' \
@@ -257,6 +254,14 @@ own-ir-top: $(CHECKS_DB_top) $(CHECKS_PARASITICS)/vmap_top.spef $(IR_SAIF) $(IR_
 		$(PNR_RUN) scripts/checks/ir_drop.tcl > $(IR)/ir_drop.log 2>&1 || { tail -20 $(IR)/ir_drop.log; exit 1; }
 	python3 scripts/checks/ir_drop.py judge $(IR) --limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) \
 		--margin $(PEAK_MARGIN) --peak $(IR_PEAK_RUNS) --pin-share
+
+# The offset registers of the top's configuration are exactly those that the clock script moved behind the late
+# buffers, and the waived crossing from the slices' node address names exactly the bits that the slice ties.
+.PHONY: own-exceptions-top
+own-exceptions-top:
+	python3 scripts/checks/exceptions.py offset --netlist $(TOP)/final.v --toml signoff/vmap_top.toml
+	python3 scripts/checks/exceptions.py constant --netlist $(SLICE)/final.v --toml signoff/vmap_top.toml \
+		--instance 'u_slice*' --port nf_addr
 
 # The top's grid with one M8 strap in five must fail the drop check. The cut grid keeps every cell and net, so
 # the parasitics and the activity of the real layout still apply.
@@ -316,8 +321,17 @@ check-scripts:
 	$(call expect_fail,VSS tile drop 3.08% at 1.25 times peak is over 3.0%) python3 scripts/checks/ir_drop.py judge \
 		$(CASES)/bad_ir_drop --limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN) \
 		--peak $(CASES)/peak_power.txt
+	$(call expect_fail,no sign-off report of the slice) python3 scripts/checks/ir_drop.py setup --toml signoff/vmap_top.toml \
+		--supply $(IR_SUPPLY_V) --bump $(IR_BUMP_UM) --slice-report $(CHECKS)/cases/missing_slice_report.json --out $(CHECKS)/cases/ir_setup
 	$(call expect_fail,the drop session did not finish) python3 scripts/checks/ir_drop.py judge $(CASES)/cut_ir_drop \
 		--limits signoff/vmap_top.limits.toml --tile-limit $(TILE_IR_MAX_PCT) --margin $(PEAK_MARGIN)
 	$(call expect_fail,no layout file) env LIBS= DB=$(CHECKS)/cases/missing.odb OUT=$(CHECKS)/cases/ir \
 		$(PNR_RUN) scripts/checks/ir_drop.tcl
+	$(call expect_fail,wb_done is listed as an offset register but is clocked from its leaf) python3 \
+		scripts/checks/exceptions.py offset --netlist $(CASES)/exceptions.v --toml $(CASES)/bad_exceptions.toml
+	$(call expect_fail,crossing waives nf_addr[39]$(comma) which no tie cell drives) python3 scripts/checks/exceptions.py \
+		constant --netlist $(CASES)/exceptions.v --toml $(CASES)/bad_exceptions.toml --instance 'u_slice*' --port nf_addr
+	$(call expect_fail,waives every bit of nf_addr) python3 scripts/checks/exceptions.py constant \
+		--netlist $(CASES)/exceptions.v --toml $(CASES)/wide_crossing.toml --instance 'u_slice*' --port nf_addr
+	python3 scripts/checks/exceptions.py offset --netlist $(CASES)/exceptions.v --toml $(CASES)/wide_crossing.toml
 	@echo "check-scripts: every check failed on its bad input"

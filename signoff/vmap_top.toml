@@ -86,14 +86,16 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# registers clocked late for the north inputs
+# registers clocked late for the north inputs, as the clock script moved them in this layout; written by
+# scripts/checks/exceptions.py offset --write from the final netlist, which own-exceptions-top compares with it
 [[timing.offset]]
-name = ["u_fill_router.in_data*", "u_fill_router.in_beat*", "u_fill_router.in_id*", "u_fill_router.in_last*",
-  "u_fill_router.in_valid*", "u_fetch_final.g_port.u_stage.out_*", "u_fetch_final.g_port.u_stage.entry_valid*",
-  "u_fetch_final.g_port.u_stage.read_select*", "u_fetch_final.g_port.u_stage.write_select*",
-  "u_wb_final.g_port.u_stage.out_*", "u_wb_final.g_port.u_stage.entry_valid*", "u_wb_final.g_port.u_stage.read_select*",
-  "u_wb_final.g_port.u_stage.write_select*", "wb_done*"]
-reason = "the 675 registers that the north inputs reach (fill_*, nf_ready, wb_ready) take their clock one buffer after their leaf (flow/top/cts.tcl), so that the wires from the north pins across the northern slice fit the input budgets (runs/top_17_clock_and_grid.rst, runs/top_18_north_inputs.rst)"
+name = ["u_fetch_final.g_port.u_stage.entry_valid", "u_fetch_final.g_port.u_stage.out_data",
+  "u_fetch_final.g_port.u_stage.out_valid", "u_fetch_final.g_port.u_stage.read_select",
+  "u_fetch_final.g_port.u_stage.write_select", "u_fill_router.in_beat", "u_fill_router.in_data",
+  "u_fill_router.in_id", "u_fill_router.in_last", "u_fill_router.in_valid", "u_wb_final.g_port.u_stage.entry_valid",
+  "u_wb_final.g_port.u_stage.out_data", "u_wb_final.g_port.u_stage.out_valid",
+  "u_wb_final.g_port.u_stage.read_select", "u_wb_final.g_port.u_stage.write_select", "wb_done"]
+reason = "the 675 registers that the north inputs reach (fill_*, nf_ready, wb_ready) with less setup slack than TOP_LATE_SLACK take their clock one buffer (clkbuf_late_*) after their leaf (flow/top/cts.tcl), so that the wires from the north pins across the northern slice fit the input budgets (runs/top_17_clock_and_grid.rst, runs/top_18_north_inputs.rst); in this layout every bit of each listed register moved"
 
 # top SRAMs, with the project's behavioural models
 [[macro]]
@@ -187,7 +189,12 @@ reason = "a chain that leaves reg_clk flops for a slice's clk chain passes a loc
 
 [[crossing]]
 scheme = "other"
-from = ["u_slice*.nf_addr"]
+from = ["u_slice*.nf_addr[40]", "u_slice*.nf_addr[41]", "u_slice*.nf_addr[42]", "u_slice*.nf_addr[43]",
+  "u_slice*.nf_addr[44]", "u_slice*.nf_addr[45]", "u_slice*.nf_addr[46]", "u_slice*.nf_addr[47]",
+  "u_slice*.nf_addr[48]", "u_slice*.nf_addr[49]", "u_slice*.nf_addr[50]", "u_slice*.nf_addr[51]",
+  "u_slice*.nf_addr[52]", "u_slice*.nf_addr[53]", "u_slice*.nf_addr[54]", "u_slice*.nf_addr[55]",
+  "u_slice*.nf_addr[56]", "u_slice*.nf_addr[57]", "u_slice*.nf_addr[58]", "u_slice*.nf_addr[59]",
+  "u_slice*.nf_addr[60]", "u_slice*.nf_addr[61]", "u_slice*.nf_addr[62]", "u_slice*.nf_addr[63]"]
 reason = "the slice ties node address bits 63 to 40 to 0, so its timing view gives those pins no clock; the bits are constant"
 
 [power]

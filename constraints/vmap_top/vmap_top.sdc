@@ -215,10 +215,9 @@ set_max_delay -ignore_clock_latency -from [get_ports trst_n] [expr {0.25 * $test
 set_false_path -hold -from [get_ports trst_n]
 
 # clock crossings
-# every crossing goes through a two-flop synchronizer or is held data qualified by one, except the core
-# reset gate (u_reset.u_core_sync.gate_n[5]), which the register port's answer flops sample directly so
-# that an answer can be withheld at the first reg_clk edge of a core reset. Nothing reads those flops for
-# a reg_clk period. Each direction is bounded by the faster clock's period and its hold check is cut.
+# Every crossing goes through a two-flop synchronizer or is held data qualified by one, and the register port
+# learns of a core reset through its own synchronizer of rst_n. Each direction is bounded by the faster clock's
+# period, so held data settles before its qualifier has passed the synchronizer, and its hold check is cut.
 set crossings [list \
     clk reg_clk $core_period \
     reg_clk clk $core_period \

@@ -17,11 +17,10 @@ def load_toml(path):
         return tomllib.load(stream)
 
 
-def slice_figures(report_path, default_mw, default_drops):
-    """Power and drop of the slice's own sign-off run, or the stated values where that run is absent."""
+def slice_figures(report_path):
+    """Power and drop of the slice's own sign-off run."""
     if not os.path.exists(report_path):
-        drops = dict(zip(RAILS, default_drops))
-        return default_mw, drops, "stated (no %s)" % report_path
+        raise ValueError("no sign-off report of the slice %s" % report_path)
     with open(report_path) as stream:
         try:
             report = json.load(stream)
@@ -54,7 +53,7 @@ def setup(args):
             for point in points:
                 _, x, y = point
                 stream.write("%.4f, %.4f, %.4f, %.4f\n" % (x, y, args.bump, volts))
-    milliwatts, drops, origin = slice_figures(args.slice_report, args.slice_mw, args.slice_drop)
+    milliwatts, drops, origin = slice_figures(args.slice_report)
     with open(os.path.join(args.out, "slice.txt"), "w") as stream:
         stream.write("partition_mw %.3f\n" % milliwatts)
         for rail in RAILS:
@@ -256,9 +255,6 @@ def main():
     prepare.add_argument("--supply", type=float, required=True, help="VDD in volts")
     prepare.add_argument("--bump", type=float, required=True, help="side of a bump's landing, um")
     prepare.add_argument("--slice-report", required=True)
-    prepare.add_argument("--slice-mw", type=float, required=True, help="slice power where its report is absent")
-    prepare.add_argument("--slice-drop", type=float, nargs=2, required=True, metavar=("VDD", "VSS"),
-                         help="slice drop in percent where its report is absent")
     prepare.add_argument("--out", required=True)
     check = commands.add_parser("judge", help="compare the drop with the limits")
     check.add_argument("result", help="folder of the drop session")
