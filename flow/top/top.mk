@@ -49,7 +49,7 @@ TOP_PLACE_KEY := $(call digest,flow/top/config.mk flow/top/scan_tie.tcl flow/top
 TOP_CTS_KEY := $(call digest,$(addprefix flow/top/,clock_trunk.tcl cts.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call digest,flow/top/fastroute.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call digest,,$(TOP_GRT_KEY))
-TOP_ECO_KEY := $(call digest,flow/top/eco.tcl flow/top/top.mk scripts/extract_spef.tcl,$(TOP_ROUTE_KEY))
+TOP_ECO_KEY := $(call digest,flow/top/eco.tcl flow/top/eco_window.tcl flow/top/top.mk scripts/extract_spef.tcl,$(TOP_ROUTE_KEY))
 TOP_SLICE_GDS := $(SLICE_VIEWS)/vmap_slice.gds
 TOP_FILL_CELLS := $(foreach vt,R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
@@ -158,10 +158,27 @@ top_eco_round = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx
 		DONT_USE='$(TOP_DONT_USE)' HOLD_SLACK_MARGIN=5 FILL_CELLS='$(TOP_FILL_CELLS)' \
 		$(PNR_RUN) flow/top/eco.tcl > $(TOP)/$(2).log 2>&1 || { tail -20 $(TOP)/$(2).log; exit 1; }; \
 	grep -q "nothing to repair" $(TOP)/$(2).log || { $(call router_clean,$(TOP)/$(2).log); }
+# The last round repairs the north inputs' endpoints one by one between setup at SS and hold at FF, on the
+# extraction of the second round's routed result, and keeps an edit only where both checks keep the margin.
+ECO_WINDOW_MARGIN := 3
+ECO_WINDOW_BUFFERS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R
+top_eco_window = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(TOP)/$(1).spef \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl > $(TOP)/$(1).spef.log 2>&1 \
+		|| { tail -20 $(TOP)/$(1).spef.log; exit 1; }; \
+	DB=$(TOP)/$(1).odb SDC=$(PROJECT)/$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(TOP)/$(2).odb \
+		ROUTED_SPEF=$(TOP)/$(1).spef ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_WINDOW_BUFFERS='$(ECO_WINDOW_BUFFERS)' \
+		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
+		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
+		FILL_CELLS='$(TOP_FILL_CELLS)' \
+		$(PNR_RUN) flow/top/eco_window.tcl > $(TOP)/$(2).log 2>&1 || { tail -20 $(TOP)/$(2).log; exit 1; }; \
+	grep "^eco_window:" $(TOP)/$(2).log | tail -3; \
+	grep -q "nothing to repair" $(TOP)/$(2).log || { $(call router_clean,$(TOP)/$(2).log); }
 $(TOP)/eco.key: | $(TOP)/route.key
 	$(call top_eco_round,route,eco1)
 	$(MAKE) --no-print-directory top-save-db NAME=eco1
-	$(call top_eco_round,eco1,eco)
+	$(call top_eco_round,eco1,eco2)
+	$(MAKE) --no-print-directory top-save-db NAME=eco2
+	$(call top_eco_window,eco2,eco)
 	cp $(TOP)/route.sdc $(TOP)/eco.sdc
 	$(MAKE) --no-print-directory top-save-db NAME=eco
 	$(MAKE) --no-print-directory top-report NAME=eco TREE=1 ROUTED=1

@@ -1,0 +1,245 @@
+define_corners slow fast
+foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(ROUTED_SPEF)
+
+# The paths from the north inputs into their late-clocked registers have a window between setup at SS and hold at
+# FF that the general repair cannot aim at: its hold repair stops where a buffer would cost setup on its own
+# estimates, and its earlier hold buffers can leave a setup miss. Here each such endpoint is repaired alone on the
+# routed layout's extraction, and every edit is kept only if both checks of its endpoint keep the margin.
+set margin $::env(ECO_WINDOW_MARGIN)
+set hold_cells $::env(ECO_WINDOW_BUFFERS)
+set block [ord::get_db_block]
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "eco_window: before, setup %.1f ps, hold %.1f ps" $setup $hold]
+if {$setup >= $margin && $hold >= $margin} {
+    puts "eco_window: nothing to repair"
+    write_db $::env(OUT)
+    exit
+}
+
+proc endpoints {side limit} {
+    set found {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 2000 -slack_max $limit] {
+        if {![get_property [get_property $path startpoint] is_port]} {
+            continue
+        }
+        set pin [get_property $path endpoint]
+        dict set found [get_full_name $pin] $pin
+    }
+    return [dict values $found]
+}
+
+proc driver_of {pin} {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [[$term getInst] getName]
+        }
+    }
+    return ""
+}
+
+proc slacks {pin} {
+    list [get_property $pin slack_max] [get_property $pin slack_min]
+}
+
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+set before {}
+foreach net [$block getNets] {
+    set terms {}
+    foreach term [$net getITerms] {
+        lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    dict set before [$net getName] [lsort $terms]
+}
+remove_fillers
+global_route -start_incremental
+
+# setup misses: hold buffers come off the input path while the endpoint's hold keeps the margin
+set removed 0
+foreach pin [endpoints max $margin] {
+    set name [get_full_name $pin]
+    set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    set buffers {}
+    foreach point [get_property $path points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        set slash [string last / $pin_name]
+        if {$slash < 0} {
+            continue
+        }
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL" && [string match hold* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
+            && [[$inst findITerm A] getNet] ne "NULL" && [lsearch $buffers $inst] < 0} {
+            lappend buffers $inst
+        }
+    }
+    foreach inst $buffers {
+        lassign [slacks $pin] setup hold
+        if {$setup >= $margin} {
+            break
+        }
+        set buffer_name [$inst getName]
+        set master [[$inst getMaster] getName]
+        set input [[$inst findITerm A] getNet]
+        set loads {}
+        foreach term [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads "[[$term getInst] getName]/[[$term getMTerm] getName]"
+            }
+        }
+        set location [$inst getLocation]
+        remove_buffers [list $buffer_name]
+        lassign [slacks $pin] new_setup new_hold
+        if {$new_hold < $margin} {
+            insert_buffer -buffer_cell $master -net [$input getName] -load_pins [get_pins $loads] \
+                -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+                -buffer_name $buffer_name
+            puts [format "eco_window: %s kept on %s, hold would be %.1f ps" $buffer_name $name $new_hold]
+            break
+        }
+        incr removed
+        puts [format "eco_window: %s off %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" $buffer_name $name \
+            $setup $new_setup $hold $new_hold]
+    }
+}
+
+# hold misses: the least delay that clears the hold margin and keeps the setup margin. A buffer first goes on the
+# input of the register's driving gate that the hold path takes, which leaves the gate's other inputs as they
+# were. Then the driving gate takes its RVT twin, and a buffer goes before the register, with and without it.
+proc twin {inst} {
+    set name [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_R} other] && [[ord::get_db] findMaster $other] ne "NULL"} {
+        return $other
+    }
+    return ""
+}
+set inserted 0
+set swapped 0
+foreach pin [endpoints min $margin] {
+    set name [get_full_name $pin]
+    lassign [slacks $pin] setup hold
+    set net [get_nets -of_objects $pin]
+    set driver ""
+    foreach term [[$block findNet [get_full_name $net]] getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        }
+    }
+    set original ""
+    set slower ""
+    if {$driver ne ""} {
+        set original [[$driver getMaster] getName]
+        set slower [twin $driver]
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set location [$inst getLocation]
+    set place [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    set points [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] points]
+    set branch [get_property [lindex $points end-2] pin]
+    set tries {}
+    if {![get_property $branch is_port] && [get_property $branch direction] eq "input"} {
+        foreach cell $hold_cells {
+            lappend tries [list "" $cell $branch]
+        }
+    }
+    if {$slower ne ""} {
+        lappend tries [list $slower "" $pin]
+    }
+    foreach cell $hold_cells {
+        lappend tries [list "" $cell $pin]
+        if {$slower ne ""} {
+            lappend tries [list $slower $cell $pin]
+        }
+    }
+    set fixed 0
+    foreach try $tries {
+        lassign $try master cell load
+        if {$master ne ""} {
+            replace_cell [get_cells [$driver getName]] $master
+        }
+        if {$cell ne ""} {
+            insert_buffer -buffer_cell $cell -load_pins $load -location $place -buffer_name hold_window
+            set buffer [driver_of $load]
+        }
+        lassign [slacks $pin] new_setup new_hold
+        if {$new_hold >= $margin && $new_setup >= $margin} {
+            puts [format "eco_window: %s%s%s before %s of %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+                [expr {$master ne "" ? "[$driver getName] to $master" : ""}] [expr {$master ne "" && $cell ne "" ? ", " : ""}] \
+                [expr {$cell ne "" ? "$buffer $cell" : ""}] [get_full_name $load] $name $setup $new_setup $hold $new_hold]
+            if {$cell ne ""} {
+                incr inserted
+            }
+            if {$master ne ""} {
+                incr swapped
+            }
+            set fixed 1
+            break
+        }
+        if {$cell ne ""} {
+            remove_buffers [list $buffer]
+        }
+        if {$master ne ""} {
+            replace_cell [get_cells [$driver getName]] $original
+        }
+    }
+    if {!$fixed} {
+        puts [format "eco_window: nothing fits %s, setup %.1f ps, hold %.1f ps" $name $setup $hold]
+    }
+}
+puts "eco_window: $removed hold buffers off, $inserted buffers in, $swapped drivers to RVT"
+detailed_placement
+
+# nets whose pins changed or moved lose their wires and are routed again
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL"} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    set terms {}
+    foreach term [$net getITerms] {
+        lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [lsort $terms]} {
+        dict set changed $name $net
+    }
+}
+set rerouted 0
+dict for {name net} $changed {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco_window: $rerouted nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(OUT).drc.rpt -verbose 0
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(OUT)
