@@ -234,8 +234,8 @@ Sign-off exceptions
 The top's configuration lists offset registers, which the clock check takes as clocked apart for pin timing,
 and a waived crossing from the slices' node address. Both are written for the layout, so the check compares them
 with the final netlists. The offset registers must be exactly the registers whose clock pin is on a net of a
-``clkbuf_late_*`` buffer, which the top's clock script inserts, and a bus is named whole only when every bit
-moved. ``scripts/checks/exceptions.py offset --write`` prints that list from the netlist. The waived crossing
+``clkbuf_late_*`` buffer, which the top's clock script inserts. A register is named by one pattern over its
+flops (``name[*`` for a bus, ``name$*`` for one bit) only when every flop moved, and by instance names otherwise. ``scripts/checks/exceptions.py offset --write`` prints that list from the netlist. The waived crossing
 must name exactly the bits of ``nf_addr`` that the slice drives from a tie cell, through buffers at most, and
 the whole bus is never waived.
 

@@ -89,12 +89,13 @@ load_ff = 4.0
 # registers clocked late for the north inputs, as the clock script moved them in this layout; written by
 # scripts/checks/exceptions.py offset --write from the final netlist, which own-exceptions-top compares with it
 [[timing.offset]]
-name = ["u_fetch_final.g_port.u_stage.entry_valid", "u_fetch_final.g_port.u_stage.out_data",
-  "u_fetch_final.g_port.u_stage.out_valid", "u_fetch_final.g_port.u_stage.read_select",
-  "u_fetch_final.g_port.u_stage.write_select", "u_fill_router.in_beat", "u_fill_router.in_data",
-  "u_fill_router.in_id", "u_fill_router.in_last", "u_fill_router.in_valid", "u_wb_final.g_port.u_stage.entry_valid",
-  "u_wb_final.g_port.u_stage.out_data", "u_wb_final.g_port.u_stage.out_valid",
-  "u_wb_final.g_port.u_stage.read_select", "u_wb_final.g_port.u_stage.write_select", "wb_done"]
+name = ["u_fetch_final.g_port.u_stage.entry_valid[*", "u_fetch_final.g_port.u_stage.out_data[*",
+  "u_fetch_final.g_port.u_stage.out_valid$*", "u_fetch_final.g_port.u_stage.read_select$*",
+  "u_fetch_final.g_port.u_stage.write_select$*", "u_fill_router.in_beat[*", "u_fill_router.in_data[*",
+  "u_fill_router.in_id[*", "u_fill_router.in_last$*", "u_fill_router.in_valid$*",
+  "u_wb_final.g_port.u_stage.entry_valid[*", "u_wb_final.g_port.u_stage.out_data[*",
+  "u_wb_final.g_port.u_stage.out_valid$*", "u_wb_final.g_port.u_stage.read_select$*",
+  "u_wb_final.g_port.u_stage.write_select$*", "wb_done[*"]
 reason = "the 675 registers that the north inputs reach (fill_*, nf_ready, wb_ready) with less setup slack than TOP_LATE_SLACK take their clock one buffer (clkbuf_late_*) after their leaf (flow/top/cts.tcl), so that the wires from the north pins across the northern slice fit the input budgets (runs/top_17_clock_and_grid.rst, runs/top_18_north_inputs.rst); in this layout every bit of each listed register moved"
 
 # top SRAMs, with the project's behavioural models

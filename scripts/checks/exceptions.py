@@ -40,10 +40,8 @@ def register_name(instance):
 
 
 def matches(pattern, name):
-    if fnmatch.fnmatchcase(name, pattern):
-        return True
-    bit = BIT.match(name)
-    return bit is not None and fnmatch.fnmatchcase(bit.group(1), pattern)
+    """A name against a pattern whose only wildcard is *."""
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
 
 
 def offset_entries(config):
@@ -61,30 +59,29 @@ def late_registers(instances, buffer_prefix):
     nets.discard(None)
     if not nets:
         raise ValueError("no clock buffer named %s* in the netlist" % buffer_prefix)
-    return {register_name(name) for name, (cell, pins) in instances.items()
+    return {name for name, (cell, pins) in instances.items()
             if pins.get("CLK") in nets and not name.startswith(buffer_prefix)}
 
 
 def group_names(moved, registers):
-    """Bus names where every bit of the bus moved, bit names elsewhere."""
-    buses = {}
+    """One pattern for a register whose every bit moved (bus[* or name$*), instance names elsewhere."""
+    bases = {}
     for name in registers:
-        bit = BIT.match(name)
-        if bit:
-            buses.setdefault(bit.group(1), set()).add(name)
+        bit = BIT.match(register_name(name))
+        base = bit.group(1) + "[*" if bit else register_name(name) + "$*"
+        bases.setdefault(base, set()).add(name)
     names = set()
     for name in moved:
-        bit = BIT.match(name)
-        if bit and buses[bit.group(1)] <= moved:
-            names.add(bit.group(1))
-        else:
-            names.add(name)
+        bit = BIT.match(register_name(name))
+        base = bit.group(1) + "[*" if bit else register_name(name) + "$*"
+        members = {other for other in registers if matches(base, other)}
+        names.add(base if members <= moved else name)
     return sorted(names)
 
 
 def offset(args):
     instances = read_netlist(args.netlist)
-    registers = {register_name(name) for name, (cell, pins) in instances.items() if "CLK" in pins}
+    registers = {name for name, (cell, pins) in instances.items() if "CLK" in pins}
     moved = late_registers(instances, args.buffer)
     if args.write:
         names = group_names(moved, registers)
@@ -104,9 +101,9 @@ def offset(args):
     extra = sorted(listed - moved)
     missing = sorted(moved - listed)
     for name in extra[:20]:
-        print("FAIL  %s is listed as an offset register but is clocked from its leaf" % name)
+        print("FAIL  %s is listed as an offset register but is clocked from its leaf" % register_name(name))
     for name in missing[:20]:
-        print("FAIL  %s is clocked behind a late buffer but not listed" % name)
+        print("FAIL  %s is clocked behind a late buffer but not listed" % register_name(name))
     print("offset registers: %d listed, %d behind %s* buffers, %d listed on their leaf, %d not listed" % (
         len(listed), len(moved), args.buffer, len(extra), len(missing)))
     return 1 if extra or missing else 0
