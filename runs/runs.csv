@@ -69,3 +69,9 @@ top-23b,vmap_top,grt (repeaters fixed; band blocked again; leaf repeaters),457.8
 top-23c,vmap_top,final (repeaters fixed; band open; leaf repeaters),457.8 x 323.8,58686,,,22.9,6.5,0,3.7,227,0,top_23_clock_repeaters.rst
 top-23d,vmap_top,final (top-23c; stitch passes at the 30 um aim),457.8 x 323.8,58019,,,20.9,-16.2,-1141.6,7.4,159,0,top_23_clock_repeaters.rst
 top-23e,vmap_top,final (top-23c; stitch passes at the 40 um limit),457.8 x 323.8,58885,,,20.2,5.1,0,0.9,257,0,top_23_clock_repeaters.rst
+slice-21,vmap_slice,final (repaired RTL; routed; extracted),222.0 x 126.9,56236,8793,61.1,28.8,18.0,0,6.5,,0,top_24_repaired_rtl.rst
+top-24a,vmap_top,eco (slice-21; two ECO rounds),457.8 x 323.8,59310,,,21.2,-8.6,-40.0,-15.7,199,0,top_24_repaired_rtl.rst
+top-24b,vmap_top,final (slice-21; third ECO round on the north inputs),457.8 x 323.8,59345,,,21.2,-8.6,-32.9,-5.5,199,0,top_24_repaired_rtl.rst
+slice-22,vmap_slice,final (clock buffers enlarged from 48 ps; dropped),222.0 x 126.9,56251,8796,61.1,28.7,15.0,0,6.5,,0,top_24_repaired_rtl.rst
+top-25,vmap_top,eco (slice-22; dropped),457.8 x 323.8,61064,,,20.0,-5.1,-6.3,-5.0,263,0,top_24_repaired_rtl.rst
+top-26,vmap_top,final (slice-22; late buffers only on early leaves; dropped),457.8 x 323.8,59170,,,20.0,6.6,0,-2.8,152,0,top_24_repaired_rtl.rst
