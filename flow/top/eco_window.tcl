@@ -19,10 +19,33 @@ read_spef $::env(ROUTED_SPEF)
 set margin $::env(ECO_WINDOW_MARGIN)
 set hold_cells $::env(ECO_WINDOW_BUFFERS)
 set block [ord::get_db_block]
+proc unbuffered_ports {} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] in {clk reg_clk tck}} {
+            continue
+        }
+        set net [$block findNet [get_full_name [get_nets -quiet -of_objects $port]]]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            set master [[$term getInst] getMaster]
+            if {[$term isInputSignal] && ![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
+                lappend found $port
+                break
+            }
+        }
+    }
+    return $found
+}
+
+set port_buffers 0
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco_window: before, setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup >= $margin && $hold >= $margin} {
+if {$setup >= $margin && $hold >= $margin && [llength [unbuffered_ports]] == 0} {
     puts "eco_window: nothing to repair"
     write_db $::env(OUT)
     exit
@@ -69,6 +92,34 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# An input port must reach its gates through a buffer (registers may take it directly). Setup repair can take a port's buffer away, as it did on
+# nf_ready in top-24b, so a port that meets logic directly gets back the buffer of ECO_PORT_BUFFERS that leaves
+# its paths the most setup slack.
+foreach port [unbuffered_ports] {
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    set name [get_full_name $port]
+    set best ""
+    set best_slack -1e9
+    foreach cell $::env(ECO_PORT_BUFFERS) {
+        insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer
+        set buffer ""
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                set buffer [[$term getInst] getName]
+            }
+        }
+        set slack [get_property $port slack_max]
+        if {$slack > $best_slack} {
+            set best $cell
+            set best_slack $slack
+        }
+        remove_buffers [list $buffer]
+    }
+    insert_buffer -buffer_cell $best -net [$net getName] -buffer_name port_buffer
+    puts [format "eco_window: %s meets logic directly, %s inserted, setup %.1f ps through it" $name $best $best_slack]
+    incr port_buffers
+}
+
 # setup misses: hold buffers come off the input path while the endpoint's hold keeps the margin
 set removed 0
 foreach pin [endpoints max $margin] {
@@ -104,7 +155,7 @@ foreach pin [endpoints max $margin] {
         set location [$inst getLocation]
         remove_buffers [list $buffer_name]
         lassign [slacks $pin] new_setup new_hold
-        if {$new_hold < $margin} {
+        if {$new_hold < 0 || ($new_hold < $margin && min($new_setup, $new_hold) <= min($setup, $hold))} {
             insert_buffer -buffer_cell $master -net [$input getName] -load_pins [get_pins $loads] \
                 -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
                 -buffer_name $buffer_name
@@ -166,7 +217,11 @@ foreach pin [endpoints min $margin] {
         }
     }
     set fixed 0
-    foreach try $tries {
+    foreach need [list $margin 0] try_list [list $tries $tries] {
+    if {$fixed} {
+        break
+    }
+    foreach try $try_list {
         lassign $try master cell load
         if {$master ne ""} {
             replace_cell [get_cells [$driver getName]] $master
@@ -176,7 +231,7 @@ foreach pin [endpoints min $margin] {
             set buffer [driver_of $load]
         }
         lassign [slacks $pin] new_setup new_hold
-        if {$new_hold >= $margin && $new_setup >= $margin} {
+        if {$new_hold >= $need && $new_setup >= $need} {
             puts [format "eco_window: %s%s%s before %s of %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
                 [expr {$master ne "" ? "[$driver getName] to $master" : ""}] [expr {$master ne "" && $cell ne "" ? ", " : ""}] \
                 [expr {$cell ne "" ? "$buffer $cell" : ""}] [get_full_name $load] $name $setup $new_setup $hold $new_hold]
@@ -196,11 +251,12 @@ foreach pin [endpoints min $margin] {
             replace_cell [get_cells [$driver getName]] $original
         }
     }
+    }
     if {!$fixed} {
         puts [format "eco_window: nothing fits %s, setup %.1f ps, hold %.1f ps" $name $setup $hold]
     }
 }
-puts "eco_window: $removed hold buffers off, $inserted buffers in, $swapped drivers to RVT"
+puts "eco_window: $port_buffers port buffers, $removed hold buffers off, $inserted buffers in, $swapped drivers to RVT"
 detailed_placement
 
 # nets whose pins changed or moved lose their wires and are routed again

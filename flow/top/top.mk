@@ -162,11 +162,12 @@ top_eco_round = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx
 # extraction of the second round's routed result, and keeps an edit only where both checks keep the margin.
 ECO_WINDOW_MARGIN := 3
 ECO_WINDOW_BUFFERS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R
+ECO_PORT_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 top_eco_window = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(TOP)/$(1).spef \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl > $(TOP)/$(1).spef.log 2>&1 \
 		|| { tail -20 $(TOP)/$(1).spef.log; exit 1; }; \
 	DB=$(TOP)/$(1).odb SDC=$(PROJECT)/$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(TOP)/$(2).odb \
-		ROUTED_SPEF=$(TOP)/$(1).spef ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_WINDOW_BUFFERS='$(ECO_WINDOW_BUFFERS)' \
+		ROUTED_SPEF=$(TOP)/$(1).spef ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_WINDOW_BUFFERS='$(ECO_WINDOW_BUFFERS)' ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
 		FILL_CELLS='$(TOP_FILL_CELLS)' \
