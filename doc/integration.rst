@@ -8,13 +8,13 @@ team that places the tile needs: outline, pins, budgets, clocks, supplies, reset
 at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
 test note.
 
-Measured figures come from the closing build, slice-20 and top-23e, which ``make signoff`` built from a clean
-checkout of commit deb47b4 and again, with the same final netlists and DEF, from a clean checkout of commit
-acdf139. The views were written by ``make views`` from that build and compared by ``make views-ports`` (run record
-Views run 5; the same comparison on the build of acdf139 gave the same gaps). In the run of acdf139 the slice's
-whole sign-off ended in SIGNOFF PASS (run record Whole sign-off of the slice) and the top's in SIGNOFF OPEN, with
-the static drop, which the command reads at each slice copy's one current node, as its only open item, on a
-``tool:`` row (section Power, run record Whole sign-off of the top).
+Measured figures come from the closing build, slice-21 and top-24c, on which the sign-off ran at commit
+255f0f3. The views were written by ``make views`` from that build and compared by ``make views-ports``, and the
+view checks ran on it (``make views-signoff``). The slice's whole sign-off ended in SIGNOFF PASS (run record
+Whole sign-off of the slice) and the top's in SIGNOFF OPEN, with the static drop, which the command reads at each
+slice copy's one current node, as its only open item, on a ``tool:`` row (section Power, run record Whole sign-off
+of the top). Flat timing misses one clock slew inside the slice (section Clocks), and one top scan chain has a
+hop over 40 um (Lechwe-VMAP test note).
 
 Outline
 -------
@@ -115,11 +115,11 @@ mean to the clock pin of a register that arrives near it at SS (section Clocks g
    * - Clock
      - Reference pin in the written SDC
    * - ``clk``
-     - ``u_wb_east.g_skid.u_stage.spare_data[260]$_DFFE_PP_/CLK``
+     - ``u_wb_final.g_port.u_stage.out_data[275]$_DFFE_PP_/CLK``
    * - ``reg_clk``
-     - ``u_regport.req_q$_SDFF_PP0_/CLK``
+     - ``u_regport.hold_wdata[20]$_DFFE_PP_/CLK``
    * - ``tck``
-     - ``u_tap.u_status_sync.meta[18]$_SDFF_PP0_/CLK``
+     - ``u_tap.dr_shift[6]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +174,10 @@ then leaves to the slices' clock pins, the spine's registers and a buffer beside
 except in shift, where ``clk`` and ``reg_clk`` must come from one source.
 
 The constraints drive ``clk``, ``reg_clk`` and ``tck`` with a ``BUFx8_ASAP7_75t_R``, the largest driver that
-the sign-off command's port budgets take. With it the repeaters see 37.7 ps (``clk``), 36.4 ps (``reg_clk``) and
-39.8 ps (``tck``) of slew at SS in flat timing, and no pin of any tree more than 56.1 ps, against the 60 ps
-limit (run record Top run 23). A chip that drives the clock pins more weakly than a ``BUFx8`` should repeat that
+the sign-off command's port budgets take. With it the repeaters see 35.2 ps (``clk``), 36.8 ps (``reg_clk``) and
+40.0 ps (``tck``) of slew at SS in flat timing, and no pin of the top's trees more than 55.7 ps, against the 60 ps
+limit. Inside each slice copy the input of the clock buffer beside macro 0 reads 61.9 ps, a listed miss (run
+record Top run 24). A chip that drives the clock pins more weakly than a ``BUFx8`` should repeat that
 check.
 
 The timing model counts from the clock pin, so its arcs already hold the tile's insertion, and it is timed with
@@ -198,23 +199,23 @@ earliest early arrival to the latest late one is given as well.
      - FF (0.77 V, 0 C)
    * - ``clk``
      - 11,765
-     - 531.8 ps (321.1 to 608.1)
-     - 395.1 ps
-     - 316.1 ps
+     - 538.6 ps (313.2 to 620.5)
+     - 398.1 ps
+     - 317.1 ps
    * - ``reg_clk``
      - 142
-     - 311.6 ps (288.3 to 335.4)
-     - 234.1 ps
-     - 188.8 ps
+     - 309.9 ps (286.8 to 332.6)
+     - 233.4 ps
+     - 188.0 ps
    * - ``tck``
      - 105
-     - 284.5 ps (263.4 to 306.1)
-     - 217.8 ps
-     - 177.9 ps
+     - 294.4 ps (272.4 to 316.8)
+     - 225.0 ps
+     - 183.4 ps
 
-The ``clk`` figures count the top's own registers. The slices' registers are reached a mean of 186.7 ps at SS
+The ``clk`` figures count the top's own registers. The slices' registers are reached a mean of 198.2 ps at SS
 after the slices' clock pins, which the slices' models already hold; in flat timing the latest sink of the tile is
-reached at 621.0 ps at SS (run record Top run 23). A chip tree that reaches the neighbours' registers sooner than these
+reached at 626.5 ps at SS (run record Flat timing). A chip tree that reaches the neighbours' registers sooner than these
 figures takes the difference out of the outside share of a tile input and adds it to that of a tile output.
 
 Power
@@ -250,11 +251,12 @@ Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), s
 1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip.
 Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
 the chip's supply tolerance. The top's drop is open in the sign-off command alone. The command counts each slice
-copy's 66.1 mW at one node at the copy's centre and reads 4.55% on VDD and 4.49% on VSS there on top-23e; the top's
-own nodes, its cells and SRAMs, read at most 1.48% and 1.42% in the same run, within the top's 1.8%. The project's
-own drop check, which draws each slice copy's current over its supply pins, reads the top at 1.59% on VDD and
-1.57% on VSS against 1.8%, worst at a clock buffer of the volume table's SRAMs, and the tile (top plus slice) at
-1.25 times peak at 2.60% and 2.60% against 3% (run record Whole sign-off of the top). The tile draws 341.2 mW in the functional workload.
+copy's 66.4 mW at one node at the copy's centre and reads 4.57% on VDD and 4.51% on VSS there on top-24c; the top's
+own nodes, its cells and SRAMs, read at most 1.50% and 1.45% in the same run, within the top's 1.8%. The project's
+own drop check, which draws each slice copy's current over its supply pins, reads the top at 1.63% on VDD and
+1.45% on VSS against 1.8%, worst at a clock leaf buffer at the east end of the spine, and the tile (top plus
+slice) at 1.25 times peak at 2.67% and 2.43% against 3% (run record Whole sign-off of the top). The tile draws
+342.7 mW in the functional workload.
 
 Resets
 ------
@@ -339,8 +341,7 @@ different register near the mean.
 timer) and runs the sign-off command's view checks. Those judge a block's views where the level above reads them,
 so they judge the slice's views through the top's configuration (its macros check compares the slice's abstract,
 Liberty and RTL pins with the LEF that the top was made with, and its corners check the corners). On the closing
-build they were run on their own (``make views-signoff``: macros 15 of 15, corners 17 of 17 passed, run record
-Views run 5). The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
+build they were run on their own (``make views-signoff``: macros 15 of 15, corners 17 of 17 passed). The slice's abstract and Liberty files in ``build/views/slice`` equal, below their first line,
 those that the top was built on. The check that compares committed views with rebuilt ones does not apply, because
 no view is committed, and no check judges the tile's own views.
 
@@ -378,12 +379,12 @@ The model must be timed with a propagated clock. Its clock-tree arcs hold the ti
 clock the timer takes them as a negative latency, which put the figures over 400 ps apart.
 
 On the closing build the input checks agree within 2.0 ps for setup and exactly for hold. The clock-to-output
-arcs do not. At SS the model reads every sampled output 36.4 to 41.6 ps earlier than the flat timer, and at FF
-19.9 to 21.5 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
+arcs do not. At SS the model reads every sampled output 36.6 to 60.0 ps earlier than the flat timer, and at FF
+19.7 to 23.3 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
 hold the derates, and its clock-to-output arcs do not. The chip must therefore time the tile with cell derates of
 0.95 early and 1.05 late on its instance, which leave the check arcs as they are. A chip whose constraints derate
 every cell by 5%, as the tile's own do, meets this already. With those derates every sampled port agrees within
-2.0 ps for setup and 0.4 ps for hold, and ``make views-ports`` fails when any port is more than 14.3 ps (2% of
+2.0 ps for setup and 0.3 ps for hold, and ``make views-ports`` fails when any port is more than 14.3 ps (2% of
 the core period, the tolerance that sign-off gives a recorded slack) off.
 
 .. list-table:: Closing build, model slack minus flat slack in ps, with no outside delay
@@ -399,31 +400,31 @@ the core period, the tolerance that sign-off gives a recorded slack) off.
      - Outputs at FF as written
      - Outputs at FF, derated
    * - west
-     - ``req_data[32]``, ``[40]``, ``[69]``, ``cpl_ready``
-     - ``req_ready``, ``cpl_data[124]``, ``[255]``, ``cpl_count[1]``
-     - +0.1 to +1.9
-     - +38.5 to +41.6
-     - -0.2 to +0.1
+     - ``req_data[44]``, ``[95]``, ``[97]``, ``cpl_ready``
+     - ``req_ready``, ``cpl_data[149]``, ``[198]``, ``cpl_count[0]``
+     - -0.2 to +1.3
+     - +37.8 to +41.5
+     - -0.1 to +0.1
      - 0.0
-     - +20.7 to +21.5
-     - -0.4 to -0.3
+     - +20.4 to +21.9
+     - -0.3 to -0.1
    * - north
-     - ``fill_last``, ``fill_data[18]``, ``[122]``, ``wb_ready``
+     - ``fill_valid``, ``fill_data[134]``, ``[199]``, ``wb_ready``
      - ``nf_id[5]``, ``wb_addr[8]``, ``wb_data[211]``, ``wb_last``
-     - +1.5 to +1.9
-     - +36.4 to +38.0
+     - +1.7 to +1.9
+     - +36.6 to +38.5
      - -0.3 to +0.1
      - 0.0
-     - +20.8 to +21.3
-     - -0.1 to 0.0
+     - +20.8 to +21.7
+     - -0.1
    * - south
      - ``reg_write``, ``reg_wdata[10]``, ``[24]``, ``tdi``
      - ``reg_rdata[9]``, ``[18]``, ``[28]``, ``tdo``
-     - +1.8 to +2.0
-     - +36.7 to +39.7
-     - -0.1 to +0.1
+     - +1.2 to +2.0
+     - +38.2 to +60.0
+     - -0.2 to +0.1
      - 0.0
-     - +19.9 to +21.0
+     - +19.7 to +23.3
      - -0.2 to -0.1
 
 What was not checked
@@ -436,5 +437,8 @@ What was not checked
 - The model was compared with the flat timer for setup at SS and hold at FF only. The TT model, hold at SS and
   the slice's models against the slice's netlist were not compared.
 - The tile's views are not judged by the sign-off command, because no level above reads them.
-- The open item of top-23e: the static drop as the sign-off command counts it at the slices' current nodes
+- The open item of top-24c: the static drop as the sign-off command counts it at the slices' current nodes
   (section Power).
+- Two listed misses of the layout: the clock slew at the input of the clock buffer beside each slice copy's
+  macro 0 (61.9 ps at SS against 60 ps, section Clocks), and a hop of 46.5 um in top scan chain 11 against the
+  40 um limit. The chain shifts in the gate-level flush (Lechwe-VMAP test note).

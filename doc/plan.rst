@@ -1001,21 +1001,17 @@ case in ``tests/cases/model``.
 Status
 ------
 
-The RTL is frozen from commit 4255c25 on. The bench reaches 99.4% of the lines and
-99.1% of the branches of the slice's RTL and 99.2% and 99.1% of the top's, and
-catches 29 of 30 drawn mutants in the slice and 28 of 30 in the top (17 of 20 in
-control logic at each level). A later RTL change needs a reason from a report, a
+The RTL is frozen from commit 4255c25 on. The README gives the bench's coverage and
+the mutants it catches at each level, from the last whole sign-off. A later RTL change needs a reason from a report, a
 review or a failing test, which its commit names. The last changes before the freeze
 came from the crossing check (the reset synchronizer's first stage) and from
-gate-level simulation (assertions that wait for the first reset). One change came
-after it (commit 557e746), from the top's timing report: the north port stages
+gate-level simulation (assertions that wait for the first reset). Two changes came
+after it. Commit 557e746, from the top's timing report: the north port stages
 prepare both next values of each register that a ready input reaches, so the ready
-only selects.
+only selects. Commit fde33bb, from failing directed runs on release 1.3: an
+overwrite whose new record or tail would start at 0xFFFFFFFF gives SPAN, a failed
+overwrite of a clean leaf waits for the writebacks open in the bank's buffer, and
+``reg_rdata`` passes the register port's reset gate.
 
-Both levels reach routed GDS with one bank. The slice passes the whole sign-off
-(see its record with the runs). The top's whole sign-off fails static drop, one
-gate-level run and a stale pending row, and leaves setup by 3.5 ps on its north
-inputs and the clock-pin slew limit open; the list of open items in the README gives
-each with its run. The project's own drop check, with each
-slice's current over its supply pins, reads 2.67% on VDD and 4.20% on VSS on
-top-15, worst at the east end of the spine.
+Both levels reach routed GDS with one bank. The README gives the state of the
+sign-off of each level and every open item with its run.

@@ -1,6 +1,33 @@
 Flat timing across the levels
 =============================
 
+Closing build (slice-21 and top-24c)
+------------------------------------
+
+The ``flat-timing`` step on the layouts of the repaired RTL (``top_24_repaired_rtl.rst``), at commit 255f0f3, ran
+in 213 s. The slack part passed, and the clock part failed at one pin inside the slice, which
+``signoff/pending`` lists (``flat-timing``)::
+
+    mode     corner setup WNS ps   setup TNS ps  hold WNS ps    hold TNS ps   across setup    across hold
+    func     slow           4.4            0.0         10.7            0.0            4.4           64.6
+    func     fast         109.5            0.0          3.8            0.0          203.5           49.4
+    shift    slow        1687.0            0.0         10.7            0.0         1687.0           64.6
+    shift    fast        2038.2            0.0          3.8            0.0         2346.5           49.4
+    flat_slack: PASS
+    mode     insertion   sinks  in slice registers    slices     spine
+    func         626.5   59794      55.0      30.7      62.8      50.2
+    func at slow: clock clk, 64422 pins, worst slew 61.9 ps at u_slice0/clkbuf_macro_0/A, limit 60.0 ps
+    func at slow: clock reg_clk, 203 pins, worst slew 54.0 ps at clkbuf_1_0_0_reg_clk_entry/A, limit 60.0 ps
+    func at slow: clock tck, 174 pins, worst slew 55.7 ps at clkbuf_0_tck_entry/A, limit 60.0 ps
+    FAIL  func at slow: slew 61.9 ps at u_slice0/clkbuf_macro_0/A, limit 60.0
+    flat_clocks: FAIL
+
+The capture and bist modes read as func, and the failing pin is the same in each of the four slice copies and
+every mode at SS. It is the input of the clock buffer beside the slice's macro 0, fed across the macro, which the
+slice's ECO read at 52.4 ps on its own extraction. Every pin of the top's own trees is within 55.7 ps, the clock
+repeaters see 35.2 ps (``clk``), 36.8 ps (``reg_clk``) and 40.0 ps (``tck``), and the insertion stays 23.5 ps
+under the 650 ps limit.
+
 Closing build (slice-20 and top-23e)
 ------------------------------------
 

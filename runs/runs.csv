@@ -75,3 +75,4 @@ top-24b,vmap_top,final (slice-21; third ECO round on the north inputs),457.8 x 3
 slice-22,vmap_slice,final (clock buffers enlarged from 48 ps; dropped),222.0 x 126.9,56251,8796,61.1,28.7,15.0,0,6.5,,0,top_24_repaired_rtl.rst
 top-25,vmap_top,eco (slice-22; dropped),457.8 x 323.8,61064,,,20.0,-5.1,-6.3,-5.0,263,0,top_24_repaired_rtl.rst
 top-26,vmap_top,final (slice-22; late buffers only on early leaves; dropped),457.8 x 323.8,59170,,,20.0,6.6,0,-2.8,152,0,top_24_repaired_rtl.rst
+top-24c,vmap_top,final (top-24b; port buffer back on nf_ready in the third ECO round),457.8 x 323.8,59333,,,21.2,-8.6,-32.7,-5.4,199,0,top_24_repaired_rtl.rst

@@ -1,6 +1,32 @@
 Whole sign-off of the slice
 ===========================
 
+Closing run of commit 6c66250 (slice-21)
+----------------------------------------
+
+``make signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` at commit 6c66250 ran in the build that had laid out
+slice-21 and top-24b from the repaired RTL (``top_24_repaired_rtl.rst``). Every layout stage's key matched its
+inputs, so the invocation ran the sign-off steps. A clean checkout of the same commit rebuilt both final DEFs byte
+for byte in the local run of ``.ci/run``. The slice's run took 59 minutes, beside other runs on the machine, and
+ended in SIGNOFF PASS. ``--record`` renewed ``runs/signoff.csv`` with the new layout's figures::
+
+    PASS  slack        72 of 72 items passed, 1477 s
+    PASS  gatesim      24 of 24 items passed, 1872 s
+    PASS  ir           2 of 2 items passed, 1966 s
+    PASS  drc          3 of 3 items passed, 2014 s
+    PASS  mutants      2 of 2 items passed, 2181 s
+    PASS  clocks       20 of 20 items passed, 3521 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vmap_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of slice-21: setup +20.8 ps at SS, +106.4 at TT, +144.6 ps at FF in func, capture and bist (shift
++1735.2 ps at SS); hold +6.3 ps at FF, +12.1 at TT, +20.0 ps at SS in every mode; drop 0.405% on VDD and 0.403%
+on VSS (limit 0.6%); power 66.4 mW; clock slew 38.2 ps (TT), skew 29.1 ps, port skew 15.7 ps; utilization 61.6%;
+coverage 99.6% of lines and 99.3% of branches; mutants 29 of 30 and 17 of 20 control mutants caught, the four
+survivors those of the table in ``tb/README.rst``. The bench, with the directed parts for the three repairs, passed
+15 of 15 items in the command's simulator.
+
 Closing run of commit acdf139
 -----------------------------
 

@@ -43,6 +43,22 @@ The pin is inside the slice: the input of the clock buffer beside macro 0, fed a
 slew on its own extraction for timing, where that pin read 52.4 ps; OpenROAD's extraction of the final DEF, with
 coupling, which the flat check uses, reads 61.9 ps. The same pin read within the limit on slice-20.
 
+top-24c: a buffer back on nf_ready
+----------------------------------
+
+The whole sign-off of top-24b (begun at commit 6c66250 and stopped) failed one electrical item::
+
+    FAIL  electrical   24 of 25 items passed, 1262 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: nf_ready
+
+The general ECO's setup repair had removed the port's buffer, so ``nf_ready`` drove an AND3 directly. The third
+round now puts a buffer back on every input port that reaches a gate directly, the one of BUFx4, BUFx6f and BUFx2
+(SLVT) that leaves the most setup slack (commit 255f0f3). On top-24c it placed a BUFx6f on ``nf_ready``. The
+buffer cost the ``nf_ready`` paths about 8 ps of setup, which the round won back by taking 6 hold buffers off
+their paths, accepting an edit when the endpoint's worse side improves and its hold stays at or above 0. One
+endpoint, ``u_fetch_final.g_port.u_stage.entry_valid[0]``, read hold -0.2 ps on the round's own timing and found
+no edit. The figures of top-24c's whole sign-off are in ``signoff_top.rst``.
+
 Tried and dropped
 -----------------
 
@@ -59,7 +75,7 @@ Tried and dropped
   round saw those paths at +5.7 ps on its own timing, where the command's reference register for the input
   budgets differs, and did not act.
 
-Neither change is in the flow. The closing build is slice-21 with top-24b, on which the flat clock check misses
+Neither change is in the flow. The closing build is slice-21 with top-24c, on which the flat clock check misses
 by 1.9 ps at the four copies of one slice pin.
 
 Results
