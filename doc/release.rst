@@ -1,3 +1,112 @@
+Release 1.4
+===========
+
+Release 1.4 mends three defects of release 1.3 and is laid out again. The slice is signed off and the top is not:
+the top's whole run ends in SIGNOFF OPEN, and its one open item is the static drop as the sign-off command counts
+it, at one current node for each slice copy, a ``tool:`` row; the project's own drop check, which stands in for
+it, passes. The layout has two listed misses outside the sign-off command: a clock slew of 61.9 ps against 60 ps at
+one pin inside the slice, and a 46.5 um hop in one top scan chain against 40 um. All are in ``signoff/pending`` and
+below.
+
+Release 1.4 is the commit of main that adds this section. Its layouts are slice-21 and top-24c, on which the
+sign-off ran at commit 255f0f3 (slice-21 with ``make signoff`` begun at 6c66250, whose slice inputs are those of
+255f0f3). Later commits change documents and records, and no input of either layout or of either sign-off
+configuration.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Failed or open
+     - Record
+   * - ``vmap_slice`` (slice-21)
+     - SIGNOFF PASS, 28 checks passed (record written, ``--record``)
+     - none
+     - ``runs/signoff_slice.rst``
+   * - ``vmap_top`` (top-24c)
+     - SIGNOFF OPEN, 28 checks passed (record written); open: ir
+     - ir: 4.57% / 4.51% at the slices' current nodes (``tool:`` row); the top's own nodes read 1.50% / 1.45%
+     - ``runs/signoff_top.rst``
+
+No release run (``signoff run --release``) was made on these layouts. Setup and hold per mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS, func / capture / bist
+     - Setup at FF
+     - Setup at SS, shift
+     - Hold at FF
+     - Hold at SS
+   * - ``vmap_slice``
+     - +20.8 ps
+     - +144.6 ps
+     - +1735.2 ps
+     - +6.3 ps
+     - +20.0 ps
+   * - ``vmap_top``
+     - +2.3 ps
+     - +124.2 ps
+     - +1723.6 ps
+     - +1.4 ps
+     - +8.1 ps
+
+Flat timing passed its slack (setup +4.4 ps at SS, hold +3.8 ps at FF) and failed its clock check at the slice pin
+above (``runs/flat_timing.rst``). The own checks passed apart from the listed chain hop, and the gate-level benches
+passed (``doc/test.rst``). ``make views views-ports views-signoff`` on that build wrote every hand-off view and
+passed its comparisons (2.0 ps setup, 0.3 ps hold) and view checks (macros 15 of 15, corners 17 of 17).
+
+Known misses
+------------
+
+- Static drop at the top as the sign-off command counts it (above). The own drop check reads the top at 1.63% on VDD and 1.45% on VSS against 1.8%, and the tile at 1.25 times peak at 2.67% / 2.43% against 3%.
+- The clock slew at the input of the clock buffer beside each slice copy's macro 0: 61.9 ps at SS against 60 ps
+  (``runs/top_24_repaired_rtl.rst``).
+- A hop of 46.5 um in top scan chain 11 against 40 um on the placed and final DEFs, and one of 41.1 um in slice
+  chain 1 on the slice's placed DEF (39.3 um on its final DEF).
+- The tile's timing model leaves the 5% derates out of its clock-to-output arcs, so the chip must time the tile
+  with cell derates of 0.95 and 1.05 on its instance (``doc/integration.rst``).
+- Each bump's pad is taken to contact its M9 strap along 16 um (``doc/integration.rst``, section Power).
+- The SRAM views are typical-only, so every figure that involves them is an estimate.
+
+Changes from release 1.3
+------------------------
+
+- An overwrite whose new record or tail would start at LBA 0xFFFFFFFF, which no key can hold, completes with
+  SPAN and leaves the leaf unchanged (interface specification, sections Overwrite and Status codes). Release 1.3
+  completed it OK and lost that part of the mapping.
+- A SPAN or LEAF_FULL completion on a clean leaf waits for the writebacks open in the bank's buffer, so it never
+  overtakes a writeback of its leaf that a WRITEBACK command started. Release 1.3 offered it at once.
+- ``reg_rdata`` passes the same reset gate as ``reg_ack``, so it is 0 whenever ``reg_ack`` is low, in a register
+  port reset too (interface specification, sections Clocks and Ports during reset). Release 1.3 held the read
+  data for one ``reg_clk`` cycle after the gate had closed.
+- The bench has a directed part for each of the three (``tb/README.rst``), and ``make review-cases`` shows each
+  failing on release 1.3's RTL for that defect.
+- The interface specification's ordering row "A volume-table write against a request to that volume" is
+  corrected: a request that transfers after ``reg_ack`` of the high-word write has risen uses the new entry, and
+  an earlier one the old or the new entry, since the entry is read when the request leaves the request queue.
+  Release 1.3's row promised the old entry to every request that transferred before the write. The
+  specification also corrects the node bits of children 4 to 7 and adds the rules on a core reset and
+  ``req_valid`` and ``fill_valid``, a volume entry with valid 0, DUP_TAG, the node address of a command, a
+  beat of index 0 during a burst and a lookup past 2^32. The test note's shift step times ``scan_in`` and
+  ``scan_en`` from the rising edge of ``clk``.
+- The top's sign-off configuration lists as offset registers exactly those that the clock script clocks behind a
+  late buffer, and waives the crossing from the slices' node address on bits 63 to 40 alone, which the slice
+  ties. ``own-exceptions-top`` checks both against the final netlists.
+- The drop check fails when the slice's sign-off report is missing.
+- The top's ECO has a third round for the north inputs' endpoints (``runs/top_24_repaired_rtl.rst``).
+
+Hand-off and rebuilding
+-----------------------
+
+``make views`` writes the hand-off views into ``build/views``, and ``make signoff THREADS=4`` rebuilds both levels
+and runs the whole sign-off; the layout is reproduced exactly only at four threads.
+
 Release 1.3
 ===========
 

@@ -1,6 +1,41 @@
 Whole sign-off of the top
 =========================
 
+Closing run of commit 255f0f3 (top-24c)
+---------------------------------------
+
+``make signoff-top SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record`` (through ``scripts/run_steps.sh``) at commit 255f0f3 on
+top-24c, the layout of the repaired RTL with the ECO's third round putting a buffer back on ``nf_ready``
+(``top_24_repaired_rtl.rst``), over slice-21. A first whole run on top-24b had failed its electrical check on that
+port and was stopped. The run ended as follows::
+
+    PASS  electrical   25 of 25 items passed, 1537 s
+    PASS  slack        84 of 84 items passed, 1542 s
+    PASS  power        5 of 5 items passed, 1712 s
+    OPEN  ir           0 of 2 items passed, 2126 s
+            fail drop/VDD: 4.5676 % (at most 1.8), 32 mV at u_slice3 (345.261, 260.733) [open: tool: the command c ...
+            fail drop/VSS: 4.5111 % (at most 1.8), 31.6 mV at u_slice1 (118.077, 261.117) [open: tool: the command ...
+    PASS  clocks       44 of 44 items passed, 4194 s
+    PASS  mutants      2 of 2 items passed, 5088 s
+    PASS  drc          3 of 3 items passed, 5923 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN vmap_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures of top-24c: setup +2.3 ps at SS, +80.1 at TT, +124.2 ps at FF in func, capture and bist, +1723.6 ps at SS in
+shift; hold +1.4 ps at FF, +4.5 at TT, +8.1 ps at SS; power 342.9 mW; clock slew 33.0 ps (TT), skew 81.2 ps, port
+skew 21.2 ps; coverage 99.3% of lines and 99.3% of branches; mutants 27 of 30 and 17 of 20 control mutants caught,
+the survivors in the table of ``tb/README.rst``. The static drop at the slices' current nodes reads as on every
+layout since top-18b, and the top's own nodes read at most 1.50% on VDD and 1.45% on VSS.
+
+The other steps on the same build: ``own-checks-slice`` passed; ``flat-timing`` passed its slack and failed its
+clock check at the listed slice pin (``flat_timing.rst``); ``gates`` passed in 1,043 s. The top's own checks ran
+one by one on top-24c (``make own-vt-top own-hold-top own-channels-top own-chains-top own-ir-top
+own-exceptions-top bist-power-top``, outside ``own-checks-top``, which was stopped to land): SLVT 21.22%, hold
+buffers 2.51%, ten channels of at most 12 um, the drop check at 1.630% on VDD and 1.450% on VSS for the top and
+2.673% / 2.432% for the tile at 1.25 times peak, the offset and crossing check, and the memory test 4.7% under the
+workload's power, all passing; the chain check fails on the listed 46.5 um hop.
+
 Closing run of commit acdf139 (top-23e)
 ---------------------------------------
 
