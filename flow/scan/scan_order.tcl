@@ -498,3 +498,175 @@ proc scan::repair {path limit} {
     }
     return $path
 }
+
+# Two-opt on the longest hop over the limit: reversing the stretch between it and another hop swaps both for
+# two new ones, which is kept where the longer new hop is shorter than the long one. The first and the last
+# unit stay where they are, as at a chain's feed and at the slice pin.
+proc scan::untangle {path limit} {
+    set count [llength $path]
+    for {set round 0} {$round < 200} {incr round} {
+        set worst 0
+        set at -1
+        for {set i 0} {$i + 1 < $count} {incr i} {
+            set hop [scan::distance [lindex $path $i] [lindex $path [expr {$i + 1}]]]
+            if {$hop > $worst} {
+                set worst $hop
+                set at $i
+            }
+        }
+        if {$worst <= $limit} {
+            break
+        }
+        set from [lindex $path $at]
+        set to [lindex $path [expr {$at + 1}]]
+        set best $worst
+        set pick -1
+        for {set j 0} {$j + 1 < $count} {incr j} {
+            if {abs($j - $at) <= 1} {
+                continue
+            }
+            set near [lindex $path $j]
+            set far [lindex $path [expr {$j + 1}]]
+            set longer [expr {max([scan::distance $from $near], [scan::distance $to $far])}]
+            if {$longer < $best} {
+                set best $longer
+                set pick $j
+            }
+        }
+        if {$pick < 0} {
+            break
+        }
+        if {$pick > $at} {
+            set first [expr {$at + 1}]
+            set last $pick
+        } else {
+            set first [expr {$pick + 1}]
+            set last $at
+        }
+        set path [concat [lrange $path 0 [expr {$first - 1}]] [lreverse [lrange $path $first $last]] \
+            [lrange $path [expr {$last + 1}] end]]
+    }
+    return $path
+}
+
+# A hop over the limit that two-opt leaves lies between two groups of the chain's flops, as did one of 40.5 um
+# after repair alone (top-23c), or runs out to a flop that legalization left among another chain's, as did
+# two of 39 um on each side of one slice flop (slice-21). Such a hop either takes a flop of the same clock from
+# another chain that lies between its ends, where the gap that the flop leaves stays within the limit, or
+# gives one of its two flops to another chain, between the two neighbours there that are nearest to it, where
+# the gap that it leaves is short. Whichever leaves the shorter longest hop is done. No chain gains or loses
+# more than eight units, so the lengths stay within 2%. Both run at the limit and not at the aim, since at the
+# aim they reordered most chains and the placement that followed missed setup by 16 ps (top-23d). With
+# fixed_ends set, no path gives up its first unit either, as where a path is a stretch between two latches.
+# A hop that neither can mend is left, and the next one is tried.
+proc scan::lend {paths limit {fixed_ends 0}} {
+    set indexes [dict keys $paths]
+    set moved [dict create]
+    foreach index $indexes {
+        dict set moved $index 0
+    }
+    set stuck {}
+    for {set round 0} {$round < 200} {incr round} {
+        set worst $limit
+        set at {}
+        foreach index $indexes {
+            set path [dict get $paths $index]
+            for {set i 0} {$i + 1 < [llength $path]} {incr i} {
+                set hop [scan::distance [lindex $path $i] [lindex $path [expr {$i + 1}]]]
+                if {$hop > $worst && ![dict exists $stuck [lindex $path $i 4],[lindex $path [expr {$i + 1}] 4]]} {
+                    set worst $hop
+                    set at [list $index $i]
+                }
+            }
+        }
+        if {[llength $at] == 0} {
+            break
+        }
+        lassign $at index i
+        set path [dict get $paths $index]
+        set from [lindex $path $i]
+        set to [lindex $path [expr {$i + 1}]]
+        set best $worst
+        set pick {}
+
+        # a flop lent from another chain
+        if {[dict get $moved $index] < 8} {
+            foreach other $indexes {
+                if {$other == $index || [dict get $moved $other] <= -8} {
+                    continue
+                }
+                set donor [dict get $paths $other]
+                for {set k $fixed_ends} {$k + 1 < [llength $donor]} {incr k} {
+                    set unit [lindex $donor $k]
+                    if {[lindex $unit 3] ne [lindex $from 3] && [lindex $unit 3] ne [lindex $to 3]} {
+                        continue
+                    }
+                    set longer [expr {max([scan::distance $from $unit], [scan::distance $unit $to])}]
+                    if {$longer >= $best} {
+                        continue
+                    }
+                    if {$k > 0 && [scan::distance [lindex $donor [expr {$k - 1}]] [lindex $donor [expr {$k + 1}]]] > $limit} {
+                        continue
+                    }
+                    set best $longer
+                    set pick [list lend $other $k]
+                }
+            }
+        }
+
+        # one of the hop's flops given to another chain; a chain's first and last unit stay
+        if {[dict get $moved $index] > -8} {
+            foreach p [list $i [expr {$i + 1}]] {
+                if {$p < 1 || $p + 2 > [llength $path]} {
+                    continue
+                }
+                set unit [lindex $path $p]
+                set gap [scan::distance [lindex $path [expr {$p - 1}]] [lindex $path [expr {$p + 1}]]]
+                if {$gap >= $best} {
+                    continue
+                }
+                foreach other $indexes {
+                    if {$other == $index || [dict get $moved $other] >= 8} {
+                        continue
+                    }
+                    set taker [dict get $paths $other]
+                    for {set j 0} {$j + 1 < [llength $taker]} {incr j} {
+                        set left [lindex $taker $j]
+                        set right [lindex $taker [expr {$j + 1}]]
+                        if {[lindex $unit 3] ne [lindex $left 3] && [lindex $unit 3] ne [lindex $right 3]} {
+                            continue
+                        }
+                        set longer [expr {max($gap, [scan::distance $left $unit], [scan::distance $unit $right])}]
+                        if {$longer < $best} {
+                            set best $longer
+                            set pick [list give $p $other $j]
+                        }
+                    }
+                }
+            }
+        }
+
+        if {[llength $pick] == 0} {
+            dict set stuck [lindex $from 4],[lindex $to 4] 1
+            continue
+        }
+        if {[lindex $pick 0] eq "lend"} {
+            lassign $pick kind other k
+            set donor [dict get $paths $other]
+            set unit [lindex $donor $k]
+            dict set paths $other [lreplace $donor $k $k]
+            dict set paths $index [linsert $path [expr {$i + 1}] $unit]
+            dict incr moved $other -1
+            dict incr moved $index
+        } else {
+            lassign $pick kind p other j
+            set unit [lindex $path $p]
+            dict set paths $index [lreplace $path $p $p]
+            dict set paths $other [linsert [dict get $paths $other] [expr {$j + 1}] $unit]
+            dict incr moved $index -1
+            dict incr moved $other
+        }
+        set stuck {}
+    }
+    return $paths
+}

@@ -282,3 +282,39 @@ proc scan::write_report {block chains summary block_chains hop_limit report_file
         puts "$caller: warning, a hop is longer than $hop_limit um"
     }
 }
+
+# scan inputs behind a net, through buffers and inverters: flops' SI, latches' D, output ports, and a hardened
+# block's scan inputs
+proc scan::shift_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending current]
+        foreach bterm [$current getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDFH* $master] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[string match DLL* $master] && $pin eq "D"} {
+                lappend found [list latch $inst]
+            } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+                lappend found [list block $iterm]
+            } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $found
+}

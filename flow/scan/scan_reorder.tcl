@@ -7,44 +7,16 @@ set chain_count [scan::setting SCAN_CHAINS 4]
 set hop_limit [scan::setting SCAN_HOP_LIMIT 40]
 # Cells still move after the chains are made, in legalization and repair, so the order aims at a quarter less.
 set hop_aim [scan::setting SCAN_HOP_AIM [expr {0.75 * $hop_limit}]]
+# Hops over this are mended once the order is made, by two-opt and by a flop lent from another chain,
+# leaving room for the moves of the steps that follow.
+set hop_legal [scan::setting SCAN_HOP_LEGAL [expr {0.9 * $hop_limit}]]
 set sync_first [scan::setting SCAN_SYNC_FIRST {*_sync.meta*}]
 set report_file [scan::setting SCAN_REPORT scan_chains.rpt]
 
-# scan inputs behind a net, through buffers and inverters
-proc scan::shift_loads {net} {
-    set found {}
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending current]
-        foreach bterm [$current getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found [list port $bterm]
-            }
-        }
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDFH* $master] && $pin eq "SI"} {
-                lappend found [list flop $inst]
-            } elseif {[string match DLL* $master] && $pin eq "D"} {
-                lappend found [list latch $inst]
-            } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            }
-        }
-    }
-    return $found
-}
-
 set summary {}
 set chains {}
+set paths {}
+set traced {}
 set reordered 0
 for {set index 0} {$index < $chain_count} {incr index} {
     set in_port [$block findBTerm "scan_in\[$index\]"]
@@ -142,15 +114,27 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     set path [scan::order $units [scan::center $in_port] $tile [expr {$hop_limit * $dbu / 2}]]
     set path [scan::repair $path [expr {$hop_aim * $dbu}]]
+    dict set paths $index [scan::untangle $path [expr {$hop_legal * $dbu}]]
+    dict set traced $index [list $in_port $out_port $latch $entry_net [llength $flops]]
+}
 
-    # stitch again
-    set old_nets {}
+# A hop that two-opt leaves takes a flop from another chain. Each chain keeps its first and last flop.
+if {[dict size $paths] > 1} {
+    set paths [scan::lend $paths [expr {$hop_legal * $dbu}] 1]
+}
+
+# stitch again
+set old_nets {}
+dict for {index path} $paths {
+    lassign [dict get $traced $index] in_port out_port latch entry_net traced_count
     set net $entry_net
     set elements [list [list [$in_port getName] port {*}[scan::center $in_port]]]
     set leaves 0
+    set count 0
     set previous_leaf ""
     foreach unit $path {
         foreach inst [lrange $unit 4 end] {
+            incr count
             set shift_in [$inst findITerm SI]
             lappend old_nets [$shift_in getNet]
             $shift_in disconnect
@@ -179,14 +163,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
     $latch setPlacementStatus PLACED
     lappend elements [list [$latch getName] latch {*}[scan::center $last] [scan::clock_root [[$last findITerm CLK] getNet]]]
     lappend elements [list [$out_port getName] port {*}[scan::center $out_port]]
-    foreach old [lsort -unique $old_nets] {
-        if {$old ne "NULL"} {
-            scan::prune $old
-        }
-    }
     dict set summary $index $elements
     incr reordered
-    puts "scan_reorder.tcl: chain $index, [llength $flops] flops over $leaves runs of one leaf"
+    puts "scan_reorder.tcl: chain $index, $count flops ($traced_count as traced) over $leaves runs of one leaf"
+}
+foreach old [lsort -unique $old_nets] {
+    if {$old ne "NULL"} {
+        scan::prune $old
+    }
 }
 
 if {$reordered == $chain_count} {

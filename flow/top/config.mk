@@ -55,9 +55,11 @@ export MACRO_PLACE_HALO = 1.0 1.0
 # Scan flops replace plain ones before anything is placed, and sixteen chains, each a top segment that ends
 # in one slice chain, are stitched once global placement has placed the pins. Stitched later, on the legal
 # placement, the stitcher's partition came out unbalanced in two of three runs (45 to 1,558 flops a chain).
+# After the placement's repair, place_scan.tcl mends on the legal placement the hops that moves have made long.
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan/scan_swap.tcl
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_tie.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/place_scan.tcl
 export SCAN_CHAINS = 16
 export SCAN_REPORT ?= $(PROJECT_ROOT)/build/top/scan_chains.rpt
 

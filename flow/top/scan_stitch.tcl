@@ -421,127 +421,6 @@ proc chain_path {units start pin tile penalty} {
     return $path
 }
 
-# Two-opt on the longest hop over the limit: reversing the stretch between it and another hop swaps both for
-# two new ones, which is kept where the longer new hop is shorter than the long one. The last unit, at the
-# slice pin, stays last.
-proc untangle {path limit} {
-    set count [llength $path]
-    for {set round 0} {$round < 200} {incr round} {
-        set worst 0
-        set at -1
-        for {set i 0} {$i + 1 < $count} {incr i} {
-            set hop [scan::distance [lindex $path $i] [lindex $path [expr {$i + 1}]]]
-            if {$hop > $worst} {
-                set worst $hop
-                set at $i
-            }
-        }
-        if {$worst <= $limit} {
-            break
-        }
-        set from [lindex $path $at]
-        set to [lindex $path [expr {$at + 1}]]
-        set best $worst
-        set pick -1
-        for {set j 0} {$j + 1 < $count} {incr j} {
-            if {abs($j - $at) <= 1} {
-                continue
-            }
-            set near [lindex $path $j]
-            set far [lindex $path [expr {$j + 1}]]
-            set longer [expr {max([scan::distance $from $near], [scan::distance $to $far])}]
-            if {$longer < $best} {
-                set best $longer
-                set pick $j
-            }
-        }
-        if {$pick < 0} {
-            break
-        }
-        if {$pick > $at} {
-            set first [expr {$at + 1}]
-            set last $pick
-        } else {
-            set first [expr {$pick + 1}]
-            set last $at
-        }
-        set path [concat [lrange $path 0 [expr {$first - 1}]] [lreverse [lrange $path $first $last]] \
-            [lrange $path [expr {$last + 1}] end]]
-    }
-    return $path
-}
-
-# A hop over the limit that two-opt leaves lies between two groups of the chain's flops, as did one of 40.5 um
-# after repair alone (top-23c). It takes a flop of the same clock from another chain of the part that lies
-# between its ends, where the gap that the flop leaves stays within the limit. No chain gains or loses more
-# than eight units, so the lengths stay within 2%. Both run at the limit and not at the aim, since at the aim
-# they reordered most chains and the placement that followed missed setup by 16 ps (top-23d).
-proc lend {paths limit} {
-    set indexes [dict keys $paths]
-    set moved [dict create]
-    foreach index $indexes {
-        dict set moved $index 0
-    }
-    for {set round 0} {$round < 100} {incr round} {
-        set worst $limit
-        set at {}
-        foreach index $indexes {
-            set path [dict get $paths $index]
-            for {set i 0} {$i + 1 < [llength $path]} {incr i} {
-                set hop [scan::distance [lindex $path $i] [lindex $path [expr {$i + 1}]]]
-                if {$hop > $worst} {
-                    set worst $hop
-                    set at [list $index $i]
-                }
-            }
-        }
-        if {[llength $at] == 0} {
-            break
-        }
-        lassign $at index i
-        if {[dict get $moved $index] >= 8} {
-            break
-        }
-        set path [dict get $paths $index]
-        set from [lindex $path $i]
-        set to [lindex $path [expr {$i + 1}]]
-        set best $worst
-        set pick {}
-        foreach other $indexes {
-            if {$other == $index || [dict get $moved $other] <= -8} {
-                continue
-            }
-            set donor [dict get $paths $other]
-            for {set k 0} {$k + 1 < [llength $donor]} {incr k} {
-                set unit [lindex $donor $k]
-                if {[lindex $unit 3] ne [lindex $from 3] && [lindex $unit 3] ne [lindex $to 3]} {
-                    continue
-                }
-                set longer [expr {max([scan::distance $from $unit], [scan::distance $unit $to])}]
-                if {$longer >= $best} {
-                    continue
-                }
-                if {$k > 0 && [scan::distance [lindex $donor [expr {$k - 1}]] [lindex $donor [expr {$k + 1}]]] > $limit} {
-                    continue
-                }
-                set best $longer
-                set pick [list $other $k]
-            }
-        }
-        if {[llength $pick] == 0} {
-            break
-        }
-        lassign $pick other k
-        set donor [dict get $paths $other]
-        set unit [lindex $donor $k]
-        dict set paths $other [lreplace $donor $k $k]
-        dict set paths $index [linsert $path [expr {$i + 1}] $unit]
-        dict incr moved $other -1
-        dict incr moved $index
-    }
-    return $paths
-}
-
 # chains by place
 set penalty [expr {$hop_limit * $dbu / 2}]
 set orders {}
@@ -574,12 +453,12 @@ foreach part [split_parts $units $chains [expr {2 * $dbu}]] {
             set path [chain_path $members [scan::center [$block findBTerm "scan_in\[$index\]"]] [lrange $chain 1 2] $tile $penalty]
             # repair keeps the first flop in place, which must be the one at the pin
             set path [lreverse [scan::repair [lreverse $path] [expr {$hop_aim * $dbu}]]]
-            dict set paths $index [untangle $path [expr {$hop_limit * $dbu}]]
+            dict set paths $index [scan::untangle $path [expr {$hop_limit * $dbu}]]
         }
         if {$longest == inf} {
             continue
         }
-        set paths [lend $paths [expr {$hop_limit * $dbu}]]
+        set paths [scan::lend $paths [expr {$hop_limit * $dbu}]]
         foreach chain $part_chains {
             set path [dict get $paths [lindex $chain 0]]
             set longest [expr {max($longest, [scan::distance [lindex $path end] [lrange $chain 1 2]])}]
