@@ -35,8 +35,34 @@ foreach net [$block getNets] {
     }
 }
 
-# clock buffers whose loads see more than ECO_CLOCK_SLEW on the extracted wires at the slow corner
-# are made larger, as the specification holds every pin of the tree to 60 ps there
+# Clock slew is judged on CLOCK_SPEF, OpenROAD's extraction of the routed DEF with coupling, which is how the
+# sign-off and flat timing of the tile get the slice's parasitics. The extraction above read 52.4 ps at the
+# input of the clock buffer beside macro 0 of slice-21, fed across the macro, where flat timing read 61.9 ps.
+read_spef -corner slow $::env(CLOCK_SPEF)
+read_spef -corner fast $::env(CLOCK_SPEF)
+proc worst_clock_slew {} {
+    set worst 0.0
+    set where ""
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+                if {[llength $pin] == 1 && [get_property $pin slew_max] > $worst} {
+                    set worst [get_property $pin slew_max]
+                    set where [get_full_name $pin]
+                }
+            }
+        }
+    }
+    return [format "%.1f ps at %s" $worst $where]
+}
+puts "eco.tcl: before, worst clock slew [worst_clock_slew] on CLOCK_SPEF"
+
+# clock buffers whose loads see more than ECO_CLOCK_SLEW there at the slow corner are made larger, as the
+# specification holds every pin of the tree to 60 ps
 set sizes [list BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
 set resized 0
 foreach round {1 2} {
@@ -97,7 +123,10 @@ foreach net [$block getNets] {
     }
 }
 
+puts "eco.tcl: after resizing, worst clock slew [worst_clock_slew] on CLOCK_SPEF with the new drivers"
+
 # hold repair on extracted parasitics, in rounds
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 # The fillers go first so that new buffers can be legalized. Setup keeps its margin of 0, so hold takes no
 # setup slack that the routed slice has not got. The wires of the touched nets then go, and the router lays
 # them again. Larger gates move their registers' clocks, which the repair sees only

@@ -24,7 +24,7 @@ SLICE_GRT_KEY := $(call digest,flow/slice/route.mk flow/slice/global_route.tcl f
 SLICE_ROUTE_KEY := $(call digest,,$(SLICE_GRT_KEY))
 SLICE_ECO_HOLD_MARGIN ?= 3
 SLICE_ECO_CLOCK_SLEW ?= 55
-SLICE_ECO_KEY := $(call digest,flow/slice/eco.tcl,$(SLICE_ROUTE_KEY) $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_CLOCK_SLEW))
+SLICE_ECO_KEY := $(call digest,flow/slice/eco.tcl scripts/extract_spef.tcl,$(SLICE_ROUTE_KEY) $(SLICE_ECO_HOLD_MARGIN) $(SLICE_ECO_CLOCK_SLEW))
 SLICE_FINAL_KEY := $(call digest,,$(SLICE_ECO_KEY))
 $(call expire,$(SLICE)/synth.key,$(SLICE_SYNTH_KEY))
 $(call expire,$(SLICE)/floorplan.key,$(SLICE_FLOORPLAN_KEY))
@@ -108,11 +108,15 @@ $(SLICE)/route.key: | $(SLICE)/grt.key
 
 # The last hold misses are repaired on the routed slice with extracted parasitics, to SLICE_ECO_HOLD_MARGIN
 # in ps, after the clock buffers that drive more than SLICE_ECO_CLOCK_SLEW in ps are made larger, and only
-# the nets that the repair touched are routed again. The stock final stage then starts from
+# the nets that the repair touched are routed again. Clock slew is read on OpenROAD's extraction of the routed
+# DEF (scripts/extract_spef.tcl), as the tile's sign-off reads it. The stock final stage then starts from
 # the result.
 $(SLICE)/eco.key: | $(SLICE)/route.key
 	mkdir -p $(SLICE)/reports
-	DB=$(SLICE)/route.odb OUT=$(SLICE_RESULTS)/5_route.odb SDC=$(PROJECT)/$(SLICE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LEFS='$(SLICE_LEFS)' DEF=$(SLICE)/route.def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(SLICE)/route.spef \
+		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl > $(SLICE)/route.spef.log 2>&1 \
+		|| { tail -20 $(SLICE)/route.spef.log; exit 1; }
+	DB=$(SLICE)/route.odb CLOCK_SPEF=$(SLICE)/route.spef OUT=$(SLICE_RESULTS)/5_route.odb SDC=$(PROJECT)/$(SLICE_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(LIB_DIR)/fakeram_256x128.lib' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(LIB_DIR)/fakeram_256x128.lib' \
 		DONT_USE_CELLS='$(DONT_USE)' FILL_CELLS='$(call slice_setting,FILL_CELLS)' \
