@@ -6,14 +6,11 @@ foreach library $::env(FAST_LIBS) {
     read_liberty -corner fast $library
 }
 read_db $::env(DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE)
 # timing reads the extraction back from SPEF, as every tool takes it. The routed layout's parasitics come from
 # OpenROAD's extraction (extract.tcl), which is how the sign-off timing gets its own; the router's extraction
-# gave the long north input wires 38% less capacitance.
+# gave the long north input wires 38% less capacitance. They are read ahead of the constraints, whose port
+# budgets take their reference register from the clock arrival when they are read.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 proc extract {rules spef} {
     extract_parasitics -ext_model_file $rules
@@ -21,20 +18,63 @@ proc extract {rules spef} {
     read_spef $spef
 }
 read_spef $::env(ROUTED_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE)
+
+# Clock buffers whose loads see more than ECO_CLOCK_SLEW at the slow corner on this extraction are made larger,
+# as the specification holds every pin of the tree to 60 ps there. The tree builder left one reg_clk buffer of
+# top-27 driving a 98 um wire, at whose end flat timing read 66.3 ps. A larger cell has its pins elsewhere, so
+# the nets of every resized buffer are routed again below.
+set block [ord::get_db_block]
+set clock_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
+set resized_clock {}
+foreach round {1 2} {
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> size flavour]} {
+            continue
+        }
+        set index [lsearch -exact $clock_sizes $size]
+        if {$index < 0 || $index == [llength $clock_sizes] - 1} {
+            continue
+        }
+        set worst 0.0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+                if {[llength $pin] == 1} {
+                    set worst [expr {max($worst, [get_property $pin slew_max])}]
+                }
+            }
+        }
+        if {$worst > $::env(ECO_CLOCK_SLEW)} {
+            set master [[ord::get_db] findMaster [lindex $clock_sizes [expr {$index + 1}]]$flavour]
+            puts [format "eco: clock buffer %s made %s, %.1f ps at its loads" [$inst getName] [$master getName] $worst]
+            $inst swapMaster $master
+            dict set resized_clock [$inst getName] 1
+        }
+    }
+}
+puts "eco: [dict size $resized_clock] clock buffers made larger"
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 report_checks -path_delay max -group_path_count 10 -format end > $::env(OUT).setup_before.txt
 report_checks -path_delay min -group_path_count 10 -format end > $::env(OUT).hold_before.txt
-if {$setup >= 0 && $hold >= 0} {
+if {$setup >= 0 && $hold >= 0 && [dict size $resized_clock] == 0} {
     puts "eco: nothing to repair"
     write_db $::env(OUT)
     exit
 }
 
 # what each net connects before the edits
-set block [ord::get_db_block]
 proc net_terms {net} {
     set terms {}
     foreach term [$net getITerms] {
@@ -129,7 +169,8 @@ detailed_placement
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]
+        || [dict exists $resized_clock $name]} {
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL"} {

@@ -6,17 +6,24 @@ foreach library $::env(FAST_LIBS) {
     read_liberty -corner fast $library
 }
 read_db $::env(DB)
+# The extraction comes ahead of the constraints, whose port budgets take the register nearest the mean clock
+# arrival as their reference when they are read: read before it, they took one 6 ps earlier than on the routed
+# wires, and this round kept an edit at +5.8 ps of setup that the sign-off command read at -11.8 ps (top-27).
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(ROUTED_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ROUTED_SPEF)
 
 # The paths from the north inputs into their late-clocked registers have a window between setup at SS and hold at
 # FF that the general repair cannot aim at: its hold repair stops where a buffer would cost setup on its own
 # estimates, and its earlier hold buffers can leave a setup miss. Here each such endpoint is repaired alone on the
-# routed layout's extraction, and every edit is kept only if both checks of its endpoint keep the margin.
+# routed layout's extraction, and every edit is kept only if both checks of its endpoint keep their margins.
+# Setup keeps the larger one: with both corners in one session the budgets' reference is the register nearest
+# the mean at both, where the sign-off command, one corner a run, takes the one nearest the slow corner's mean,
+# and its timer read the north inputs some 5 ps worse still on top-27; hold matched it within 0.1 ps.
 set margin $::env(ECO_WINDOW_MARGIN)
+set setup_margin $::env(ECO_WINDOW_SETUP_MARGIN)
 set hold_cells $::env(ECO_WINDOW_BUFFERS)
 set block [ord::get_db_block]
 proc unbuffered_ports {} {
@@ -45,7 +52,7 @@ set port_buffers 0
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts [format "eco_window: before, setup %.1f ps, hold %.1f ps" $setup $hold]
-if {$setup >= $margin && $hold >= $margin && [llength [unbuffered_ports]] == 0} {
+if {$setup >= $setup_margin && $hold >= $margin && [llength [unbuffered_ports]] == 0} {
     puts "eco_window: nothing to repair"
     write_db $::env(OUT)
     exit
@@ -122,7 +129,7 @@ foreach port [unbuffered_ports] {
 
 # setup misses: hold buffers come off the input path while the endpoint's hold keeps the margin
 set removed 0
-foreach pin [endpoints max $margin] {
+foreach pin [endpoints max $setup_margin] {
     set name [get_full_name $pin]
     set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
     set buffers {}
@@ -140,7 +147,7 @@ foreach pin [endpoints max $margin] {
     }
     foreach inst $buffers {
         lassign [slacks $pin] setup hold
-        if {$setup >= $margin} {
+        if {$setup >= $setup_margin} {
             break
         }
         set buffer_name [$inst getName]
@@ -168,9 +175,10 @@ foreach pin [endpoints max $margin] {
     }
 }
 
-# hold misses: the least delay that clears the hold margin and keeps the setup margin. A buffer first goes on the
-# input of the register's driving gate that the hold path takes, which leaves the gate's other inputs as they
-# were. Then the driving gate takes its RVT twin, and a buffer goes before the register, with and without it.
+# hold misses: the least delay that clears the hold margin and keeps the setup margin, or failing that, both
+# margins less the hold margin. A buffer first goes on the input of the register's driving gate that the hold
+# path takes, which leaves the gate's other inputs as they were. Then the driving gate takes its RVT twin, and
+# a buffer goes before the register, with and without it.
 proc twin {inst} {
     set name [[$inst getMaster] getName]
     if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_R} other] && [[ord::get_db] findMaster $other] ne "NULL"} {
@@ -217,7 +225,7 @@ foreach pin [endpoints min $margin] {
         }
     }
     set fixed 0
-    foreach need [list $margin 0] try_list [list $tries $tries] {
+    foreach need [list $margin 0] setup_need [list $setup_margin [expr {$setup_margin - $margin}]] try_list [list $tries $tries] {
     if {$fixed} {
         break
     }
@@ -231,7 +239,7 @@ foreach pin [endpoints min $margin] {
             set buffer [driver_of $load]
         }
         lassign [slacks $pin] new_setup new_hold
-        if {$new_hold >= $need && $new_setup >= $need} {
+        if {$new_hold >= $need && $new_setup >= $setup_need} {
             puts [format "eco_window: %s%s%s before %s of %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
                 [expr {$master ne "" ? "[$driver getName] to $master" : ""}] [expr {$master ne "" && $cell ne "" ? ", " : ""}] \
                 [expr {$cell ne "" ? "$buffer $cell" : ""}] [get_full_name $load] $name $setup $new_setup $hold $new_hold]

@@ -148,6 +148,7 @@ $(TOP)/route.key: | $(TOP)/grt.key
 # Each round times the layout on OpenROAD's extraction of its DEF, which is how the sign-off timing gets its
 # parasitics, and its own edits only on estimates; the second round starts from the first's routed result, on
 # whose extraction the first read setup +0.5 ps where the sign-off timing read -12.6 ps (run top-18a).
+TOP_ECO_CLOCK_SLEW := 55
 top_eco_round = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(TOP)/$(1).spef \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl > $(TOP)/$(1).spef.log 2>&1 \
 		|| { tail -20 $(TOP)/$(1).spef.log; exit 1; }; \
@@ -155,19 +156,20 @@ top_eco_round = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx
 		ROUTED_SPEF=$(TOP)/$(1).spef \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
-		DONT_USE='$(TOP_DONT_USE)' HOLD_SLACK_MARGIN=5 FILL_CELLS='$(TOP_FILL_CELLS)' \
+		DONT_USE='$(TOP_DONT_USE)' HOLD_SLACK_MARGIN=5 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) FILL_CELLS='$(TOP_FILL_CELLS)' \
 		$(PNR_RUN) flow/top/eco.tcl > $(TOP)/$(2).log 2>&1 || { tail -20 $(TOP)/$(2).log; exit 1; }; \
 	grep -q "nothing to repair" $(TOP)/$(2).log || { $(call router_clean,$(TOP)/$(2).log); }
 # The last round repairs the north inputs' endpoints one by one between setup at SS and hold at FF, on the
 # extraction of the second round's routed result, and keeps an edit only where both checks keep the margin.
 ECO_WINDOW_MARGIN := 3
+ECO_WINDOW_SETUP_MARGIN := 9
 ECO_WINDOW_BUFFERS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R
 ECO_PORT_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 top_eco_window = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(TOP)/$(1).spef \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl > $(TOP)/$(1).spef.log 2>&1 \
 		|| { tail -20 $(TOP)/$(1).spef.log; exit 1; }; \
 	DB=$(TOP)/$(1).odb SDC=$(PROJECT)/$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(TOP)/$(2).odb \
-		ROUTED_SPEF=$(TOP)/$(1).spef ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_WINDOW_BUFFERS='$(ECO_WINDOW_BUFFERS)' ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
+		ROUTED_SPEF=$(TOP)/$(1).spef ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_WINDOW_SETUP_MARGIN=$(ECO_WINDOW_SETUP_MARGIN) ECO_WINDOW_BUFFERS='$(ECO_WINDOW_BUFFERS)' ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
 		FILL_CELLS='$(TOP_FILL_CELLS)' \
