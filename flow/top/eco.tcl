@@ -68,7 +68,12 @@ set hold [worst_slack -min]
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup $hold]
 report_checks -path_delay max -group_path_count 10 -format end > $::env(OUT).setup_before.txt
 report_checks -path_delay min -group_path_count 10 -format end > $::env(OUT).hold_before.txt
-if {$setup >= 0 && $hold >= 0 && [dict size $resized_clock] == 0} {
+# The sign-off command's extraction found the north inputs 12 ps slower than this one (run top-14), so
+# setup repair aims 20 ps past zero.
+set setup_margin 20
+# A round with nothing under either margin has nothing to do; one with setup at +7.1 ps that stopped at zero
+# left paths that the sign-off command and flat timing read 13 ps worse (top-27b).
+if {$setup >= $setup_margin && $hold >= $::env(HOLD_SLACK_MARGIN) && [dict size $resized_clock] == 0} {
     puts "eco: nothing to repair"
     write_db $::env(OUT)
     exit
@@ -91,9 +96,6 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 
-# The sign-off command's extraction found the north inputs 12 ps slower than this one (run top-14), so
-# setup repair aims 20 ps past zero.
-set setup_margin 20
 
 # The registers at either end of a path within the margin of a miss take their SLVT twins, which have the same
 # footprint and pins, so their wires stay. Repair does not change the flavour of a flop, and its hold buffers can
