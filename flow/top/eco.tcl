@@ -73,7 +73,9 @@ report_checks -path_delay min -group_path_count 10 -format end > $::env(OUT).hol
 set setup_margin 20
 # A round with nothing under either margin has nothing to do; one with setup at +7.1 ps that stopped at zero
 # left paths that the sign-off command and flat timing read 13 ps worse (top-27b).
-if {$setup >= $setup_margin && $hold >= $::env(HOLD_SLACK_MARGIN) && [dict size $resized_clock] == 0} {
+source [file join [file dirname [info script]] port_buffers.tcl]
+if {$setup >= $setup_margin && $hold >= $::env(HOLD_SLACK_MARGIN) && [dict size $resized_clock] == 0
+    && [llength [unbuffered_ports]] == 0} {
     puts "eco: nothing to repair"
     write_db $::env(OUT)
     exit
@@ -158,6 +160,17 @@ if {[llength $padding] > 0} {
 # repair on extracted parasitics, then legalize
 remove_fillers
 global_route -start_incremental
+# Every input port keeps a buffer through the repairs, which would otherwise take it away for setup: in top-27
+# the flow's earlier repairs had left nf_ready driving a gate, and the buffer that the third round then put back
+# cost its paths some 15 ps of setup that no repair came after. A port that meets logic now gets its buffer
+# first, and the port buffers are held while the repairs run.
+buffer_ports $::env(PORT_BUFFERS) eco
+set held [port_buffer_names]
+if {[llength $held] > 0} {
+    set_dont_touch $held
+}
+puts "eco: [llength $held] port buffers held"
+
 # Hold repair pads the far port inputs, which can cost them setup, so setup is repaired once more after it.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -165,6 +178,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 swap_near_misses $block
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+if {[llength $held] > 0} {
+    unset_dont_touch $held
+}
 detailed_placement
 
 # nets whose pins changed or moved lose their wires and are routed again

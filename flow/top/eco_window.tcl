@@ -26,27 +26,7 @@ set margin $::env(ECO_WINDOW_MARGIN)
 set setup_margin $::env(ECO_WINDOW_SETUP_MARGIN)
 set hold_cells $::env(ECO_WINDOW_BUFFERS)
 set block [ord::get_db_block]
-proc unbuffered_ports {} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach port [get_ports -filter "direction == input"] {
-        if {[get_full_name $port] in {clk reg_clk tck}} {
-            continue
-        }
-        set net [$block findNet [get_full_name [get_nets -quiet -of_objects $port]]]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach term [$net getITerms] {
-            set master [[$term getInst] getMaster]
-            if {[$term isInputSignal] && ![$master isSequential] && ![regexp {^(BUF|HB)} [$master getName]]} {
-                lappend found $port
-                break
-            }
-        }
-    }
-    return $found
-}
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 set port_buffers 0
 set setup [worst_slack -max]
@@ -99,33 +79,8 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# An input port must reach its gates through a buffer (registers may take it directly). Setup repair can take a port's buffer away, as it did on
-# nf_ready in top-24b, so a port that meets logic directly gets back the buffer of ECO_PORT_BUFFERS that leaves
-# its paths the most setup slack.
-foreach port [unbuffered_ports] {
-    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-    set name [get_full_name $port]
-    set best ""
-    set best_slack -1e9
-    foreach cell $::env(ECO_PORT_BUFFERS) {
-        insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer
-        set buffer ""
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal]} {
-                set buffer [[$term getInst] getName]
-            }
-        }
-        set slack [get_property $port slack_max]
-        if {$slack > $best_slack} {
-            set best $cell
-            set best_slack $slack
-        }
-        remove_buffers [list $buffer]
-    }
-    insert_buffer -buffer_cell $best -net [$net getName] -buffer_name port_buffer
-    puts [format "eco_window: %s meets logic directly, %s inserted, setup %.1f ps through it" $name $best $best_slack]
-    incr port_buffers
-}
+# A port that meets logic directly gets its buffer back (port_buffers.tcl).
+set port_buffers [buffer_ports $::env(ECO_PORT_BUFFERS) eco_window]
 
 # setup misses: hold buffers come off the input path while the endpoint's hold keeps the margin
 set removed 0

@@ -49,7 +49,7 @@ TOP_PLACE_KEY := $(call digest,flow/top/config.mk flow/top/scan_tie.tcl flow/top
 TOP_CTS_KEY := $(call digest,$(addprefix flow/top/,clock_trunk.tcl cts.tcl),$(TOP_PLACE_KEY))
 TOP_GRT_KEY := $(call digest,flow/top/fastroute.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call digest,,$(TOP_GRT_KEY))
-TOP_ECO_KEY := $(call digest,flow/top/eco.tcl flow/top/eco_window.tcl flow/top/top.mk scripts/extract_spef.tcl,$(TOP_ROUTE_KEY))
+TOP_ECO_KEY := $(call digest,flow/top/eco.tcl flow/top/eco_window.tcl flow/top/port_buffers.tcl flow/top/top.mk scripts/extract_spef.tcl,$(TOP_ROUTE_KEY))
 TOP_SLICE_GDS := $(SLICE_VIEWS)/vmap_slice.gds
 TOP_FILL_CELLS := $(foreach vt,R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
 	DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
@@ -157,6 +157,7 @@ top_eco_round = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
 		DONT_USE='$(TOP_DONT_USE)' HOLD_SLACK_MARGIN=5 ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) FILL_CELLS='$(TOP_FILL_CELLS)' \
+		PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
 		$(PNR_RUN) flow/top/eco.tcl > $(TOP)/$(2).log 2>&1 || { tail -20 $(TOP)/$(2).log; exit 1; }; \
 	grep -q "nothing to repair" $(TOP)/$(2).log || { $(call router_clean,$(TOP)/$(2).log); }
 # The last round repairs the north inputs' endpoints one by one between setup at SS and hold at FF, on the
