@@ -160,16 +160,16 @@ if {[llength $padding] > 0} {
 # repair on extracted parasitics, then legalize
 remove_fillers
 global_route -start_incremental
-# Every input port keeps a buffer through the repairs, which would otherwise take it away for setup: in top-27
-# the flow's earlier repairs had left nf_ready driving a gate, and the buffer that the third round then put back
-# cost its paths some 15 ps of setup that no repair came after. A port that meets logic now gets its buffer
-# first, and the port buffers are held while the repairs run.
-buffer_ports $::env(PORT_BUFFERS) eco
-set held [port_buffer_names]
+# An input port that meets logic gets its buffer back before the repairs, and the new buffer is held while they
+# run, since they would take it away for setup: in top-27 the flow's earlier repairs had left nf_ready driving a
+# gate, and the buffer that the third round then put back cost its paths some 15 ps of setup that no repair
+# came after. Holding every port buffer kept the repairs from enlarging the weak ones (top-27d, -10.7 ps on a
+# fill_data input behind an HB1xp67), so only the new ones are held.
+set held [buffer_ports $::env(PORT_BUFFERS) eco]
 if {[llength $held] > 0} {
     set_dont_touch $held
 }
-puts "eco: [llength $held] port buffers held"
+puts "eco: [llength $held] port buffers put back and held"
 
 # Hold repair pads the far port inputs, which can cost them setup, so setup is repaired once more after it.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose

@@ -80,7 +80,7 @@ remove_fillers
 global_route -start_incremental
 
 # A port that meets logic directly gets its buffer back (port_buffers.tcl).
-set port_buffers [buffer_ports $::env(ECO_PORT_BUFFERS) eco_window]
+set port_buffers [llength [buffer_ports $::env(ECO_PORT_BUFFERS) eco_window]]
 
 # setup misses: hold buffers come off the input path while the endpoint's hold keeps the margin
 set removed 0

@@ -25,32 +25,11 @@ proc unbuffered_ports {} {
     return $found
 }
 
-# the buffers that the input ports other than the clocks drive
-proc port_buffer_names {} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach port [get_ports -filter "direction == input"] {
-        if {[get_full_name $port] in {clk reg_clk tck}} {
-            continue
-        }
-        set net [$block findNet [get_full_name [get_nets -quiet -of_objects $port]]]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-                lappend found [$inst getName]
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-
 # Each port that meets logic directly gets back the one of CELLS that leaves its paths the most setup slack.
+# The names of the new buffers are returned.
 proc buffer_ports {cells caller} {
     set block [ord::get_db_block]
-    set count 0
+    set inserted {}
     foreach port [unbuffered_ports] {
         set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
         set name [get_full_name $port]
@@ -72,8 +51,12 @@ proc buffer_ports {cells caller} {
             remove_buffers [list $buffer]
         }
         insert_buffer -buffer_cell $best -net [$net getName] -buffer_name port_buffer
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal]} {
+                lappend inserted [[$term getInst] getName]
+            }
+        }
         puts [format "%s: %s meets logic directly, %s inserted, setup %.1f ps through it" $caller $name $best $best_slack]
-        incr count
     }
-    return $count
+    return $inserted
 }
