@@ -144,10 +144,11 @@ $(TOP)/route.key: | $(TOP)/grt.key
 	$(MAKE) --no-print-directory top-report NAME=route TREE=1 ROUTED=1
 	echo $(TOP_ROUTE_KEY) > $@
 
-# the last setup and hold misses of the routed layout, repaired and routed again by script, in two rounds
+# the last setup and hold misses of the routed layout, repaired and routed again by script, in three rounds
 # Each round times the layout on OpenROAD's extraction of its DEF, which is how the sign-off timing gets its
-# parasitics, and its own edits only on estimates; the second round starts from the first's routed result, on
-# whose extraction the first read setup +0.5 ps where the sign-off timing read -12.6 ps (run top-18a).
+# parasitics, and its own edits only on estimates; each later round starts from the one before's routed result, on
+# whose extraction the first read setup +0.5 ps where the sign-off timing read -12.6 ps (run top-18a). The third
+# round came with top-27, whose second ended at -10.1 ps on its own extraction.
 TOP_ECO_CLOCK_SLEW := 55
 top_eco_round = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(TOP)/$(1).spef \
 		$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/extract_spef.tcl > $(TOP)/$(1).spef.log 2>&1 \
@@ -182,7 +183,9 @@ $(TOP)/eco.key: | $(TOP)/route.key
 	$(MAKE) --no-print-directory top-save-db NAME=eco1
 	$(call top_eco_round,eco1,eco2)
 	$(MAKE) --no-print-directory top-save-db NAME=eco2
-	$(call top_eco_window,eco2,eco)
+	$(call top_eco_round,eco2,eco3)
+	$(MAKE) --no-print-directory top-save-db NAME=eco3
+	$(call top_eco_window,eco3,eco)
 	cp $(TOP)/route.sdc $(TOP)/eco.sdc
 	$(MAKE) --no-print-directory top-save-db NAME=eco
 	$(MAKE) --no-print-directory top-report NAME=eco TREE=1 ROUTED=1
