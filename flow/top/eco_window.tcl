@@ -130,6 +130,53 @@ foreach pin [endpoints max $setup_margin] {
     }
 }
 
+# setup misses that no hold buffer explains: the RVT cells of the input path take their SLVT twins, which keep
+# footprint and pins, in path order, until the endpoint keeps the setup margin. A swap stays where setup gains,
+# the endpoint's hold stays at or above the lower of the margin and what it was, and no hold anywhere goes below
+# zero. On top-27f the general rounds left fill_data[170] at -3.8 ps on this timing (flat timing -9.6 ps)
+# through three BUFx2 RVT buffers, which this round had no edit for.
+set faster 0
+foreach pin [endpoints max $setup_margin] {
+    set name [get_full_name $pin]
+    lassign [slacks $pin] setup hold
+    if {$setup >= $setup_margin} {
+        continue
+    }
+    set cells {}
+    foreach point [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        set slash [string last / $pin_name]
+        if {$slash < 0} {
+            continue
+        }
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [lsearch $cells $inst] >= 0} {
+            continue
+        }
+        if {[regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {_ASAP7_75t_SL} other]
+            && [[ord::get_db] findMaster $other] ne "NULL"} {
+            lappend cells $inst
+        }
+    }
+    foreach inst $cells {
+        lassign [slacks $pin] setup hold
+        if {$setup >= $setup_margin} {
+            break
+        }
+        set master [[$inst getMaster] getName]
+        regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_SL} other
+        replace_cell [get_cells [$inst getName]] $other
+        lassign [slacks $pin] new_setup new_hold
+        if {$new_setup <= $setup || $new_hold < min($margin, $hold) || [worst_slack -min] < 0} {
+            replace_cell [get_cells [$inst getName]] $master
+            continue
+        }
+        incr faster
+        puts [format "eco_window: %s to %s on %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" [$inst getName] \
+            $other $name $setup $new_setup $hold $new_hold]
+    }
+}
+
 # hold misses: the least delay that clears the hold margin and keeps the setup margin, or failing that, both
 # margins less the hold margin. A buffer first goes on the input of the register's driving gate that the hold
 # path takes, which leaves the gate's other inputs as they were. Then the driving gate takes its RVT twin, and
@@ -219,7 +266,7 @@ foreach pin [endpoints min $margin] {
         puts [format "eco_window: nothing fits %s, setup %.1f ps, hold %.1f ps" $name $setup $hold]
     }
 }
-puts "eco_window: $port_buffers port buffers, $removed hold buffers off, $inserted buffers in, $swapped drivers to RVT"
+puts "eco_window: $port_buffers port buffers, $removed hold buffers off, $faster cells to SLVT, $inserted buffers in, $swapped drivers to RVT"
 detailed_placement
 
 # nets whose pins changed or moved lose their wires and are routed again
