@@ -135,6 +135,40 @@ foreach pin [endpoints max $setup_margin] {
 # the endpoint's hold stays at or above the lower of the margin and what it was, and no hold anywhere goes below
 # zero. On top-27f the general rounds left fill_data[170] at -3.8 ps on this timing (flat timing -9.6 ps)
 # through three BUFx2 RVT buffers, which this round had no edit for.
+proc is_dont_use {name} {
+    foreach pattern $::env(DONT_USE) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# the next larger drive of a cell's function and flavour in the libraries, or nothing
+proc next_drive {master} {
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $master -> base drive fast flavour]} {
+        return ""
+    }
+    set size [string map {p .} $drive]
+    set best ""
+    set best_size 1e9
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            set other_name [$other getName]
+            if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+)(f?)(_ASAP7_75t_[A-Z]+)$} $other_name -> other_base other_drive \
+                    other_fast other_flavour] || $other_base ne $base || $other_flavour ne $flavour} {
+                continue
+            }
+            set other_size [string map {p .} $other_drive]
+            if {$other_size > $size && $other_size < $best_size && ![is_dont_use $other_name]} {
+                set best $other_name
+                set best_size $other_size
+            }
+        }
+    }
+    return $best
+}
+set resized {}
 set faster 0
 foreach pin [endpoints max $setup_margin] {
     set name [get_full_name $pin]
@@ -143,6 +177,7 @@ foreach pin [endpoints max $setup_margin] {
         continue
     }
     set cells {}
+    set cells_all {}
     foreach point [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] points] {
         set pin_name [get_full_name [get_property $point pin]]
         set slash [string last / $pin_name]
@@ -150,9 +185,10 @@ foreach pin [endpoints max $setup_margin] {
             continue
         }
         set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [lsearch $cells $inst] >= 0} {
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [lsearch $cells_all $inst] >= 0} {
             continue
         }
+        lappend cells_all $inst
         if {[regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {_ASAP7_75t_SL} other]
             && [[ord::get_db] findMaster $other] ne "NULL"} {
             lappend cells $inst
@@ -174,6 +210,30 @@ foreach pin [endpoints max $setup_margin] {
         incr faster
         puts [format "eco_window: %s to %s on %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" [$inst getName] \
             $other $name $setup $new_setup $hold $new_hold]
+    }
+
+    # Then the path's gates take the next larger drive of their function and flavour, under the same rules. A
+    # larger cell has its pins elsewhere, so its nets are routed again below. On top-27g nf_ready ->
+    # u_fetch_final out_valid, all SLVT, read -0.9 ps in flat timing.
+    foreach inst $cells_all {
+        lassign [slacks $pin] setup hold
+        if {$setup >= $setup_margin} {
+            break
+        }
+        set master [[$inst getMaster] getName]
+        set larger [next_drive $master]
+        if {$larger eq ""} {
+            continue
+        }
+        replace_cell [get_cells [$inst getName]] $larger
+        lassign [slacks $pin] new_setup new_hold
+        if {$new_setup <= $setup || $new_hold < min($margin, $hold) || [worst_slack -min] < 0} {
+            replace_cell [get_cells [$inst getName]] $master
+            continue
+        }
+        dict set resized [$inst getName] 1
+        puts [format "eco_window: %s to %s on %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" [$inst getName] \
+            $larger $name $setup $new_setup $hold $new_hold]
     }
 }
 
@@ -266,14 +326,14 @@ foreach pin [endpoints min $margin] {
         puts [format "eco_window: nothing fits %s, setup %.1f ps, hold %.1f ps" $name $setup $hold]
     }
 }
-puts "eco_window: $port_buffers port buffers, $removed hold buffers off, $faster cells to SLVT, $inserted buffers in, $swapped drivers to RVT"
+puts "eco_window: $port_buffers port buffers, $removed hold buffers off, $faster cells to SLVT, [dict size $resized] cells larger, $inserted buffers in, $swapped drivers to RVT"
 detailed_placement
 
 # nets whose pins changed or moved lose their wires and are routed again
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]} {
+    if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation] || [dict exists $resized $name]} {
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL"} {

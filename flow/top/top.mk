@@ -174,7 +174,7 @@ top_eco_window = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rc
 		ROUTED_SPEF=$(TOP)/$(1).spef ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_WINDOW_SETUP_MARGIN=$(ECO_WINDOW_SETUP_MARGIN) ECO_WINDOW_BUFFERS='$(ECO_WINDOW_BUFFERS)' ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
-		FILL_CELLS='$(TOP_FILL_CELLS)' \
+		FILL_CELLS='$(TOP_FILL_CELLS)' DONT_USE='$(TOP_DONT_USE)' \
 		$(PNR_RUN) flow/top/eco_window.tcl > $(TOP)/$(2).log 2>&1 || { tail -20 $(TOP)/$(2).log; exit 1; }; \
 	grep "^eco_window:" $(TOP)/$(2).log | tail -3; \
 	grep -q "nothing to repair" $(TOP)/$(2).log || { $(call router_clean,$(TOP)/$(2).log); }
