@@ -21,7 +21,8 @@ set_propagated_clock [all_clocks]
 # routed layout's extraction, and every edit is kept only if both checks of its endpoint keep their margins.
 # Setup keeps the larger one: with both corners in one session the budgets' reference is the register nearest
 # the mean at both, where the sign-off command, one corner a run, takes the one nearest the slow corner's mean,
-# and its timer read the north inputs some 5 ps worse still on top-27; hold matched it within 0.1 ps.
+# and its timer read the north inputs 5 to 11 ps worse still on top-27 (nf_ready -> u_fetch_final out_valid at
+# +4.9 ps here, -2.3 ps in the sign-off command); hold matched it within 0.1 ps.
 set margin $::env(ECO_WINDOW_MARGIN)
 set setup_margin $::env(ECO_WINDOW_SETUP_MARGIN)
 set hold_cells $::env(ECO_WINDOW_BUFFERS)

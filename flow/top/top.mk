@@ -164,7 +164,7 @@ top_eco_round = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx
 # The last round repairs the north inputs' endpoints one by one between setup at SS and hold at FF, on the
 # extraction of the second round's routed result, and keeps an edit only where both checks keep the margin.
 ECO_WINDOW_MARGIN := 3
-ECO_WINDOW_SETUP_MARGIN := 9
+ECO_WINDOW_SETUP_MARGIN := 15
 ECO_WINDOW_BUFFERS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R
 ECO_PORT_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 top_eco_window = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(TOP)/$(1).spef \
