@@ -39,12 +39,17 @@ if {$setup >= $setup_margin && $hold >= $margin && [llength [unbuffered_ports]] 
     exit
 }
 
+# The round looks at paths from the data inputs alone. An endpoint whose worst path starts at a register was
+# passed by before, although a path from an input to it missed: nf_ready -> u_fetch_final out_valid on top-27i.
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ni {clk reg_clk tck}} {
+        lappend data_inputs $port
+    }
+}
 proc endpoints {side limit} {
     set found {}
-    foreach path [find_timing_paths -path_delay $side -group_path_count 2000 -slack_max $limit] {
-        if {![get_property [get_property $path startpoint] is_port]} {
-            continue
-        }
+    foreach path [find_timing_paths -from $::data_inputs -path_delay $side -group_path_count 5000 -slack_max $limit] {
         set pin [get_property $path endpoint]
         dict set found [get_full_name $pin] $pin
     }
@@ -61,8 +66,11 @@ proc driver_of {pin} {
     return ""
 }
 
+# setup of the worst path from a data input to the pin, and the pin's hold
 proc slacks {pin} {
-    list [get_property $pin slack_max] [get_property $pin slack_min]
+    set path [lindex [find_timing_paths -from $::data_inputs -to $pin -path_delay max] 0]
+    set setup [expr {$path eq "" ? [get_property $pin slack_max] : [get_property $path slack]}]
+    list $setup [get_property $pin slack_min]
 }
 
 set places {}
@@ -87,7 +95,7 @@ set port_buffers [llength [buffer_ports $::env(ECO_PORT_BUFFERS) eco_window]]
 set removed 0
 foreach pin [endpoints max $setup_margin] {
     set name [get_full_name $pin]
-    set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    set path [lindex [find_timing_paths -from $::data_inputs -path_delay max -to $pin] 0]
     set buffers {}
     foreach point [get_property $path points] {
         set pin_name [get_full_name [get_property $point pin]]
@@ -179,7 +187,7 @@ foreach pin [endpoints max $setup_margin] {
     }
     set cells {}
     set cells_all {}
-    foreach point [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] points] {
+    foreach point [get_property [lindex [find_timing_paths -from $::data_inputs -path_delay max -to $pin] 0] points] {
         set pin_name [get_full_name [get_property $point pin]]
         set slash [string last / $pin_name]
         if {$slash < 0} {
@@ -270,7 +278,7 @@ foreach pin [endpoints min $margin] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
     set location [$inst getLocation]
     set place [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
-    set points [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] points]
+    set points [get_property [lindex [find_timing_paths -from $::data_inputs -path_delay min -to $pin] 0] points]
     set branch [get_property [lindex $points end-2] pin]
     set tries {}
     if {![get_property $branch is_port] && [get_property $branch direction] eq "input"} {
