@@ -246,6 +246,72 @@ foreach pin [endpoints max $setup_margin] {
     }
 }
 
+# Setup misses that are left, at registers that the clock script already clocks behind a late buffer: the
+# register's clock takes one more late buffer of its own, named as the clock script names them, where its hold
+# has the room. A move stays where setup gains, the register's hold keeps the margin, no hold anywhere goes below
+# zero, and the paths that the register launches keep the setup margin or what they had. On top-27j nf_ready ->
+# u_fetch_final out_valid, SLVT throughout and worse with any larger gate, read +4.9 ps here with 41 ps of hold.
+set later 0
+set inserted 0
+foreach pin [endpoints max $setup_margin] {
+    lassign [slacks $pin] setup hold
+    if {$setup >= $setup_margin || $hold < $margin + $::env(ECO_LATE_HOLD)} {
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set clock_term [$inst findITerm CLK]
+    if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
+        continue
+    }
+    set clock_driver ""
+    foreach term [[$clock_term getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+            set clock_driver [[$term getInst] getName]
+        }
+    }
+    if {![string match clkbuf_late_* $clock_driver]} {
+        continue
+    }
+    set launch_paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max]
+    set launch [expr {[llength $launch_paths] ? [get_property [lindex $launch_paths 0] slack] : 1e9}]
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set location [$inst getLocation]
+    insert_buffer -buffer_cell $::env(ECO_LATE_CELL) -load_pins $clock_pin \
+        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+        -buffer_name clkbuf_late_window -net_name clknet_late_window
+    set buffer [driver_of $clock_pin]
+    # The later clock takes hold from the shift path into the register, which gets delay on its scan input:
+    # out_valid's read -6.6 ps at FF.
+    set shift_pin [get_pins -quiet [$inst getName]/SI]
+    set shift_buffers {}
+    if {[llength $shift_pin] == 1} {
+        for {set k 0} {$k < 3 && [get_property $shift_pin slack_min] < $margin} {incr k} {
+            insert_buffer -buffer_cell [lindex $hold_cells end] -load_pins $shift_pin -location \
+                [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+                -buffer_name hold_window
+            lappend shift_buffers [driver_of $shift_pin]
+        }
+    }
+    lassign [slacks $pin] new_setup new_hold
+    set launch_paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max]
+    set new_launch [expr {[llength $launch_paths] ? [get_property [lindex $launch_paths 0] slack] : 1e9}]
+    set worst_hold [worst_slack -min]
+    if {$new_setup <= $setup || $new_hold < $margin || $worst_hold < 0 || $new_launch < min($setup_margin, $launch)} {
+        remove_buffers [list $buffer {*}$shift_buffers]
+        puts [format "eco_window: no later clock for %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, launch %.1f -> %.1f ps, worst hold %.1f ps" \
+            [get_full_name $pin] $setup $new_setup $hold $new_hold $launch $new_launch $worst_hold]
+        continue
+    }
+    [[[$block findInst $buffer] findITerm Y] getNet] setSigType CLOCK
+    incr later
+    incr inserted [llength $shift_buffers]
+    puts [format "eco_window: %s %s after %s for %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, launch %.1f -> %.1f ps, %d hold buffers on its scan input" \
+        $buffer $::env(ECO_LATE_CELL) $clock_driver [get_full_name $pin] $setup $new_setup $hold $new_hold $launch $new_launch [llength $shift_buffers]]
+}
+
 # hold misses: the least delay that clears the hold margin and keeps the setup margin, or failing that, both
 # margins less the hold margin. A buffer first goes on the input of the register's driving gate that the hold
 # path takes, which leaves the gate's other inputs as they were. Then the driving gate takes its RVT twin, and
@@ -257,7 +323,6 @@ proc twin {inst} {
     }
     return ""
 }
-set inserted 0
 set swapped 0
 foreach pin [endpoints min $margin] {
     set name [get_full_name $pin]
@@ -335,7 +400,7 @@ foreach pin [endpoints min $margin] {
         puts [format "eco_window: nothing fits %s, setup %.1f ps, hold %.1f ps" $name $setup $hold]
     }
 }
-puts "eco_window: $port_buffers port buffers, $removed hold buffers off, $faster cells to SLVT, [dict size $resized] cells larger, $inserted buffers in, $swapped drivers to RVT"
+puts "eco_window: $port_buffers port buffers, $removed hold buffers off, $faster cells to SLVT, [dict size $resized] cells larger, $later clocks later, $inserted buffers in, $swapped drivers to RVT"
 detailed_placement
 
 # nets whose pins changed or moved lose their wires and are routed again
