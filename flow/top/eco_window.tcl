@@ -247,10 +247,21 @@ foreach pin [endpoints max $setup_margin] {
 }
 
 # Setup misses that are left, at registers that the clock script already clocks behind a late buffer: the
-# register's clock takes one more late buffer of its own, named as the clock script names them, where its hold
-# has the room. A move stays where setup gains, the register's hold keeps the margin, no hold anywhere goes below
-# zero, and the paths that the register launches keep the setup margin or what they had. On top-27j nf_ready ->
-# u_fetch_final out_valid, SLVT throughout and worse with any larger gate, read +4.9 ps here with 41 ps of hold.
+# register moves to the latest of the clock script's late buffers within ECO_LATE_REACH um whose arrival keeps
+# its clock pin under ECO_LATE_INSERTION, where its hold has the room. A move stays where setup gains, the
+# register's hold keeps the margin, no hold anywhere goes below zero, and the paths that the register launches
+# keep the setup margin or what they had. On top-27j nf_ready -> u_fetch_final out_valid, SLVT throughout and
+# worse with any larger gate, read +4.9 ps here with 41 ps of hold; a buffer of its own (BUFx4, 35 ps) took its
+# clock pin to 669 ps in flat timing, over the 650 ps insertion limit.
+set late_nets {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_late_* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            lappend late_nets [list $inst $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+        }
+    }
+}
 set later 0
 set inserted 0
 foreach pin [endpoints max $setup_margin] {
@@ -266,8 +277,9 @@ foreach pin [endpoints max $setup_margin] {
     if {$clock_term eq "NULL" || [$clock_term getNet] eq "NULL"} {
         continue
     }
+    set old_net [$clock_term getNet]
     set clock_driver ""
-    foreach term [[$clock_term getNet] getITerms] {
+    foreach term [$old_net getITerms] {
         if {[$term isOutputSignal]} {
             set clock_driver [[$term getInst] getName]
         }
@@ -275,16 +287,35 @@ foreach pin [endpoints max $setup_margin] {
     if {![string match clkbuf_late_* $clock_driver]} {
         continue
     }
+    set clock_pin [get_pins [$inst getName]/CLK]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set driver_arrival [get_property [get_pins $clock_driver/Y] arrival_max_rise]
+    lassign [$inst getLocation] x y
+    set pick ""
+    set pick_arrival $driver_arrival
+    foreach entry $late_nets {
+        lassign $entry buffer net buffer_arrival
+        lassign [$buffer getLocation] bx by
+        if {$net eq $old_net || (abs($bx - $x) + abs($by - $y)) > $::env(ECO_LATE_REACH) * [$block getDbUnitsPerMicron]} {
+            continue
+        }
+        if {$buffer_arrival > $pick_arrival && $arrival + ($buffer_arrival - $driver_arrival) <= $::env(ECO_LATE_INSERTION)} {
+            set pick $entry
+            set pick_arrival $buffer_arrival
+        }
+    }
+    if {$pick eq ""} {
+        puts [format "eco_window: no later clock buffer for %s within reach" [get_full_name $pin]]
+        continue
+    }
+    lassign $pick buffer new_net buffer_arrival
     set launch_paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max]
     set launch [expr {[llength $launch_paths] ? [get_property [lindex $launch_paths 0] slack] : 1e9}]
-    set clock_pin [get_pins [$inst getName]/CLK]
+    $clock_term disconnect
+    $clock_term connect $new_net
     set location [$inst getLocation]
-    insert_buffer -buffer_cell $::env(ECO_LATE_CELL) -load_pins $clock_pin \
-        -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
-        -buffer_name clkbuf_late_window -net_name clknet_late_window
-    set buffer [driver_of $clock_pin]
-    # The later clock takes hold from the shift path into the register, which gets delay on its scan input:
-    # out_valid's read -6.6 ps at FF.
+    # The later clock takes hold from the shift path into the register, which gets delay on its scan input
+    # while that hold is short of the margin.
     set shift_pin [get_pins -quiet [$inst getName]/SI]
     set shift_buffers {}
     if {[llength $shift_pin] == 1} {
@@ -298,18 +329,23 @@ foreach pin [endpoints max $setup_margin] {
     lassign [slacks $pin] new_setup new_hold
     set launch_paths [find_timing_paths -from [get_cells [$inst getName]] -path_delay max]
     set new_launch [expr {[llength $launch_paths] ? [get_property [lindex $launch_paths 0] slack] : 1e9}]
+    set new_arrival [get_property $clock_pin arrival_max_rise]
     set worst_hold [worst_slack -min]
-    if {$new_setup <= $setup || $new_hold < $margin || $worst_hold < 0 || $new_launch < min($setup_margin, $launch)} {
-        remove_buffers [list $buffer {*}$shift_buffers]
-        puts [format "eco_window: no later clock for %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, launch %.1f -> %.1f ps, worst hold %.1f ps" \
-            [get_full_name $pin] $setup $new_setup $hold $new_hold $launch $new_launch $worst_hold]
+    if {$new_setup <= $setup || $new_hold < $margin || $worst_hold < 0 || $new_launch < min($setup_margin, $launch)
+        || $new_arrival > $::env(ECO_LATE_INSERTION)} {
+        if {[llength $shift_buffers] > 0} {
+            remove_buffers $shift_buffers
+        }
+        $clock_term disconnect
+        $clock_term connect $old_net
+        puts [format "eco_window: no later clock for %s on %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, launch %.1f -> %.1f ps, clock %.1f -> %.1f ps, worst hold %.1f ps" \
+            [get_full_name $pin] [$buffer getName] $setup $new_setup $hold $new_hold $launch $new_launch $arrival $new_arrival $worst_hold]
         continue
     }
-    [[[$block findInst $buffer] findITerm Y] getNet] setSigType CLOCK
     incr later
     incr inserted [llength $shift_buffers]
-    puts [format "eco_window: %s %s after %s for %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, launch %.1f -> %.1f ps, %d hold buffers on its scan input" \
-        $buffer $::env(ECO_LATE_CELL) $clock_driver [get_full_name $pin] $setup $new_setup $hold $new_hold $launch $new_launch [llength $shift_buffers]]
+    puts [format "eco_window: %s moved from %s to %s, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, launch %.1f -> %.1f ps, clock %.1f -> %.1f ps, %d hold buffers on its scan input" \
+        [get_full_name $pin] $clock_driver [$buffer getName] $setup $new_setup $hold $new_hold $launch $new_launch $arrival $new_arrival [llength $shift_buffers]]
 }
 
 # hold misses: the least delay that clears the hold margin and keeps the setup margin, or failing that, both

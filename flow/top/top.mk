@@ -165,9 +165,11 @@ top_eco_round = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx
 # extraction of the second round's routed result, and keeps an edit only where both checks keep the margin.
 ECO_WINDOW_MARGIN := 3
 ECO_WINDOW_SETUP_MARGIN := 15
-# a register behind a late buffer that still misses setup may take a second one, with this much hold to spare
-ECO_LATE_CELL := BUFx4_ASAP7_75t_R
-ECO_LATE_HOLD := 20
+# a register behind a late buffer that still misses setup may move to a later one within ECO_LATE_REACH um,
+# with ECO_LATE_HOLD ps of hold to spare, while its clock pin stays under ECO_LATE_INSERTION ps (the limit is 650)
+ECO_LATE_REACH := 25
+ECO_LATE_HOLD := 10
+ECO_LATE_INSERTION := 640
 ECO_WINDOW_BUFFERS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R
 ECO_PORT_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL
 top_eco_window = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(TOP)/$(1).spef \
@@ -177,7 +179,7 @@ top_eco_window = LEFS='$(TOP_LEFS)' DEF=$(TOP)/$(1).def RULES=$(PLATFORM_DIR)/rc
 		ROUTED_SPEF=$(TOP)/$(1).spef ECO_WINDOW_MARGIN=$(ECO_WINDOW_MARGIN) ECO_WINDOW_SETUP_MARGIN=$(ECO_WINDOW_SETUP_MARGIN) ECO_WINDOW_BUFFERS='$(ECO_WINDOW_BUFFERS)' ECO_PORT_BUFFERS='$(ECO_PORT_BUFFERS)' \
 		SLOW_LIBS='$(call kit_libs,RVT SLVT,SS) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_SLOW)' \
 		FAST_LIBS='$(call kit_libs,RVT SLVT,FF) $(TOP_SRAM_LIBS) $(TOP_SLICE_LIB_FAST)' \
-		FILL_CELLS='$(TOP_FILL_CELLS)' DONT_USE='$(TOP_DONT_USE)' ECO_LATE_CELL=$(ECO_LATE_CELL) ECO_LATE_HOLD=$(ECO_LATE_HOLD) \
+		FILL_CELLS='$(TOP_FILL_CELLS)' DONT_USE='$(TOP_DONT_USE)' ECO_LATE_REACH=$(ECO_LATE_REACH) ECO_LATE_HOLD=$(ECO_LATE_HOLD) ECO_LATE_INSERTION=$(ECO_LATE_INSERTION) \
 		$(PNR_RUN) flow/top/eco_window.tcl > $(TOP)/$(2).log 2>&1 || { tail -20 $(TOP)/$(2).log; exit 1; }; \
 	grep "^eco_window:" $(TOP)/$(2).log | tail -3; \
 	grep -q "nothing to repair" $(TOP)/$(2).log || { $(call router_clean,$(TOP)/$(2).log); }
