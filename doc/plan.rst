@@ -1001,17 +1001,12 @@ case in ``tests/cases/model``.
 Status
 ------
 
-The RTL is frozen from commit 4255c25 on. The README gives the bench's coverage and
-the mutants it catches at each level, from the last whole sign-off. A later RTL change needs a reason from a report, a
-review or a failing test, which its commit names. The last changes before the freeze
-came from the crossing check (the reset synchronizer's first stage) and from
-gate-level simulation (assertions that wait for the first reset). Two changes came
-after it. Commit 557e746, from the top's timing report: the north port stages
-prepare both next values of each register that a ready input reaches, so the ready
-only selects. Commit fde33bb, from failing directed runs on release 1.3: an
-overwrite whose new record or tail would start at 0xFFFFFFFF gives SPAN, a failed
-overwrite of a clean leaf waits for the writebacks open in the bank's buffer, and
-``reg_rdata`` passes the register port's reset gate.
+The RTL is frozen from commit 4255c25 on, with two later changes: commit 557e746,
+from the top's timing report (run record Top run 11), and commit fde33bb, from
+failing directed runs (release note, section Release 1.4). The README gives the bench's
+coverage and the mutants it catches at each level, from the last whole sign-off. A
+later RTL change needs a reason from a report, a review or a failing test, which its
+commit names.
 
 Both levels reach routed GDS with one bank. The README gives the state of the
 sign-off of each level and every open item with its run.
