@@ -1,6 +1,32 @@
 Flat timing across the levels
 =============================
 
+Closing build (slice-23 and top-27l)
+------------------------------------
+
+The ``flat-timing`` step on the layouts with the chain hops and the clock slew mended
+(``top_27_chains_clock_slew.rst``), at commit 5b50de5, whose layout inputs are those of 86c2f02. Both parts
+passed::
+
+    mode     corner setup WNS ps   setup TNS ps  hold WNS ps    hold TNS ps   across setup    across hold
+    func     slow           2.9            0.0         12.8            0.0            8.6           66.8
+    func     fast         110.4            0.0          4.4            0.0          204.0           45.1
+    shift    slow        1703.0            0.0         12.8            0.0         1703.0           66.8
+    shift    fast        2039.1            0.0          4.4            0.0         2341.1           45.1
+    flat_slack: PASS
+    mode     insertion   sinks  in slice registers    slices     spine
+    func         637.6   59793      53.1      29.4      55.9      39.8
+    func at slow: clock clk, 64391 pins, worst slew 55.7 ps at u_slice0/clkbuf_macro_5/A, limit 60.0 ps
+    func at slow: clock reg_clk, 214 pins, worst slew 54.3 ps at clkbuf_1_0_0_reg_clk_entry/A, limit 60.0 ps
+    func at slow: clock tck, 172 pins, worst slew 50.2 ps at clkbuf_0_tck_entry/A, limit 60.0 ps
+    flat_clocks: PASS
+
+The capture and bist modes read as func. The worst clock-tree pin at SS is the input of the clock buffer beside
+the slice's macro 5 (55.7 ps in each copy), whose driver the slice's ECO enlarged twice on the routed DEF's
+extraction; the pin beside macro 0, 61.9 ps on top-24c, reads 54.6 ps. The clock repeaters see 36.5 ps (``clk``),
+36.1 ps (``reg_clk``) and 38.8 ps (``tck``). The highest insertion, 637.6 ps, is at ``u_fetch_final``'s
+``out_valid``, which the ECO's last round moved to a later late buffer.
+
 Closing build (slice-21 and top-24c)
 ------------------------------------
 

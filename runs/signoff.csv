@@ -3,18 +3,18 @@ vmap_slice,bench_hit_latency_cycles,18
 vmap_slice,bench_one_volume_translations_per_cycle,0.9905
 vmap_slice,bench_slice0_translations_per_cycle,0.193
 vmap_slice,bench_translations_per_cycle,0.9911
-vmap_slice,cell_area_um2,8793.01
+vmap_slice,cell_area_um2,8815.04
 vmap_slice,core_area_um2,28171
 vmap_slice,die_area_um2,28929.3
 vmap_slice,excepted_endpoints,12
 vmap_slice,exceptions,7
-vmap_slice,hold_slack_ns,0.00633
+vmap_slice,hold_slack_ns,0.006198
 vmap_slice,period_ns,0.714
-vmap_slice,power_mw,66.4318
-vmap_slice,setup_slack_ns,0.020787
+vmap_slice,power_mw,66.4294
+vmap_slice,setup_slack_ns,0.013728
 vmap_slice,synth_cells,45084
 vmap_slice,timed_endpoints,102012
-vmap_slice,wire_length_um,676337
+vmap_slice,wire_length_um,674252
 vmap_top,bench_hit_latency_cycles,18
 vmap_top,bench_one_volume_translations_per_cycle,0.9905
 vmap_top,bench_slice0_translations_per_cycle,0.193

@@ -1,6 +1,30 @@
 Whole sign-off of the slice
 ===========================
 
+Closing run of commit ba3e32c (slice-23)
+----------------------------------------
+
+``make signoff-slice SIGNOFF_FLAGS=--record`` (four parallel checks) at commit ba3e32c on slice-23, laid out from
+its floorplan with the chain hops mended on the legal placement and the ECO's clock repair judged on OpenROAD's
+extraction (``top_27_chains_clock_slew.rst``). No input of the slice changed after that commit. The run took 74
+minutes, beside the top's layout runs, and ended in SIGNOFF PASS; ``--record`` renewed ``runs/signoff.csv``::
+
+    PASS  slack        72 of 72 items passed, 2477 s
+    PASS  ir           2 of 2 items passed, 2953 s
+    PASS  gatesim      24 of 24 items passed, 3374 s
+    PASS  drc          3 of 3 items passed, 3420 s
+    PASS  mutants      2 of 2 items passed, 3828 s
+    PASS  clocks       20 of 20 items passed, 4434 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vmap_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of slice-23: setup +13.7 ps at SS, +100.9 at TT, +138.2 ps at FF in func, capture and bist (shift
++1728.1 ps at SS); hold +6.2 ps at FF, +11.8 at TT, +19.7 ps at SS in every mode; drop 0.364% on VDD and 0.439%
+on VSS (limit 0.6%); power 66.43 mW; clock slew 36.9 ps (TT), port skew 12.6 ps at SS; coverage 99.57% of lines
+and 99.32% of branches; mutants 29 of 30 and 17 of 20 control mutants caught. The bench passed its twelve runs in
+the command's simulator.
+
 Closing run of commit 6c66250 (slice-21)
 ----------------------------------------
 
