@@ -76,3 +76,6 @@ slice-22,vmap_slice,final (clock buffers enlarged from 48 ps; dropped),222.0 x 1
 top-25,vmap_top,eco (slice-22; dropped),457.8 x 323.8,61064,,,20.0,-5.1,-6.3,-5.0,263,0,top_24_repaired_rtl.rst
 top-26,vmap_top,final (slice-22; late buffers only on early leaves; dropped),457.8 x 323.8,59170,,,20.0,6.6,0,-2.8,152,0,top_24_repaired_rtl.rst
 top-24c,vmap_top,final (top-24b; port buffer back on nf_ready in the third ECO round),457.8 x 323.8,59333,,,21.2,-8.6,-32.7,-5.4,199,0,top_24_repaired_rtl.rst
+slice-23,vmap_slice,final (chain hops mended on the legal placement; ECO clock slew on OpenROAD's extraction),222.0 x 126.9,56515,8815,61.2,28.3,4.7,0,6.3,,0,top_27_chains_clock_slew.rst
+top-27a,vmap_top,eco (slice-23; chain hops mended on the legal placement; ECO as in release 1.4),457.8 x 323.8,,,,,0.4,,-6.2,192,0,top_27_chains_clock_slew.rst
+top-27l,vmap_top,final (slice-23; top-27a with the reworked ECO: clock slew; budgets on routed wires; three rounds; window),457.8 x 323.8,59555,,,23.4,1.1,0,-7.4,192,0,top_27_chains_clock_slew.rst
