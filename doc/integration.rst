@@ -8,13 +8,13 @@ team that places the tile needs: outline, pins, budgets, clocks, supplies, reset
 at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
 test note.
 
-Measured figures come from the closing build, slice-21 and top-24c, on which the sign-off ran at commit
-255f0f3. The views were written by ``make views`` from that build and compared by ``make views-ports``, and the
+Measured figures come from the closing build, slice-23 and top-27l, on which the sign-off ran at commit
+86c2f02. The views were written by ``make views`` from that build and compared by ``make views-ports``, and the
 view checks ran on it (``make views-signoff``). The slice's whole sign-off ended in SIGNOFF PASS (run record
-Whole sign-off of the slice) and the top's in SIGNOFF OPEN, with the static drop, which the command reads at each
-slice copy's one current node, as its only open item, on a ``tool:`` row (section Power, run record Whole sign-off
-of the top). Flat timing misses one clock slew inside the slice (section Clocks), and one top scan chain has a
-hop over 40 um (Lechwe-VMAP test note).
+Whole sign-off of the slice). The top's was stopped in its DRC with no verdict: 24 checks had passed, and the
+static drop, which the command reads at each slice copy's one current node, was open on a ``tool:`` row (section
+Power, run record Whole sign-off of the top); its DRC, ``levels`` and ``goals`` checks did not run to their end.
+Flat timing passes, every clock-tree pin included (section Clocks).
 
 Outline
 -------
@@ -174,11 +174,10 @@ then leaves to the slices' clock pins, the spine's registers and a buffer beside
 except in shift, where ``clk`` and ``reg_clk`` must come from one source.
 
 The constraints drive ``clk``, ``reg_clk`` and ``tck`` with a ``BUFx8_ASAP7_75t_R``, the largest driver that
-the sign-off command's port budgets take. With it the repeaters see 35.2 ps (``clk``), 36.8 ps (``reg_clk``) and
-40.0 ps (``tck``) of slew at SS in flat timing, and no pin of the top's trees more than 55.7 ps, against the 60 ps
-limit. Inside each slice copy the input of the clock buffer beside macro 0 reads 61.9 ps, a listed miss (run
-record Top run 24). A chip that drives the clock pins more weakly than a ``BUFx8`` should repeat that
-check.
+the sign-off command's port budgets take. With it the repeaters see 36.5 ps (``clk``), 36.1 ps (``reg_clk``) and
+38.8 ps (``tck``) of slew at SS in flat timing, no pin of the top's trees more than 54.3 ps, and no pin inside a
+slice copy more than 55.7 ps, against the 60 ps limit (run record Flat timing across the levels). A chip that
+drives the clock pins more weakly than a ``BUFx8`` should repeat that check.
 
 The timing model counts from the clock pin, so its arcs already hold the tile's insertion, and it is timed with
 a propagated clock (section Model against the flat timer). The port budgets,
@@ -199,23 +198,23 @@ earliest early arrival to the latest late one is given as well.
      - FF (0.77 V, 0 C)
    * - ``clk``
      - 11,765
-     - 538.6 ps (313.2 to 620.5)
-     - 398.1 ps
-     - 317.1 ps
+     - 548.8 ps (327.6 to 630.2)
+     - 406.4 ps
+     - 324.3 ps
    * - ``reg_clk``
      - 142
-     - 309.9 ps (286.8 to 332.6)
-     - 233.4 ps
-     - 188.0 ps
+     - 340.8 ps (315.5 to 384.2)
+     - 257.5 ps
+     - 208.5 ps
    * - ``tck``
      - 105
-     - 294.4 ps (272.4 to 316.8)
-     - 225.0 ps
-     - 183.4 ps
+     - 294.1 ps (271.4 to 316.7)
+     - 224.0 ps
+     - 182.2 ps
 
-The ``clk`` figures count the top's own registers. The slices' registers are reached a mean of 198.2 ps at SS
+The ``clk`` figures count the top's own registers. The slices' registers are reached a mean of 198.5 ps at SS
 after the slices' clock pins, which the slices' models already hold; in flat timing the latest sink of the tile is
-reached at 626.5 ps at SS (run record Flat timing). A chip tree that reaches the neighbours' registers sooner than these
+reached at 637.6 ps at SS (run record Flat timing across the levels). A chip tree that reaches the neighbours' registers sooner than these
 figures takes the difference out of the outside share of a tile input and adds it to that of a tile output.
 
 Power
@@ -251,12 +250,12 @@ Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), s
 1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip.
 Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
 the chip's supply tolerance. The top's drop is open in the sign-off command alone. The command counts each slice
-copy's 66.4 mW at one node at the copy's centre and reads 4.57% on VDD and 4.51% on VSS there on top-24c; the top's
-own nodes, its cells and SRAMs, read at most 1.50% and 1.45% in the same run, within the top's 1.8%. The project's
-own drop check, which draws each slice copy's current over its supply pins, reads the top at 1.63% on VDD and
-1.45% on VSS against 1.8%, worst at a clock leaf buffer at the east end of the spine, and the tile (top plus
-slice) at 1.25 times peak at 2.67% and 2.43% against 3% (run record Whole sign-off of the top). The tile draws
-342.7 mW in the functional workload.
+copy's 66.4 mW at one node at the copy's centre and reads 4.57% on VDD and 4.51% on VSS there on top-27l; the top's
+own nodes, its cells and SRAMs, read at most 1.47% and 1.46% in the same run, within the top's 1.8%. The project's
+own drop check, which draws each slice copy's current over its supply pins, reads the top at 1.56% on VDD and
+1.52% on VSS against 1.8%, worst at the east end of the spine (a clock buffer beside an SRAM on VDD, a gate beside
+it on VSS), and the tile (top plus slice) at 1.25 times peak at 2.53% and 2.58% against 3% (run record Whole
+sign-off of the top).
 
 Resets
 ------
@@ -379,8 +378,8 @@ The model must be timed with a propagated clock. Its clock-tree arcs hold the ti
 clock the timer takes them as a negative latency, which put the figures over 400 ps apart.
 
 On the closing build the input checks agree within 2.0 ps for setup and exactly for hold. The clock-to-output
-arcs do not. At SS the model reads every sampled output 36.6 to 60.0 ps earlier than the flat timer, and at FF
-19.7 to 23.3 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
+arcs do not. At SS the model reads every sampled output 36.4 to 56.9 ps earlier than the flat timer, and at FF
+20.6 to 22.7 ps later. That is the 5% derate of the constraints on the whole launch path. The model's check arcs
 hold the derates, and its clock-to-output arcs do not. The chip must therefore time the tile with cell derates of
 0.95 early and 1.05 late on its instance, which leave the check arcs as they are. A chip whose constraints derate
 every cell by 5%, as the tile's own do, meets this already. With those derates every sampled port agrees within
@@ -400,31 +399,31 @@ the core period, the tolerance that sign-off gives a recorded slack) off.
      - Outputs at FF as written
      - Outputs at FF, derated
    * - west
-     - ``req_data[44]``, ``[95]``, ``[97]``, ``cpl_ready``
-     - ``req_ready``, ``cpl_data[149]``, ``[198]``, ``cpl_count[0]``
-     - -0.2 to +1.3
-     - +37.8 to +41.5
-     - -0.1 to +0.1
+     - ``req_data[19]``, ``[74]``, ``[90]``, ``cpl_ready``
+     - ``req_ready``, ``cpl_data[133]``, ``[163]``, ``cpl_status[2]``
+     - 0.0 to +1.9
+     - +38.7 to +41.8
+     - -0.2 to +0.1
      - 0.0
-     - +20.4 to +21.9
+     - +21.1 to +22.7
      - -0.3 to -0.1
    * - north
-     - ``fill_valid``, ``fill_data[134]``, ``[199]``, ``wb_ready``
-     - ``nf_id[5]``, ``wb_addr[8]``, ``wb_data[211]``, ``wb_last``
-     - +1.7 to +1.9
-     - +36.6 to +38.5
-     - -0.3 to +0.1
+     - ``fill_data[141]``, ``[194]``, ``fill_last``, ``wb_ready``
+     - ``nf_id[5]``, ``wb_addr[7]``, ``wb_data[211]``, ``wb_last``
+     - +0.9 to +2.0
+     - +36.4 to +38.1
      - 0.0
-     - +20.8 to +21.7
-     - -0.1
+     - 0.0
+     - +20.9 to +21.5
+     - -0.1 to 0.0
    * - south
      - ``reg_write``, ``reg_wdata[10]``, ``[24]``, ``tdi``
      - ``reg_rdata[9]``, ``[18]``, ``[28]``, ``tdo``
-     - +1.2 to +2.0
-     - +38.2 to +60.0
-     - -0.2 to +0.1
+     - +1.8 to +2.0
+     - +42.2 to +56.9
+     - -0.2 to +0.2
      - 0.0
-     - +19.7 to +23.3
+     - +20.6 to +22.1
      - -0.2 to -0.1
 
 What was not checked
@@ -437,8 +436,5 @@ What was not checked
 - The model was compared with the flat timer for setup at SS and hold at FF only. The TT model, hold at SS and
   the slice's models against the slice's netlist were not compared.
 - The tile's views are not judged by the sign-off command, because no level above reads them.
-- The open item of top-24c: the static drop as the sign-off command counts it at the slices' current nodes
-  (section Power).
-- Two listed misses of the layout: the clock slew at the input of the clock buffer beside each slice copy's
-  macro 0 (61.9 ps at SS against 60 ps, section Clocks), and a hop of 46.5 um in top scan chain 11 against the
-  40 um limit. The chain shifts in the gate-level flush (Lechwe-VMAP test note).
+- The open item of top-27l: the static drop as the sign-off command counts it at the slices' current nodes
+  (section Power). The top's whole run on top-27l did not finish its DRC, ``levels`` and ``goals`` checks.

@@ -1,3 +1,105 @@
+Release 1.5
+===========
+
+Release 1.5 lays out release 1.4's RTL again, unchanged, with the causes of two layout misses of release 1.4
+mended in the flow: every scan-chain hop is within 40 um and every clock-tree pin within 60 ps at SS in flat
+timing. The slice is signed off and the top is not. The top's whole run was stopped in its DRC, with no verdict:
+24 checks had passed, and the static drop as the sign-off command counts it, at one current node for each slice
+copy, was open on its ``tool:`` row; the project's own drop check, which stands in for it, passes. Its DRC,
+``levels`` and ``goals`` checks did not run to their end. ``signoff/pending`` holds the ``tool:`` row alone.
+
+Release 1.5 is the commit of main that adds this section. Its layouts are slice-23 and top-27l, on which the
+sign-off ran at commit 86c2f02 (the slice's at ba3e32c, whose slice inputs are those of 86c2f02). Later commits
+change documents and records, and no input of either layout or of either sign-off configuration.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run
+     - Failed or open
+     - Record
+   * - ``vmap_slice`` (slice-23)
+     - SIGNOFF PASS, 28 checks passed (record written, ``--record``)
+     - none
+     - ``runs/signoff_slice.rst``
+   * - ``vmap_top`` (top-27l)
+     - stopped in its DRC, no verdict: 24 checks passed, ir open; DRC, levels and goals not finished; mutants
+       passed on their own (``.ci/run``)
+     - ir: 4.57% / 4.51% at the slices' current nodes (``tool:`` row); the top's own nodes read 1.47% / 1.46%
+     - ``runs/signoff_top.rst``
+
+No release run (``signoff run --release``) was made on these layouts. Setup and hold per mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS, func / capture / bist
+     - Setup at FF
+     - Setup at SS, shift
+     - Hold at FF
+     - Hold at SS
+   * - ``vmap_slice``
+     - +13.7 ps
+     - +138.2 ps
+     - +1728.1 ps
+     - +6.2 ps
+     - +19.7 ps
+   * - ``vmap_top``
+     - +1.9 ps
+     - +123.9 ps
+     - +1709.0 ps
+     - +2.9 ps
+     - +11.3 ps
+
+Flat timing passed (setup +2.9 ps at SS, hold +4.4 ps at FF, insertion 637.6 ps, every clock-tree pin within
+55.7 ps at SS; ``runs/flat_timing.rst``). The longest scan-chain hop is 30.7 um in the slice and 37.3 um in the
+top, on the placed and on the final DEF of each level (``doc/test.rst``). The project's own checks passed but for
+``bist-power-top``, which reads the top's sign-off report and was not run; the gate-level runs (``make gates``)
+passed; and ``make views views-ports views-signoff`` wrote every hand-off view and passed its comparisons (2.0 ps
+setup, 0.3 ps hold) and view checks (macros 15 of 15, corners 17 of 17). The local run of ``.ci/run`` on a clean
+checkout of 86c2f02 passed its 41 steps.
+
+Known misses
+------------
+
+- The top's whole run did not reach its verdict: DRC, ``levels`` and ``goals`` are still to be run on top-27l.
+- Static drop at the top as the sign-off command counts it (above). The own drop check reads the top at 1.56% on
+  VDD and 1.52% on VSS against 1.8%, and the tile at 1.25 times peak at 2.53% / 2.58% against 3%.
+- The tile's timing model leaves the 5% derates out of its clock-to-output arcs, so the chip must time the tile
+  with cell derates of 0.95 and 1.05 on its instance (``doc/integration.rst``).
+- Each bump's pad is taken to contact its M9 strap along 16 um (``doc/integration.rst``, section Power).
+- The SRAM views are typical-only, so every figure that involves them is an estimate.
+
+Changes from release 1.4
+------------------------
+
+- Scan chains: the slice's reorder on the legal placement, after the placement's repair and after the tree,
+  mends every hop over 36 um by two-opt and by lending flops between chains; it had only warned about a hop of
+  41.1 um on slice-21. The top's chains, ordered at global placement, are traced again on the legal placement
+  after its repair and mended the same way inside each stretch of one clock (``flow/top/place_scan.tcl``);
+  legalization had made a 31.5 um hop of top-24a 46.5 um (``runs/top_27_chains_clock_slew.rst``).
+- The slice's ECO judges clock slew on OpenROAD's extraction of the routed DEF, as flat timing and the tile's
+  sign-off read it: the pin that read 61.9 ps in flat timing of release 1.4 had read 52.4 ps on the router's
+  extraction.
+- The top's ECO enlarges clock buffers whose loads see more than 55 ps on that extraction, reads the extraction
+  before the constraints so that the input budgets take their reference on the routed wires, repairs until both
+  margins are met, puts back a port buffer that the earlier repairs took away before it repairs, and runs a third
+  general round. Its last round keeps 15 ps of setup on the input paths, swaps their RVT cells for SLVT twins, and
+  moves a register behind a late clock buffer to a later one while its hold and the 650 ps insertion limit allow.
+- ``signoff/pending`` no longer lists ``flat-timing``, ``own-chains-top``, ``check-chains-top`` or
+  ``check-chains-slice``.
+
+Hand-off and rebuilding
+-----------------------
+
+``make views`` writes the hand-off views into ``build/views``, and ``make signoff THREADS=4`` rebuilds both levels
+and runs the whole sign-off; the layout is reproduced exactly only at four threads.
+
 Release 1.4
 ===========
 

@@ -1,6 +1,51 @@
 Whole sign-off of the top
 =========================
 
+Closing run of commit 86c2f02 (top-27l), stopped in its DRC to land
+-------------------------------------------------------------------
+
+``make signoff-top SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` at commit 86c2f02 on top-27l over slice-23
+(``top_27_chains_clock_slew.rst``), beside the local run of ``.ci/run``, the own checks and the gate-level runs.
+After 100 minutes it had passed 24 checks and left ir open on its ``tool:`` row, and was in its DRC (144 of 304
+windows done) and mutant runs, with ``levels`` and ``goals`` still to come, when it was stopped to land the
+work. The run reached no verdict and wrote no record::
+
+    PASS  crossings    16 of 16 items passed, 257 s
+    PASS  equiv        6 of 6 items passed, 964 s
+    PASS  lvs          7 of 7 items passed, 1212 s
+    PASS  coverage     3 of 3 items passed, 1796 s
+    PASS  electrical   25 of 25 items passed, 2024 s
+    PASS  slack        84 of 84 items passed, 2028 s
+    PASS  power        5 of 5 items passed, 2096 s
+    OPEN  ir           0 of 2 items passed, 2360 s
+            fail drop/VDD: 4.5681 % (at most 1.8), 32 mV at u_slice3 (345.261, 260.733) [open: tool: ...]
+            fail drop/VSS: 4.512 % (at most 1.8), 31.6 mV at u_slice1 (118.077, 261.117) [open: tool: ...]
+    PASS  routing      6 of 6 items passed, 3429 s
+    PASS  gatesim      24 of 24 items passed, 3612 s
+    PASS  clocks       44 of 44 items passed, 4671 s
+    PASS  exceptions   3 of 3 items passed, 4671 s
+    PASS  constrained  33 of 33 items passed, 4672 s
+    PASS  sdc          40 of 40 items passed, 4675 s
+
+The other passes of the run: lock, size, placement, structure, grid, design, rtl, bench, parasitics, corners,
+macros. The command's mutant check alone (``make mutants-top``, in the local run of ``.ci/run`` on a clean
+checkout of the same commit) passed: 27 of 30 and 17 of 20 control mutants caught, the survivors those of
+``tb/README.rst``; the same run's coverage check read 99.29% of lines and 99.25% of branches. The DRC was not
+run to its end on top-27l; the router reported no violation on any of its routing steps.
+
+Figures of top-27l from the run's timing reports: setup +1.9 ps at SS, +80.9 at TT, +123.9 ps at FF in func,
+capture and bist, +1709.0 ps at SS in shift; hold +2.9 ps at FF, +6.0 at TT, +11.3 ps at SS in every mode. The
+static drop at the slices' current nodes reads as on every layout since top-18b (4.57% on VDD, 4.51% on VSS), and
+the top's own nodes read at most 1.47% on VDD and 1.46% on VSS.
+
+The other steps on the same build: ``flat-timing`` passed (``flat_timing.rst``); the top's own checks, run one by
+one (``make own-vt-top own-hold-top own-channels-top own-chains-top own-exceptions-top own-ir-top``), passed:
+SLVT 23.40%, hold buffers 2.45%, ten channels of at most 12 um, 16 chains of 3,739 to 3,744 flops with the
+longest hop 37.3 um, 675 offset registers all behind ``clkbuf_late_*`` buffers, the drop check at 1.557% on VDD
+and 1.520% on VSS for the top and 2.532% / 2.576% for the tile at 1.25 times peak. ``bist-power-top``, which
+reads the top's sign-off report, was not run. ``own-checks-slice`` passed, its memory-test power 3.3% under the
+workload's. ``gates`` passed in 18 minutes.
+
 Closing run of commit 255f0f3 (top-24c)
 ---------------------------------------
 
