@@ -19,16 +19,16 @@ vmap_top,bench_hit_latency_cycles,18
 vmap_top,bench_one_volume_translations_per_cycle,0.9905
 vmap_top,bench_slice0_translations_per_cycle,0.193
 vmap_top,bench_translations_per_cycle,0.9911
-vmap_top,cell_area_um2,8865.62
+vmap_top,cell_area_um2,8962.79
 vmap_top,core_area_um2,59703.3
 vmap_top,die_area_um2,149960
-vmap_top,excepted_endpoints,1096
+vmap_top,excepted_endpoints,1084
 vmap_top,exceptions,24
-vmap_top,hold_slack_ns,0.001374
+vmap_top,hold_slack_ns,0.002894
 vmap_top,max_delays_ns,5.714
 vmap_top,period_ns,0.714
-vmap_top,power_mw,342.946
-vmap_top,setup_slack_ns,0.002346
+vmap_top,power_mw,343.032
+vmap_top,setup_slack_ns,0.001929
 vmap_top,synth_cells,40050
-vmap_top,timed_endpoints,109018
-vmap_top,wire_length_um,917917
+vmap_top,timed_endpoints,109010
+vmap_top,wire_length_um,934400

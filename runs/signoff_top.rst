@@ -1,6 +1,44 @@
 Whole sign-off of the top
 =========================
 
+Whole run of commit 49890a8 (top-27l), the closing verdict
+----------------------------------------------------------
+
+``make signoff-top SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at commit 49890a8 on the same top-27l over slice-23 as
+the stopped run below: the commits after 86c2f02 change documents and records only, and ``make final-slice
+views-slice final-top`` found every stage current. The run took 70 minutes, wrote the record (``runs/signoff.csv``)
+and ended as follows::
+
+    PASS  routing      6 of 6 items passed, 1296 s
+    PASS  power        5 of 5 items passed, 1584 s
+    PASS  gatesim      24 of 24 items passed, 1596 s
+    OPEN  ir           0 of 2 items passed, 1784 s
+            fail drop/VDD: 4.5681 % (at most 1.8), 32 mV at u_slice3 (345.261, 260.733) [open: tool: the command c ...
+            fail drop/VSS: 4.512 % (at most 1.8), 31.6 mV at u_slice1 (118.077, 261.117) [open: tool: the command ...
+    PASS  mutants      2 of 2 items passed, 3605 s
+    PASS  clocks       44 of 44 items passed, 3613 s
+    PASS  drc          3 of 3 items passed, 4188 s
+            note: the deck ran on 304 of the die's 1518 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN vmap_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other passes of the run: lock, size, structure, placement, grid, design, crossings, bench, equiv, coverage,
+rtl, macros, parasitics, electrical, corners, slack, lvs, exceptions, constrained, sdc. The ir row was run again
+with the same version of the command (1.6d) and reads as in the stopped run, so it stays on its ``tool:`` row.
+
+Figures of top-27l from this run: setup +1.9 ps at SS, +80.9 at TT, +123.9 ps at FF in func, capture and bist,
++1709.0 ps at SS in shift (an output port; +1761.5 ps between registers); hold +2.9 ps at FF, +6.0 at TT, +11.3 ps
+at SS in every mode; power 343.0 mW on the workload at TT; clock slew 34.5 ps (TT), skew 59.2 ps, port skew
+23.4 ps; DRC 0 violations in the 304 windows that the deck ran; coverage 99.29% of lines and 99.25% of branches;
+mutants 27 of 30 and 17 of 20 control mutants caught, the survivors those of the table in ``tb/README.rst``
+(``vmap_sram_256x128.sv:65``, ``vmap_bank_overwrite.sv:119``, ``vmap_top_regfile.sv:186``; control
+``vmap_bank.sv:700``, ``vmap_bank_command.sv:47``, ``vmap_slice.sv:315``).
+
+``make bist-power-top`` then read this run's report and passed: the memory-test run draws 327.06 mW against the
+signed-off 343.03 mW, 4.7% under it.
+
 Closing run of commit 86c2f02 (top-27l), stopped in its DRC to land
 -------------------------------------------------------------------
 
