@@ -8,13 +8,14 @@ team that places the tile needs: outline, pins, budgets, clocks, supplies, reset
 at the ports is specified in the Lechwe-VMAP interface specification, and the test access in the Lechwe-VMAP
 test note.
 
-Measured figures come from the closing build, slice-23 and top-27l, on which the sign-off ran at commit
-86c2f02. The views were written by ``make views`` from that build and compared by ``make views-ports``, and the
-view checks ran on it (``make views-signoff``). The slice's whole sign-off ended in SIGNOFF PASS (run record
-Whole sign-off of the slice). The top's was stopped in its DRC with no verdict: 24 checks had passed, and the
-static drop, which the command reads at each slice copy's one current node, was open on a ``tool:`` row (section
-Power, run record Whole sign-off of the top); its DRC, ``levels`` and ``goals`` checks did not run to their end.
-Flat timing passes, every clock-tree pin included (section Clocks).
+Measured figures come from the closing build, slice-23 and top-27l, built at commit 86c2f02. The other sign-off
+steps ran on it at that commit, the slice's whole sign-off at ba3e32c and the top's at 49890a8, whose layout inputs
+are those of 86c2f02. The views were written by ``make views`` from that build and compared by
+``make views-ports``, and the view checks ran on it (``make views-signoff``). The slice's whole sign-off ended in
+SIGNOFF PASS (run record Whole sign-off of the slice). The top's ended in SIGNOFF OPEN with 28 checks passed, DRC
+among them, and only the static drop open, which the command reads at each slice copy's one current node, on a
+``tool:`` row (section Power, run record Whole sign-off of the top). Flat timing passes, every clock-tree pin
+included (section Clocks).
 
 Outline
 -------
@@ -247,15 +248,16 @@ to contact its strap along 16 um of the strap's length, fed as five points 4 um 
 chip whose bump pads contact less than that must judge the drop again.
 
 Static drop is limited to 3% per rail at 1.25 times peak power (2.4% at peak), shared as 0.6% inside a slice and
-1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip.
-Any drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against
-the chip's supply tolerance. The top's drop is open in the sign-off command alone. The command counts each slice
-copy's 66.4 mW at one node at the copy's centre and reads 4.57% on VDD and 4.51% on VSS there on top-27l; the top's
-own nodes, its cells and SRAMs, read at most 1.47% and 1.46% in the same run, within the top's 1.8%. The project's
-own drop check, which draws each slice copy's current over its supply pins, reads the top at 1.56% on VDD and
-1.52% on VSS against 1.8%, worst at the east end of the spine (a clock buffer beside an SRAM on VDD, a gate beside
-it on VSS), and the tile (top plus slice) at 1.25 times peak at 2.53% and 2.58% against 3% (run record Whole
-sign-off of the top).
+1.8% in the top, both counted from ideal bumps. The tile takes the whole limit and leaves no share to the chip. Any
+drop in the bumps, the package and the chip's own network comes on top of it and must be budgeted against the
+chip's supply tolerance. The tile draws 343.0 mW on the sign-off workload at TT, and 327.1 mW in the memory
+self-test (run record Whole sign-off of the top). The top's drop is open in the sign-off command alone. The command
+counts each slice copy's 66.4 mW at one node at the copy's centre and reads 4.57% on VDD and 4.51% on VSS there on
+top-27l; the top's own nodes, its cells and SRAMs, read at most 1.47% and 1.46% in the same run, within the top's
+1.8%. The project's own drop check, which draws each slice copy's current over its supply pins, reads the top at
+1.56% on VDD and 1.52% on VSS against 1.8%, worst at the east end of the spine (a clock buffer beside an SRAM on
+VDD, a gate beside it on VSS), and the tile (top plus slice) at 1.25 times peak at 2.53% and 2.58% against 3% (run
+record Whole sign-off of the top).
 
 Resets
 ------
@@ -437,4 +439,4 @@ What was not checked
   the slice's models against the slice's netlist were not compared.
 - The tile's views are not judged by the sign-off command, because no level above reads them.
 - The open item of top-27l: the static drop as the sign-off command counts it at the slices' current nodes
-  (section Power). The top's whole run on top-27l did not finish its DRC, ``levels`` and ``goals`` checks.
+  (section Power).

@@ -3,14 +3,15 @@ Release 1.5
 
 Release 1.5 lays out release 1.4's RTL again, unchanged, with the causes of two layout misses of release 1.4
 mended in the flow: every scan-chain hop is within 40 um and every clock-tree pin within 60 ps at SS in flat
-timing. The slice is signed off and the top is not. The top's whole run was stopped in its DRC, with no verdict:
-24 checks had passed, and the static drop as the sign-off command counts it, at one current node for each slice
-copy, was open on its ``tool:`` row; the project's own drop check, which stands in for it, passes. Its DRC,
-``levels`` and ``goals`` checks did not run to their end. ``signoff/pending`` holds the ``tool:`` row alone.
+timing. The slice is signed off. The top's whole run ended in SIGNOFF OPEN with 28 checks passed, DRC among them,
+and only the static drop open as the sign-off command counts it, at one current node for each slice copy, on its
+``tool:`` row; the project's own drop check, which stands in for it, passes. ``signoff/pending`` holds the
+``tool:`` row alone.
 
-Release 1.5 is the commit of main that adds this section. Its layouts are slice-23 and top-27l, on which the
-sign-off ran at commit 86c2f02 (the slice's at ba3e32c, whose slice inputs are those of 86c2f02). Later commits
-change documents and records, and no input of either layout or of either sign-off configuration.
+Release 1.5 is the commit of main that adds this section. Its layouts are slice-23 and top-27l, built at commit
+86c2f02. The slice's whole sign-off ran at ba3e32c, whose slice inputs are those of 86c2f02, and the top's at
+49890a8. Commits after 86c2f02 change documents and records, and no input of either layout or of either sign-off
+configuration.
 
 Verdicts
 --------
@@ -27,8 +28,7 @@ Verdicts
      - none
      - ``runs/signoff_slice.rst``
    * - ``vmap_top`` (top-27l)
-     - stopped in its DRC, no verdict: 24 checks passed, ir open; DRC, levels and goals not finished; mutants
-       passed on their own (``.ci/run``)
+     - SIGNOFF OPEN, 28 checks passed, ir open (record written, ``--record``)
      - ir: 4.57% / 4.51% at the slices' current nodes (``tool:`` row); the top's own nodes read 1.47% / 1.46%
      - ``runs/signoff_top.rst``
 
@@ -56,18 +56,17 @@ No release run (``signoff run --release``) was made on these layouts. Setup and 
      - +2.9 ps
      - +11.3 ps
 
-Flat timing passed (setup +2.9 ps at SS, hold +4.4 ps at FF, insertion 637.6 ps, every clock-tree pin within
-55.7 ps at SS; ``runs/flat_timing.rst``). The longest scan-chain hop is 30.7 um in the slice and 37.3 um in the
-top, on the placed and on the final DEF of each level (``doc/test.rst``). The project's own checks passed but for
-``bist-power-top``, which reads the top's sign-off report and was not run; the gate-level runs (``make gates``)
-passed; and ``make views views-ports views-signoff`` wrote every hand-off view and passed its comparisons (2.0 ps
-setup, 0.3 ps hold) and view checks (macros 15 of 15, corners 17 of 17). The local run of ``.ci/run`` on a clean
-checkout of 86c2f02 passed its 41 steps.
+Flat timing passed (setup +2.9 ps at SS, hold +4.4 ps at FF, insertion 637.6 ps, every clock-tree pin within 55.7
+ps at SS; ``runs/flat_timing.rst``). The longest scan-chain hop is 30.7 um in the slice and 37.3 um in the top, on
+the placed and on the final DEF of each level (``doc/test.rst``). The project's own checks passed,
+``bist-power-top`` after the top's run, whose report it reads (memory test 327.1 mW, 4.7% under the signed-off
+343.0 mW); the gate-level runs (``make gates``) passed; and ``make views views-ports views-signoff`` wrote every
+hand-off view and passed its comparisons (2.0 ps setup, 0.3 ps hold) and view checks (macros 15 of 15, corners 17
+of 17). The local run of ``.ci/run`` on a clean checkout of 86c2f02 passed its 41 steps.
 
 Known misses
 ------------
 
-- The top's whole run did not reach its verdict: DRC, ``levels`` and ``goals`` are still to be run on top-27l.
 - Static drop at the top as the sign-off command counts it (above). The own drop check reads the top at 1.56% on
   VDD and 1.52% on VSS against 1.8%, and the tile at 1.25 times peak at 2.53% / 2.58% against 3%.
 - The tile's timing model leaves the 5% derates out of its clock-to-output arcs, so the chip must time the tile
