@@ -37,7 +37,10 @@ mutants 27 of 30 and 17 of 20 control mutants caught, the survivors those of the
 ``vmap_bank.sv:700``, ``vmap_bank_command.sv:47``, ``vmap_slice.sv:315``).
 
 ``make bist-power-top`` then read this run's report and passed: the memory-test run draws 327.06 mW against the
-signed-off 343.03 mW, 4.7% under it.
+signed-off 343.03 mW, 4.7% under it. ``make own-checks-top`` then ran whole and passed its seven checks, with the
+figures of the stopped run below (own drop at 1.557% / 1.520% for the top, 2.532% / 2.576% for the tile). The
+local run of ``.ci/run`` on a clean checkout of commit 4b05079 passed its 41 steps in 54 minutes, and its final
+DEFs of both levels are byte-identical to the build's.
 
 Closing run of commit 86c2f02 (top-27l), stopped in its DRC to land
 -------------------------------------------------------------------
